@@ -1,0 +1,397 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst    Ports, formats and ordering rules of Rance-RWE
+.. ---------------------------------------------------------------------------
+
+=========================
+Rance-RWE interface
+=========================
+
+1 Overview
+==========
+
+Rance-RWE receives posted writes (stores) from the PCIe controller on
+``pcie_clk``, checks each against the protection table, merges contiguous
+stores of one queue pair (QP) into RDMA writes of up to 4 KB, and passes
+those writes, together with read descriptors from the send engine, to the
+transport engine on ``core_clk``. Transport acks mark operations done, and
+operations retire in order per QP as completion records. Configuration is
+written in band, by stores to a reserved page.
+
+This document states what is seen at the ports. A testbench built from it
+alone can check the block. The sizing parameter ``NUM_QP`` is 64 in the
+delivered configuration.
+
+Every interface uses valid/ready. A transfer happens on a rising edge of the
+interface clock where valid and ready are both high. A source holds valid and
+its payload stable until the transfer. A source may raise valid without
+waiting for ready, and the block never makes an output's valid depend on
+that output's ready in the same cycle.
+
+2 Ports
+=======
+
+The ports are listed below by interface, with the clock that times them and
+the edge of the block where their pins lie.
+
+.. table:: Ports
+
+   ================== ====== ========= ====== ==========================================
+   Port               Dir    Clock     Edge   Description
+   ================== ====== ========= ====== ==========================================
+   core_clk           in     --        south  core clock, 1.06 GHz
+   pcie_clk           in     --        south  ingress clock, 1.0 GHz, asynchronous
+   core_rst_n         in     async     south  core domain reset, active low
+   pcie_rst_n         in     async     south  ingress domain reset, active low
+   scan_en            in     --        south  scan shift enable, 0 in functional mode
+   scan_in[15:0]      in     --        south  scan chain inputs
+   scan_out[15:0]     out    --        south  scan chain outputs
+   ingress_valid      in     pcie_clk  west   store beat valid
+   ingress_ready      out    pcie_clk  west   store beat accepted
+   ingress_data[255]  in     pcie_clk  west   beat data, byte i on bits 8i+7:8i
+   ingress_be[31:0]   in     pcie_clk  west   byte enables, bit i for byte i
+   ingress_hdr[63:0]  in     pcie_clk  west   beat header (section 3.1)
+   ingress_last       in     pcie_clk  west   last beat of the store
+   read_desc_valid    in     core_clk  north  read descriptor valid
+   read_desc_ready    out    core_clk  north  read descriptor accepted
+   read_desc_data     in     core_clk  north  read descriptor, 128 bits (section 3.4)
+   egress_valid       out    core_clk  east   egress beat valid
+   egress_ready       in     core_clk  east   egress beat accepted
+   egress_first       out    core_clk  east   first beat of an operation
+   egress_last        out    core_clk  east   last beat of an operation
+   egress_desc[127:0] out    core_clk  east   operation descriptor, valid with egress_first
+   egress_data[255:0] out    core_clk  east   write data beat
+   ack_valid          in     core_clk  east   transport ack valid
+   ack_ready          out    core_clk  east   transport ack accepted
+   ack_data[63:0]     in     core_clk  east   ack (section 3.5)
+   completion_valid   out    core_clk  north  completion record valid
+   completion_ready   in     core_clk  north  completion record accepted
+   completion_data    out    core_clk  north  completion record, 128 bits (section 3.6)
+   ================== ====== ========= ====== ==========================================
+
+``ingress_data`` is 256 bits wide. ``read_desc_data`` and ``completion_data``
+are 128 bits wide.
+
+3 Formats
+=========
+
+3.1 Ingress beat header
+-----------------------
+
+Every beat carries its own header. The fields are given in the table below.
+
+.. table:: Ingress header
+
+   ========== ============ ========================================================
+   Bits       Field        Meaning
+   ========== ============ ========================================================
+   63:33      --           ignored
+   32         config       1 selects the configuration page (section 5)
+   31:24      page         region number, index into the protection table
+   23:5       offset       beat offset within the region, in 32-byte units
+   4:2        --           ignored
+   1          fence        the store waits for every earlier operation of its QP
+   0          close        the RDMA write holding the store closes after it
+   ========== ============ ========================================================
+
+The local byte address of byte lane ``i`` of a beat is
+``{hdr[32:5], 5'b0} + i``. The flags are taken from the first beat of a store
+and ignored on later beats.
+
+3.2 Stores
+----------
+
+A store is a run of beats that ends with ``ingress_last``. Its beats must
+carry consecutive beat addresses in the same page, and its enabled bytes must
+form one contiguous run: the first beat enables lanes ``s`` to 31, middle
+beats enable every lane, and the last beat enables lanes 0 to ``e``. A
+one-beat store enables lanes ``s`` to ``e``. The store's length is the number
+of enabled bytes, and its start address is the local address of its first
+enabled byte. A store holds at most 128 beats.
+
+A PCIe write whose byte enables have a gap must be split by the PCIe
+controller into stores of contiguous bytes. A store that breaks a rule of this
+section is faulted (section 4.3).
+
+3.3 Protection table entry
+--------------------------
+
+The protection table holds 256 entries of 128 bits, one per region. The
+fields are given in the table below.
+
+.. table:: Protection table entry
+
+   ========== =========== ========================================================
+   Bits       Field       Meaning
+   ========== =========== ========================================================
+   55:0       base        remote virtual address of region offset 0
+   79:56      length      region length in bytes; offsets below it are inside
+   111:80     rkey        remote key placed in each write descriptor
+   119:112    qp          queue pair of the region
+   120        valid       the entry is in use
+   121        write       remote writes through this region are allowed
+   127:122    --          reserved, written as 0
+   ========== =========== ========================================================
+
+Every entry is 0 after a ``core_rst_n`` reset. Reset does not clear the SRAM,
+so the block marks every entry invalid in flops and sets an entry's mark on
+its first configuration write.
+
+3.4 Operation descriptor
+------------------------
+
+Egress descriptors and incoming read descriptors share one 128-bit format,
+given in the table below.
+
+.. table:: Operation descriptor
+
+   ========== =========== ========================================================
+   Bits       Field       Meaning
+   ========== =========== ========================================================
+   1:0        type        1 RDMA write, 2 RDMA read
+   2          fence       the operation was held until every earlier one retired
+   10:3       qp          queue pair
+   18:11      tag         operation tag, assigned by the block
+   31:19      length      length in bytes, 1 to 4096
+   87:32      raddr       remote virtual address of the first byte
+   119:88     rkey        remote key
+   124:120    lane        writes: byte lane of the first byte in the first beat
+   127:125    --          0
+   ========== =========== ========================================================
+
+On a read descriptor arriving at ``read_desc_data``, the tag and lane fields
+are ignored and the other fields pass through unchanged. The block replaces
+the tag and clears the lane and bits 127:125.
+
+A write of ``n`` beats occupies ``n`` egress cycles. The first has
+``egress_first`` set and carries the descriptor, and the last has
+``egress_last`` set. ``n`` is ``ceil((lane + length) / 32)``. Byte lane ``i``
+of beat ``k`` carries remote byte ``raddr - lane + 32k + i``; lanes outside the
+write carry undefined data. A read takes one egress cycle with
+``egress_first`` and ``egress_last`` both set and ``egress_data`` undefined.
+``egress_desc`` is undefined on beats without ``egress_first``.
+
+3.5 Ack
+-------
+
+The transport engine returns one ack per operation, in any order.
+
+.. table:: Ack
+
+   ========== =========== ========================================================
+   Bits       Field       Meaning
+   ========== =========== ========================================================
+   7:0        tag         tag of the operation
+   15:8       status      0 success, any other value an error
+   63:16      --          ignored
+   ========== =========== ========================================================
+
+A tag is outstanding from the cycle after its operation's first egress beat
+transfers until its ack is taken. An ack whose tag is not outstanding is
+dropped and counted in the ``stale_acks`` register. An ack for a read returns its read credit.
+
+3.6 Completion record
+---------------------
+
+Each completion record is 128 bits, with the fields below.
+
+.. table:: Completion record
+
+   ========== =========== ========================================================
+   Bits       Field       Meaning
+   ========== =========== ========================================================
+   3:0        kind        1 write retired, 2 read retired, 3 store faulted,
+                          4 configuration read-back, 5 read descriptor rejected
+   11:4       qp          queue pair (kinds 1, 2, 3 where known, 5)
+   19:12      tag         operation tag (1, 2); register or region number (4)
+   27:20      status      1 if the ack reported an error, else 0 (1, 2);
+                          fault code (3, 5); 0 (4)
+   40:28      length      length in bytes (1, 2, 3)
+   63:41      --          0
+   127:64     value       kind 3: local start address of the store;
+                          kind 4: register value; otherwise 0
+   ========== =========== ========================================================
+
+Fields that a kind does not use are 0.
+
+4 Operation
+===========
+
+4.1 Merging stores into writes
+------------------------------
+
+Each QP has at most one open RDMA write. A store that passes the region check
+is appended to its QP's open write when all of the following hold: the write
+ends on the last byte lane of a beat, the store begins on lane 0 of the next
+beat in the same page, the store's fence flag is clear, and the write stays
+within 128 beats. Otherwise the open write closes and the store begins a new
+write, which takes the store's fence flag. When a write reaches 128 beats
+inside a store it closes there, and the store's next beat begins a new write.
+
+An open write closes:
+
+- when it reaches 128 beats;
+- when a store of its QP cannot be appended, as above;
+- after a store that carries the close flag;
+- when a read descriptor of its QP is accepted, ahead of that read;
+- when its QP has seen no store for ``idle_timeout`` core cycles;
+- when fewer than 18 of the 64 beat buffer chunks are free, at the next store
+  boundary; every open write then closes, one per cycle.
+
+A closed write is queued at its QP in the order of closing. A write that
+closes at a store boundary is queued at once. A write that closes inside a
+store is held until that store's last beat has passed the region check.
+
+4.2 Release and retirement
+--------------------------
+
+Each queued operation (write or read) takes one of 256 tags, and keeps it
+until it retires. Operations of one QP are released to egress in the order in
+which they were queued. An operation with its fence bit set is released only
+after every earlier operation of its QP has retired. A read is released only
+while fewer than 16 reads are released and not yet acked. Across QPs the
+release order is free; the block picks round-robin among the QPs that have an
+operation ready, one per cycle.
+
+An operation is done when its ack arrives. It retires when it is done and
+every earlier operation of its QP has retired, and its retirement produces
+one completion record (kind 1 or 2) whose status is 1 if the ack reported an
+error. Retirements of one
+QP leave in queue order; across QPs the order is free.
+
+4.3 Faults
+----------
+
+A store is accepted or faulted as a whole. It is faulted when any beat fails
+one of the checks below, and the first failing check in the store gives the
+fault code. The completion (kind 3) leaves after the store's last beat, with
+the QP of its region where the region is valid and 0 otherwise, the store's
+start address and the length of bytes seen.
+
+.. table:: Fault codes
+
+   ===== ==================================================================
+   Code  Cause
+   ===== ==================================================================
+   1     the region's valid bit is clear
+   2     the region's write bit is clear
+   3     a byte lies at or beyond the region length
+   4     the region's QP is not below NUM_QP
+   5     byte enables are not one contiguous run, or a beat enables none
+   6     a beat is not at the next beat address, or leaves the page
+   7     the store has more than 128 beats
+   8     configuration store to an undefined function (section 5)
+   ===== ==================================================================
+
+A faulted store leaves no data at egress. Its bytes are trimmed from the open
+write, which keeps the bytes of earlier accepted stores. A write that closed
+inside the faulted store is trimmed back to its bytes before that store and
+queued, or dropped with no record if it held none.
+
+A read descriptor whose QP is not below ``NUM_QP`` is rejected with a kind 5
+completion and fault code 4.
+
+5 Configuration
+===============
+
+A store whose header has bit 32 set goes to the configuration page. Each beat
+of such a store is one command, decoded from its header and data as in the
+table below. Byte enables are ignored, and no merging, QP or fence applies.
+
+.. table:: Configuration commands
+
+   =============== =========== ===================================================
+   hdr[15:13]      Function    Action
+   =============== =========== ===================================================
+   0               write entry protection table entry ``hdr[12:5]`` takes data[127:0]
+   1               read entry  completion kind 4, tag ``hdr[12:5]``, value the
+                               entry's bits 63:0 when data[0] is 0, else 127:64
+   2               write reg   register ``hdr[12:5]`` takes data[63:0]
+   3               read reg    completion kind 4, tag ``hdr[12:5]``, value the
+                               register
+   4 to 7          --          fault code 8, completion kind 3
+   =============== =========== ===================================================
+
+The registers are listed in the table below. Writes to read-only or undefined
+registers are ignored, and undefined registers read as 0.
+
+.. table:: Registers
+
+   ==== =============== ====== ======= ==============================================
+   No.  Name            Access Reset   Meaning
+   ==== =============== ====== ======= ==============================================
+   0    idle_timeout    RW     64      core cycles without a store before an open
+                                       write closes (bits 15:0; 0 reads as 1)
+   1    stale_acks      RO     0       acks dropped as not outstanding (16 bits,
+                                       saturating)
+   2    faults          RO     0       stores faulted (16 bits, saturating)
+   3    num_qp          RO     NUM_QP  the sizing parameter
+   4    outstanding     RO     0       tags in use (9 bits)
+   ==== =============== ====== ======= ==============================================
+
+Configuration commands take effect in ingress order. A table write changes the
+check for every beat behind it in the ingress stream, and for none ahead of
+it. A read-back shows every write ahead of it.
+
+6 Resets
+========
+
+Each domain has its own asynchronous reset. Assertion takes effect at once,
+and release is synchronised to the domain's clock; the domain leaves reset
+three cycles after ``*_rst_n`` rises, and ports behind it may accept in the
+next cycle.
+
+While ``pcie_rst_n`` is low, ``ingress_ready`` is low, the ingress FIFO is
+empty, and a store cut off in mid-flight is trimmed from its write as a
+faulted store is, without a completion. The core domain goes on with the
+writes that it already holds.
+
+While ``core_rst_n`` is low, ``ingress_ready``, ``read_desc_ready`` and
+``ack_ready`` are low, and ``egress_valid`` and ``completion_valid`` are low.
+A core reset empties the FIFO, clears every open write, queued operation, tag,
+credit and counter, and restores the registers. The transport and send
+engines must share ``core_rst_n``; an ack that still arrives for a tag from
+before the reset is dropped and counted.
+
+7 Where requests meet
+=====================
+
+The outcome of each case where two requests meet on one address or resource
+is given in the table below.
+
+.. table:: Outcomes
+
+   ====================================== =========================================
+   Case                                   Outcome
+   ====================================== =========================================
+   two stores of one QP back to back,     the second is appended to the first's
+   contiguous                             write (section 4.1)
+   store with fence flag behind an open   the open write closes; the fenced store
+   write of its QP                        starts a new write that waits for the
+                                          first to retire
+   configuration write to a region while  stores ahead of the write in the ingress
+   a store checks against it              stream see the old entry, stores behind
+                                          it the new one
+   read descriptor while its QP has an    the read is taken at the next store
+   open write                             boundary; the write closes and is queued
+                                          ahead of the read
+   read descriptor during a long store    the read waits, with ``read_desc_ready``
+                                          low, until the store's last beat has
+                                          passed the region check
+   fence behind outstanding operations    held until every earlier operation of
+                                          its QP has retired; other QPs go on
+   17th read                              held until an ack returns a credit;
+                                          writes of other QPs go on
+   pool of 256 tags empty                 new closes wait; ``ingress_ready`` and
+                                          ``read_desc_ready`` fall once the
+                                          internal buffers fill
+   ack for a tag whose operation is done  the operation is not outstanding any
+   or retiring in that cycle              more, so the ack is dropped and counted
+   ack for a tag not outstanding          dropped, ``stale_acks`` counts it
+   beat buffer short of chunks            open writes close; a new store waits
+                                          until 18 chunks are free
+   retirement, fault and read-back all    one record per cycle; the order between
+   waiting for the completion port        the three sources is free, each source
+                                          keeps its own order
+   access in the first cycle after a      accepted normally, as in section 6
+   reset ends
+   ====================================== =========================================
