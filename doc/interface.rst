@@ -47,7 +47,7 @@ the edge of the block where their pins lie.
    scan_out[15:0]     out    --        south  scan chain outputs
    ingress_valid      in     pcie_clk  west   store beat valid
    ingress_ready      out    pcie_clk  west   store beat accepted
-   ingress_data[255]  in     pcie_clk  west   beat data, byte i on bits 8i+7:8i
+   ingress_data       in     pcie_clk  west   beat data, byte i on bits 8i+7:8i
    ingress_be[31:0]   in     pcie_clk  west   byte enables, bit i for byte i
    ingress_hdr[63:0]  in     pcie_clk  west   beat header (section 3.1)
    ingress_last       in     pcie_clk  west   last beat of the store
@@ -68,7 +68,7 @@ the edge of the block where their pins lie.
    completion_data    out    core_clk  north  completion record, 128 bits (section 3.6)
    ================== ====== ========= ====== ==========================================
 
-``ingress_data`` is 256 bits wide. ``read_desc_data`` and ``completion_data``
+``ingress_data`` and ``egress_data`` are 256 bits wide. ``read_desc_data`` and ``completion_data``
 are 128 bits wide.
 
 3 Formats
@@ -124,7 +124,7 @@ fields are given in the table below.
    Bits       Field       Meaning
    ========== =========== ========================================================
    55:0       base        remote virtual address of region offset 0
-   79:56      length      region length in bytes; offsets below it are inside
+   79:56      length      region length in bytes (at most 16 MB less one byte)
    111:80     rkey        remote key placed in each write descriptor
    119:112    qp          queue pair of the region
    120        valid       the entry is in use
@@ -158,9 +158,9 @@ given in the table below.
    127:125    --          0
    ========== =========== ========================================================
 
-On a read descriptor arriving at ``read_desc_data``, the tag and lane fields
-are ignored and the other fields pass through unchanged. The block replaces
-the tag and clears the lane and bits 127:125.
+On a read descriptor arriving at ``read_desc_data``, the type, tag and lane
+fields are ignored and the other fields pass through unchanged. The block
+sets the type to 2, puts in the tag and clears the lane and bits 127:125.
 
 A write of ``n`` beats occupies ``n`` egress cycles. The first has
 ``egress_first`` set and carries the descriptor, and the last has
@@ -222,8 +222,8 @@ Fields that a kind does not use are 0.
 Each QP has at most one open RDMA write. A store that passes the region check
 is appended to its QP's open write when all of the following hold: the write
 ends on the last byte lane of a beat, the store begins on lane 0 of the next
-beat in the same page, the store's fence flag is clear, and the write stays
-within 128 beats. Otherwise the open write closes and the store begins a new
+beat in the same page, the store's fence flag is clear, and the write holds
+fewer than 128 beats. Otherwise the open write closes and the store begins a new
 write, which takes the store's fence flag. When a write reaches 128 beats
 inside a store it closes there, and the store's next beat begins a new write.
 
@@ -233,9 +233,17 @@ An open write closes:
 - when a store of its QP cannot be appended, as above;
 - after a store that carries the close flag;
 - when a read descriptor of its QP is accepted, ahead of that read;
-- when its QP has seen no store for ``idle_timeout`` core cycles;
-- when fewer than 18 of the 64 beat buffer chunks are free, at the next store
-  boundary; every open write then closes, one per cycle.
+- when its QP has seen no store for ``idle_timeout`` core cycles; the close
+  is made at the next store boundary, at most ``NUM_QP`` + 8 cycles later;
+- when fewer than 18 of the 64 beat buffer chunks are free; open writes then
+  close at store boundaries, one per cycle, until 18 chunks are free.
+
+A write begun inside a store after a close at 128 beats has its fence bit
+clear. A write keeps the remote address and rkey of its first store: a store
+appended to it continues at the write's remote address even if the region's
+entry was rewritten in between, so software that moves a region's base or
+rkey must first close that region's writes with a store that carries the
+close flag.
 
 A closed write is queued at its QP in the order of closing. A write that
 closes at a store boundary is queued at once. A write that closes inside a
@@ -282,6 +290,11 @@ start address and the length of bytes seen.
    8     configuration store to an undefined function (section 5)
    ===== ==================================================================
 
+Within one beat the lowest failing code counts, and across beats the first
+failing beat's. The length field saturates at 8191. For a configuration store
+the start address is the first beat's address with lane 0 and the length is
+32 bytes per beat.
+
 A faulted store leaves no data at egress. Its bytes are trimmed from the open
 write, which keeps the bytes of earlier accepted stores. A write that closed
 inside the faulted store is trimmed back to its bytes before that store and
@@ -296,6 +309,8 @@ completion and fault code 4.
 A store whose header has bit 32 set goes to the configuration page. Each beat
 of such a store is one command, decoded from its header and data as in the
 table below. Byte enables are ignored, and no merging, QP or fence applies.
+Each command acts on its own as it passes, so a beat with an undefined
+function faults the store without undoing the other beats' commands.
 
 .. table:: Configuration commands
 
@@ -349,8 +364,11 @@ While ``core_rst_n`` is low, ``ingress_ready``, ``read_desc_ready`` and
 ``ack_ready`` are low, and ``egress_valid`` and ``completion_valid`` are low.
 A core reset empties the FIFO, clears every open write, queued operation, tag,
 credit and counter, and restores the registers. The transport and send
-engines must share ``core_rst_n``; an ack that still arrives for a tag from
-before the reset is dropped and counted.
+engines must share ``core_rst_n`` and discard their pending acks on it. An
+ack for an operation from before the reset is dropped and counted only while
+its tag is not outstanding again: once the tag has been given to a new
+operation and sent, the block cannot tell the stale ack from the new
+operation's own.
 
 7 Where requests meet
 =====================
@@ -387,8 +405,8 @@ is given in the table below.
    ack for a tag whose operation is done  the operation is not outstanding any
    or retiring in that cycle              more, so the ack is dropped and counted
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
-   beat buffer short of chunks            open writes close; a new store waits
-                                          until 18 chunks are free
+   beat buffer short of chunks            open writes close one per cycle; a new
+                                          store waits until 18 chunks are free
    retirement, fault and read-back all    one record per cycle; the order between
    waiting for the completion port        the three sources is free, each source
                                           keeps its own order

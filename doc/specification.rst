@@ -1,0 +1,1014 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Design, floorplan and clocking of Rance-RWE
+.. ---------------------------------------------------------------------------
+
+=============================
+Rance-RWE specification
+=============================
+
+1 Design
+========
+
+Rance-RWE converts posted writes (stores) from the PCIe controller into RDMA
+writes and orders them, with read descriptors from the send engine, for the
+transport engine of a storage HCA port. Every store is checked against a table
+of 256 pinned regions. Contiguous stores of one queue pair (QP) are merged
+into writes of up to 4 KB, staged in a 16 KB beat buffer, and released in
+per-QP order. Transport acks mark operations done, and operations retire in
+order per QP as completion records. The HCA holds two copies, one per
+200 Gb/s port, so the block is hardened once and handed over as a LEF and
+Liberty view with a fixed pin order.
+
+The block is one flat level, ``rance_rwe``, on ASAP7. Its main figures are
+given in the table below.
+
+.. table:: Main figures
+
+   =============================== ==========================================
+   Item                            Value
+   =============================== ==========================================
+   core_clk                        1.06 GHz (943.396 ps)
+   pcie_clk                        1.0 GHz, asynchronous to core_clk
+   Scan shift clock                100 MHz on both clock ports
+   SRAM macros                     21 (23 at NUM_QP above 64)
+   Placed cells                    about 50,000 (estimate until synthesis)
+   Queue pairs (NUM_QP)            64, accepted range 48 to 96
+   Operation tags                  256, shared by every QP
+   Read credits                    16
+   Throughput                      one 256-bit beat per cycle each way, one
+                                   release and one retirement per cycle
+   Store to egress latency         at most 20 core_clk cycles (section 3.6)
+   Signal layers                   M1 to M7, power on M8 and M9
+   =============================== ==========================================
+
+What is seen at the ports, with every format and ordering rule, is defined in
+the Rance-RWE interface document. This specification does not repeat those
+rules and never overrides them.
+
+2 Interfaces
+============
+
+Each interface uses valid/ready on one clock and has its pins on one edge.
+The port budgets in the table below are counted from the mean clock arrival
+at the port registers and apply to inputs and outputs alike, the ready signal
+included. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 10 fF, and
+the minimum external delay is 0 ps.
+
+.. table:: Interfaces
+
+   ==================== ========== ======= ======================== ===========
+   Interface            Clock      Edge    Width                    Budget
+   ==================== ========== ======= ======================== ===========
+   ingress\_            pcie_clk   west    256 data, 32 enables,    450 ps
+                                           64 header, last
+   read_desc\_          core_clk   north   128                      470 ps
+   egress\_             core_clk   east    128 descriptor, 256 data 380 ps
+   ack\_                core_clk   east    64                       380 ps
+   completion\_         core_clk   north   128                      420 ps
+   clocks, resets       both       south   4                        none
+   scan                 both       south   1 enable, 16 in, 16 out  40% of the
+                                                                    shift period
+   ==================== ========== ======= ======================== ===========
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The block is built from the units below, one module per file. SRAMs, clock
+gates and synchronisers sit behind wrapper modules (``sram_*``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``).
+
+.. table:: Units
+
+   ============== ======== =================================================== ======================
+   Unit           Clock    Function                                            Memories
+   ============== ======== =================================================== ======================
+   ingress_fifo   both     port register, two-clock FIFO of 64 entries of      6 x fakeregfile_64x64
+                           384 bits, Gray pointers, cut tokens
+   region_check   core     protection table lookup, checks, remote address,    1 x fakeram_256x128
+                           fault records, configuration decode
+   config_regs    core     registers, table writes and read-back records       none
+   converter      core     per-QP open writes, merge and close, trims, read    2 x fakeram7_64x256
+                           descriptor intake, descriptor enqueue
+   beat_buffer    core     512 beats in two banks, chunk free list and chains  8 x fakeram_256x64
+   pending_queue  core     pool of 256 entries, per-QP lists, staging buffer   2 x fakeram_256x64
+   release_pick   core     per-QP eligibility, one-cycle pick, read credits    none
+   egress         core     descriptor and beat formation, chunk free           none
+   scoreboard     core     tag records, done bits, ack decode, retirement      2 x fakeram7_256x32
+   completion_mux core     one record per cycle from four sources              none
+   clock_reset    both     reset synchronisers, unit clock gates               none
+   ============== ======== =================================================== ======================
+
+3.2 Internal handshakes
+-----------------------
+
+Every internal stream is valid/ready, and a stage holds while its consumer is
+not ready. The streams between units are listed in the table below.
+
+.. table:: Internal streams
+
+   ====================== ============== ============== ==============================================
+   Stream                 From           To             Content
+   ====================== ============== ============== ==============================================
+   ``in_*``               ingress_fifo   region_check   beat, byte enables, header, last, cut token
+   ``chk_*``              region_check   converter      beat, enabled lane range, QP, remote address
+                                                        of lane 0, rkey, page and beat address,
+                                                        flags, first, last, fault code, cut token
+   ``fault_*``            region_check   completion_mux kind 3 records
+   ``cfg_*``              region_check   config_regs    register commands, and table read-backs with
+                                                        the entry half already read
+   ``readback_*``         config_regs    completion_mux kind 4 records
+   ``bb_wr_*``            converter      beat_buffer    beat writes by chunk and beat
+   chunk allocation       converter      beat_buffer    allocate, chain link, free after a trim
+   ``enq_*``              converter      pending_queue  internal descriptor, with the free pool count
+                                                        returned
+   ``reject_*``           converter      completion_mux kind 5 records
+   ``candidate_*``        pending_queue  release_pick   per-QP candidates, answered by the registered
+                                                        grant
+   ``issue_*``            pending_queue  egress,        released operation with its tag
+                                         scoreboard
+   ``rd_next_*``          egress         beat_buffer    beat read, taken unless ``rd_stall``, data two
+                                                        cycles later
+   ``eg_free_*``          egress         beat_buffer    chunk freed after its last beat
+   ``sent_*``             egress         scoreboard     first beat taken at the port
+   ``retire_*``           scoreboard     completion_mux kind 1 and 2 records
+   ====================== ============== ============== ==============================================
+
+The internal descriptor has the egress descriptor's layout, except that the
+tag field of a write carries the write's first chunk. The pending queue
+assigns the tag (the entry number), and egress rebuilds the port descriptor
+with the tag and clears bits 127:125. The converter takes read descriptors
+from the ``read_desc_`` port, and the ack port feeds the scoreboard.
+
+3.3 Store path
+--------------
+
+A beat is registered at the west port and written into the FIFO on the next
+pcie_clk edge, together with its Gray write pointer. The FIFO stores 353 bits
+of a beat (data, byte enables, header and last), of which header bits 63:33
+and 4:2 are never read. On the core side a read starts as soon as the
+synchronised write pointer shows an entry, and the register file's read data
+is itself the stream to region_check. A read that region_check does not take
+is made again at the same address in the next cycle. Region_check runs in
+three stages:
+
+- S1 registers the beat. At the same edge the protection table samples the
+  page, taken straight from the register file's read data.
+- S2 registers the table data, with the byte-enable results. The macro output
+  goes straight into this register, to keep the adder off the macro read
+  path.
+- S3 makes the checks, forms the remote address (base plus offset), and
+  registers the result to the converter. A skid register behind it takes the
+  converter's ready, so that ready reaches no further back than S3.
+
+Each of the 256 entries has a valid flop, cleared by reset, because reset does
+not clear the SRAM. A configuration table write takes the macro's port at the
+edge its command enters S1, after every earlier beat has read the table and
+before any later one, so it costs no cycle. A beat held in S1 reads the table
+again, since the macro output lasts one cycle. Store-level faults are gathered
+over the store, and the kind 3 record leaves after its last beat.
+
+The converter runs in three stages. C1 picks an op and starts the context
+read for its QP from the macro that holds its current copy, C2 registers the
+data and chooses the forwarding, and M makes the merge and close decision,
+updates the working context, writes the beat into the beat buffer and pushes
+descriptors into a four-entry output FIFO towards the pending queue. The beats
+of a store in progress go first. At a store boundary a waiting read
+descriptor goes before the next store's first beat, and idle and shortage
+closes come last.
+
+3.4 Merge, close and trim
+-------------------------
+
+Stores merge into writes as the Rance-RWE interface, section 4.1, defines. The
+rules below are the internal ones that keep that behaviour within the beat
+buffer and the pool, and each answers a failing case of the design review.
+
+- A store's enabled bytes must form one contiguous run, which the PCIe
+  controller ensures by splitting a write with gaps. A store that breaks this
+  is faulted with code 5.
+- A store is appended to its QP's open write only when the write ends on the
+  last lane of a beat and the store starts at lane 0 of the next beat.
+  Otherwise it starts its own write, whose descriptor carries the lane of its
+  first byte. Lanes are kept as stored, so a byte's lane at egress is its
+  local address modulo 32.
+- A store with the fence flag closes the open write of its QP and starts a new
+  write, which carries the fence bit.
+- A read descriptor is taken only at a store boundary, so ``read_desc_ready``
+  is low while a store is in the converter or in region_check. The read
+  closes its QP's open write, which is queued ahead of it.
+- A store starts (its first beat enters M) only with at least 18 free chunks
+  and 2 free pool entries, counting the beats still in C2 and M and the
+  descriptors still in the output FIFO as taken. A store of 128 beats needs
+  at most 17 new chunks (one write closing at 128 beats inside it and one
+  starting after) and two entries. Only the store in flight allocates
+  chunks, so a started store never waits for one. A close that finds the
+  pool empty waits for a retirement, which never depends on the store.
+- When fewer than 18 chunks are free, open writes close at store boundaries,
+  at most one per cycle, until 18 are free again.
+- An idle write closes no earlier than ``idle_timeout`` core cycles after its
+  QP's last store beat. The converter keeps a 17-bit time stamp per QP and
+  visits one QP per cycle, so with no store in progress the close comes no
+  later than ``idle_timeout`` + NUM_QP + 6 cycles after that beat.
+- A write that closes inside a store is held in the converter until the
+  store's last beat has passed the region check, and only then takes its
+  pool entry.
+- A faulted store is trimmed from its open write, which keeps the bytes of
+  earlier accepted stores. A write that closed inside the faulted store is
+  trimmed back to its bytes before that store and queued, or dropped with no
+  record if it held none. Its chunks beyond the trim point are freed.
+- A store cut off by a pcie_clk reset arrives at the converter as a cut token
+  and is trimmed in the same way, without a completion.
+
+A write starts in a fresh chunk, and beat k of a write lies at beat k mod 8 of
+chunk k / 8 of its chain. M can push two descriptors in one cycle (a closing
+write and a read, for example) into the four-entry output FIFO, which passes
+one per cycle to the pending queue. M completes only when the FIFO has room
+for two, and otherwise C2 and M hold and C2 reads its context again.
+
+The QP context is 256 bits per QP: the start page, beat address and lane, the
+byte length, the beat count, the remote address of the first byte, the rkey,
+the first and current chunk, the fence bit, and the length before the current
+store, which a trim needs. Whether a QP has an open write is held in a flop
+per QP, not in the context, because reset does not clear the macros and the
+idle and shortage closes must find open writes without a read. A working
+register holds the context of the QP of the last op. On a switch of QP, the
+working context is written back into the macro that the read in that cycle
+leaves free, and the QP's location flop is updated. An op at M whose QP
+matches the working register uses it, and one that matches either of the last
+two write-backs, which its C1 read could not yet see, uses that write-back
+register.
+
+3.5 Release and retirement
+--------------------------
+
+A closed write's descriptor takes the lowest free pool entry, whose number is
+the operation's tag until it retires, and joins its QP's list behind every
+earlier operation. A retired entry can be taken again from the next cycle.
+The newest descriptors are held in a 16-entry staging buffer in flops and are
+released from there. When staging is full, the incoming descriptor is
+written into the pending queue SRAM instead. A release of a spilled entry
+reads the SRAM with priority, and the enqueue stalls (``enq_ready`` low) in
+that cycle.
+
+Each QP has a registered eligibility bit, set when it has an unreleased
+operation and, if that operation is fenced, when its release pointer equals
+its head (every earlier operation has retired). The register also keeps a
+bit that says the operation is a read. The pick is a round-robin over NUM_QP
+QPs, from registered eligibility to registered grant in one cycle, with two
+terms ahead of the priority tree:
+
+- The QP granted in one cycle is masked from the next pick, because its
+  eligibility register shows its next entry only one cycle later.
+- Read requests are dropped from the pick while the credit count register
+  shows all 16 credits in use. That register includes the grant of the
+  previous cycle, so a read granted in one cycle counts against the credits
+  from that cycle. A credit term in each QP's eligibility register alone is
+  not enough, because another QP's register was sampled before the grant.
+
+A read's credit returns with its ack, from the next cycle. A grant is made
+only while the grant register, the descriptor stage and the egress slots
+together hold fewer operations than egress has slots, so egress
+back-pressure stops the pick. A staged descriptor is handed to egress one
+edge after its grant and a spilled one two edges after. The pick makes no
+grant in the cycle after granting a spilled entry, so two hand-overs never
+meet. Order within a QP holds, because the grant mask keeps two grants of one
+QP at least two edges apart.
+
+Two bypasses keep the lists whole when an append meets the tail:
+
+- When the granted entry is its QP's tail and the QP appends in the same
+  cycle, the new release pointer is the appended entry.
+- When the retiring entry is its QP's tail and the QP appends in the same
+  cycle, the new head is the appended entry, with its head-done bit clear.
+  The append's write of the freed entry's next pointer is not relied on.
+
+At release, the operation's 32-bit tag record (QP, type, length) is written
+into the completion-tag bank that the retirement read leaves free, and a flop
+per tag records the bank. Done bits are cleared at allocation and set by
+acks. An ack acts only through the tag's outstanding bit, never through a tag
+match alone: an ack for a tag that is not outstanding (queued and not yet
+sent, done, or retiring in that cycle) sets no done bit, returns no credit
+and is counted in ``stale_acks``. Each QP's head-done bit is kept current as
+acks arrive and as its head moves, and when the head retires it is reloaded
+from the next entry with a same-cycle ack bypassed. The retirement pick
+therefore needs no 256-way select per QP. One retirement leaves per cycle,
+picked round-robin among QPs whose head is done.
+
+3.6 Latency budget
+------------------
+
+The bound is at most 20 core_clk cycles, without contention, from the
+handshake of the last beat of a store that closes an RDMA write to the
+handshake of that write's first egress beat. The budget below counts a
+one-beat store that closes its write, edge by edge. Every macro read takes
+two cycles from the cycle its address is computed: the macro samples the
+address at the next edge, and its data is registered one edge later.
+
+.. table:: Cycle budget of the store to egress bound
+
+   ======================================================================= =======
+   Step                                                                    Cycles
+   ======================================================================= =======
+   Beat registered at the port, written into the FIFO with its Gray write      1.1
+   pointer (one pcie_clk cycle)
+   Write pointer through the two-flop synchroniser, at worst phase             2
+   FIFO read started, register file samples the read address                   1
+   S1: beat registered, protection table samples the page                      1
+   S2: table data registered                                                   1
+   S3: checks and remote address registered                                    1
+   C1, C2: QP context read, data registered                                    2
+   M: merge and close decision, descriptor into the output FIFO                1
+   Enqueue: entry, list pointers and staging slot written                      1
+   Eligibility register set                                                    1
+   Pick, registered grant                                                      1
+   Staged descriptor written into an egress slot                               1
+   Beat request registered                                                     1
+   Beat buffer read (two cycles) and egress entry register                     3
+   First beat transfers at the port                                            1
+   Total                                                                      19.1
+   ======================================================================= =======
+
+The synchroniser's first flop samples the new pointer at most one core_clk
+cycle after it changes, and the second flop one cycle later. The margin is
+0.9 cycles, and the testbench, which counts whole core_clk edges between the
+two handshakes, can print 20 at the worst phase. No stage may be added on
+this path. In particular a staged descriptor must not be delayed to match
+the SRAM's two-cycle read. The QP context read starts only after the region
+gives the QP, and a context swap after a change of QP is inside that read.
+Units behind coarse clock gates are woken from the status of the stage ahead
+of them (section 10.2), so waking adds no cycle.
+
+3.7 Cases the interface leaves open
+-----------------------------------
+
+The cases below are not decided by the Rance-RWE interface alone. The design
+decides them as the table gives, and the testbench checks them the same way.
+
+.. table:: Decided cases
+
+   ====================================== ==================================================
+   Case                                   Decision
+   ====================================== ==================================================
+   store appended to a write near 128     A store's length is not known at its first beat,
+   beats                                  so an open write (always below 128 beats) takes
+                                          the store when the other merge rules allow it,
+                                          and closes inside it at 128 beats.
+   fence of the write begun after a       Clear. A fenced store never appends, so it is
+   128-beat split                         never split.
+   store that faults on its first beat    No write changes.
+   store that faults on a later beat      An open write that the store closed at its first
+                                          beat, because the store could not be appended,
+                                          stays closed and queued. An open write that took
+                                          the store stays open without its bytes, and a
+                                          later contiguous store is appended to it.
+   length and start of a faulted store    The length counts every enabled byte of every
+                                          beat, beats after the failing one included. The
+                                          start is the local address of the first enabled
+                                          byte.
+   store cut off by a pcie_clk reset      Trimmed like a faulted store, with no record and
+                                          no count in ``faults``.
+   table write between two stores of one  Every beat is checked against the entry current
+   open write                             at that beat, but a write keeps the remote
+                                          address and rkey of its first store. Software
+                                          that moves a region's base or rkey must first
+                                          close the writes of that region (a store with
+                                          the close flag).
+   several checks fail                    Within one beat the lowest fault code wins.
+                                          Across beats the first failing beat's code wins.
+   configuration store with a function    Every other command of the store acts as it
+   of 4 to 7                              passes. The store faults with code 8, and its
+                                          kind 3 record leaves after the last beat, with
+                                          QP 0, the first beat's address at lane 0 as
+                                          start address, and 32 bytes per beat as length.
+   type field of a read descriptor        Set to 2 (RDMA read) whatever was received.
+   reuse of a tag                         A tag can go to a new operation as soon as the
+                                          old one retires, before the old completion
+                                          record has left the completion port.
+   read offered around a store            ``read_desc_ready`` is low from the cycle after
+                                          a store's first beat enters S1 until one cycle
+                                          after its last beat leaves region_check. A read
+                                          offered before that is taken ahead of the store.
+   ====================================== ==================================================
+
+4 Memories
+==========
+
+Every macro is single-ported, apart from the FIFO register files, which have
+one write port on pcie_clk and one read port on core_clk. The table below
+gives each memory's organisation and how its unit stays within one access per
+port per cycle.
+
+.. table:: Memories
+
+   ================== ===================== ======================== ==============================================
+   Memory             Macros                Organisation             Accesses per cycle
+   ================== ===================== ======================== ==============================================
+   Ingress FIFO       6 x fakeregfile_64x64 64 x 384 bits, 353       one write on pcie_clk, one read on core_clk
+                                            stored
+   Protection table   1 x fakeram_256x128   256 regions x 128 bits   one read per beat at S1, or a
+                                                                     configuration write in its place
+   QP context         2 x fakeram7_64x256   256 bits per QP, a slot  the new QP's copy is read from its macro
+                                            for every QP in each     while the old QP's context is written into
+                                            macro, a location flop   the other
+                                            per QP
+   Beat buffer        8 x fakeram_256x64    two banks of 256 x 256   one read, known a cycle ahead and with
+                                            bits, 64 chunks of 8     priority, and one write into the other bank
+                                            beats
+   Pending queue      2 x fakeram_256x64    256 x 128 bits, entry    written only when staging is full and the
+                                            number equals tag        port is free, and read with priority for
+                                                                     the release of a spilled entry
+   Completion tags    2 x fakeram7_256x32   32-bit record per tag,   the record is written at release into the
+                                            a slot in each bank      bank that the retirement read leaves free
+   ================== ===================== ======================== ==============================================
+
+In the beat buffer, beats 2j and 2j+1 of chunk c share row 4c + j, one in each
+bank. The first beat of a pair goes to the bank that the read in that cycle
+leaves free, the second to the other bank, and a flop per pair (256 flops)
+records the bank of the first. A four-beat skid buffer holds a beat that
+collides with a read. It drains in the core cycles that the slower ingress
+leaves free, which are at least 1 - 1000/1060 = 5.7% of them. A read of a beat
+still in the skid buffer raises ``rd_stall`` for that cycle, and egress
+retries. The chunk free list and the next-chunk chains (64 x 6 bits) are
+flops.
+
+The fakeram views are typical only, so every path into or out of a macro
+carries a 10% derate, and every figure that rests on them is an estimate.
+Every macro input needs 50 ps of hold at every corner, so about five hold
+buffers per input pin must fit in front of each macro's pin edge.
+
+5 Sizing
+========
+
+The sizing parameter is ``NUM_QP``, 64 planned and 48 to 96 accepted. It sets
+the per-QP state in flops (list head, tail, release and retire pointers, the
+head entry's type and fence bits, the head-done bit, the eligibility bit, the
+open-write bit, the context location bit and the idle timer) and the width of
+the pick. The pool of 256 entries and tags, with next pointers and done bits
+in flops, is shared, so one busy QP can use every entry.
+
+At NUM_QP above 64 the QP context takes four macros, two deep and two copies
+wide, and the block has 23 macros. After the first synthesis the cells are
+counted, and NUM_QP is set within its range to come nearest 50,000 placed
+cells. The cell ceiling is 100,000. The outline is fixed from that netlist
+(section 9.1), and the pick must still close in one cycle at the NUM_QP
+chosen (section 7).
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The modes and their clocks are given in the table below. Hold uncertainty is
+8 ps on every clock. Derates are 5% early and late on cells and nets, and 10%
+on the macros.
+
+.. table:: Modes
+
+   ====== =============================== =============================== ===============
+   Mode   core_clk                        pcie_clk                        Case analysis
+   ====== =============================== =============================== ===============
+   func   943.396 ps, setup uncertainty   1000 ps, setup uncertainty      scan_en = 0
+          28 ps                           30 ps
+   shift  10 ns                           10 ns                           scan_en = 1
+   ====== =============================== =============================== ===============
+
+The two clocks are asynchronous and are timed apart. The crossings are the
+FIFO's Gray pointers (7 bits each way), the reset state of each domain, and
+the idle status used for gating, each through a ``sync_2ff`` wrapper. Every
+crossing is bounded by set_max_delay of one core_clk period with
+``-ignore_clock_latency``, so that the bits of a Gray pointer change within
+one destination cycle of each other, and its hold check is false.
+
+6.2 Resets
+----------
+
+Each domain has its own asynchronous reset, asserted at once and released
+through a reset synchroniser of its own clock. Logic uses synchronous resets
+from the synchronised signal, because no ASAP7 scan flop has an asynchronous
+reset. The synchronised reset is held for at least three cycles and is ORed
+into every clock gate enable, so that gated registers see it. Three internal
+resets come from clock_reset:
+
+- ``core_rst`` from ``core_rst_n`` alone.
+- ``pcie_rst``, asserted while ``pcie_rst_n`` or ``core_rst_n`` is low, so that
+  ``ingress_ready`` drops at once on a core reset.
+- ``fifo_core_rst``, on the FIFO's read side, asserted while either reset is
+  low and released on core_clk. It empties the read side and resets no other
+  core logic.
+
+What a reset of one domain alone does is given in the table below. No port
+accepts a transfer while the logic behind it is in reset, and a port may
+accept in the first cycle after its domain leaves reset.
+
+.. table:: Resets of one domain
+
+   =============== ============================================== ==============================================
+   Reset           pcie_clk domain                                core_clk domain
+   =============== ============================================== ==============================================
+   pcie_rst_n low  Port register and FIFO write side cleared.     FIFO read side emptied. A store half read
+                   ``ingress_ready`` low.                         becomes a cut token and is trimmed without a
+                                                                  completion. Held writes go on to egress.
+   core_rst_n low  Reset through ``pcie_rst``, so                 Open writes, pool, tags, credits and counters
+                   ``ingress_ready`` falls at once.               cleared, registers restored, protection
+                                                                  entries marked invalid. Every ready output
+                                                                  and every valid output low.
+   Release         Three pcie_clk cycles after both resets are    Three core_clk cycles after ``core_rst_n``
+                   high.                                          rises.
+   =============== ============================================== ==============================================
+
+Reset does not clear any SRAM. Every state read from one is guarded by flops
+that reset clears: the protection valid flops, the QP open flags, the pool
+free list, and the done bits, which are also cleared at allocation.
+
+An ack for an operation from before a core reset is dropped and counted in
+``stale_acks`` only if it arrives before any tag is outstanding again. Later,
+the block cannot tell it from the ack of the new operation that holds the
+tag, and would retire that operation early (section 13). The transport and
+send engines must therefore share ``core_rst_n`` and discard their pending
+acks with it.
+
+6.3 Scan
+--------
+
+Scan uses 16 chains, each within one clock domain and balanced within it: 14
+on core_clk and 2 on pcie_clk. Flops are swapped to SDFH cells after the
+floorplan and stitched by location after the first global placement. The reset
+synchroniser flops and the first stage of every synchroniser stay off the
+chains, and no chain ends on a synchroniser's first stage. ASAP7's SDFH cells
+have only an inverted output, so a chain inverts at each such flop. Clock
+gates take ``scan_en`` on their test enable, and ``scan_en`` gets its own
+buffer tree.
+
+7 Timing budgets
+================
+
+The budgets below are for the slow corner (SS, 0.63 V, 100 C) and a 300 ps
+clock tree. Clock OCV is the 5% derate, late on the launch side and early on
+the capture side, over about 300 ps of tree that the two do not share. The
+flop figures are SDFHx1 (LVT) from the kit's slow Liberty, and the macro
+clock-to-output is the fakeram figure of 218 ps with its 10% derate.
+
+.. table:: Register-to-register and macro read budgets
+
+   ========================================================= ============ ============
+   Item                                                      Flop launch  Macro launch
+   ========================================================= ============ ============
+   core_clk period                                           943.4 ps     943.4 ps
+   Setup uncertainty                                         -28          -28
+   Skew within core_clk                                      -80          -80
+   Clock OCV, 2 x 5% of 300 ps                               -30          -30
+   Clock-to-output, derated (81 x 1.05, 218 x 1.10)          -85          -240
+   Setup of the capture flop (40 to 80 ps slews)             -35          -35
+   Left for logic and wire, derated                          685.4        530.4
+   Left at library delay (divided by 1.05)                   653          505
+   ========================================================= ============ ============
+
+A register-to-register path therefore has about 650 ps of logic and wire, and
+a path after a macro read about 505 ps. The one-cycle pick over 64 to 96 QPs
+is a rotating priority tree of about 14 gate levels, and the credit term ahead
+of it (section 3.5) adds about two more. That reaches the limit of 16 levels,
+so the pick is the first path to check after each synthesis. The check at S3
+(an add and a bounds compare) starts from the S2 register, not from the macro.
+The FIFO's read data goes straight to the protection table's address. That
+path runs from macro to macro, and with the table's 50 ps address setup
+derated to 55 ps it leaves about 485 ps for the page select and the wire from
+the west band to the table. SLVT cells are limited to 35% of cells, flops and
+clock buffers are LVT, and SLVT is left to the paths that need it. Synthesis
+alone sets each cell's threshold voltage, and placement and repair keep it,
+because timing repair during placement otherwise trades the share for slack.
+
+A coarse clock gate sits near the root, so its clock arrives about 260 ps,
+the insertion delay below it, before the clock of the leaf register that
+drives its enable. The enable budget is derived in the table below.
+
+.. table:: Coarse gate enable budget
+
+   ============================================================ ==========
+   Item                                                         ps
+   ============================================================ ==========
+   core_clk period                                              943.4
+   Insertion delay from the gate to the leaf registers          -260
+   Clock-to-output of the enable register, derated              -85
+   ICGx1 enable setup at the slow corner                        -50
+   Setup uncertainty                                            -28
+   Clock OCV                                                    -30
+   Left for the wire to the gate                                490.4
+   ============================================================ ==========
+
+About 490 ps is one register and a wire, so every coarse enable is computed a
+cycle ahead and registered near its gate (section 10.2).
+
+Port budgets leave the internal share given in the table below, from the clock
+at the port register to the pin or the reverse, before clock-to-output or
+setup.
+
+.. table:: Internal share of the port budgets
+
+   ============== ========= ============ ============ ==============
+   Interface      Period    Uncertainty  External     Internal
+   ============== ========= ============ ============ ==============
+   ingress\_      1000 ps   30 ps        450 ps       520 ps
+   read_desc\_    943.4 ps  28 ps        470 ps       445.4 ps
+   egress\_       943.4 ps  28 ps        380 ps       535.4 ps
+   ack\_          943.4 ps  28 ps        380 ps       535.4 ps
+   completion\_   943.4 ps  28 ps        420 ps       495.4 ps
+   ============== ========= ============ ============ ==============
+
+Data, header and descriptor inputs go straight into registers. Data outputs
+leave from registers through at most a small select (egress picks its
+descriptor slot and beat entry), and the ready signals in both directions
+carry logic. Both must fit the internal share. The FIFO and beat buffer 256-bit
+buses are the longest nets, and the floorplan keeps them straight and short.
+
+8 Power
+=======
+
+Idle, with the link up and no traffic, the standard cells must draw at most
+15% of their full-load power, and at least 85% of the flops must sit behind
+clock gates. The clock tree is most of the idle power, so the gating of
+section 10.2 closes every unit's subtree when it has no work.
+
+Power and static IR drop are judged at the typical corner, on the activity of
+the sustained workload run at 1.06 GHz. The macro figures at full rate are
+fixed as in the table below.
+
+.. table:: Macro power for IR
+
+   ====================== ====== ============ =========
+   Macro                  Count  Per macro    Total
+   ====================== ====== ============ =========
+   fakeram_256x64         10     3 mW         30 mW
+   fakeram_256x128        1      5 mW         5 mW
+   fakeram7_64x256        2      5 mW         10 mW
+   fakeregfile_64x64      6      2 mW         12 mW
+   fakeram7_256x32        2      2 mW         4 mW
+   Total                  21                  61 mW
+   ====================== ====== ============ =========
+
+The static drop limit is 3% per rail.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle, wider than tall, with cells and macros filling
+54% of the core at the floorplan. The macro area, from the sizes in the kit's
+LEFs, is given in the table below.
+
+.. table:: Macro area
+
+   ====================== ====== ================ ============ ============
+   Macro                  Count  Size (um)        Each (um2)   Total (um2)
+   ====================== ====== ================ ============ ============
+   fakeram_256x64         10     16.72 x 42       702.2        7,022.4
+   fakeram_256x128        1      16.72 x 84       1,404.5      1,404.5
+   fakeram7_64x256        2      33.25 x 46.8     1,556.1      3,112.2
+   fakeregfile_64x64      6      8.36 x 28        234.1        1,404.5
+   fakeram7_256x32        2      8.36 x 42        351.1        702.2
+   Total                  21                                   13,645.8
+   ====================== ====== ================ ============ ============
+
+The core area is (13,645.8 + cell area) / 0.54, its width is the square root
+of twice that area, and its height is half the width. With the estimate of
+6,500 um2 of cells this gives 37,307 um2 and a core of 273.2 x 136.6 um. The
+outline is fixed from the cell area of the first synthesized netlist. At
+NUM_QP above 64 the macro area is 16,758.0 um2.
+
+9.2 Regions
+-----------
+
+Data flows west to east along the south half, and control runs along the
+north half. The regions are given in the table below.
+
+.. table:: Regions
+
+   ========================= ============================================================
+   Region                    Content
+   ========================= ============================================================
+   west band                 ingress FIFO, six register files in two columns of three,
+                             pin edges facing one shared channel that holds the port
+                             register and the write and read logic
+   south-west, east of the   protection table, pin edge facing east to region_check,
+   FIFO                      which sits between it and the beat buffer
+   south band, from about    beat buffer, eight macros in one row as four mirrored pairs
+   x = 95 um to the east     whose pin edges face a channel, written from the west and
+   edge                      read toward the east
+   north band, centre        QP context macros over the converter
+   north band, centre-east   pending queue macros under the read descriptor pins
+   north-east                completion tag macros beside the completion pins
+   east band, above the end  egress output registers and ack decode
+   of the beat buffer row
+   centre                    release_pick and scoreboard logic
+   ========================= ============================================================
+
+The beat buffer row holds 8 x 16.72 = 133.8 um of macros and four pin
+channels of 11 um, 177.8 um in all, which fits between x = 95 um and the east
+edge of a 273 um core. Its read bus is budgeted at 178 um. The FIFO takes
+2 x 8.36 um of macros and a 20 um channel at the west edge, and the
+protection table and region_check fill the rest of the south band up to the
+beat buffer. The south band is 42 um tall and the north band macros 46.8 um,
+which leaves about 48 um of the 136.6 um core height between them for logic.
+
+Macros stand flush with the core edge where they touch it, in R0 or MY only,
+with halos, and with soft blockages in channels narrower than 10 um. Every
+macro pin lies on the macro's left edge on M4, so a pair faces its pins by
+placing its left macro in MY. The macros block M1 to M4, and buses cross them
+on M5 to M7.
+
+9.3 Pins and power grid
+-----------------------
+
+The pins are placed by script in a fixed order along each edge, grouped by
+interface. The pin count per edge is given in the table below.
+
+.. table:: Pins per edge
+
+   ====== ======================================================== =====
+   Edge   Interfaces                                               Pins
+   ====== ======================================================== =====
+   west   ingress                                                  355
+   east   egress, ack                                              454
+   north  read descriptors, completions                            260
+   south  clocks, resets, scan                                     37
+   ====== ======================================================== =====
+
+Pins on the west and east edges lie on M6, and pins on the north and south
+edges on M5, so that they can stand in front of a macro and cross it. The
+busiest edge, the east, needs one pin every 0.30 um of its 136.6 um, which is
+more than four M6 tracks. The south pins lie between the protection table
+and the beat buffer, with ``pcie_rst_n`` and ``pcie_clk`` at their west end and
+``core_clk`` and ``core_rst_n`` at their east end. The order of every edge is
+given in the Rance-RWE integration notes, section 4.
+
+The grid has M1 and M2 rails under the rows and straps on M5 to M9, with the
+block's supply pins on M9. Over each macro, dense M5 straps cross its M4
+supply stripes and join the M6 straps above. The register files of a FIFO
+column are stacked two halos apart (a 30.192 um pitch for a 28 um macro),
+because abutted macro grids lose the straps over their shared halo and leave
+outer stripes without vias.
+
+10 Clocking
+===========
+
+10.1 Trees
+----------
+
+``core_clk`` enters at the south edge and drives a root buffer. An ungated
+branch feeds the synchronisers, the reset synchronisers, the gate enable
+registers, the FIFO read side and completion_mux. The coarse gates sit near
+the root and each drives its units' subtree, and fine gates at the leaves
+drive register banks. The
+tree is built for about 300 ps of insertion with 80 ps of skew at the
+registers. The macros' clock pins are hung on the register tree after it is
+built, so that they are balanced with their flops and not on a tree of their
+own. ``pcie_clk`` has a small tree of its own in the west band.
+
+10.2 Clock gates
+----------------
+
+Every gate is an ICG cell behind the ``clock_gate`` wrapper, with ``scan_en``
+on its test enable. The five coarse gates sit in clock_reset, near the root.
+Each is driven by an enable register that takes the gate's request ORed with
+``core_rst``, so a request in one cycle gives a gated edge at the end of the
+next. The requests are built from registered status only, as the table below
+gives.
+
+.. table:: Coarse gates
+
+   ========== ================================== =================================================
+   Gate       Units                              Request
+   ========== ================================== =================================================
+   check      region_check, config_regs          FIFO read side, region_check or config_regs busy
+   convert    converter                          converter or region_check busy, or
+                                                 ``read_desc_valid``
+   buffer     beat_buffer                        beat_buffer busy, a converter beat in flight, or
+                                                 a beat request from egress
+   egress     egress                             egress busy, or a release due (``issue_soon``)
+   ordering   pending_queue, release_pick,       any of them or the converter busy, or
+              scoreboard                         ``ack_valid``
+   ========== ================================== =================================================
+
+A unit is woken by the status of the stage ahead of it, so its gate is open
+by the time work reaches it. A ready that a unit gives to a unit on another
+gated clock is ANDed with its own gate's enable register (``clock_on``), so
+nothing is handed over on an edge that the unit does not see. The FIFO read
+side, completion_mux and the synchronisers run on the ungated branch, and the
+pcie_clk port register has a fine gate of its own.
+
+Fine gates at the leaves drive register banks (descriptor slots, beat
+entries, the S1 data register) from the bank's load enable, computed in the
+cycle before the edge. A coarse gate's clock arrives a full insertion delay
+before the leaf registers, which leaves about 490 ps for its enable, as
+section 7 derives, so the enable is one register and a wire.
+
+11 Throughput and latency figures
+=================================
+
+The testbench prints one FIGURE line per goal, each from its own run, and no
+other run prints it. A throughput figure is the number of handshakes divided
+by the cycles from the first counted handshake to the last, both included,
+over a window in which the run keeps work waiting. The figures are defined in
+the table below.
+
+.. table:: Bench figures
+
+   ========================== ====== ========= =======================================================
+   Figure                     Goal   Clock     Run and window
+   ========================== ====== ========= =======================================================
+   ingress_beats_per_cycle    >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
+                                               QPs with ingress_valid held high, reads mixed in, and
+                                               acks returned after 4 to 60 cycles. Ingress beats
+                                               from the first handshake to the last of 6,000.
+   egress_beats_per_cycle     >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
+                                               egress_ready is low, until ingress stops, then
+                                               egress_ready is held high. Egress beats from the
+                                               first handshake over a window 80 beats shorter than
+                                               the backlog.
+   releases_per_cycle         >= 1.0 core_clk  ``test=release_rate``. One-beat writes and reads are
+                                               queued on many QPs while egress_ready is low, and
+                                               acks return after 1 to 3 cycles so that credits stay
+                                               free. Handshakes with egress_first, from the first
+                                               over all but 8 of the queued operations.
+   retirements_per_cycle      >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
+                                               released while acks are held, then acks return in
+                                               order, one per cycle, while new writes go on being
+                                               released. Kind 1 records from the first to the 240th.
+   close_to_egress_cycles     <= 20  core_clk  ``test=latency``. One-beat stores with the close
+                                               flag, each sent to an idle block with every gate
+                                               closed, and egress_ready high. The largest count of
+                                               core_clk cycles from a store's last ingress
+                                               handshake to its write's first egress handshake.
+   ========================== ====== ========= =======================================================
+
+The ingress port carries at most 256 bits at 1.0 GHz, 256 Gb/s, so it cannot
+reach the 271 Gb/s of one beat per core_clk cycle. Egress fed only by ingress
+is therefore at most 1000/1060 = 0.943 beats per core_clk cycle, and the
+egress, release and retirement figures are counted over windows in which work
+is already waiting. The workload run also gives the activity for power, over
+its loaded window for full load and a 3,000-cycle window after it drains for
+idle.
+
+12 Kit update
+=============
+
+After base sign-off the kit changes as given in the table below. Both changes
+are applied by script to a run-time copy of the kit, outside the repository.
+
+.. table:: Kit update
+
+   ====================== ============================================================
+   Change                 Extent
+   ====================== ============================================================
+   Banned cells           every 0.33x-drive cell (30 types, ``*xp33``), every SLVT
+                          flop, and the majority cells (MAJIxp5, MAJx2, MAJx3)
+   Wire capacitance       up 10% on M1 to M4 and 6% on M5 to M7
+   ====================== ============================================================
+
+The exit is met when no banned instance remains, every target is met, and the
+instances resized or swapped beyond the banned ones stay under 5% of the
+total. The base design is built with the kit as it stands. The frozen
+design's RTL and scripts stay as they are, so that make rebuilds its
+database, and the ECO is a script on the routed base database, with its own
+sign-off configuration under the same limits.
+
+Only INV, NAND2, AOI21, OAI21, AOI22 and OAI22 have a 0.5x or 0.67x cell of
+the same width, and SLVT flops have LVT flops of the same footprint. The other
+0.33x cells and every majority cell are remapped to an allowed cell or pair
+of cells, which are wider. The ECO therefore runs in the steps below.
+
+1. Count the banned instances by type (also done on the first netlist).
+2. Swap in place where the footprint is the same.
+3. Remap the rest to allowed cells, place them incrementally and legalise
+   locally.
+4. Extract with the raised capacitance and repair timing.
+5. Route incrementally, then count the instances changed beyond the banned
+   ones against 5% of the total.
+
+The 54% starting utilisation leaves whitespace for the wider cells. The base
+design closes with setup margin on the macro buses, where the added
+capacitance lands. A trial of the ECO script runs on a routed base database
+before base sign-off, to measure the other changes against the 5% limit.
+
+13 Protocol models
+==================
+
+13.1 Models and results
+-----------------------
+
+The per-QP ordering rules (fences, credits, tags and in-order retirement)
+were model-checked in Murphi before the pending_queue, release_pick and
+scoreboard RTL was written. ``make model`` runs both models outside CI and
+fails on an error, a deadlock, a missing verdict or a run past 300 s. It also
+checks that one faulty variant of each model gives its counterexample. The
+models and the results of one such run are given in the table below.
+
+.. table:: Models
+
+   ================== ========================================= ======= ========== =========== =============
+   Model              Size                                      State   States     Time        Result
+   ================== ========================================= ======= ========== =========== =============
+   ordering_messages  2 QPs, 3 tags, 1 read credit, egress      113 bit 562,358    37 to 39 s  no error
+                      queue of 2, ack and completion ports of 1
+   release_pipeline   2 QPs, 3 entries, 1 read credit, staging  135 bit 391,404    209 s       no error
+                      of 2, 2 egress slots
+   ================== ========================================= ======= ========== =========== =============
+
+The message model lets each unit act on its messages in any order, with
+atomic handlers, and a message that the receiving state does not expect is an
+error. Its QPs and tags are symmetric, a core reset can fire in any state,
+and the transport can send an ack for any tag that is not outstanding. The
+pipeline model is cycle by cycle. One rule reads only the registers of the
+previous cycle and writes all of them, over the tables of section 3.5 with
+only the stalls and bypasses stated there. Both check that every tag or
+entry is in exactly one place, release and retirement in queue order, fences,
+credits, and that every queue can drain from every state.
+
+The pipeline model's run of 209 s leaves about 90 s under the 300 s limit,
+and a loaded machine can bring it close to the limit.
+
+13.2 Findings
+-------------
+
+Each counterexample below was found with one rule or assumption of the
+sections named taken out or changed, and that rule is now part of the
+design. The table gives the test that
+repeats each case on the block.
+
+.. table:: Counterexamples and tests
+
+   ============================ ============================================ =======================================
+   Rule                         Failing case                                 Test
+   ============================ ============================================ =======================================
+   stale ack only before any    A read on tag 2 is in flight at a core       ``test=core_reset``: a stale ack in
+   tag is outstanding again     reset. A new write takes tag 2 and is sent,  the first cycle after the reset. The
+   (section 6.2)                and the old ack then marks it done.          late ack itself cannot be tested,
+                                                                             because the block cannot see it.
+   grant mask                   QP 0 is granted twice for one write, or a    ``test=ordering``: back-to-back grants
+                                fenced write appended in the grant cycle is  on one QP, the second fenced.
+                                released while the first is in flight.
+   credit term in the pick      Reads on QPs 0 and 1 with one credit free.   ``test=ordering``: reads on QPs 40 and
+                                Both eligibility registers see the credit,   41 with 15 reads out. The cycle
+                                and both are granted in consecutive cycles.  alignment is not forced.
+   release pointer bypass       The tail entry is granted while its QP       No directed test yet.
+                                appends. The appended entry is never
+                                released and the QP hangs.
+   head bypass                  The tail entry retires while its QP          No directed test yet.
+                                appends. The appended entry is lost with
+                                its tag.
+   ack through the outstanding  An ack for a queued read returns a credit,   No directed test yet (an ack for a
+   bit only                     or an ack missed in the head-done reload     queued read, and an ack for the next
+                                leaves the head-done bit wrong.              entry as its QP's head retires).
+   ============================ ============================================ =======================================
+
+The first case shows that the rule of the Rance-RWE interface, section 6,
+that an ack for a tag from before a core reset is dropped and counted, holds
+only while that tag is not outstanding again. Only the shared reset makes it
+hold. The alternative, a reset epoch bit carried in the descriptor and echoed
+in the ack, would change the transport interface and is not taken.
+
+13.3 Decisions and limits
+-------------------------
+
+Section 3.5 states the decisions that were taken in the pipeline model: the
+spill rule and the enqueue stall, the lowest free entry taken first, egress
+back-pressure counted in slots from the grant, reuse of an entry from the cycle after it
+retires, and the fence condition (release pointer equal to head). In the model
+an entry appended to an empty QP is eligible one edge after its enqueue and
+granted at the next, as section 3.6 counts. The model handed staged and
+spilled descriptors over with the same latency. The different latencies of
+section 3.5, the pause in the pick after a spilled grant, and the order of a
+staged descriptor behind a spilled one of the same QP were therefore not
+modelled.
+
+The models leave out the following:
+
+- Starvation of one QP under continuous traffic on another, and retirement
+  of one operation under fairness alone. Draining is checked as a state from
+  which some input sequence empties every queue.
+- The round-robin order, which only the pipeline model has.
+- A busy completion port in the pipeline model, which was cut to bring the
+  run under five minutes. Retirement is still one per cycle.
+- Ack status, completion record contents, the completion-tag banks, the
+  converter's close rules, the QP context forwarding and the beat buffer. No
+  model covers the context forwarding of section 3.4, so its only test is the
+  testbench.
+- Sizes above 2 QPs, 3 entries and one credit. The message model with 3 tags
+  and no symmetry took 26 minutes and was cut down to the size above.
+
+14 Verification
+===============
+
+The self-checking testbench is written from this specification and the
+Rance-RWE interface by someone other than the RTL's author, against a
+reference model. Each failing case of the design review has a run or test,
+named in the Rance-RWE design review. The project's own checks cover what the
+sign-off command does not measure: the SLVT share, skew within core_clk,
+utilisation, the clock-gated flop share and idle power, the pin sides and
+floorplan rules, a scan shift simulation through every chain, and a
+four-state simulation in which no control output is unknown after reset.
