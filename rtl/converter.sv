@@ -1,0 +1,970 @@
+// ----------------------------------------------------------------------------
+// converter.sv    Merges stores into RDMA writes per queue pair
+// ----------------------------------------------------------------------------
+
+module converter
+  import rwe_pkg::*;
+#(
+  parameter int NUM_QP = 64
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                clock_on,
+
+  // Checked beats
+  input  logic                chk_valid,
+  output logic                chk_ready,
+  input  logic                chk_cut,
+  input  logic                chk_first,
+  input  logic                chk_last,
+  input  logic [DATA_W-1:0]   chk_data,
+  input  logic [LANE_W-1:0]   chk_lane_start,
+  input  logic [LANE_W-1:0]   chk_lane_end,
+  input  logic [5:0]          chk_bytes,
+  input  logic [QP_W-1:0]     chk_qp,
+  input  logic [RADDR_W-1:0]  chk_raddr,
+  input  logic [RKEY_W-1:0]   chk_rkey,
+  input  logic [PAGE_W-1:0]   chk_page,
+  input  logic [OFFSET_W-1:0] chk_offset,
+  input  logic                chk_close,
+  input  logic                chk_fence,
+  input  logic [3:0]          chk_fault,
+  input  logic                rc_mid_store,
+
+  // Read descriptors
+  input  logic                read_desc_valid,
+  output logic                read_desc_ready,
+  input  logic [DESC_W-1:0]   read_desc_data,
+
+  // Pending queue
+  output logic                enq_valid,
+  input  logic                enq_ready,
+  output logic [DESC_W-1:0]   enq_desc,
+  input  logic [8:0]          pool_free,
+
+  // Rejected reads
+  output logic                reject_valid,
+  input  logic                reject_ready,
+  output logic [RECORD_W-1:0] reject_record,
+
+  // Beat buffer
+  output logic                bb_wr_valid,
+  input  logic                bb_wr_ready,
+  output logic [CHUNK_W-1:0]  bb_wr_chunk,
+  output logic [BEAT_W-1:0]   bb_wr_beat,
+  output logic [DATA_W-1:0]   bb_wr_data,
+  output logic                chunk_alloc,
+  input  logic [CHUNK_W-1:0]  chunk_alloc_id,
+  input  logic                chunk_alloc_ok,
+  input  logic [6:0]          chunk_free_count,
+  output logic                chunk_link_valid,
+  output logic [CHUNK_W-1:0]  chunk_link_from,
+  output logic [CHUNK_W-1:0]  chunk_link_to,
+  output logic                conv_free_valid,
+  output logic [CHUNKS-1:0]   conv_free_mask,
+
+  input  logic [15:0]         idle_timeout,
+  output logic                active,
+  output logic                beat_active
+);
+
+  localparam int GROUPS   = (NUM_QP + 63) / 64;
+  localparam int QP_IDX_W = $clog2(NUM_QP);
+  localparam int GROUP_W  = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int STAMP_W  = 17;
+
+  typedef struct packed {
+    logic                open;
+    logic [7:0]          beats;
+    logic [LEN_W-1:0]    length;
+    logic [LANE_W-1:0]   lane;
+    logic [RADDR_W-1:0]  raddr;
+    logic [RKEY_W-1:0]   rkey;
+    logic                fence;
+    logic [CHUNK_W-1:0]  first_chunk;
+    logic [CHUNK_W-1:0]  cur_chunk;
+    logic [PAGE_W-1:0]   page;
+    logic [OFFSET_W:0]   next_offset;
+    logic                end_full;
+  } context_t;
+
+  localparam int CTX_W = $bits(context_t);
+
+  typedef enum logic [1:0] {
+    OP_BEAT  = 2'd0,
+    OP_TRIM  = 2'd1,
+    OP_READ  = 2'd2,
+    OP_CLOSE = 2'd3
+  } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t            kind;
+    logic [QP_W-1:0]     qp;
+    logic                first;
+    logic                last;
+    logic                close;
+    logic                fence;
+    logic [LANE_W-1:0]   lane_start;
+    logic                lane_end_full;
+    logic [5:0]          bytes;
+    logic [PAGE_W-1:0]   page;
+    logic [OFFSET_W-1:0] offset;
+    logic [RADDR_W-1:0]  raddr;
+    logic [RKEY_W-1:0]   rkey;
+  } op_t;
+
+  function automatic logic [DESC_W-1:0] make_desc(
+    input logic                fence,
+    input logic [QP_W-1:0]     qp,
+    input logic [CHUNK_W-1:0]  first_chunk,
+    input logic [LEN_W-1:0]    length,
+    input logic [RADDR_W-1:0]  raddr,
+    input logic [RKEY_W-1:0]   rkey,
+    input logic [LANE_W-1:0]   lane
+  );
+    logic [DESC_W-1:0] d;
+    d = '0;
+    d[DESC_TYPE_LSB +: 2]        = TYPE_WRITE;
+    d[DESC_FENCE]                = fence;
+    d[DESC_QP_LSB +: QP_W]       = qp;
+    d[DESC_TAG_LSB +: CHUNK_W]   = first_chunk;
+    d[DESC_LEN_LSB +: LEN_W]     = length;
+    d[DESC_RADDR_LSB +: RADDR_W] = raddr;
+    d[DESC_RKEY_LSB +: RKEY_W]   = rkey;
+    d[DESC_LANE_LSB +: LANE_W]   = lane;
+    return d;
+  endfunction
+
+  function automatic logic [DESC_W-1:0] write_desc(input context_t c, input logic [QP_W-1:0] qp);
+    return make_desc(c.fence, qp, c.first_chunk, c.length, c.raddr, c.rkey, c.lane);
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] group_of(input logic [QP_W-1:0] qp);
+    return (GROUPS > 1) ? qp[6 +: GROUP_W] : '0;
+  endfunction
+
+  function automatic logic [QP_IDX_W-1:0] qp_index(input logic [QP_W-1:0] qp);
+    return qp[QP_IDX_W-1:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Read descriptor buffer
+  // ---------------------------------------------------------------------------
+
+  logic [DESC_W-1:0] rb_entry [2];
+  logic              rb_wr_ptr;
+  logic              rb_rd_ptr;
+  logic [1:0]        rb_count;
+  logic [1:0]        rb_count_next;
+  logic              rb_ready_q;
+  logic              rb_push;
+  logic              rb_pop;
+  logic              rb_valid;
+  logic [DESC_W-1:0] rb_head;
+  logic [QP_W-1:0]   rb_head_qp;
+  logic              rb_reject;
+  logic              reject_take;
+  logic              adm_active;
+  logic              adm_active_next;
+
+  assign read_desc_ready = rb_ready_q & clock_on;
+  assign rb_push         = read_desc_valid & read_desc_ready;
+  assign rb_valid        = rb_count != 2'd0;
+  assign rb_head         = rb_entry[rb_rd_ptr];
+  assign rb_head_qp      = rb_head[DESC_QP_LSB +: QP_W];
+  assign rb_reject       = rb_head_qp >= QP_W'(NUM_QP);
+  assign reject_take     = rb_valid & rb_reject & ~reject_valid;
+  assign rb_count_next   = rb_count + {1'b0, rb_push} - {1'b0, rb_pop};
+
+  for (genvar i = 0; i < 2; i++) begin : g_read_buffer
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((rb_push & rb_wr_ptr == i[0]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [DESC_W-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= read_desc_data;
+    end
+
+    assign rb_entry[i] = entry;
+  end
+
+  // Ready is low while a store is in flight, so a read offered during a long
+  // store waits at the port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rb_wr_ptr  <= 1'b0;
+      rb_rd_ptr  <= 1'b0;
+      rb_count   <= 2'd0;
+      rb_ready_q <= 1'b0;
+    end else begin
+      rb_wr_ptr  <= rb_wr_ptr ^ rb_push;
+      rb_rd_ptr  <= rb_rd_ptr ^ rb_pop;
+      rb_count   <= rb_count_next;
+      rb_ready_q <= rb_count_next != 2'd2 && !rc_mid_store && !adm_active_next;
+    end
+  end
+
+  // Rejected reads
+  logic [QP_W-1:0] reject_qp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reject_valid <= 1'b0;
+    end else if (reject_take) begin
+      reject_valid <= 1'b1;
+    end else if (reject_ready) begin
+      reject_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reject_take) begin
+      reject_qp <= rb_head_qp;
+    end
+  end
+
+  always_comb begin
+    reject_record = '0;
+    reject_record[REC_KIND_LSB +: 4]    = KIND_REJECT;
+    reject_record[REC_QP_LSB +: QP_W]   = reject_qp;
+    reject_record[REC_STATUS_LSB +: 4]  = FAULT_QP;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Op selection (C1) and context read
+  // ---------------------------------------------------------------------------
+
+  logic               advance;
+  logic               m_valid;
+  logic               m_complete;
+  logic               c2_valid;
+  op_t                c2_op;
+  op_t                m_op;
+  logic [QP_W-1:0]    adm_qp;
+  logic               close_valid;
+  logic [QP_IDX_W-1:0] close_qp;
+  logic [2:0]         enq_count;
+  logic               alloc_last;
+
+  logic               chk_faulted;
+  logic               chk_trim;
+  logic               chk_skip;
+  logic               chk_trim_op;
+  logic               chk_next_op;
+  logic               chk_first_op;
+  logic               boundary;
+  logic               read_op;
+  logic               close_op;
+  logic               start_ok;
+  logic [6:0]         chunks_needed;
+  logic               sel_chk;
+  logic               sel_read;
+  logic               sel_close;
+  logic               load;
+  op_t                c1_op;
+  logic [DATA_W-1:0]  c1_payload;
+  logic               c1_loc;
+  logic               c1_open;
+
+  assign advance = ~m_valid | m_complete;
+  assign boundary = ~adm_active & ~rc_mid_store;
+
+  assign chk_faulted  = chk_fault != FAULT_NONE;
+  assign chk_trim     = chk_cut | (chk_faulted & chk_last);
+  assign chk_skip     = chk_valid & ((chk_faulted & ~chk_last & ~chk_cut) | (chk_trim & ~adm_active));
+  assign chk_trim_op  = chk_valid & chk_trim & adm_active;
+  assign chk_next_op  = chk_valid & ~chk_cut & ~chk_faulted & ~chk_first;
+  assign chk_first_op = chk_valid & ~chk_cut & ~chk_faulted & chk_first;
+  assign read_op      = rb_valid & ~rb_reject & boundary;
+  assign close_op     = close_valid & boundary;
+
+  // The free chunk count is one edge old, and each beat still in C2 or M may
+  // take a chunk, so those are counted as taken.
+  assign chunks_needed = 7'(CHUNK_RESERVE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
+  assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
+
+  assign sel_chk   = chk_trim_op | chk_next_op | (chk_first_op & ~read_op & start_ok);
+  assign sel_read  = ~chk_trim_op & ~chk_next_op & read_op;
+  assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & ~(chk_first_op & start_ok) & close_op;
+  assign load      = advance & (sel_chk | sel_read | sel_close);
+
+  assign chk_ready = clock_on & (chk_skip | (advance & sel_chk));
+  assign rb_pop    = (advance & sel_read) | reject_take;
+
+  always_comb begin
+    c1_op               = '0;
+    c1_op.first         = chk_first;
+    c1_op.last          = chk_last;
+    c1_op.close         = chk_close;
+    c1_op.fence         = chk_fence;
+    c1_op.lane_start    = chk_lane_start;
+    c1_op.lane_end_full = chk_lane_end == 5'd31;
+    c1_op.bytes         = chk_bytes;
+    c1_op.page          = chk_page;
+    c1_op.offset        = chk_offset;
+    c1_op.raddr         = chk_raddr;
+    c1_op.rkey          = chk_rkey;
+    if (sel_chk) begin
+      c1_op.kind = chk_trim ? OP_TRIM : OP_BEAT;
+      c1_op.qp   = chk_trim ? adm_qp : chk_qp;
+    end else if (sel_read) begin
+      c1_op.kind = OP_READ;
+      c1_op.qp   = rb_head_qp;
+    end else begin
+      c1_op.kind = OP_CLOSE;
+      c1_op.qp   = QP_W'(close_qp);
+    end
+  end
+
+  assign c1_payload = sel_read ? {{(DATA_W-DESC_W){1'b0}}, rb_head} : chk_data;
+
+  // Store being admitted
+  always_comb begin
+    adm_active_next = adm_active;
+    if (chk_valid && chk_ready) begin
+      if (chk_first_op) begin
+        adm_active_next = ~chk_last;
+      end else if ((chk_next_op && chk_last) || chk_trim_op) begin
+        adm_active_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adm_active <= 1'b0;
+    end else begin
+      adm_active <= adm_active_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chk_valid && chk_ready && chk_first_op) begin
+      adm_qp <= chk_qp;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context macros
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_QP-1:0]  loc;
+  logic [NUM_QP-1:0]  open_flags;
+  logic               working_valid;
+  logic [QP_W-1:0]    working_qp;
+  context_t           working;
+  logic               wb_now;
+  logic               read_active;
+  logic [QP_W-1:0]    read_qp;
+  logic               read_copy;
+  logic               write_active;
+  logic               write_copy;
+  logic               c2_loc;
+  logic [255:0]       context_read [GROUPS][2];
+
+  assign c1_loc  = loc[qp_index(c1_op.qp)];
+  assign c1_open = open_flags[qp_index(c1_op.qp)];
+
+  assign wb_now = m_valid & working_valid & (m_op.qp != working_qp);
+
+  // A switch reads the new QP from the copy that loc names and writes the
+  // old one back into the other copy in the same cycle. A held C2 op reads
+  // again, since the macro output lasts one cycle.
+  always_comb begin
+    if (advance) begin
+      read_active = load & (c1_op.kind != OP_TRIM);
+      read_qp     = c1_op.qp;
+      read_copy   = c1_loc;
+    end else begin
+      read_active = c2_valid & (c2_op.kind != OP_TRIM);
+      read_qp     = c2_op.qp;
+      read_copy   = c2_loc;
+    end
+  end
+
+  assign write_active = advance & wb_now;
+  assign write_copy   = (read_active && group_of(read_qp) == group_of(working_qp)) ? ~read_copy : 1'b0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+      logic macro_read;
+      logic macro_write;
+
+      assign macro_read  = read_active & group_of(read_qp) == GROUP_W'(g) & read_copy == c[0];
+      assign macro_write = write_active & group_of(working_qp) == GROUP_W'(g) & write_copy == c[0];
+
+      sram_64x256 u_context (
+        .clk          (clk),
+        .enable       (macro_read | macro_write),
+        .write_enable (macro_write),
+        .addr         (macro_write ? working_qp[5:0] : read_qp[5:0]),
+        .write_data   ({{(256-CTX_W){1'b0}}, working}),
+        .read_data    (context_read[g][c])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loc <= '0;
+    end else if (write_active) begin
+      loc[qp_index(working_qp)] <= write_copy;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // C2: context read in flight, forwarding chosen
+  // ---------------------------------------------------------------------------
+
+  logic [DATA_W-1:0]  c2_payload;
+  logic               c2_open;
+  logic               c2_clk;
+  logic [QP_W-1:0]    next_working_qp;
+  logic               next_working_valid;
+  logic               c2_sel_work;
+  logic               c2_sel_wb1;
+  logic               c2_sel_wb2;
+  logic               wb1_valid;
+  logic [QP_W-1:0]    wb1_qp;
+  context_t           wb1_ctx;
+  context_t           wb2_ctx;
+  logic [255:0]       c2_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c2_valid <= 1'b0;
+    end else if (advance) begin
+      c2_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && load) begin
+      c2_op   <= c1_op;
+      c2_loc  <= c1_loc;
+      c2_open <= c1_open;
+    end
+  end
+
+  clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      ((advance & load) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
+    c2_payload <= c1_payload;
+  end
+
+  // Writes that the C2 read could not see: the working register, the
+  // write-back at this edge and the one at the edge of the read.
+  assign next_working_qp    = m_valid ? m_op.qp : working_qp;
+  assign next_working_valid = m_valid | working_valid;
+  assign c2_sel_work        = next_working_valid & (c2_op.qp == next_working_qp);
+  assign c2_sel_wb1         = wb_now & (working_qp == c2_op.qp);
+  assign c2_sel_wb2         = wb1_valid & (wb1_qp == c2_op.qp);
+
+  assign c2_read = context_read[group_of(c2_op.qp)][c2_loc];
+
+  // ---------------------------------------------------------------------------
+  // M: merge and close decision
+  // ---------------------------------------------------------------------------
+
+  logic [DATA_W-1:0] m_payload;
+  logic              m_open;
+  logic              m_sel_work;
+  logic              m_sel_wb1;
+  logic              m_sel_wb2;
+  context_t          m_memory;
+  logic              m_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_valid <= 1'b0;
+    end else if (advance) begin
+      m_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && c2_valid) begin
+      m_op       <= c2_op;
+      m_open     <= c2_open;
+      m_sel_work <= c2_sel_work;
+      m_sel_wb1  <= c2_sel_wb1;
+      m_sel_wb2  <= c2_sel_wb2;
+    end
+  end
+
+  clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      ((advance & c2_valid) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
+    m_payload <= c2_payload;
+    m_memory  <= context_t'(c2_read[CTX_W-1:0]);
+  end
+
+  logic                   held_valid;
+  logic [LANE_W-1:0]      held_lane;
+  logic [RADDR_W-1:0]     held_raddr;
+  logic [RKEY_W-1:0]      held_rkey;
+  logic [LEN_W-1:0]       held_length;
+  logic                   held_fence;
+  logic [CHUNK_W-1:0]     held_first_chunk;
+  logic [DESC_W-1:0]      held_desc;
+  logic                   st_appended;
+  logic [7:0]             st_beats;
+  logic [LEN_W-1:0]       st_length;
+  logic [CHUNK_W-1:0]     st_chunk;
+  logic [OFFSET_W:0]      st_next_offset;
+  logic                   st_end_full;
+  logic [CHUNKS-1:0]      st_alloc_mask;
+
+  context_t               ctx;
+  context_t               next_ctx;
+  logic                   m_beat;
+  logic                   appendable;
+  logic                   start_new;
+  logic                   close_old;
+  logic [7:0]             beat_index;
+  logic                   need_chunk;
+  logic [CHUNK_W-1:0]     beat_chunk;
+  logic                   close_new;
+  logic                   hold_new;
+  logic                   push0;
+  logic                   push1;
+  logic [DESC_W-1:0]      push0_desc;
+  logic [DESC_W-1:0]      push1_desc;
+  logic [DESC_W-1:0]      read_desc;
+  logic [DESC_W-1:0]      trimmed_desc;
+  logic [2:0]             push_room;
+  logic                   m_fire;
+
+  always_comb begin
+    if (m_sel_work) begin
+      ctx = working;
+    end else if (m_sel_wb1) begin
+      ctx = wb1_ctx;
+    end else if (m_sel_wb2) begin
+      ctx = wb2_ctx;
+    end else begin
+      ctx      = m_memory;
+      ctx.open = m_open;
+    end
+  end
+
+  always_comb begin
+    read_desc = m_payload[DESC_W-1:0];
+    read_desc[DESC_TYPE_LSB +: 2]  = TYPE_READ;
+    read_desc[DESC_TAG_LSB +: TAG_W] = '0;
+    read_desc[DESC_W-1:DESC_LANE_LSB] = '0;
+  end
+
+  always_comb begin
+    trimmed_desc = held_desc;
+    trimmed_desc[DESC_LEN_LSB +: LEN_W] = st_length;
+  end
+
+  assign m_beat     = m_op.kind == OP_BEAT;
+  assign appendable = ctx.open & ctx.end_full & (m_op.lane_start == '0) & (m_op.page == ctx.page) &
+                      ({1'b0, m_op.offset} == ctx.next_offset) & ~m_op.fence;
+  assign start_new  = m_op.first ? ~appendable : ~ctx.open;
+  assign close_old  = m_op.first & ctx.open & ~appendable;
+  assign beat_index = start_new ? 8'd0 : ctx.beats;
+  assign need_chunk = beat_index[2:0] == 3'd0;
+  assign beat_chunk = need_chunk ? chunk_alloc_id : ctx.cur_chunk;
+  assign close_new  = m_op.last & (beat_index == 8'(MAX_BEATS - 1) | m_op.close);
+  assign hold_new   = ~m_op.last & (beat_index == 8'(MAX_BEATS - 1));
+
+  always_comb begin
+    next_ctx   = ctx;
+    push0      = 1'b0;
+    push1      = 1'b0;
+    push0_desc = write_desc(ctx, m_op.qp);
+    push1_desc = read_desc;
+    push_room  = 3'd0;
+    case (m_op.kind)
+      OP_BEAT: begin
+        next_ctx.open        = ~(close_new | hold_new);
+        next_ctx.beats       = beat_index + 8'd1;
+        next_ctx.length      = (start_new ? '0 : ctx.length) + {{(LEN_W-6){1'b0}}, m_op.bytes};
+        next_ctx.cur_chunk   = beat_chunk;
+        next_ctx.page        = m_op.page;
+        next_ctx.next_offset = {1'b0, m_op.offset} + 20'd1;
+        next_ctx.end_full    = m_op.lane_end_full;
+        if (start_new) begin
+          next_ctx.lane        = m_op.lane_start;
+          next_ctx.raddr       = m_op.raddr;
+          next_ctx.rkey        = m_op.rkey;
+          next_ctx.fence       = m_op.first & m_op.fence;
+          next_ctx.first_chunk = chunk_alloc_id;
+        end
+        // A write held inside the store goes ahead of the one that the
+        // store's close ends.
+        push0      = close_old | (m_op.last & held_valid);
+        push0_desc = close_old ? write_desc(ctx, m_op.qp) : held_desc;
+        push1      = close_new;
+        push1_desc = write_desc(next_ctx, m_op.qp);
+        push_room  = (m_op.first | m_op.last) ? 3'd2 : 3'd0;
+      end
+      OP_TRIM: begin
+        if (held_valid) begin
+          next_ctx.open = 1'b0;
+          push0         = st_appended;
+          push0_desc    = trimmed_desc;
+        end else if (st_appended) begin
+          next_ctx.beats       = st_beats;
+          next_ctx.length      = st_length;
+          next_ctx.cur_chunk   = st_chunk;
+          next_ctx.next_offset = st_next_offset;
+          next_ctx.end_full    = st_end_full;
+        end else begin
+          next_ctx.open = 1'b0;
+        end
+        push_room = 3'd1;
+      end
+      OP_READ: begin
+        next_ctx.open = 1'b0;
+        push0         = ctx.open;
+        push1         = 1'b1;
+        push_room     = 3'd2;
+      end
+      default: begin
+        next_ctx.open = 1'b0;
+        push0         = ctx.open;
+        push_room     = 3'd1;
+      end
+    endcase
+  end
+
+  // Every input of the completion test is a register
+  assign m_complete = ({1'b0, enq_count} + {1'b0, push_room} <= 4'd4) &
+                      (~m_beat | (bb_wr_ready & chunk_alloc_ok)) &
+                      (m_op.kind != OP_TRIM | bb_wr_ready);
+  assign m_fire     = m_valid & m_complete;
+
+  // ---------------------------------------------------------------------------
+  // Working register and write-backs
+  // ---------------------------------------------------------------------------
+
+  logic working_clk;
+  logic wb1_clk;
+  logic wb2_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      working_valid <= 1'b0;
+      wb1_valid     <= 1'b0;
+    end else begin
+      if (m_fire) begin
+        working_valid <= 1'b1;
+        working_qp    <= m_op.qp;
+      end
+      if (advance) begin
+        wb1_valid <= wb_now;
+      end
+    end
+  end
+
+  clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (m_fire | rst),
+    .test_enable (scan_en),
+    .gated_clk   (working_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
+    working <= next_ctx;
+  end
+
+  clock_gate u_wb1_gate (
+    .clk         (clk),
+    .enable      ((advance & wb_now) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (wb1_clk)
+  );
+
+  always_ff @(posedge wb1_clk) begin
+    wb1_qp  <= working_qp;
+    wb1_ctx <= working;
+  end
+
+  clock_gate u_wb2_gate (
+    .clk         (clk),
+    .enable      ((advance & wb1_valid) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (wb2_clk)
+  );
+
+  always_ff @(posedge wb2_clk) begin
+    wb2_ctx <= wb1_ctx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_flags <= '0;
+    end else if (m_fire) begin
+      open_flags[qp_index(m_op.qp)] <= next_ctx.open;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Store state for trims
+  // ---------------------------------------------------------------------------
+
+  logic held_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (m_fire && m_beat && hold_new) begin
+      held_valid <= 1'b1;
+    end else if (m_fire && ((m_beat && m_op.last) || m_op.kind == OP_TRIM)) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((m_fire & m_beat & hold_new) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_lane        <= next_ctx.lane;
+    held_raddr       <= next_ctx.raddr;
+    held_rkey        <= next_ctx.rkey;
+    held_length      <= next_ctx.length;
+    held_fence       <= next_ctx.fence;
+    held_first_chunk <= next_ctx.first_chunk;
+  end
+
+  // The store's QP is still the one in M when the held write is queued
+  assign held_desc = make_desc(held_fence, m_op.qp, held_first_chunk, held_length, held_raddr, held_rkey, held_lane);
+
+  always_ff @(posedge clk) begin
+    if (m_fire && m_beat) begin
+      if (m_op.first) begin
+        st_appended    <= ~start_new;
+        st_beats       <= ctx.beats;
+        st_length      <= ctx.length;
+        st_chunk       <= ctx.cur_chunk;
+        st_next_offset <= ctx.next_offset;
+        st_end_full    <= ctx.end_full;
+        st_alloc_mask  <= need_chunk ? (CHUNKS'(1) << chunk_alloc_id) : '0;
+      end else if (need_chunk) begin
+        st_alloc_mask  <= st_alloc_mask | (CHUNKS'(1) << chunk_alloc_id);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffer writes and chunks
+  // ---------------------------------------------------------------------------
+
+  logic bb_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bb_wr_valid     <= 1'b0;
+      conv_free_valid <= 1'b0;
+      alloc_last      <= 1'b0;
+    end else begin
+      if (m_fire && m_beat) begin
+        bb_wr_valid <= 1'b1;
+      end else if (bb_wr_ready) begin
+        bb_wr_valid <= 1'b0;
+      end
+      conv_free_valid <= m_fire & m_op.kind == OP_TRIM;
+      alloc_last      <= chunk_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_fire && m_beat) begin
+      bb_wr_chunk <= beat_chunk;
+      bb_wr_beat  <= beat_index[2:0];
+    end
+    if (m_fire && m_op.kind == OP_TRIM) begin
+      conv_free_mask <= st_alloc_mask;
+    end
+  end
+
+  clock_gate u_bb_gate (
+    .clk         (clk),
+    .enable      ((m_fire & m_beat) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (bb_clk)
+  );
+
+  always_ff @(posedge bb_clk) begin
+    bb_wr_data <= m_payload;
+  end
+
+  assign chunk_alloc      = m_fire & m_beat & need_chunk;
+  assign chunk_link_valid = m_fire & m_beat & need_chunk & ~start_new;
+  assign chunk_link_from  = ctx.cur_chunk;
+  assign chunk_link_to    = chunk_alloc_id;
+
+  // ---------------------------------------------------------------------------
+  // Descriptor FIFO to the pending queue
+  // ---------------------------------------------------------------------------
+
+  logic [DESC_W-1:0] enq_entry [4];
+  logic [1:0]        enq_wr_ptr;
+  logic [1:0]        enq_rd_ptr;
+  logic [1:0]        push_count;
+  logic              enq_pop;
+  logic [DESC_W-1:0] slot0_desc;
+
+  assign push_count = m_fire ? ({1'b0, push0} + {1'b0, push1}) : 2'd0;
+  assign slot0_desc = push0 ? push0_desc : push1_desc;
+  assign enq_valid  = enq_count != 3'd0;
+  assign enq_desc   = enq_entry[enq_rd_ptr];
+  assign enq_pop    = enq_valid & enq_ready;
+
+  for (genvar i = 0; i < 4; i++) begin : g_enq
+    logic write_first;
+    logic write_second;
+    logic entry_clk;
+
+    assign write_first  = push_count != 2'd0 && enq_wr_ptr == 2'(i);
+    assign write_second = push_count == 2'd2 && enq_wr_ptr + 2'd1 == 2'(i);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_first | write_second | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [DESC_W-6:0] entry;
+    logic [DESC_W-1:0] desc;
+
+    // Bits 127:125 and 18:17 are 0 in every descriptor and are not stored
+    assign desc = write_first ? slot0_desc : push1_desc;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {desc[DESC_W-4:DESC_TAG_LSB+8], desc[DESC_TAG_LSB+5:0]};
+    end
+
+    assign enq_entry[i] = {3'b000, entry[DESC_W-6:DESC_TAG_LSB+6], 2'b00, entry[DESC_TAG_LSB+5:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_wr_ptr <= 2'd0;
+      enq_rd_ptr <= 2'd0;
+      enq_count  <= 3'd0;
+    end else begin
+      enq_wr_ptr <= enq_wr_ptr + push_count;
+      enq_rd_ptr <= enq_rd_ptr + {1'b0, enq_pop};
+      enq_count  <= enq_count + {1'b0, push_count} - {2'b0, enq_pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Idle and shortage closes
+  // ---------------------------------------------------------------------------
+
+  logic [STAMP_W-1:0]  now;
+  logic [STAMP_W-1:0]  stamp [NUM_QP];
+  logic [QP_IDX_W-1:0] scan_ptr;
+  logic                scan_valid;
+  logic [QP_IDX_W-1:0] scan_qp;
+  logic                scan_open;
+  logic [STAMP_W-1:0]  scan_stamp;
+  logic [STAMP_W-1:0]  idle_cycles;
+  logic                scan_hit;
+  logic                shortage;
+  logic                any_open;
+  logic                store_fire;
+
+  assign store_fire = m_fire & m_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= now + STAMP_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_fire) begin
+      stamp[qp_index(m_op.qp)] <= now;
+    end
+  end
+
+  // One QP is looked at per cycle; the look-up is registered before the
+  // compare. A store on that QP in between cancels the close.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_ptr   <= '0;
+      scan_valid <= 1'b0;
+    end else begin
+      scan_ptr   <= (scan_ptr == QP_IDX_W'(NUM_QP - 1)) ? '0 : scan_ptr + QP_IDX_W'(1);
+      scan_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_qp    <= scan_ptr;
+    scan_open  <= open_flags[scan_ptr];
+    scan_stamp <= stamp[scan_ptr];
+  end
+
+  assign idle_cycles = now - scan_stamp;
+  assign scan_hit    = scan_valid & scan_open & (shortage | idle_cycles >= {1'b0, idle_timeout}) &
+                       ~(store_fire & m_op.qp == QP_W'(scan_qp));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+    end else if (close_valid) begin
+      if ((advance && sel_close) || (store_fire && m_op.qp == QP_W'(close_qp))) begin
+        close_valid <= 1'b0;
+      end
+    end else if (scan_hit) begin
+      close_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!close_valid && scan_hit) begin
+      close_qp <= scan_qp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shortage <= 1'b0;
+      any_open <= 1'b0;
+    end else begin
+      shortage <= chunk_free_count < 7'(CHUNK_RESERVE);
+      any_open <= |open_flags;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  assign beat_active = c2_valid | m_valid | bb_wr_valid | conv_free_valid;
+  assign active      = beat_active | enq_valid | rb_valid | reject_valid | close_valid | any_open | held_valid;
+
+endmodule

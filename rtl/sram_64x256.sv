@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// sram_64x256.sv    Wrapper for the 256-bit by 64-word fakeram7_64x256 macro
+// ----------------------------------------------------------------------------
+
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [5:0]   addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

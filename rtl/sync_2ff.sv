@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// sync_2ff.sv    Two-flop synchroniser
+// ----------------------------------------------------------------------------
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset: both sides hold their source in reset longer than two cycles
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
