@@ -1,0 +1,1623 @@
+// ---------------------------------------------------------------------------
+// rance_rwe_tb.sv    Self-checking top-level testbench of Rance-RWE
+// ---------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module rance_rwe_tb;
+
+  import rwe_bench_pkg::*;
+  import rwe_ref_model::*;
+
+  // -------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // -------------------------------------------------------------------------
+
+  real          core_period_ns = 0.943396;
+  real          pcie_period_ns = 1.0;
+
+  logic         core_clk   = 1'b0;
+  logic         pcie_clk   = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         pcie_rst_n = 1'b0;
+
+  logic         scan_en  = 1'b0;
+  logic [15:0]  scan_in  = '0;
+  wire  [15:0]  scan_out;
+
+  logic         ingress_valid = 1'b0;
+  wire          ingress_ready;
+  logic [255:0] ingress_data  = '0;
+  logic [31:0]  ingress_be    = '0;
+  logic [63:0]  ingress_hdr   = '0;
+  logic         ingress_last  = 1'b0;
+
+  logic         read_desc_valid = 1'b0;
+  wire          read_desc_ready;
+  logic [127:0] read_desc_data  = '0;
+
+  wire          egress_valid;
+  logic         egress_ready = 1'b0;
+  wire          egress_first;
+  wire          egress_last;
+  wire  [127:0] egress_desc;
+  wire  [255:0] egress_data;
+
+  logic         ack_valid = 1'b0;
+  wire          ack_ready;
+  logic [63:0]  ack_data  = '0;
+
+  wire          completion_valid;
+  logic         completion_ready = 1'b0;
+  wire  [127:0] completion_data;
+
+  rance_rwe dut (
+    .core_clk         (core_clk),
+    .pcie_clk         (pcie_clk),
+    .core_rst_n       (core_rst_n),
+    .pcie_rst_n       (pcie_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .ingress_valid    (ingress_valid),
+    .ingress_ready    (ingress_ready),
+    .ingress_data     (ingress_data),
+    .ingress_be       (ingress_be),
+    .ingress_hdr      (ingress_hdr),
+    .ingress_last     (ingress_last),
+    .read_desc_valid  (read_desc_valid),
+    .read_desc_ready  (read_desc_ready),
+    .read_desc_data   (read_desc_data),
+    .egress_valid     (egress_valid),
+    .egress_ready     (egress_ready),
+    .egress_first     (egress_first),
+    .egress_last      (egress_last),
+    .egress_desc      (egress_desc),
+    .egress_data      (egress_data),
+    .ack_valid        (ack_valid),
+    .ack_ready        (ack_ready),
+    .ack_data         (ack_data),
+    .completion_valid (completion_valid),
+    .completion_ready (completion_ready),
+    .completion_data  (completion_data)
+  );
+
+  // -------------------------------------------------------------------------
+  // Bench state
+  // -------------------------------------------------------------------------
+
+  string        test_name = "workload";
+  int           seed      = 1;
+  real          watchdog_ns;
+
+  rwe_model     model;
+  bench_random  traffic;
+  bench_random  pacing;
+  bench_random  transport;
+  bench_random  transport_timing;
+
+  logic [127:0] regions [256];
+  int           cursor  [NUM_QP];
+  int           next_store_id = 1;
+
+  longint       core_cycle;
+  longint       pcie_cycle;
+
+  // -------------------------------------------------------------------------
+  // Ingress driver (PCIe controller)
+  // -------------------------------------------------------------------------
+
+  store_item    ingress_queue[$];
+  store_item    ingress_current;
+  bit           ingress_busy;
+  int           ingress_index;
+  bit           ingress_enable = 1'b1;
+  bit           background;
+  longint       ingress_accepted;
+  longint       ingress_last_cycle;
+  int           latency_store = -1;
+  longint       latency_start;
+  bit           latency_armed;
+  longint       latency_cycles;
+
+  always @(posedge pcie_clk) begin : ingress_driver
+    pcie_cycle++;
+
+    if (ingress_busy && ingress_valid === 1'b1 && ingress_ready === 1'b1 &&
+        pcie_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+      ingress_accepted++;
+      ingress_last_cycle = pcie_cycle;
+      if (ingress_index == 0)
+        ingress_current.first_time = $realtime;
+      ingress_index++;
+      if (ingress_index == ingress_current.beats.size()) begin
+        ingress_current.last_time = $realtime;
+        if (latency_store == ingress_current.id) begin
+          latency_start = core_cycle;
+          latency_armed = 1'b1;
+        end
+        model.store_done(ingress_current);
+        ingress_busy  = 1'b0;
+        ingress_index = 0;
+      end
+    end
+
+    // The source shares pcie_rst_n, so a store in flight is abandoned. Over
+    // a core reset it keeps offering a store that has not started.
+    if (pcie_rst_n !== 1'b1) begin
+      if (ingress_busy && ingress_index > 0)
+        model.store_cut(ingress_current);
+      ingress_busy  = 1'b0;
+      ingress_index = 0;
+    end else if (core_rst_n !== 1'b1) begin
+      if (ingress_index > 0)
+        ingress_busy = 1'b0;
+      ingress_index = 0;
+    end else if (!ingress_busy && ingress_queue.size() > 0 && ingress_enable) begin
+      ingress_current = ingress_queue.pop_front();
+      ingress_busy    = 1'b1;
+      ingress_index   = 0;
+    end
+
+    ingress_valid <= 1'b0;
+    if (ingress_busy) begin
+      if (ingress_current.pause_after != ingress_index) begin
+        ingress_valid <= 1'b1;
+        ingress_data  <= ingress_current.beats[ingress_index].data;
+        ingress_be    <= ingress_current.beats[ingress_index].be;
+        ingress_hdr   <= ingress_current.beats[ingress_index].hdr;
+        ingress_last  <= ingress_current.beats[ingress_index].last;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Read descriptor driver (send engine)
+  // -------------------------------------------------------------------------
+
+  logic [127:0] read_queue[$];
+  longint       reads_accepted;
+
+  always @(posedge core_clk) begin : read_driver
+    if (read_desc_valid === 1'b1 && read_desc_ready === 1'b1 && core_rst_n === 1'b1 &&
+        read_queue.size() > 0)
+      void'(read_queue.pop_front());
+    if (core_rst_n !== 1'b1 || read_queue.size() == 0) begin
+      read_desc_valid <= 1'b0;
+    end else begin
+      read_desc_valid <= 1'b1;
+      read_desc_data  <= read_queue[0];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Transport engine: acks
+  // -------------------------------------------------------------------------
+
+  typedef struct {
+    int     tag;
+    longint due;
+    int     status;
+  } ack_entry_t;
+
+  ack_entry_t   ack_pending[$];
+  logic [63:0]  forced_acks[$];
+  bit           ack_busy;
+  bit           ack_forced;
+  bit           ack_hold;
+  bit           ack_in_order;
+  int           ack_delay_min      = 2;
+  int           ack_delay_max      = 20;
+  int           ack_error_percent;
+  int           ack_stale_percent;
+  int           ack_repeat_percent;
+  longint       acks_sent;
+
+  always @(posedge core_clk) begin : transport_acks
+    if (core_rst_n !== 1'b1) begin
+      ack_valid <= 1'b0;
+      ack_busy  = 1'b0;
+    end else begin
+      if (ack_busy && ack_valid === 1'b1 && ack_ready === 1'b1) begin
+        ack_busy = 1'b0;
+        acks_sent++;
+        if (!ack_forced && transport.chance(ack_repeat_percent))
+          forced_acks.push_back(ack_data);
+      end
+      if (!ack_busy) begin
+        logic [63:0] word;
+        bit          found;
+        found      = 1'b0;
+        ack_forced = 1'b0;
+        if (forced_acks.size() > 0) begin
+          word       = forced_acks.pop_front();
+          found      = 1'b1;
+          ack_forced = 1'b1;
+        end else if (!ack_hold && ack_pending.size() > 0) begin
+          int due[$];
+          int pick;
+          if (transport.chance(ack_stale_percent)) begin
+            int tag;
+            tag = transport.range(0, NUM_TAGS - 1);
+            if (!model.outstanding.exists(tag)) begin
+              word  = ack_word(tag, 0, transport.wide());
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            due.delete();
+            foreach (ack_pending[i])
+              if (ack_pending[i].due <= core_cycle && (!ack_in_order || i == 0))
+                due.push_back(i);
+            if (due.size() > 0) begin
+              pick  = ack_in_order ? due[0] : due[transport.range(0, due.size() - 1)];
+              word  = ack_word(ack_pending[pick].tag, ack_pending[pick].status, transport.wide());
+              found = 1'b1;
+              ack_pending.delete(pick);
+            end
+          end
+        end
+        if (found) begin
+          ack_valid <= 1'b1;
+          ack_data  <= word;
+          ack_busy  = 1'b1;
+        end else begin
+          ack_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Egress and completion sinks
+  // -------------------------------------------------------------------------
+
+  bit           egress_hold;
+  int           egress_ready_percent     = 100;
+  bit           completion_hold;
+  int           completion_ready_percent = 100;
+
+  always @(posedge core_clk) begin : sink_pacing
+    egress_ready     <= !egress_hold && pacing.chance(egress_ready_percent);
+    completion_ready <= !completion_hold && pacing.chance(completion_ready_percent);
+  end
+
+  // -------------------------------------------------------------------------
+  // Reset and unknown-value checks
+  // -------------------------------------------------------------------------
+
+  int           core_reset_edges;
+  int           core_release_edges;
+  bit           core_reset_acted;
+  int           pcie_reset_edges;
+  int           pcie_release_edges;
+  bit           pcie_reset_acted;
+
+  function automatic void expect_core_quiet(string when);
+    if (read_desc_ready !== 1'b0 || ack_ready !== 1'b0 || egress_valid !== 1'b0 || completion_valid !== 1'b0)
+      model.fail($sformatf("%s: read_desc_ready %b ack_ready %b egress_valid %b completion_valid %b, all must be 0",
+                           when, read_desc_ready, ack_ready, egress_valid, completion_valid));
+  endfunction
+
+  always @(posedge pcie_clk) begin : pcie_reset_monitor
+    if (pcie_rst_n !== 1'b1) begin
+      pcie_reset_edges++;
+      pcie_release_edges = 0;
+      if (pcie_reset_edges >= 2)
+        pcie_reset_acted = 1'b1;
+    end else begin
+      pcie_reset_edges = 0;
+      if (pcie_release_edges < 1000)
+        pcie_release_edges++;
+    end
+
+    if (pcie_reset_acted) begin
+      if ($isunknown(ingress_ready))
+        model.fail("ingress_ready is unknown after reset");
+      else if (pcie_rst_n !== 1'b1 && ingress_ready !== 1'b0)
+        model.fail("ingress_ready high while pcie_rst_n is low");
+      else if (core_rst_n !== 1'b1 && core_reset_acted && ingress_ready !== 1'b0)
+        model.fail("ingress_ready high while core_rst_n is low");
+      else if (pcie_rst_n === 1'b1 && pcie_release_edges <= 3 && ingress_ready !== 1'b0)
+        model.fail($sformatf("ingress_ready high in cycle %0d after pcie_rst_n rose", pcie_release_edges));
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Core monitor
+  // -------------------------------------------------------------------------
+
+  operation_item egress_op;
+  int           egress_index;
+  bit           egress_in_op;
+  longint       egress_beats;
+  longint       last_egress_cycle;
+  longint       ops_started;
+  longint       last_op_cycle;
+  longint       retire_records;
+  longint       last_retire_cycle;
+
+  bit           egress_stalled;
+  logic         held_first;
+  logic         held_last;
+  logic [127:0] held_desc;
+  logic [255:0] held_data;
+  logic [255:0] held_mask;
+  bit           completion_stalled;
+  logic [127:0] held_record;
+
+  int           watch_qp = -1;
+  longint       watch_cycle;
+  bit           watch_seen;
+
+  function automatic logic [255:0] lane_mask(int lane, int length, int k);
+    logic [255:0] mask;
+    mask = '0;
+    for (int i = 0; i < 32; i++) begin
+      int j;
+      j = 32 * k + i - lane;
+      if (j >= 0 && j < length)
+        mask[8*i +: 8] = 8'hFF;
+    end
+    return mask;
+  endfunction
+
+  function automatic void egress_transfer(realtime now);
+    bit expect_last;
+    if (egress_first === 1'b1) begin
+      if (egress_in_op)
+        model.fail($sformatf("egress_first while tag %0d (QP %0d) still has beats to send", egress_op.tag, egress_op.qp));
+      egress_op    = model.egress_start(egress_desc, now);
+      egress_index = 0;
+      egress_in_op = 1'b1;
+      ops_started++;
+      last_op_cycle = core_cycle;
+      if (latency_armed) begin
+        latency_cycles = core_cycle - latency_start;
+        latency_armed  = 1'b0;
+      end
+      if (!watch_seen && egress_op.qp == watch_qp) begin
+        watch_seen  = 1'b1;
+        watch_cycle = core_cycle;
+      end
+    end else if (!egress_in_op) begin
+      model.fail("egress beat without egress_first outside an operation");
+      return;
+    end else begin
+      egress_index++;
+    end
+
+    egress_beats++;
+    last_egress_cycle = core_cycle;
+    if (egress_op.kind == TYPE_WRITE)
+      model.egress_beat(egress_op, egress_index, egress_data);
+
+    expect_last = (egress_index >= egress_op.beats - 1);
+    if (egress_last !== expect_last)
+      model.fail($sformatf("egress_last %b on beat %0d of tag %0d QP %0d (%0d beats)",
+                           egress_last, egress_index, egress_op.tag, egress_op.qp, egress_op.beats));
+    if (egress_last === 1'b1) begin
+      ack_entry_t entry;
+      egress_in_op = 1'b0;
+      entry.tag    = egress_op.tag;
+      entry.due    = core_cycle + transport_timing.range(ack_delay_min, ack_delay_max);
+      entry.status = transport_timing.chance(ack_error_percent) ? transport_timing.range(1, 255) : 0;
+      ack_pending.push_back(entry);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : core_monitor
+    realtime now;
+    now = $realtime;
+    core_cycle++;
+
+    // Reset levels
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+      if (core_reset_edges >= 2)
+        core_reset_acted = 1'b1;
+      if (core_reset_acted)
+        expect_core_quiet("core_rst_n low");
+      egress_in_op       = 1'b0;
+      egress_stalled     = 1'b0;
+      completion_stalled = 1'b0;
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges < 1000)
+        core_release_edges++;
+      if (core_reset_acted && core_release_edges <= 3)
+        expect_core_quiet($sformatf("cycle %0d after core_rst_n rose", core_release_edges));
+    end
+
+    if (core_reset_acted && $isunknown({read_desc_ready, ack_ready, egress_valid, completion_valid,
+                                        egress_first, egress_last}))
+      model.fail($sformatf("control output unknown: read_desc_ready %b ack_ready %b egress_valid %b completion_valid %b egress_first %b egress_last %b",
+                           read_desc_ready, ack_ready, egress_valid, completion_valid, egress_first, egress_last));
+
+    if (core_rst_n === 1'b1 && core_reset_acted) begin
+
+      // Held outputs
+      if (egress_stalled) begin
+        if (egress_valid !== 1'b1)
+          model.fail("egress_valid fell before the beat was taken");
+        else if (egress_first !== held_first || egress_last !== held_last ||
+                 (held_first === 1'b1 && egress_desc !== held_desc) ||
+                 ((egress_data ^ held_data) & held_mask) != '0)
+          model.fail("egress beat changed while egress_ready was low");
+      end
+      if (completion_stalled) begin
+        if (completion_valid !== 1'b1)
+          model.fail("completion_valid fell before the record was taken");
+        else if (completion_data !== held_record)
+          model.fail("completion record changed while completion_ready was low");
+      end
+
+      // Transfers, in the order their effects can follow one another
+      if (completion_valid === 1'b1 && completion_ready === 1'b1) begin
+        model.completion_taken(completion_data, now);
+        if (completion_data[3:0] == KIND_WRITE || completion_data[3:0] == KIND_READ) begin
+          retire_records++;
+          last_retire_cycle = core_cycle;
+        end
+      end
+      if (egress_valid === 1'b1 && egress_ready === 1'b1)
+        egress_transfer(now);
+      if (ack_valid === 1'b1 && ack_ready === 1'b1)
+        model.ack_taken(int'(ack_data[7:0]), int'(ack_data[15:8]), now);
+      if (read_desc_valid === 1'b1 && read_desc_ready === 1'b1) begin
+        reads_accepted++;
+        model.read_accepted(read_desc_data, now);
+      end
+
+      // Snapshot of a beat or record left waiting
+      egress_stalled = egress_valid === 1'b1 && egress_ready !== 1'b1;
+      if (egress_stalled) begin
+        held_first = egress_first;
+        held_last  = egress_last;
+        held_desc  = egress_desc;
+        held_data  = egress_data;
+        if (egress_first === 1'b1)
+          held_mask = (egress_desc[1:0] == TYPE_WRITE) ?
+                      lane_mask(int'(egress_desc[124:120]), int'(egress_desc[31:19]), 0) : '0;
+        else begin
+          held_mask = '0;
+          if (egress_in_op)
+            if (egress_op.kind == TYPE_WRITE)
+              held_mask = lane_mask(egress_op.lane, egress_op.length, egress_index + 1);
+        end
+      end
+      completion_stalled = completion_valid === 1'b1 && completion_ready !== 1'b1;
+      if (completion_stalled)
+        held_record = completion_data;
+    end
+
+    if (model.errors >= 40)
+      end_run();
+  end
+
+  // -------------------------------------------------------------------------
+  // Store and command builders
+  // -------------------------------------------------------------------------
+
+  function automatic store_item make_store(int page, int offset, int start_lane, int length,
+                                           bit fence, bit close);
+    store_item s;
+    int        n;
+    s    = new();
+    s.id = next_store_id++;
+    n    = (start_lane + length + 31) / 32;
+    for (int k = 0; k < n; k++) begin
+      ingress_beat_t beat;
+      beat.data = traffic.beat();
+      beat.be   = '0;
+      for (int i = 0; i < 32; i++) begin
+        int j;
+        j = 32 * k + i - start_lane;
+        beat.be[i] = (j >= 0 && j < length);
+      end
+      beat.hdr  = store_header(1'b0, page, offset + k, fence, close);
+      beat.last = (k == n - 1);
+      s.beats.push_back(beat);
+    end
+    return s;
+  endfunction
+
+  function automatic store_item full_store(int page, int offset, int beats, bit fence, bit close);
+    return make_store(page, offset, 0, 32 * beats, fence, close);
+  endfunction
+
+  function automatic store_item command(int function_code, int index, logic [255:0] data);
+    store_item     s;
+    ingress_beat_t beat;
+    s         = new();
+    s.id      = next_store_id++;
+    beat.data = data;
+    beat.be   = '1;
+    beat.hdr  = config_header(function_code, index);
+    beat.last = 1'b1;
+    s.beats.push_back(beat);
+    return s;
+  endfunction
+
+  function automatic logic [127:0] make_read(int qp, bit fence, int length);
+    logic [127:0] desc;
+    desc = operation_descriptor(TYPE_READ, fence, qp, traffic.range(0, 255), length,
+                                traffic.wide(), traffic.next(), traffic.range(0, 31));
+    desc[127:125] = 3'(traffic.range(0, 7));
+    return desc;
+  endfunction
+
+  function automatic bit ingress_at(store_item s, int index);
+    if (!ingress_busy)
+      return 0;
+    return ingress_current.id == s.id && ingress_index >= index;
+  endfunction
+
+  function automatic void send(store_item s);
+    ingress_queue.push_back(s);
+  endfunction
+
+  function automatic void send_read(logic [127:0] desc);
+    read_queue.push_back(desc);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Common steps
+  // -------------------------------------------------------------------------
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ingress_idle(int max_cycles = 200000);
+    int n;
+    n = 0;
+    while (ingress_queue.size() > 0 || ingress_busy) begin
+      @(negedge pcie_clk);
+      n++;
+      if (n > max_cycles) begin
+        model.fail($sformatf("ingress did not take %0d queued stores within %0d cycles",
+                             ingress_queue.size() + ingress_busy, max_cycles));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_drained(string what, int max_cycles = 50000);
+    int n;
+    n = 0;
+    while (!(model.drained() && ingress_queue.size() == 0 && !ingress_busy &&
+             read_queue.size() == 0 && ack_pending.size() == 0 && forced_acks.size() == 0 &&
+             !ack_busy && !egress_in_op)) begin
+      @(negedge core_clk);
+      n++;
+      if (n > max_cycles) begin
+        model.fail($sformatf("%s: not drained after %0d cycles (bytes %0d, reads %0d, unretired %0d, faults %0d, read-backs %0d, acks %0d)",
+                             what, max_cycles, model.pending_bytes(), model.pending_reads(), model.unretired(),
+                             model.faults_expected.size(), model.readbacks_expected.size(), ack_pending.size()));
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    pcie_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    fork
+      begin
+        @(negedge pcie_clk);
+        pcie_rst_n = 1'b1;
+      end
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_core(8);
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    model.reset_state();
+    ack_pending.delete();
+    forced_acks.delete();
+    read_queue.delete();
+    ingress_queue.delete();
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pcie_reset(int cycles);
+    @(negedge pcie_clk);
+    pcie_rst_n = 1'b0;
+    repeat (cycles) @(negedge pcie_clk);
+    pcie_rst_n = 1'b1;
+  endtask
+
+  // Pages 0 to 63 belong to QPs 0 to 63, pages 68 to 71 are second regions
+  // of QPs 1 to 4, and pages 64 to 67 fault by construction.
+  task automatic configure_regions();
+    for (int p = 0; p < 256; p++)
+      regions[p] = '0;
+    for (int p = 0; p < NUM_QP; p++)
+      regions[p] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), p, 1'b1, 1'b1);
+    regions[64] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 70, 1'b1, 1'b1);
+    regions[66] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 5, 1'b1, 1'b0);
+    regions[67] = region_entry(traffic.wide(), 4096, traffic.next(), 3, 1'b1, 1'b1);
+    for (int p = 68; p < 72; p++)
+      regions[p] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), p - 67, 1'b1, 1'b1);
+    regions[72] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 6, 1'b1, 1'b1);
+    for (int p = 0; p < 73; p++)
+      if (p != 65)
+        send(command(FUNCTION_WRITE_ENTRY, p, {128'd0, regions[p]}));
+    for (int q = 0; q < NUM_QP; q++)
+      cursor[q] = -1;
+    wait_ingress_idle();
+  endtask
+
+  task automatic write_register(int number, logic [63:0] value);
+    send(command(FUNCTION_WRITE_REG, number, {192'd0, value}));
+  endtask
+
+  task automatic read_register(int number, bit exact);
+    wait_ingress_idle();
+    model.counters_exact = exact;
+    send(command(FUNCTION_READ_REG, number, traffic.beat()));
+    wait_ingress_idle();
+    model.counters_exact = 1'b0;
+  endtask
+
+  task automatic begin_run(bit strict, int idle_timeout);
+    model.strict = strict;
+    power_on();
+    configure_regions();
+    if (idle_timeout != IDLE_TIMEOUT_RESET)
+      write_register(REG_IDLE_TIMEOUT, 64'(idle_timeout));
+    wait_ingress_idle();
+  endtask
+
+  task automatic check_quiet_registers(string what);
+    wait_drained(what);
+    read_register(REG_STALE_ACKS, 1'b1);
+    read_register(REG_FAULTS, 1'b1);
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_drained({what, " register read-back"});
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Traffic generator
+  // -------------------------------------------------------------------------
+
+  function automatic store_item traffic_store();
+    int qp;
+    int offset;
+    int start_lane;
+    int beats;
+    int end_lane;
+    int pick;
+    int length;
+
+    qp = traffic.range(0, NUM_QP - 1);
+    if (cursor[qp] >= 0 && traffic.chance(70)) begin
+      offset     = cursor[qp];
+      start_lane = 0;
+    end else begin
+      offset     = traffic.range(0, 400000);
+      start_lane = traffic.chance(60) ? 0 : traffic.range(0, 31);
+    end
+    pick = traffic.range(0, 99);
+    if (pick < 30)
+      beats = 1;
+    else if (pick < 70)
+      beats = traffic.range(2, 8);
+    else if (pick < 92)
+      beats = traffic.range(9, 32);
+    else
+      beats = traffic.range(33, MAX_BEATS);
+    end_lane = traffic.chance(70) ? 31 : traffic.range(0, 31);
+    if (beats == 1 && end_lane < start_lane)
+      end_lane = 31;
+    length = 32 * (beats - 1) + end_lane + 1 - start_lane;
+    cursor[qp] = (end_lane == 31 && offset + beats < 500000) ? offset + beats : -1;
+    return make_store(qp, offset, start_lane, length, traffic.chance(3), traffic.chance(10));
+  endfunction
+
+  // One store that breaks a rule of the ingress format or of its region.
+  function automatic store_item faulty_store();
+    store_item s;
+    int        pick;
+    int        beats;
+    pick = traffic.range(1, 8);
+    case (pick)
+      FAULT_INVALID:  s = full_store(65, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
+      FAULT_NO_WRITE: s = full_store(66, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
+      FAULT_BOUNDS:   s = full_store(67, traffic.range(120, 127), traffic.range(9, 12), 1'b0, 1'b0);
+      FAULT_QP:       s = full_store(64, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
+      FAULT_ENABLES: begin
+        beats = traffic.range(3, 10);
+        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), beats, 1'b0, 1'b0);
+        s.beats[traffic.range(1, beats - 2)].be = traffic.chance(50) ? 32'h0 : 32'hFFFF_7FFF;
+      end
+      FAULT_ADDRESS: begin
+        beats = traffic.range(2, 10);
+        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), beats, 1'b0, 1'b0);
+        s.beats[beats - 1].hdr[23:5] = s.beats[beats - 1].hdr[23:5] + 19'd1;
+      end
+      FAULT_TOO_LONG:
+        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), traffic.range(129, 131), 1'b0, 1'b0);
+      default:
+        s = command(traffic.range(4, 7), traffic.range(0, 255), traffic.beat());
+    endcase
+    return s;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Runs
+  // -------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint beats_target;
+    longint first_cycle;
+    longint first_beats;
+    real    load_start;
+    real    load_end;
+    real    idle_start;
+    real    idle_end;
+    real    rate;
+
+    begin_run(1'b0, IDLE_TIMEOUT_RESET);
+    ack_delay_min     = 4;
+    ack_delay_max     = 60;
+    ack_error_percent = 2;
+
+    beats_target = 6000;
+    first_beats = ingress_accepted;
+    send(traffic_store());
+    send(traffic_store());
+    while (ingress_accepted == first_beats)
+      @(negedge pcie_clk);
+    load_start  = $realtime;
+    first_beats = ingress_accepted - 1;
+    first_cycle = ingress_last_cycle;
+
+    background = 1'b1;
+    fork
+      begin
+        int gap;
+        gap = 0;
+        while (background) begin
+          wait_core(1);
+          gap++;
+          if (gap >= 24) begin
+            gap = 0;
+            send_read(make_read(traffic.range(0, NUM_QP - 1), traffic.chance(5), traffic.range(1, MAX_LENGTH)));
+          end
+        end
+      end
+    join_none
+
+    while (ingress_accepted - first_beats < beats_target) begin
+      while (ingress_queue.size() < 4)
+        send(traffic_store());
+      @(negedge pcie_clk);
+    end
+    background = 1'b0;
+    wait_ingress_idle();
+    load_end = $realtime;
+    rate = real'(ingress_accepted - first_beats) / real'(ingress_last_cycle - first_cycle + 1);
+
+    wait_drained("workload");
+    wait_core(100);
+    idle_start = $realtime;
+    wait_core(3000);
+    idle_end = $realtime;
+
+    check_quiet_registers("workload");
+    $display("FIGURE ingress_beats_per_cycle %0.3f", rate);
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+  endtask
+
+  task automatic run_egress_rate();
+    longint accepted;
+    longint still;
+    longint base;
+    longint first;
+    longint last;
+    int     window;
+    int     qp;
+
+    begin_run(1'b0, 16'hFFFF);
+    egress_hold = 1'b1;
+    qp = 0;
+    for (int i = 0; i < 48; i++) begin
+      send(full_store(qp, 1000 + 200 * i, (i % 8 == 7) ? 1 : 16, 1'b0, 1'b1));
+      qp = (qp + 1) % NUM_QP;
+    end
+
+    // Fill until ingress stops taking beats
+    still = 0;
+    accepted = ingress_accepted;
+    while (still < 400 && (ingress_queue.size() > 0 || ingress_busy)) begin
+      @(negedge pcie_clk);
+      if (ingress_accepted == accepted)
+        still++;
+      else
+        still = 0;
+      accepted = ingress_accepted;
+    end
+    wait_core(50);
+    window = int'(model.pending_bytes() / 32) - 80;
+    $display("egress_rate: %0d bytes held before egress opens, window %0d beats", model.pending_bytes(), window);
+    if (window < 200) begin
+      model.fail($sformatf("egress backlog too small to measure (%0d beats)", window));
+      return;
+    end
+
+    base = egress_beats;
+    @(negedge core_clk);
+    egress_hold = 1'b0;
+    while (egress_beats < base + 1)
+      @(negedge core_clk);
+    first = last_egress_cycle;
+    while (egress_beats < base + window)
+      @(negedge core_clk);
+    last = last_egress_cycle;
+
+    wait_drained("egress_rate");
+    check_quiet_registers("egress_rate");
+    $display("FIGURE egress_beats_per_cycle %0.3f", real'(window) / real'(last - first + 1));
+  endtask
+
+  task automatic run_release_rate();
+    longint base;
+    longint first;
+    longint last;
+    int     writes;
+    int     reads;
+    int     window;
+
+    begin_run(1'b0, 16'hFFFF);
+    egress_hold   = 1'b1;
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    writes = 40;
+    reads  = 120;
+    for (int i = 0; i < writes; i++)
+      send(make_store(i, 300 + i, traffic.range(0, 15), traffic.range(1, 16), 1'b0, 1'b1));
+    for (int i = 0; i < reads; i++)
+      send_read(make_read((7 * i) % NUM_QP, 1'b0, traffic.range(1, MAX_LENGTH)));
+    wait_ingress_idle();
+    for (int n = 0; n < 2000 && read_queue.size() > 0; n++)
+      wait_core(1);
+    wait_core(100);
+    window = int'(reads_accepted) + writes - 8;
+    $display("release_rate: %0d writes and %0d reads queued, window %0d operations", writes, reads_accepted, window);
+
+    base = ops_started;
+    @(negedge core_clk);
+    egress_hold = 1'b0;
+    while (ops_started < base + 1)
+      @(negedge core_clk);
+    first = last_op_cycle;
+    while (ops_started < base + window)
+      @(negedge core_clk);
+    last = last_op_cycle;
+
+    wait_drained("release_rate");
+    check_quiet_registers("release_rate");
+    $display("FIGURE releases_per_cycle %0.3f", real'(window) / real'(last - first + 1));
+  endtask
+
+  task automatic run_retire_rate();
+    longint base;
+    longint first;
+    longint last;
+    int     held;
+    int     window;
+    int     n;
+
+    begin_run(1'b0, 16'hFFFF);
+    ack_hold      = 1'b1;
+    ack_in_order  = 1'b1;
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    held = 240;
+    for (int i = 0; i < held; i++)
+      send(make_store(i % NUM_QP, 500 + i, 0, traffic.range(1, 32), 1'b0, 1'b1));
+    n = 0;
+    while (model.tags_held < held) begin
+      wait_core(1);
+      n++;
+      if (n > 20000) begin
+        model.fail($sformatf("retire_rate: only %0d of %0d writes released", model.tags_held, held));
+        end_run();
+      end
+    end
+    wait_core(50);
+
+    // New releases go on while the held operations retire.
+    for (int i = 0; i < 200; i++)
+      send(make_store(i % NUM_QP, 2000 + i, 0, 32, 1'b0, 1'b1));
+    window = held;
+    base   = retire_records;
+    @(negedge core_clk);
+    ack_hold = 1'b0;
+    while (retire_records < base + 1)
+      @(negedge core_clk);
+    first = last_retire_cycle;
+    while (retire_records < base + window)
+      @(negedge core_clk);
+    last = last_retire_cycle;
+
+    wait_drained("retire_rate");
+    check_quiet_registers("retire_rate");
+    $display("FIGURE retirements_per_cycle %0.3f", real'(window) / real'(last - first + 1));
+  endtask
+
+  // Idle-timeout closes are checked against the egress time of the QP's write.
+  task automatic check_idle_close(int qp, int timeout, int page_offset);
+    store_item s;
+    longint    start;
+    watch_qp   = qp;
+    watch_seen = 1'b0;
+    s = full_store(qp, page_offset, 2, 1'b0, 1'b0);
+    s.after = BOUNDARY_MAY;
+    send(s);
+    wait_ingress_idle();
+    start = core_cycle;
+    for (int n = 0; n < timeout + 200 && !watch_seen; n++)
+      wait_core(1);
+    if (!watch_seen)
+      model.fail($sformatf("open write on QP %0d not released within %0d cycles with idle_timeout %0d",
+                           qp, timeout + 200, timeout));
+    else if (watch_cycle - start < timeout)
+      model.fail($sformatf("open write on QP %0d released %0d cycles after its store, before idle_timeout %0d",
+                           qp, watch_cycle - start, timeout));
+    else
+      $display("latency: idle close on QP %0d after %0d cycles (idle_timeout %0d)", qp, watch_cycle - start, timeout);
+    watch_qp = -1;
+    wait_drained("idle close");
+  endtask
+
+  task automatic run_latency();
+    longint worst;
+    store_item s;
+
+    begin_run(1'b1, IDLE_TIMEOUT_RESET);
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_core(1500 + 37 * trial);
+      s = make_store(5 + trial, 100 + trial, 3 * trial, 20, 1'b0, 1'b1);
+      latency_store = s.id;
+      send(s);
+      while (ingress_busy || ingress_queue.size() > 0 || latency_armed)
+        wait_core(1);
+      latency_store = -1;
+      $display("latency: trial %0d, %0d core cycles from the store to its first egress beat", trial, latency_cycles);
+      if (latency_cycles > worst)
+        worst = latency_cycles;
+      wait_drained("latency trial");
+    end
+
+    // Idle-timeout closes
+    check_idle_close(7, IDLE_TIMEOUT_RESET, 700);
+    write_register(REG_IDLE_TIMEOUT, 64'd300);
+    wait_ingress_idle();
+    check_idle_close(8, 300, 800);
+    write_register(REG_IDLE_TIMEOUT, 64'h1234_0000_0000_0000);
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    write_register(REG_IDLE_TIMEOUT, 64'(IDLE_TIMEOUT_RESET));
+    wait_drained("idle_timeout read-back");
+
+    // Core reset while idle and gated, then traffic in the first cycle after it
+    wait_core(1500);
+    core_reset(6);
+    send(command(FUNCTION_WRITE_ENTRY, 5, {128'd0, regions[5]}));
+    send(full_store(5, 900, 1, 1'b0, 1'b1));
+    send_read(make_read(9, 1'b0, 64));
+    wait_drained("first cycle after core reset");
+
+    // Ingress reset while idle and gated
+    wait_core(1500);
+    pcie_reset(6);
+    send(full_store(5, 901, 2, 1'b0, 1'b1));
+    wait_drained("first cycle after pcie reset");
+    check_quiet_registers("latency");
+    $display("FIGURE close_to_egress_cycles %0d", worst);
+  endtask
+
+  task automatic run_ordering();
+    store_item a;
+    store_item b;
+    int        n;
+
+    begin_run(1'b1, 16'hFFFF);
+    ack_delay_min = 20;
+    ack_delay_max = 40;
+
+    // Two stores of one QP back to back, contiguous, then not mergeable
+    send(make_store(10, 100, 0, 64, 1'b0, 1'b0));
+    send(make_store(10, 102, 0, 80, 1'b0, 1'b0));
+    send(make_store(10, 104, 16, 40, 1'b0, 1'b0));
+    send(make_store(10, 106, 0, 32, 1'b0, 1'b0));
+    send(make_store(10, 108, 0, 32, 1'b0, 1'b1));
+    send(make_store(10, 109, 0, 32, 1'b0, 1'b1));
+    send(full_store(69, 110, 1, 1'b0, 1'b0));
+    send(full_store(2, 111, 1, 1'b0, 1'b1));
+    wait_drained("back-to-back stores");
+
+    // Alternating one-beat stores on two QPs
+    for (int i = 0; i < 16; i++) begin
+      send(full_store(11, 200 + i, 1, 1'b0, i == 15));
+      send(full_store(12, 300 + i, 1, 1'b0, i == 15));
+    end
+    wait_drained("alternating stores");
+
+    // 128-beat limit inside a store
+    send(full_store(13, 1000, 100, 1'b0, 1'b0));
+    send(full_store(13, 1100, 50, 1'b0, 1'b0));
+    send(full_store(13, 1150, 28, 1'b0, 1'b0));
+    send(full_store(13, 1178, 2, 1'b0, 1'b1));
+    wait_drained("128-beat limit");
+
+    // Fenced store behind an open write of its QP
+    send(full_store(14, 400, 3, 1'b0, 1'b0));
+    send(full_store(14, 403, 2, 1'b1, 1'b1));
+    send(full_store(15, 400, 1, 1'b0, 1'b1));
+    wait_drained("fence behind open write");
+
+    // Back-to-back grants on one QP, the second fenced
+    egress_hold = 1'b1;
+    send(full_store(3, 1000, 1, 1'b0, 1'b1));
+    send(full_store(3, 2000, 1, 1'b1, 1'b1));
+    send(full_store(3, 3000, 1, 1'b0, 1'b1));
+    send(full_store(3, 4000, 2, 1'b0, 1'b1));
+    send_read(make_read(3, 1'b1, 100));
+    for (int q = 20; q < 28; q++)
+      send(full_store(q, 500, 1, 1'b0, 1'b1));
+    wait_ingress_idle();
+    wait_core(100);
+    egress_hold = 1'b0;
+    wait_drained("back-to-back grants with fence");
+
+    // Reads at 15 and 16 credits in use
+    ack_hold = 1'b1;
+    for (int q = 20; q < 35; q++)
+      send_read(make_read(q, 1'b0, 512));
+    n = 0;
+    while (model.reads_out < 15 && n < 2000) begin
+      wait_core(1);
+      n++;
+    end
+    if (model.reads_out != 15)
+      model.fail($sformatf("credit case: %0d reads out, 15 expected", model.reads_out));
+    send_read(make_read(40, 1'b0, 256));
+    send_read(make_read(40, 1'b0, 256));
+    send_read(make_read(41, 1'b0, 256));
+    send(full_store(42, 600, 1, 1'b0, 1'b1));
+    wait_core(300);
+    if (model.reads_out != READ_CREDITS || model.pending_reads() != 2)
+      model.fail($sformatf("credit case: %0d reads out and %0d waiting, 16 and 2 expected",
+                           model.reads_out, model.pending_reads()));
+    if (model.qps[42].stores.size() != 0)
+      model.fail("credit case: write on another QP held behind reads without credit");
+    ack_hold = 1'b0;
+    wait_drained("read credits");
+
+    // Read descriptor while its QP has an open write
+    a = full_store(16, 700, 2, 1'b0, 1'b0);
+    send(a);
+    wait_ingress_idle();
+    wait_core(100);
+    send_read(make_read(16, 1'b0, 64));
+    while (read_queue.size() > 0)
+      wait_core(1);
+    wait_core(20);
+    b = full_store(16, 702, 1, 1'b0, 1'b1);
+    send(b);
+    wait_drained("read behind open write");
+
+    // Fence behind outstanding operations while other QPs go on
+    ack_delay_min = 100;
+    ack_delay_max = 120;
+    send(full_store(17, 800, 4, 1'b0, 1'b1));
+    send(full_store(17, 900, 1, 1'b1, 1'b1));
+    for (int q = 30; q < 40; q++)
+      send(full_store(q, 800, 1, 1'b0, 1'b1));
+    wait_drained("fence behind outstanding");
+    ack_delay_min = 20;
+    ack_delay_max = 40;
+    check_quiet_registers("ordering");
+  endtask
+
+  task automatic run_faults();
+    store_item a;
+    store_item f;
+    store_item s;
+    logic [127:0] entry;
+
+    begin_run(1'b1, 16'hFFFF);
+    ack_error_percent = 30;
+
+    // Faulted store appended to an open write, then trimmed
+    a = full_store(3, 100, 2, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST_NOT;
+    send(a);
+    f = full_store(3, 102, 3, 1'b0, 1'b0);
+    f.beats[1].be = 32'hFFFF_FFFE;
+    send(f);
+    send(full_store(3, 102, 1, 1'b0, 1'b1));
+    wait_drained("trimmed fault");
+
+    // Each fault code
+    send(full_store(65, 10, 2, 1'b0, 1'b1));
+    send(full_store(66, 10, 2, 1'b0, 1'b1));
+    send(full_store(67, 126, 3, 1'b0, 1'b1));
+    send(full_store(67, 127, 1, 1'b0, 1'b1));
+    send(full_store(64, 10, 2, 1'b0, 1'b1));
+    f = full_store(20, 10, 4, 1'b0, 1'b1);
+    f.beats[2].be = 32'h0;
+    send(f);
+    f = make_store(20, 20, 0, 60, 1'b0, 1'b1);
+    f.beats[0].be = 32'h0000_FFFF;
+    send(f);
+    f = full_store(21, 10, 3, 1'b0, 1'b1);
+    f.beats[2].hdr[23:5] = 19'd14;
+    send(f);
+    send(full_store(22, 10, 129, 1'b0, 1'b1));
+    send(command(5, 3, traffic.beat()));
+    send(command(7, 9, traffic.beat()));
+    send(full_store(23, 10, 1, 1'b0, 1'b1));
+    wait_drained("fault codes");
+
+    // Store crossing 128 beats inside the open write, faulting on its last beat
+    a = full_store(2, 5000, 120, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST;
+    send(a);
+    f = full_store(2, 5120, 20, 1'b0, 1'b0);
+    f.beats[19].be = 32'h0000_FFF0;
+    send(f);
+    send(full_store(2, 5120, 1, 1'b0, 1'b1));
+    wait_drained("128-beat close inside a faulted store");
+
+    // Configuration write between stores that check against the region
+    send(full_store(72, 10, 1, 1'b0, 1'b1));
+    regions[72] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 6, 1'b1, 1'b1);
+    send(command(FUNCTION_WRITE_ENTRY, 72, {128'd0, regions[72]}));
+    send(full_store(72, 12, 1, 1'b0, 1'b1));
+    send(full_store(73, 10, 1, 1'b0, 1'b1));
+    regions[73] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 7, 1'b1, 1'b1);
+    send(command(FUNCTION_WRITE_ENTRY, 73, {128'd0, regions[73]}));
+    send(full_store(73, 12, 1, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, 73, 256'd0));
+    wait_drained("configuration between stores");
+
+    // Read-back of entries
+    entry = region_entry(traffic.wide(), traffic.range(0, 24'hFF_FFFF), traffic.next(), traffic.range(0, 255), 1'b1, 1'b0);
+    send(command(FUNCTION_WRITE_ENTRY, 80, {traffic.wide(), traffic.wide(), entry}));
+    send(command(FUNCTION_READ_ENTRY, 80, 256'd0));
+    send(command(FUNCTION_READ_ENTRY, 80, 256'd1));
+    send(command(FUNCTION_READ_ENTRY, 200, 256'd1));
+    s = command(FUNCTION_WRITE_ENTRY, 81, {128'd0, regions[10]});
+    for (int k = 1; k < 3; k++) begin
+      ingress_beat_t beat;
+      beat      = s.beats[0];
+      beat.hdr  = config_header(FUNCTION_WRITE_ENTRY, 81 + k);
+      beat.data = {128'd0, region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 10 + k, 1'b1, 1'b1)};
+      s.beats[k - 1].last = 1'b0;
+      beat.last = 1'b1;
+      s.beats.push_back(beat);
+    end
+    send(s);
+    for (int i = 81; i < 84; i++) begin
+      send(command(FUNCTION_READ_ENTRY, i, 256'd0));
+      send(command(FUNCTION_READ_ENTRY, i, 256'd1));
+    end
+    send(full_store(81, 30, 1, 1'b0, 1'b1));
+    send(full_store(83, 30, 1, 1'b0, 1'b1));
+    wait_drained("entry read-back");
+
+    // Retirements, faults and read-backs all waiting for the completion port
+    completion_hold = 1'b1;
+    send(full_store(25, 10, 1, 1'b0, 1'b1));
+    send(full_store(65, 20, 1, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, 25, 256'd0));
+    send(full_store(25, 11, 1, 1'b0, 1'b1));
+    send(full_store(66, 20, 1, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, 25, 256'd1));
+    send_read(make_read(NUM_QP + 1, 1'b0, 64));
+    wait_ingress_idle();
+    wait_core(200);
+    completion_hold = 1'b0;
+    wait_drained("completion port contention");
+
+    // Read descriptors with a QP not below NUM_QP
+    send_read(make_read(NUM_QP, 1'b0, 64));
+    send_read(make_read(200, 1'b0, 64));
+    send_read(make_read(5, 1'b0, 64));
+    wait_drained("rejected reads");
+
+    // Stale acks: tags not outstanding, and a repeated ack of a done operation
+    forced_acks.push_back(ack_word(5, 0, '0));
+    forced_acks.push_back(ack_word(77, 3, '0));
+    wait_drained("stale acks");
+    begin
+      longint sent;
+      sent = acks_sent;
+      ack_repeat_percent = 100;
+      send(full_store(24, 10, 1, 1'b0, 1'b1));
+      while (acks_sent < sent + 2)
+        wait_core(1);
+      ack_repeat_percent = 0;
+    end
+    wait_drained("repeated ack");
+
+    // Registers
+    write_register(REG_IDLE_TIMEOUT, 64'hFFFF_FFFF_0000_0000);
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    write_register(REG_IDLE_TIMEOUT, 64'h0000_0000_ABCD_1234);
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    write_register(REG_IDLE_TIMEOUT, 64'hFFFF);
+    write_register(REG_STALE_ACKS, 64'h55);
+    write_register(REG_FAULTS, 64'h55);
+    write_register(REG_NUM_QP, 64'h55);
+    write_register(REG_OUTSTANDING, 64'h55);
+    write_register(9, 64'h55);
+    read_register(REG_NUM_QP, 1'b1);
+    read_register(9, 1'b1);
+    read_register(255, 1'b1);
+    check_quiet_registers("faults");
+  endtask
+
+  task automatic run_pcie_reset();
+    store_item a;
+    store_item b;
+
+    begin_run(1'b1, 16'hFFFF);
+
+    // Writes held in the core domain drain during the ingress reset
+    egress_hold = 1'b1;
+    for (int q = 9; q < 13; q++)
+      send(full_store(q, 100, 4, 1'b0, 1'b1));
+
+    // Cut store appended to an open write
+    a = full_store(5, 200, 4, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST_NOT;
+    send(a);
+    wait_ingress_idle();
+    wait_core(100);
+    b = full_store(5, 204, 40, 1'b0, 1'b0);
+    b.pause_after = 15;
+    send(b);
+    while (!ingress_at(b, 15))
+      @(negedge pcie_clk);
+    wait_core(100);
+    fork
+      pcie_reset(20);
+      begin
+        wait_core(5);
+        egress_hold = 1'b0;
+        send_read(make_read(7, 1'b0, 128));
+      end
+    join
+    send(full_store(5, 204, 2, 1'b0, 1'b1));
+    wait_drained("cut store in an open write");
+
+    // Cut store inside which the write reached 128 beats
+    a = full_store(6, 300, 120, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST;
+    send(a);
+    b = full_store(6, 420, 20, 1'b0, 1'b0);
+    b.pause_after = 15;
+    send(b);
+    while (!ingress_at(b, 15))
+      @(negedge pcie_clk);
+    wait_core(100);
+    pcie_reset(8);
+    send(full_store(6, 420, 1, 1'b0, 1'b1));
+    wait_drained("cut store across 128 beats");
+
+    // Reset while a long store streams in at full rate
+    a = full_store(30, 100, 6, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST_NOT;
+    send(a);
+    wait_ingress_idle();
+    wait_core(100);
+    b = full_store(30, 106, 60, 1'b0, 1'b0);
+    send(b);
+    while (!ingress_at(b, 30))
+      @(negedge pcie_clk);
+    pcie_reset(5);
+    send(full_store(30, 106, 2, 1'b0, 1'b1));
+    wait_drained("reset in a streaming store");
+
+    wait_drained("pcie_reset");
+    read_register(REG_STALE_ACKS, 1'b1);
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_drained("pcie_reset registers");
+  endtask
+
+  task automatic run_core_reset();
+    int stale_tag;
+
+    begin_run(1'b0, IDLE_TIMEOUT_RESET);
+    send(command(FUNCTION_WRITE_ENTRY, 100, {128'd0, regions[9]}));
+    ack_delay_min        = 5;
+    ack_delay_max        = 80;
+    egress_ready_percent = 80;
+
+    background = 1'b1;
+    fork
+      begin
+        while (background) begin
+          while (background && ingress_queue.size() < 3)
+            send(traffic_store());
+          if (traffic.chance(4))
+            send_read(make_read(traffic.range(0, NUM_QP - 1), 1'b0, traffic.range(1, MAX_LENGTH)));
+          wait_core(1);
+        end
+      end
+    join_none
+    wait_core(1500);
+    while (model.outstanding.size() == 0)
+      wait_core(1);
+    begin
+      int tags[$];
+      foreach (model.outstanding[t])
+        tags.push_back(t);
+      stale_tag = tags[0];
+    end
+    background = 1'b0;
+
+    // Mid-traffic reset between two stores, the next store still offered;
+    // then a stale ack, a read, a command and a store in the first cycle
+    @(negedge pcie_clk);
+    while (ingress_busy && ingress_index > 0)
+      @(negedge pcie_clk);
+    core_rst_n = 1'b0;
+    model.reset_state();
+    ack_pending.delete();
+    forced_acks.delete();
+    read_queue.delete();
+    ingress_queue.delete();
+    repeat (5) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    forced_acks.push_back(ack_word(stale_tag, 0, '0));
+    send_read(make_read(5, 1'b0, 32));
+    send(command(FUNCTION_READ_ENTRY, 100, 256'd0));
+    send(command(FUNCTION_WRITE_ENTRY, 5, {128'd0, regions[5]}));
+    send(full_store(5, 50, 3, 1'b0, 1'b1));
+    wait_drained("first cycle after core reset");
+    read_register(REG_STALE_ACKS, 1'b1);
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    read_register(REG_FAULTS, 1'b1);
+    wait_drained("registers after core reset");
+
+    // Traffic resumes on the restored table
+    configure_regions();
+    for (int i = 0; i < 60; i++)
+      send(traffic_store());
+    wait_drained("traffic after core reset");
+    check_quiet_registers("core_reset");
+  endtask
+
+  task automatic run_pool();
+    longint taken;
+    longint stalled;
+    int     n;
+
+    begin_run(1'b1, 16'hFFFF);
+    ack_hold = 1'b1;
+    for (int i = 0; i < NUM_TAGS; i++)
+      send(make_store(9, 100 + 2 * i, traffic.range(0, 31), 1, 1'b0, 1'b1));
+    n = 0;
+    while (model.tags_held < NUM_TAGS) begin
+      wait_core(1);
+      n++;
+      if (n > 20000) begin
+        model.fail($sformatf("pool: %0d of 256 writes released with acks held", model.tags_held));
+        end_run();
+      end
+    end
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_core(100);
+    if (model.readbacks_expected.size() != 0)
+      model.fail("pool: read-back not returned while every tag is held");
+
+    // Pool empty: nothing more may leave, and the ports fill up
+    for (int i = 0; i < 300; i++)
+      send(make_store(9, 2000 + i, 0, 32, 1'b0, 1'b1));
+    for (int i = 0; i < 40; i++)
+      send_read(make_read(10 + i % 4, 1'b0, 64));
+    taken   = ingress_accepted;
+    stalled = 0;
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge pcie_clk);
+      if (ingress_accepted == taken)
+        stalled++;
+      else
+        stalled = 0;
+      taken = ingress_accepted;
+    end
+    if (stalled < 500)
+      model.fail($sformatf("pool: ingress still taking stores with every tag held (%0d beats queued)",
+                           ingress_queue.size()));
+    if (read_queue.size() == 0)
+      $display("pool: all 40 read descriptors were taken while every tag was held");
+    else
+      $display("pool: read_desc_ready held low with %0d descriptors waiting", read_queue.size());
+    if (model.tags_held != NUM_TAGS)
+      model.fail($sformatf("pool: %0d operations out with 256 tags", model.tags_held));
+    if (model.in_flight_max[9] <= 200)
+      model.fail($sformatf("pool: only %0d operations in flight on QP 9", model.in_flight_max[9]));
+
+    ack_delay_min = 1;
+    ack_delay_max = 40;
+    ack_hold      = 1'b0;
+    wait_drained("pool", 100000);
+    check_quiet_registers("pool");
+    $display("pool: at most %0d operations in flight on QP 9, %0d tags held", model.in_flight_max[9], model.tags_held_max);
+  endtask
+
+  task automatic run_long_store_reads();
+    store_item a;
+
+    begin_run(1'b1, 16'hFFFF);
+    ack_delay_min = 5;
+    ack_delay_max = 30;
+
+    // 128-beat store with one read per beat
+    send(full_store(1, 1000, MAX_BEATS, 1'b0, 1'b0));
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      @(negedge pcie_clk);
+      send_read(make_read(1, 1'b0, traffic.range(1, MAX_LENGTH)));
+    end
+    send(full_store(1, 1200, 1, 1'b0, 1'b1));
+    wait_drained("reads during a long store", 100000);
+
+    // The long store appended to an open write, split at 128 beats
+    a = full_store(1, 2000, 64, 1'b0, 1'b0);
+    send(a);
+    wait_ingress_idle();
+    wait_core(50);
+    send(full_store(1, 2064, MAX_BEATS, 1'b0, 1'b0));
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      @(negedge pcie_clk);
+      send_read(make_read(1, i % 16 == 5, traffic.range(1, MAX_LENGTH)));
+    end
+    send(full_store(1, 2192, 1, 1'b0, 1'b1));
+    wait_drained("reads during a split store", 100000);
+    check_quiet_registers("long_store_reads");
+  endtask
+
+  task automatic run_random();
+    longint target;
+    longint start;
+
+    begin_run(1'b0, IDLE_TIMEOUT_RESET);
+    egress_ready_percent     = traffic.range(60, 100);
+    completion_ready_percent = traffic.range(50, 100);
+    ack_delay_min            = 1;
+    ack_delay_max            = traffic.range(10, 120);
+    ack_error_percent        = 5;
+    ack_stale_percent        = 1;
+    ack_repeat_percent       = 1;
+    $display("random: seed %0d, egress ready %0d%%, completion ready %0d%%, ack delay up to %0d",
+             seed, egress_ready_percent, completion_ready_percent, ack_delay_max);
+
+    background = 1'b1;
+    fork
+      while (background) begin
+        wait_core(traffic.range(5, 60));
+        send_read(make_read(traffic.chance(5) ? traffic.range(NUM_QP, 255) : traffic.range(0, NUM_QP - 1),
+                            traffic.chance(5), traffic.range(1, MAX_LENGTH)));
+      end
+    join_none
+
+    target = 5000;
+    start  = ingress_accepted;
+    while (ingress_accepted - start < target) begin
+      while (ingress_queue.size() < 4) begin
+        int pick;
+        pick = traffic.range(0, 99);
+        if (pick < 5)
+          send(faulty_store());
+        else if (pick < 6)
+          send(command(FUNCTION_READ_ENTRY, traffic.range(0, 255), traffic.beat()));
+        else if (pick < 7)
+          send(command(FUNCTION_READ_REG, traffic.range(0, 7), traffic.beat()));
+        else if (pick < 8)
+          write_register(REG_IDLE_TIMEOUT, 64'(traffic.range(16, 300)));
+        else begin
+          store_item s;
+          s = traffic_store();
+          for (int k = 1; k < s.beats.size(); k++)
+            if (traffic.chance(20))
+              s.beats[k].hdr[1:0] = 2'(traffic.range(0, 3));
+          send(s);
+        end
+      end
+      @(negedge pcie_clk);
+    end
+    background = 1'b0;
+    egress_ready_percent     = 100;
+    completion_ready_percent = 100;
+    ack_stale_percent        = 0;
+    ack_repeat_percent       = 0;
+    wait_drained("random", 100000);
+    check_quiet_registers("random");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Start and end
+  // -------------------------------------------------------------------------
+
+  function automatic void end_run();
+    if (egress_in_op)
+      model.fail($sformatf("run ended inside an egress write (tag %0d)", egress_op.tag));
+    model.final_check();
+    $display("stores accepted %0d faulted %0d, writes %0d (merged %0d, split %0d, fenced %0d), reads %0d, records %0d, bytes checked %0d, stale acks %0d, most reads out %0d",
+             model.stores_accepted, model.stores_faulted, model.writes_released, model.writes_merged,
+             model.writes_split, model.fenced_released, model.reads_released, model.records_seen,
+             model.bytes_checked, model.stale_seen, model.reads_out_max);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in run %s", model.errors, test_name);
+      $fatal(1, "rance_rwe_tb: %0d mismatches", model.errors);
+    end
+  endfunction
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    model            = new();
+    model.trace      = $test$plusargs("trace");
+    traffic          = new(longint'(seed));
+    pacing           = new(longint'(seed) + 1000);
+    transport        = new(longint'(seed) + 2000);
+    transport_timing = new(longint'(seed) + 3000);
+    watchdog_ns      = 150000.0;
+    if (test_name == "workload" || test_name == "random" || test_name == "pool")
+      watchdog_ns = 400000.0;
+
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(pcie_period_ns / 2.0) pcie_clk = ~pcie_clk;
+      begin
+        #(watchdog_ns);
+        model.fail($sformatf("watchdog: run %s still going at %t", test_name, $realtime));
+        end_run();
+      end
+    join_none
+
+    $display("run %s, seed %0d, core_clk %0.6f ns, pcie_clk %0.6f ns", test_name, seed, core_period_ns, pcie_period_ns);
+    case (test_name)
+      "workload":         run_workload();
+      "egress_rate":      run_egress_rate();
+      "release_rate":     run_release_rate();
+      "retire_rate":      run_retire_rate();
+      "latency":          run_latency();
+      "ordering":         run_ordering();
+      "faults":           run_faults();
+      "pcie_reset":       run_pcie_reset();
+      "core_reset":       run_core_reset();
+      "pool":             run_pool();
+      "long_store_reads": run_long_store_reads();
+      "random":           run_random();
+      default:            model.fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_core(20);
+    end_run();
+  end
+
+endmodule
