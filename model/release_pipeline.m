@@ -475,8 +475,8 @@ begin
     endif;
   end;
 
-  -- Enqueue bypass into an idle QP, so that the entry can be picked in the
-  -- next cycle
+  -- An enqueue to a QP with nothing to release sets its eligibility at
+  -- once, so that the entry can be picked in the next cycle.
   if enq_fire & isundefined(st.list[enq_qp].release) then
     nx.list[enq_qp].eligible := (!enq_fence | isundefined(st.list[enq_qp].head))
                                 & (enq_kind != READ | st.credits_used < READ_CREDITS);
