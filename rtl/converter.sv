@@ -168,7 +168,9 @@ module converter
   logic              adm_active;
   logic              adm_active_next;
 
-  assign read_desc_ready = rb_ready_q & clock_on;
+  // The port drops at once on a core reset and while a store is in
+  // region_check, so a read is never taken between the beats of a store.
+  assign read_desc_ready = rb_ready_q & clock_on & ~rst & ~rc_mid_store;
   assign rb_push         = read_desc_valid & read_desc_ready;
   assign rb_valid        = rb_count != 2'd0;
   assign rb_head         = rb_entry[rb_rd_ptr];
@@ -196,8 +198,6 @@ module converter
     assign rb_entry[i] = entry;
   end
 
-  // Ready is low while a store is in flight, so a read offered during a long
-  // store waits at the port.
   always_ff @(posedge clk) begin
     if (rst) begin
       rb_wr_ptr  <= 1'b0;
@@ -208,7 +208,7 @@ module converter
       rb_wr_ptr  <= rb_wr_ptr ^ rb_push;
       rb_rd_ptr  <= rb_rd_ptr ^ rb_pop;
       rb_count   <= rb_count_next;
-      rb_ready_q <= rb_count_next != 2'd2 && !rc_mid_store && !adm_active_next;
+      rb_ready_q <= rb_count_next != 2'd2 && !adm_active_next;
     end
   end
 
@@ -264,6 +264,7 @@ module converter
   logic               read_op;
   logic               close_op;
   logic               start_ok;
+  logic               first_ok;
   logic [6:0]         chunks_needed;
   logic               sel_chk;
   logic               sel_read;
@@ -275,7 +276,9 @@ module converter
   logic               c1_open;
 
   assign advance = ~m_valid | m_complete;
-  assign boundary = ~adm_active & ~rc_mid_store;
+  // Every buffered read was taken before any store now in region_check
+  // entered it, so reads and closes wait only for the store being admitted.
+  assign boundary = ~adm_active;
 
   assign chk_faulted  = chk_fault != FAULT_NONE;
   assign chk_trim     = chk_cut | (chk_faulted & chk_last);
@@ -291,9 +294,12 @@ module converter
   assign chunks_needed = 7'(CHUNK_RESERVE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
   assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
 
-  assign sel_chk   = chk_trim_op | chk_next_op | (chk_first_op & ~read_op & start_ok);
+  // A store starts only behind every buffered read, a rejected one included,
+  // because each of them was taken at the port before the store reached S1.
+  assign first_ok  = chk_first_op & ~rb_valid & start_ok;
+  assign sel_chk   = chk_trim_op | chk_next_op | first_ok;
   assign sel_read  = ~chk_trim_op & ~chk_next_op & read_op;
-  assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & ~(chk_first_op & start_ok) & close_op;
+  assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & ~first_ok & close_op;
   assign load      = advance & (sel_chk | sel_read | sel_close);
 
   assign chk_ready = clock_on & (chk_skip | (advance & sel_chk));

@@ -173,14 +173,16 @@ module ingress_fifo
   end
 
   // A store cut off by the ingress reset after some of its beats were passed
-  // on is closed by a cut token, so the converter can trim it.
+  // on is closed by a cut token, so the converter can trim it. The reset
+  // asserts within a cycle whose beat may still be taken, so that beat
+  // decides whether the store was left open.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       mid_store   <= 1'b0;
       cut_pending <= 1'b0;
     end else if (fifo_core_rst) begin
       mid_store   <= 1'b0;
-      cut_pending <= (cut_pending & ~in_ready) | mid_store;
+      cut_pending <= (cut_pending & ~in_ready) | (take ? ~in_last : mid_store);
     end else if (cut_pending) begin
       cut_pending <= ~in_ready;
     end else if (take) begin

@@ -545,16 +545,25 @@ module region_check
   end
 
   // A data store is in flight here from its first beat in S1 until its last
-  // beat leaves for the converter.
+  // beat leaves for the converter. The stages are looked at apart from the
+  // open store, so that the last beat of one store leaving never clears the
+  // next store that has already entered S1.
+  logic s1_store;
+  logic s2_store;
+  logic open_store;
+
+  assign s1_store = s1_valid & (s1_cut | ~s1_config);
+  assign s2_store = s2_valid & (s2_cut | ~s2_config);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rc_mid_store <= 1'b0;
-    end else if (s1_load && !in_cut && !in_config && !in_last) begin
-      rc_mid_store <= 1'b1;
-    end else if (chk_valid && chk_ready && (chk_last || chk_cut)) begin
-      rc_mid_store <= 1'b0;
+      open_store <= 1'b0;
+    end else if (s1_load) begin
+      open_store <= ~in_cut & ~in_config & ~in_last;
     end
   end
+
+  assign rc_mid_store = open_store | s1_store | s2_store | skid_valid | chk_valid;
 
   // Configuration commands
   always_ff @(posedge clk) begin

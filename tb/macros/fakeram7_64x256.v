@@ -13,14 +13,19 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // Write replaces the word; a read registers the word at the clock edge
+  // Write replaces the word; a read registers the word at the clock edge.
+  // Read data is unknown after a write or an idle cycle, as in the kit's
+  // model, so that no design relies on the output being held.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out       <= 'x;
       end else begin
         rd_out <= mem[addr_in];
       end
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -23,9 +23,13 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Read data is unknown after a cycle without a read, as in the kit's
+  // model, so that no design relies on the output being held
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
