@@ -13,6 +13,10 @@ module rance_rwe_tb;
   // Clocks, resets and ports
   // -------------------------------------------------------------------------
 
+  // Inputs change this long after the rising edge, so that registers on
+  // gated clocks, which see the edge a delta later, never take the new value.
+  localparam realtime DRIVE_DELAY = 0.1;
+
   real          core_period_ns = 0.943396;
   real          pcie_period_ns = 1.0;
 
@@ -121,6 +125,7 @@ module rance_rwe_tb;
   longint       latency_cycles;
 
   always @(posedge pcie_clk) begin : ingress_driver
+    bit offer;
     pcie_cycle++;
 
     if (ingress_busy && ingress_valid === 1'b1 && ingress_ready === 1'b1 &&
@@ -159,15 +164,17 @@ module rance_rwe_tb;
       ingress_index   = 0;
     end
 
-    ingress_valid <= 1'b0;
-    if (ingress_busy) begin
-      if (ingress_current.pause_after != ingress_index) begin
-        ingress_valid <= 1'b1;
-        ingress_data  <= ingress_current.beats[ingress_index].data;
-        ingress_be    <= ingress_current.beats[ingress_index].be;
-        ingress_hdr   <= ingress_current.beats[ingress_index].hdr;
-        ingress_last  <= ingress_current.beats[ingress_index].last;
-      end
+    offer = 1'b0;
+    if (ingress_busy)
+      offer = ingress_current.pause_after != ingress_index;
+    if (offer) begin
+      ingress_valid <= #(DRIVE_DELAY) 1'b1;
+      ingress_data  <= #(DRIVE_DELAY) ingress_current.beats[ingress_index].data;
+      ingress_be    <= #(DRIVE_DELAY) ingress_current.beats[ingress_index].be;
+      ingress_hdr   <= #(DRIVE_DELAY) ingress_current.beats[ingress_index].hdr;
+      ingress_last  <= #(DRIVE_DELAY) ingress_current.beats[ingress_index].last;
+    end else begin
+      ingress_valid <= #(DRIVE_DELAY) 1'b0;
     end
   end
 
@@ -183,10 +190,10 @@ module rance_rwe_tb;
         read_queue.size() > 0)
       void'(read_queue.pop_front());
     if (core_rst_n !== 1'b1 || read_queue.size() == 0) begin
-      read_desc_valid <= 1'b0;
+      read_desc_valid <= #(DRIVE_DELAY) 1'b0;
     end else begin
-      read_desc_valid <= 1'b1;
-      read_desc_data  <= read_queue[0];
+      read_desc_valid <= #(DRIVE_DELAY) 1'b1;
+      read_desc_data  <= #(DRIVE_DELAY) read_queue[0];
     end
   end
 
@@ -215,7 +222,7 @@ module rance_rwe_tb;
 
   always @(posedge core_clk) begin : transport_acks
     if (core_rst_n !== 1'b1) begin
-      ack_valid <= 1'b0;
+      ack_valid <= #(DRIVE_DELAY) 1'b0;
       ack_busy  = 1'b0;
     end else begin
       if (ack_busy && ack_valid === 1'b1 && ack_ready === 1'b1) begin
@@ -258,11 +265,11 @@ module rance_rwe_tb;
           end
         end
         if (found) begin
-          ack_valid <= 1'b1;
-          ack_data  <= word;
+          ack_valid <= #(DRIVE_DELAY) 1'b1;
+          ack_data  <= #(DRIVE_DELAY) word;
           ack_busy  = 1'b1;
         end else begin
-          ack_valid <= 1'b0;
+          ack_valid <= #(DRIVE_DELAY) 1'b0;
         end
       end
     end
@@ -278,8 +285,8 @@ module rance_rwe_tb;
   int           completion_ready_percent = 100;
 
   always @(posedge core_clk) begin : sink_pacing
-    egress_ready     <= !egress_hold && pacing.chance(egress_ready_percent);
-    completion_ready <= !completion_hold && pacing.chance(completion_ready_percent);
+    egress_ready     <= #(DRIVE_DELAY) !egress_hold && pacing.chance(egress_ready_percent);
+    completion_ready <= #(DRIVE_DELAY) !completion_hold && pacing.chance(completion_ready_percent);
   end
 
   // -------------------------------------------------------------------------
