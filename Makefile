@@ -1,0 +1,119 @@
+# -----------------------------------------------------------------------------
+# Makefile    Synthesis and layout of rance_rwe
+# -----------------------------------------------------------------------------
+
+DESIGN   := rance_rwe
+BUILD    := build/flow
+THREADS  := 8
+MACROS   := fakeregfile_64x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Packages first, then every other source in name order
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+SCAN_OUT_PORTS := scan_out
+EQUIV_LIBS = $(foreach vt,LVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+                 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+             $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: synth floorplan place ci-flow ir images clean-flow FORCE
+FORCE:
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp changes only when the content of its inputs does, so a stage is
+# rebuilt for a real change and never for a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl constraints/func.sdc
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl)
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl)
+
+$(BUILD)/stamps/place: $(BUILD)/2_1_scan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl)
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/synth
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(BUILD)/synth/sources.f
+	$(call synthesize,$(BUILD)/synth/sources.f,constraints/func.sdc,$@,$(BUILD)/synth/stages,$(BUILD)/synth/reports,$(BUILD)/synth/synth.log)
+	grep -E 'FLOW-040|Error' $(BUILD)/synth/synth.log || true
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_1_scan.odb &: $(BUILD)/stamps/floorplan
+	@mkdir -p $(BUILD)/logs
+	FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v FLOW_SDC=constraints/func.sdc FLOW_SCAN=1 \
+	    $(call layout,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log)
+	grep -E '^(floorplan|scan):' $(BUILD)/logs/floorplan.log
+
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.v &: $(BUILD)/stamps/place
+	@mkdir -p $(BUILD)/logs
+	FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/2_1_scan.odb FLOW_SDC=constraints/func.sdc FLOW_SCAN=1 \
+	    $(call layout,flow/place.tcl,$(BUILD)/logs/place.log)
+	cat $(BUILD)/reports/place/summary.txt
+
+# =============================================================================
+# CI flow
+# =============================================================================
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply pin.
+ci-flow: place
+	FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/3_place.odb FLOW_SDC=constraints/func.sdc \
+	    $(call layout,flow/ci_check.tcl,$(BUILD)/logs/ci_check.log)
+	@if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/logs/*.log; then \
+	    echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@grep -E '^ci_check' $(BUILD)/logs/ci_check.log
+	@grep -q '^ci_check: pass' $(BUILD)/logs/ci_check.log
+	CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_STAGE=floorplan FLOW_BUILD=$(BUILD) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || \
+	    { grep -E '^(FAIL|check_floorplan)' $(BUILD)/logs/check_floorplan.log; exit 1; }
+	CHECK_DEF=$(BUILD)/3_place.def CHECK_STAGE=place FLOW_BUILD=$(BUILD) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_place.log 2>&1 || \
+	    { grep -E '^(FAIL|check_floorplan)' $(BUILD)/logs/check_place.log; exit 1; }
+	@grep -hE '^(scan|check_floorplan)' $(BUILD)/logs/check_floorplan.log $(BUILD)/logs/check_place.log
+	@echo "ci-flow: pass"
+
+# =============================================================================
+# Estimates and pictures
+# =============================================================================
+
+ir: $(BUILD)/3_place.odb
+	FLOW_BUILD=$(BUILD) FLOW_INPUT_DB=$(BUILD)/3_place.odb FLOW_SDC=constraints/func.sdc \
+	    $(call layout,flow/ir.tcl,$(BUILD)/logs/ir.log)
+	@grep -E 'Percentage drop|PSM-9101' $(BUILD)/logs/ir.log
+
+images: $(BUILD)/3_place.odb
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/2_floorplan.def FLOW_IMAGE=$(BUILD)/floorplan.png FLOW_IMAGE_LAYERS="M4 M5" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	FLOW_BUILD=$(BUILD) FLOW_DEF=$(BUILD)/3_place.def FLOW_IMAGE=$(BUILD)/place.png FLOW_IMAGE_LAYERS="M9" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl >> $(BUILD)/logs/image.log 2>&1
+
+clean-flow:
+	rm -rf $(BUILD)
