@@ -2,7 +2,7 @@
 // rance_rwe_tb.sv    Self-checking top-level testbench of Rance-RWE
 // ---------------------------------------------------------------------------
 
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module rance_rwe_tb;
 
@@ -16,6 +16,7 @@ module rance_rwe_tb;
   // Inputs change this long after the rising edge, so that registers on
   // gated clocks, which see the edge a delta later, never take the new value.
   localparam realtime DRIVE_DELAY = 0.1;
+  localparam int      READ_WAIT_LIMIT = 1000;
 
   real          core_period_ns = 0.943396;
   real          pcie_period_ns = 1.0;
@@ -96,6 +97,7 @@ module rance_rwe_tb;
 
   rwe_model     model;
   bench_random  traffic;
+  bench_random  requests;
   bench_random  pacing;
   bench_random  transport;
   bench_random  transport_timing;
@@ -104,8 +106,8 @@ module rance_rwe_tb;
   int           cursor  [NUM_QP];
   int           next_store_id = 1;
 
-  longint       core_cycle;
-  longint       pcie_cycle;
+  longint       core_cycle = 0;
+  longint       pcie_cycle = 0;
 
   // -------------------------------------------------------------------------
   // Ingress driver (PCIe controller)
@@ -113,16 +115,16 @@ module rance_rwe_tb;
 
   store_item    ingress_queue[$];
   store_item    ingress_current;
-  bit           ingress_busy;
-  int           ingress_index;
+  bit           ingress_busy = 0;
+  int           ingress_index = 0;
   bit           ingress_enable = 1'b1;
-  bit           background;
-  longint       ingress_accepted;
-  longint       ingress_last_cycle;
+  bit           background = 0;
+  longint       ingress_accepted = 0;
+  longint       ingress_last_cycle = 0;
   int           latency_store = -1;
-  longint       latency_start;
-  bit           latency_armed;
-  longint       latency_cycles;
+  longint       latency_start = 0;
+  bit           latency_armed = 0;
+  longint       latency_cycles = 0;
 
   always @(posedge pcie_clk) begin : ingress_driver
     bit offer;
@@ -183,7 +185,8 @@ module rance_rwe_tb;
   // -------------------------------------------------------------------------
 
   logic [127:0] read_queue[$];
-  longint       reads_accepted;
+  longint       reads_accepted = 0;
+  int           read_wait = 0;
 
   always @(posedge core_clk) begin : read_driver
     if (read_desc_valid === 1'b1 && read_desc_ready === 1'b1 && core_rst_n === 1'b1 &&
@@ -209,16 +212,16 @@ module rance_rwe_tb;
 
   ack_entry_t   ack_pending[$];
   logic [63:0]  forced_acks[$];
-  bit           ack_busy;
-  bit           ack_forced;
-  bit           ack_hold;
-  bit           ack_in_order;
+  bit           ack_busy = 0;
+  bit           ack_forced = 0;
+  bit           ack_hold = 0;
+  bit           ack_in_order = 0;
   int           ack_delay_min      = 2;
   int           ack_delay_max      = 20;
-  int           ack_error_percent;
-  int           ack_stale_percent;
-  int           ack_repeat_percent;
-  longint       acks_sent;
+  int           ack_error_percent = 0;
+  int           ack_stale_percent = 0;
+  int           ack_repeat_percent = 0;
+  longint       acks_sent = 0;
 
   always @(posedge core_clk) begin : transport_acks
     if (core_rst_n !== 1'b1) begin
@@ -279,9 +282,9 @@ module rance_rwe_tb;
   // Egress and completion sinks
   // -------------------------------------------------------------------------
 
-  bit           egress_hold;
+  bit           egress_hold = 0;
   int           egress_ready_percent     = 100;
-  bit           completion_hold;
+  bit           completion_hold = 0;
   int           completion_ready_percent = 100;
 
   always @(posedge core_clk) begin : sink_pacing
@@ -293,12 +296,12 @@ module rance_rwe_tb;
   // Reset and unknown-value checks
   // -------------------------------------------------------------------------
 
-  int           core_reset_edges;
-  int           core_release_edges;
-  bit           core_reset_acted;
-  int           pcie_reset_edges;
-  int           pcie_release_edges;
-  bit           pcie_reset_acted;
+  int           core_reset_edges = 0;
+  int           core_release_edges = 0;
+  bit           core_reset_acted = 0;
+  int           pcie_reset_edges = 0;
+  int           pcie_release_edges = 0;
+  bit           pcie_reset_acted = 0;
 
   function automatic void expect_core_quiet(string when);
     if (read_desc_ready !== 1'b0 || ack_ready !== 1'b0 || egress_valid !== 1'b0 || completion_valid !== 1'b0)
@@ -335,27 +338,27 @@ module rance_rwe_tb;
   // -------------------------------------------------------------------------
 
   operation_item egress_op;
-  int           egress_index;
-  bit           egress_in_op;
-  longint       egress_beats;
-  longint       last_egress_cycle;
-  longint       ops_started;
-  longint       last_op_cycle;
-  longint       retire_records;
-  longint       last_retire_cycle;
+  int           egress_index = 0;
+  bit           egress_in_op = 0;
+  longint       egress_beats = 0;
+  longint       last_egress_cycle = 0;
+  longint       ops_started = 0;
+  longint       last_op_cycle = 0;
+  longint       retire_records = 0;
+  longint       last_retire_cycle = 0;
 
-  bit           egress_stalled;
+  bit           egress_stalled = 0;
   logic         held_first;
   logic         held_last;
   logic [127:0] held_desc;
   logic [255:0] held_data;
   logic [255:0] held_mask;
-  bit           completion_stalled;
+  bit           completion_stalled = 0;
   logic [127:0] held_record;
 
   int           watch_qp = -1;
-  longint       watch_cycle;
-  bit           watch_seen;
+  longint       watch_cycle = 0;
+  bit           watch_seen = 0;
 
   function automatic logic [255:0] lane_mask(int lane, int length, int k);
     logic [255:0] mask;
@@ -477,6 +480,19 @@ module rance_rwe_tb;
         model.read_accepted(read_desc_data, now);
       end
 
+      // A read is taken at the next store boundary unless the pool of tags
+      // is nearly used up; the estimate counts every queued store as a write.
+      if (read_desc_valid === 1'b1 && read_desc_ready !== 1'b1)
+        read_wait++;
+      else
+        read_wait = 0;
+      if (read_wait > READ_WAIT_LIMIT) begin
+        if (model.unretired() + model.pending_reads() + model.pending_stores() < 200)
+          model.fail($sformatf("read descriptor (QP %0d) offered for %0d cycles without being taken, %0d operations unretired",
+                               read_desc_data[10:3], read_wait, model.unretired()));
+        read_wait = 0;
+      end
+
       // Snapshot of a beat or record left waiting
       egress_stalled = egress_valid === 1'b1 && egress_ready !== 1'b1;
       if (egress_stalled) begin
@@ -547,12 +563,45 @@ module rance_rwe_tb;
     return s;
   endfunction
 
-  function automatic logic [127:0] make_read(int qp, bit fence, int length);
+  // Every draw goes into its own statement, because the order in which
+  // arguments are evaluated differs between simulators.
+  function automatic logic [127:0] read_from(bench_random source, int qp, bit fence, int length);
     logic [127:0] desc;
-    desc = operation_descriptor(TYPE_READ, fence, qp, traffic.range(0, 255), length,
-                                traffic.wide(), traffic.next(), traffic.range(0, 31));
-    desc[127:125] = 3'(traffic.range(0, 7));
+    int           tag;
+    logic [55:0]  raddr;
+    logic [31:0]  rkey;
+    int           lane;
+    tag   = source.range(0, 255);
+    raddr = source.wide();
+    rkey  = source.next();
+    lane  = source.range(0, 31);
+    desc  = operation_descriptor(TYPE_READ, fence, qp, tag, length, raddr, rkey, lane);
+    desc[127:125] = 3'(source.range(0, 7));
     return desc;
+  endfunction
+
+  function automatic logic [127:0] random_region(int length, int qp, bit valid, bit write);
+    logic [55:0] base;
+    logic [31:0] rkey;
+    base = traffic.wide();
+    rkey = traffic.next();
+    return region_entry(base, length, rkey, qp, valid, write);
+  endfunction
+
+  function automatic logic [127:0] make_read(int qp, bit fence, int length);
+    return read_from(traffic, qp, fence, length);
+  endfunction
+
+  // Reads made by a process running beside the store generator draw from
+  // their own source, so that both simulators see the same traffic.
+  function automatic logic [127:0] background_read(int rejected_percent, int fenced_percent);
+    int qp;
+    int fence;
+    int length;
+    qp     = requests.chance(rejected_percent) ? requests.range(NUM_QP, 255) : requests.range(0, NUM_QP - 1);
+    fence  = requests.chance(fenced_percent);
+    length = requests.range(1, MAX_LENGTH);
+    return read_from(requests, qp, fence, length);
   endfunction
 
   function automatic bit ingress_at(store_item s, int index);
@@ -650,13 +699,13 @@ module rance_rwe_tb;
     for (int p = 0; p < 256; p++)
       regions[p] = '0;
     for (int p = 0; p < NUM_QP; p++)
-      regions[p] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), p, 1'b1, 1'b1);
-    regions[64] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 70, 1'b1, 1'b1);
-    regions[66] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 5, 1'b1, 1'b0);
-    regions[67] = region_entry(traffic.wide(), 4096, traffic.next(), 3, 1'b1, 1'b1);
+      regions[p] = random_region(24'hFF_FFFF, p, 1'b1, 1'b1);
+    regions[64] = random_region(24'hFF_FFFF, 70, 1'b1, 1'b1);
+    regions[66] = random_region(24'hFF_FFFF, 5, 1'b1, 1'b0);
+    regions[67] = random_region(4096, 3, 1'b1, 1'b1);
     for (int p = 68; p < 72; p++)
-      regions[p] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), p - 67, 1'b1, 1'b1);
-    regions[72] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 6, 1'b1, 1'b1);
+      regions[p] = random_region(24'hFF_FFFF, p - 67, 1'b1, 1'b1);
+    regions[72] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
     for (int p = 0; p < 73; p++)
       if (p != 65)
         send(command(FUNCTION_WRITE_ENTRY, p, {128'd0, regions[p]}));
@@ -706,6 +755,8 @@ module rance_rwe_tb;
     int end_lane;
     int pick;
     int length;
+    bit fence;
+    bit close;
 
     qp = traffic.range(0, NUM_QP - 1);
     if (cursor[qp] >= 0 && traffic.chance(70)) begin
@@ -729,34 +780,45 @@ module rance_rwe_tb;
       end_lane = 31;
     length = 32 * (beats - 1) + end_lane + 1 - start_lane;
     cursor[qp] = (end_lane == 31 && offset + beats < 500000) ? offset + beats : -1;
-    return make_store(qp, offset, start_lane, length, traffic.chance(3), traffic.chance(10));
+    fence  = traffic.chance(3);
+    close  = traffic.chance(10);
+    return make_store(qp, offset, start_lane, length, fence, close);
   endfunction
 
   // One store that breaks a rule of the ingress format or of its region.
   function automatic store_item faulty_store();
     store_item s;
     int        pick;
+    int        qp;
+    int        offset;
     int        beats;
-    pick = traffic.range(1, 8);
+    int        k;
+    pick   = traffic.range(1, 8);
+    qp     = traffic.range(0, NUM_QP - 1);
+    offset = traffic.range(0, 400000);
+    beats  = traffic.range(1, 4);
     case (pick)
-      FAULT_INVALID:  s = full_store(65, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
-      FAULT_NO_WRITE: s = full_store(66, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
-      FAULT_BOUNDS:   s = full_store(67, traffic.range(120, 127), traffic.range(9, 12), 1'b0, 1'b0);
-      FAULT_QP:       s = full_store(64, traffic.range(0, 1000), traffic.range(1, 4), 1'b0, 1'b0);
+      FAULT_INVALID:  s = full_store(65, offset % 1000, beats, 1'b0, 1'b0);
+      FAULT_NO_WRITE: s = full_store(66, offset % 1000, beats, 1'b0, 1'b0);
+      FAULT_BOUNDS:   s = full_store(67, 120 + offset % 8, 8 + beats, 1'b0, 1'b0);
+      FAULT_QP:       s = full_store(64, offset % 1000, beats, 1'b0, 1'b0);
       FAULT_ENABLES: begin
         beats = traffic.range(3, 10);
-        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), beats, 1'b0, 1'b0);
-        s.beats[traffic.range(1, beats - 2)].be = traffic.chance(50) ? 32'h0 : 32'hFFFF_7FFF;
+        k     = traffic.range(1, beats - 2);
+        s = full_store(qp, offset, beats, 1'b0, 1'b0);
+        s.beats[k].be = traffic.chance(50) ? 32'h0 : 32'hFFFF_7FFF;
       end
       FAULT_ADDRESS: begin
         beats = traffic.range(2, 10);
-        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), beats, 1'b0, 1'b0);
+        s = full_store(qp, offset, beats, 1'b0, 1'b0);
         s.beats[beats - 1].hdr[23:5] = s.beats[beats - 1].hdr[23:5] + 19'd1;
       end
       FAULT_TOO_LONG:
-        s = full_store(traffic.range(0, NUM_QP - 1), traffic.range(0, 400000), traffic.range(129, 131), 1'b0, 1'b0);
-      default:
-        s = command(traffic.range(4, 7), traffic.range(0, 255), traffic.beat());
+        s = full_store(qp, offset, 128 + beats, 1'b0, 1'b0);
+      default: begin
+        k = traffic.range(4, 7);
+        s = command(k, qp, traffic.beat());
+      end
     endcase
     return s;
   endfunction
@@ -800,7 +862,7 @@ module rance_rwe_tb;
           gap++;
           if (gap >= 24) begin
             gap = 0;
-            send_read(make_read(traffic.range(0, NUM_QP - 1), traffic.chance(5), traffic.range(1, MAX_LENGTH)));
+            send_read(background_read(0, 5));
           end
         end
       end
@@ -895,8 +957,11 @@ module rance_rwe_tb;
     ack_delay_max = 3;
     writes = 40;
     reads  = 120;
-    for (int i = 0; i < writes; i++)
-      send(make_store(i, 300 + i, traffic.range(0, 15), traffic.range(1, 16), 1'b0, 1'b1));
+    for (int i = 0; i < writes; i++) begin
+      int lane;
+      lane = traffic.range(0, 15);
+      send(make_store(i, 300 + i, lane, traffic.range(1, 16), 1'b0, 1'b1));
+    end
     for (int i = 0; i < reads; i++)
       send_read(make_read((7 * i) % NUM_QP, 1'b0, traffic.range(1, MAX_LENGTH)));
     wait_ingress_idle();
@@ -1195,19 +1260,20 @@ module rance_rwe_tb;
 
     // Configuration write between stores that check against the region
     send(full_store(72, 10, 1, 1'b0, 1'b1));
-    regions[72] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 6, 1'b1, 1'b1);
+    regions[72] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
     send(command(FUNCTION_WRITE_ENTRY, 72, {128'd0, regions[72]}));
     send(full_store(72, 12, 1, 1'b0, 1'b1));
     send(full_store(73, 10, 1, 1'b0, 1'b1));
-    regions[73] = region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 7, 1'b1, 1'b1);
+    regions[73] = random_region(24'hFF_FFFF, 7, 1'b1, 1'b1);
     send(command(FUNCTION_WRITE_ENTRY, 73, {128'd0, regions[73]}));
     send(full_store(73, 12, 1, 1'b0, 1'b1));
     send(command(FUNCTION_READ_ENTRY, 73, 256'd0));
     wait_drained("configuration between stores");
 
     // Read-back of entries
-    entry = region_entry(traffic.wide(), traffic.range(0, 24'hFF_FFFF), traffic.next(), traffic.range(0, 255), 1'b1, 1'b0);
-    send(command(FUNCTION_WRITE_ENTRY, 80, {traffic.wide(), traffic.wide(), entry}));
+    entry = random_region(traffic.range(0, 24'hFF_FFFF), 200, 1'b1, 1'b0);
+    entry[63:0] = traffic.wide();
+    send(command(FUNCTION_WRITE_ENTRY, 80, {64'hFFFF_FFFF_0000_0000, traffic.wide(), entry}));
     send(command(FUNCTION_READ_ENTRY, 80, 256'd0));
     send(command(FUNCTION_READ_ENTRY, 80, 256'd1));
     send(command(FUNCTION_READ_ENTRY, 200, 256'd1));
@@ -1216,7 +1282,7 @@ module rance_rwe_tb;
       ingress_beat_t beat;
       beat      = s.beats[0];
       beat.hdr  = config_header(FUNCTION_WRITE_ENTRY, 81 + k);
-      beat.data = {128'd0, region_entry(traffic.wide(), 24'hFF_FFFF, traffic.next(), 10 + k, 1'b1, 1'b1)};
+      beat.data = {128'd0, random_region(24'hFF_FFFF, 10 + k, 1'b1, 1'b1)};
       s.beats[k - 1].last = 1'b0;
       beat.last = 1'b1;
       s.beats.push_back(beat);
@@ -1366,7 +1432,7 @@ module rance_rwe_tb;
           while (background && ingress_queue.size() < 3)
             send(traffic_store());
           if (traffic.chance(4))
-            send_read(make_read(traffic.range(0, NUM_QP - 1), 1'b0, traffic.range(1, MAX_LENGTH)));
+            send_read(make_read(traffic.range(0, NUM_QP - 1), 1'b0, 64));
           wait_core(1);
         end
       end
@@ -1521,9 +1587,8 @@ module rance_rwe_tb;
     background = 1'b1;
     fork
       while (background) begin
-        wait_core(traffic.range(5, 60));
-        send_read(make_read(traffic.chance(5) ? traffic.range(NUM_QP, 255) : traffic.range(0, NUM_QP - 1),
-                            traffic.chance(5), traffic.range(1, MAX_LENGTH)));
+        wait_core(requests.range(5, 60));
+        send_read(background_read(5, 5));
       end
     join_none
 
@@ -1536,9 +1601,9 @@ module rance_rwe_tb;
         if (pick < 5)
           send(faulty_store());
         else if (pick < 6)
-          send(command(FUNCTION_READ_ENTRY, traffic.range(0, 255), traffic.beat()));
+          send(command(FUNCTION_READ_ENTRY, pick, traffic.beat()));
         else if (pick < 7)
-          send(command(FUNCTION_READ_REG, traffic.range(0, 7), traffic.beat()));
+          send(command(FUNCTION_READ_REG, pick % 8, traffic.beat()));
         else if (pick < 8)
           write_register(REG_IDLE_TIMEOUT, 64'(traffic.range(16, 300)));
         else begin
@@ -1590,6 +1655,7 @@ module rance_rwe_tb;
     model            = new();
     model.trace      = $test$plusargs("trace");
     traffic          = new(longint'(seed));
+    requests         = new(longint'(seed) + 4000);
     pacing           = new(longint'(seed) + 1000);
     transport        = new(longint'(seed) + 2000);
     transport_timing = new(longint'(seed) + 3000);

@@ -5,7 +5,7 @@
 package rwe_bench_pkg;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   // -------------------------------------------------------------------------
   // Sizes

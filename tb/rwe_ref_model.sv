@@ -5,7 +5,7 @@
 package rwe_ref_model;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   import rwe_bench_pkg::*;
 
@@ -59,9 +59,9 @@ package rwe_ref_model;
     int         lane;
     bit         fence;
     realtime    release_time;
-    bit         acked;
-    int         ack_status;
-    realtime    ack_time;
+    bit         acked      = 0;
+    int         ack_status = 0;
+    realtime    ack_time   = 0.0;
     logic [7:0] expected[$];
     int         beats;
   endclass
@@ -74,12 +74,12 @@ package rwe_ref_model;
 
   class qp_state;
     store_item     stores[$];
-    int            offset;
-    bit            have_last;
-    realtime       last_store_time;
+    int            offset          = 0;
+    bit            have_last       = 0;
+    realtime       last_store_time = 0.0;
     read_item      reads[$];
     operation_item released[$];
-    int            in_flight;
+    int            in_flight       = 0;
   endclass
 
   // -------------------------------------------------------------------------
@@ -125,7 +125,20 @@ package rwe_ref_model;
     int            fenced_released;
 
     function new();
-      errors = 0;
+      errors          = 0;
+      strict          = 0;
+      counters_exact  = 0;
+      trace           = 0;
+      stores_accepted = 0;
+      stores_faulted  = 0;
+      writes_released = 0;
+      reads_released  = 0;
+      records_seen    = 0;
+      stale_seen      = 0;
+      bytes_checked   = 0;
+      writes_split    = 0;
+      writes_merged   = 0;
+      fenced_released = 0;
       reset_state();
     endfunction
 
@@ -786,6 +799,14 @@ package rwe_ref_model;
       foreach (qps[i])
         if (qps[i].stores.size() > 0)
           n -= qps[i].offset;
+      return n;
+    endfunction
+
+    function int pending_stores();
+      int n;
+      n = 0;
+      foreach (qps[i])
+        n += qps[i].stores.size();
       return n;
     endfunction
 
