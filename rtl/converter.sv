@@ -5,7 +5,8 @@
 module converter
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP = 64
+  parameter int NUM_QP        = 64,
+  parameter int SHORTAGE_MARK = 28
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -30,7 +31,8 @@ module converter
   input  logic                chk_close,
   input  logic                chk_fence,
   input  logic [3:0]          chk_fault,
-  input  logic                rc_mid_store,
+  input  logic [2:0]          rc_stores,
+  input  logic                rc_open,
 
   // Read descriptors
   input  logic                read_desc_valid,
@@ -148,11 +150,20 @@ module converter
     return qp[QP_IDX_W-1:0];
   endfunction
 
+  // An index field is wider than the per-QP arrays unless NUM_QP is a power
+  // of two, so every array read is qualified by this.
+  function automatic logic qp_in_range(input logic [QP_W-1:0] qp);
+    return qp < QP_W'(NUM_QP);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Read descriptor buffer
   // ---------------------------------------------------------------------------
 
   logic [DESC_W-1:0] rb_entry [2];
+  logic [2:0]        rb_ahead [2];
+  logic [2:0]        rb_head_ahead;
+  logic              store_taken;
   logic              rb_wr_ptr;
   logic              rb_rd_ptr;
   logic [1:0]        rb_count;
@@ -168,13 +179,16 @@ module converter
   logic              adm_active;
   logic              adm_active_next;
 
-  // The port drops at once on a core reset and while a store is in
-  // region_check, so a read is never taken between the beats of a store.
-  assign read_desc_ready = rb_ready_q & clock_on & ~rst & ~rc_mid_store;
+  // The port drops at once on a core reset, and while a data store has
+  // entered S1 and its last beat has not, because a read taken then would
+  // sit behind a store still arriving at ingress. Otherwise it stays open,
+  // and each read is ordered by the count of stores ahead of it.
+  assign read_desc_ready = rb_ready_q & clock_on & ~rst & ~rc_open;
   assign rb_push         = read_desc_valid & read_desc_ready;
   assign rb_valid        = rb_count != 2'd0;
   assign rb_head         = rb_entry[rb_rd_ptr];
   assign rb_head_qp      = rb_head[DESC_QP_LSB +: QP_W];
+  assign rb_head_ahead   = rb_ahead[rb_rd_ptr];
   assign rb_reject       = rb_head_qp >= QP_W'(NUM_QP);
   assign reject_take     = rb_valid & rb_reject & ~reject_valid;
   assign rb_count_next   = rb_count + {1'b0, rb_push} - {1'b0, rb_pop};
@@ -208,8 +222,28 @@ module converter
       rb_wr_ptr  <= rb_wr_ptr ^ rb_push;
       rb_rd_ptr  <= rb_rd_ptr ^ rb_pop;
       rb_count   <= rb_count_next;
-      rb_ready_q <= rb_count_next != 2'd2 && !adm_active_next;
+      rb_ready_q <= rb_count_next != 2'd2;
     end
+  end
+
+  // Stores ahead of each buffered read: those with a first beat in
+  // region_check at the read's handshake, less one for each first beat that
+  // the converter takes after it. A first beat taken at the handshake edge
+  // is already ahead.
+  for (genvar i = 0; i < 2; i++) begin : g_read_ahead
+    logic [2:0] ahead;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ahead <= '0;
+      end else if (rb_push && rb_wr_ptr == i[0]) begin
+        ahead <= rc_stores - 3'(store_taken);
+      end else if (store_taken && ahead != '0) begin
+        ahead <= ahead - 3'd1;
+      end
+    end
+
+    assign rb_ahead[i] = ahead;
   end
 
   // Rejected reads
@@ -250,6 +284,7 @@ module converter
   op_t                m_op;
   logic [QP_W-1:0]    adm_qp;
   logic               close_valid;
+  logic               close_urgent;
   logic [QP_IDX_W-1:0] close_qp;
   logic [2:0]         enq_count;
   logic               alloc_last;
@@ -276,8 +311,6 @@ module converter
   logic               c1_open;
 
   assign advance = ~m_valid | m_complete;
-  // Every buffered read was taken before any store now in region_check
-  // entered it, so reads and closes wait only for the store being admitted.
   assign boundary = ~adm_active;
 
   assign chk_faulted  = chk_fault != FAULT_NONE;
@@ -286,17 +319,20 @@ module converter
   assign chk_trim_op  = chk_valid & chk_trim & adm_active;
   assign chk_next_op  = chk_valid & ~chk_cut & ~chk_faulted & ~chk_first;
   assign chk_first_op = chk_valid & ~chk_cut & ~chk_faulted & chk_first;
-  assign read_op      = rb_valid & ~rb_reject & boundary;
+  assign read_op      = rb_valid & ~rb_reject & boundary & rb_head_ahead == '0;
   assign close_op     = close_valid & boundary;
+  assign store_taken  = chk_valid & chk_ready & chk_first & ~chk_cut;
 
   // The free chunk count is one edge old, and each beat still in C2 or M may
   // take a chunk, so those are counted as taken.
   assign chunks_needed = 7'(CHUNK_RESERVE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
   assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
 
-  // A store starts only behind every buffered read, a rejected one included,
-  // because each of them was taken at the port before the store reached S1.
-  assign first_ok  = chk_first_op & ~rb_valid & start_ok;
+  // A store starts ahead of the oldest buffered read only when it is one of
+  // the stores counted ahead of that read, a rejected read included. A close
+  // for a chunk shortage goes ahead of a first beat, so that chunks are
+  // freed before the store has to wait for them.
+  assign first_ok  = chk_first_op & (~rb_valid | rb_head_ahead != '0) & ~(close_op & close_urgent) & start_ok;
   assign sel_chk   = chk_trim_op | chk_next_op | first_ok;
   assign sel_read  = ~chk_trim_op & ~chk_next_op & read_op;
   assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & ~first_ok & close_op;
@@ -376,8 +412,8 @@ module converter
   logic               c2_loc;
   logic [255:0]       context_read [GROUPS][2];
 
-  assign c1_loc  = loc[qp_index(c1_op.qp)];
-  assign c1_open = open_flags[qp_index(c1_op.qp)];
+  assign c1_loc  = qp_in_range(c1_op.qp) ? loc[qp_index(c1_op.qp)] : 1'b0;
+  assign c1_open = qp_in_range(c1_op.qp) ? open_flags[qp_index(c1_op.qp)] : 1'b0;
 
   assign wb_now = m_valid & working_valid & (m_op.qp != working_qp);
 
@@ -421,7 +457,7 @@ module converter
   always_ff @(posedge clk) begin
     if (rst) begin
       loc <= '0;
-    end else if (write_active) begin
+    end else if (write_active && qp_in_range(working_qp)) begin
       loc[qp_index(working_qp)] <= write_copy;
     end
   end
@@ -722,7 +758,7 @@ module converter
   always_ff @(posedge clk) begin
     if (rst) begin
       open_flags <= '0;
-    end else if (m_fire) begin
+    end else if (m_fire && qp_in_range(m_op.qp)) begin
       open_flags[qp_index(m_op.qp)] <= next_ctx.open;
     end
   end
@@ -895,7 +931,7 @@ module converter
   logic                scan_open;
   logic [STAMP_W-1:0]  scan_stamp;
   logic [STAMP_W-1:0]  idle_cycles;
-  logic                scan_hit;
+  logic                idle_hit;
   logic                shortage;
   logic                any_open;
   logic                store_fire;
@@ -911,12 +947,12 @@ module converter
   end
 
   always_ff @(posedge clk) begin
-    if (store_fire) begin
+    if (store_fire && qp_in_range(m_op.qp)) begin
       stamp[qp_index(m_op.qp)] <= now;
     end
   end
 
-  // One QP is looked at per cycle; the look-up is registered before the
+  // Idle scan, one QP per cycle; the look-up is registered before the
   // compare. A store on that QP in between cancels the close.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -930,38 +966,105 @@ module converter
 
   always_ff @(posedge clk) begin
     scan_qp    <= scan_ptr;
-    scan_open  <= open_flags[scan_ptr];
-    scan_stamp <= stamp[scan_ptr];
+    scan_open  <= qp_in_range(QP_W'(scan_ptr)) ? open_flags[scan_ptr] : 1'b0;
+    scan_stamp <= qp_in_range(QP_W'(scan_ptr)) ? stamp[scan_ptr] : '0;
   end
 
   assign idle_cycles = now - scan_stamp;
-  assign scan_hit    = scan_valid & scan_open & (shortage | idle_cycles >= {1'b0, idle_timeout}) &
+  assign idle_hit    = scan_valid & scan_open & idle_cycles >= {1'b0, idle_timeout} &
                        ~(store_fire & m_op.qp == QP_W'(scan_qp));
 
+  // Shortage pick: the lowest open QP without a close on its way, by a
+  // log-depth prefix OR and an OR-tree encode, registered.
+  logic [NUM_QP-1:0]   closing;
+  logic [NUM_QP-1:0]   short_request;
+  logic [NUM_QP-1:0]   short_lower;
+  logic [NUM_QP-1:0]   short_pick;
+  logic [QP_IDX_W-1:0] short_index;
+  logic                short_found;
+  logic [QP_IDX_W-1:0] short_qp;
+  logic                short_hit;
+  logic                close_load;
+
+  assign short_request = open_flags & ~closing;
+
+  always_comb begin
+    short_lower = short_request << 1;
+    for (int span = 1; span < NUM_QP; span = span * 2) begin
+      short_lower = short_lower | short_lower << span;
+    end
+  end
+
+  assign short_pick = short_request & ~short_lower;
+
+  always_comb begin
+    short_index = '0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      short_index = short_index | ({QP_IDX_W{short_pick[q]}} & QP_IDX_W'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_found <= 1'b0;
+    end else begin
+      short_found <= |short_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    short_qp <= short_index;
+  end
+
+  assign short_hit  = shortage & short_found & (qp_in_range(QP_W'(short_qp)) ? ~closing[short_qp] : 1'b0);
+  assign close_load = ~close_valid & (short_hit | idle_hit);
+
+  // A QP stays masked from the pick from its close load until its next op
+  // fires at M, after which open_flags is current again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        if ((close_load && QP_IDX_W'(q) == (short_hit ? short_qp : scan_qp)) ||
+            (advance && sel_close && QP_IDX_W'(q) == close_qp)) begin
+          closing[q] <= 1'b1;
+        end else if (m_fire && m_op.qp == QP_W'(q)) begin
+          closing[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // An idle close is dropped when a store on its QP fires first; a shortage
+  // close stands.
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid <= 1'b0;
     end else if (close_valid) begin
-      if ((advance && sel_close) || (store_fire && m_op.qp == QP_W'(close_qp))) begin
+      if ((advance && sel_close) || (~close_urgent && store_fire && m_op.qp == QP_W'(close_qp))) begin
         close_valid <= 1'b0;
       end
-    end else if (scan_hit) begin
+    end else if (close_load) begin
       close_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!close_valid && scan_hit) begin
-      close_qp <= scan_qp;
+    if (close_load) begin
+      close_qp     <= short_hit ? short_qp : scan_qp;
+      close_urgent <= short_hit;
     end
   end
 
+  // Closes start at a watermark above the admission reserve, so that
+  // chunks come back before a store has to wait for them.
   always_ff @(posedge clk) begin
     if (rst) begin
       shortage <= 1'b0;
       any_open <= 1'b0;
     end else begin
-      shortage <= chunk_free_count < 7'(CHUNK_RESERVE);
+      shortage <= chunk_free_count < 7'(SHORTAGE_MARK);
       any_open <= |open_flags;
     end
   end

@@ -5,7 +5,7 @@
 module rance_rwe
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP = 64
+  parameter int NUM_QP = 48
 ) (
   input  logic         core_clk,
   input  logic         pcie_clk,
@@ -142,7 +142,8 @@ module rance_rwe
   logic                chk_close;
   logic                chk_fence;
   logic [3:0]          chk_fault;
-  logic                rc_mid_store;
+  logic [2:0]          rc_stores;
+  logic                rc_open;
   logic                cfg_valid;
   logic                cfg_ready;
   logic [2:0]          cfg_function;
@@ -192,7 +193,8 @@ module rance_rwe
     .chk_close      (chk_close),
     .chk_fence      (chk_fence),
     .chk_fault      (chk_fault),
-    .rc_mid_store   (rc_mid_store),
+    .rc_stores      (rc_stores),
+    .rc_open        (rc_open),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
     .cfg_function   (cfg_function),
@@ -277,7 +279,8 @@ module rance_rwe
     .chk_close        (chk_close),
     .chk_fence        (chk_fence),
     .chk_fault        (chk_fault),
-    .rc_mid_store     (rc_mid_store),
+    .rc_stores        (rc_stores),
+    .rc_open          (rc_open),
     .read_desc_valid  (read_desc_valid),
     .read_desc_ready  (read_desc_ready),
     .read_desc_data   (read_desc_data),

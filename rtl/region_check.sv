@@ -39,7 +39,8 @@ module region_check
   output logic                chk_close,
   output logic                chk_fence,
   output logic [3:0]          chk_fault,
-  output logic                rc_mid_store,
+  output logic [2:0]          rc_stores,
+  output logic                rc_open,
 
   // To config_regs
   output logic                cfg_valid,
@@ -544,26 +545,35 @@ module region_check
     skid_data <= s2_data;
   end
 
-  // A data store is in flight here from its first beat in S1 until its last
-  // beat leaves for the converter. The stages are looked at apart from the
-  // open store, so that the last beat of one store leaving never clears the
-  // next store that has already entered S1.
-  logic s1_store;
-  logic s2_store;
-  logic open_store;
-
-  assign s1_store = s1_valid & (s1_cut | ~s1_config);
-  assign s2_store = s2_valid & (s2_cut | ~s2_config);
+  // Data stores whose first beat has entered S1 and has not yet been taken
+  // by the converter. The first-beat flag at S1 entry follows the same rule
+  // as the store state at S2, one stage earlier, so the converter sees
+  // chk_first on exactly the beats counted here. rc_open marks a data store
+  // whose later beats are still to enter S1.
+  logic in_store;
+  logic store_entered;
+  logic store_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      open_store <= 1'b0;
+      in_store <= 1'b0;
+      rc_open  <= 1'b0;
     end else if (s1_load) begin
-      open_store <= ~in_cut & ~in_config & ~in_last;
+      in_store <= ~in_cut & ~in_last;
+      rc_open  <= ~in_cut & ~in_config & ~in_last;
     end
   end
 
-  assign rc_mid_store = open_store | s1_store | s2_store | skid_valid | chk_valid;
+  assign store_entered = s1_load & ~in_store & ~in_cut & ~in_config;
+  assign store_taken   = chk_valid & chk_ready & chk_first & ~chk_cut;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_stores <= '0;
+    end else begin
+      rc_stores <= rc_stores + 3'(store_entered) - 3'(store_taken);
+    end
+  end
 
   // Configuration commands
   always_ff @(posedge clk) begin
@@ -627,5 +637,13 @@ module region_check
   end
 
   assign active = s1_valid | s2_valid | chk_valid | skid_valid | cfg_valid | fault_valid | fault_event;
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (rc_stores <= 3'd4)
+        else $error("region_check: %0d stores counted in four stages", rc_stores);
+    end
+  end
 
 endmodule

@@ -11,7 +11,7 @@ package rwe_bench_pkg;
   // Sizes
   // -------------------------------------------------------------------------
 
-  localparam int NUM_QP       = 64;
+  localparam int NUM_QP       = 48;
   localparam int NUM_TAGS     = 256;
   localparam int READ_CREDITS = 16;
   localparam int MAX_BEATS    = 128;

@@ -372,7 +372,11 @@ package rwe_ref_model;
             s.bytes.push_back(s.beats[k].data[8*i +: 8]);
       s.length = s.bytes.size();
       stores_accepted++;
-      qps[s.qp].stores.push_back(s);
+      begin
+        qp_state state;
+        state = qps[s.qp];
+        state.stores.push_back(s);
+      end
     endfunction
 
     static function bit beyond_region(ingress_beat_t beat, int region_length);
@@ -404,10 +408,14 @@ package rwe_ref_model;
     // A store that faults or is cut off leaves it open whether the block
     // closed the write ahead of it, so the boundary is free unless a test
     // states it.
+    // Queue methods go through a handle, because Verilator applies them to a
+    // copy when the array index is bounds-checked (NUM_QP not a power of two).
     function void mark_open_end(int qp);
-      if (qps[qp].stores.size() > 0)
-        if (qps[qp].stores[$].after == BOUNDARY_AUTO)
-          qps[qp].stores[$].after = BOUNDARY_MAY;
+      qp_state state;
+      state = qps[qp];
+      if (state.stores.size() > 0)
+        if (state.stores[$].after == BOUNDARY_AUTO)
+          state.stores[$].after = BOUNDARY_MAY;
     endfunction
 
     function void store_cut(store_item s);
@@ -434,7 +442,11 @@ package rwe_ref_model;
       item             = new();
       item.desc        = desc;
       item.accept_time = t;
-      qps[qp].reads.push_back(item);
+      begin
+        qp_state state;
+        state = qps[qp];
+        state.reads.push_back(item);
+      end
     endfunction
 
     // -----------------------------------------------------------------------
@@ -741,7 +753,11 @@ package rwe_ref_model;
       expected = completion_record(op.kind, qp, op.tag, (op.ack_status != 0) ? 1 : 0, op.length, 64'd0);
       if (record !== expected)
         fail($sformatf("retirement record %s, expected %s", record_text(record), record_text(expected)));
-      void'(qps[qp].released.pop_front());
+      begin
+        qp_state state;
+        state = qps[qp];
+        void'(state.released.pop_front());
+      end
       tags_held--;
     endfunction
 
