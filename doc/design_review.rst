@@ -17,10 +17,15 @@ beat. Every finding was fixed in the plan, which is now the Rance-RWE
 specification, and each fix names the section of the specification that
 holds it.
 
+The read admission and the shortage watermark of the specification,
+section 3.4, changed the design after these reviews, and neither has been
+reviewed in the same way.
+
 Each finding is listed in the table below with its failing case, its
-severity, its fix, and the testbench run (``+test=NAME``) or flow run that
-covers it. A run that does not exist yet is marked so. Whether a run passes
-is recorded with the runs, not here.
+severity, its fix, and the testbench run (``+test=NAME``), project check
+(``make`` target, Rance-RWE specification, section 14) or flow run that
+covers it. A test or run that does not exist yet is marked so. Whether a run
+passes is recorded with the runs, not here.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -113,8 +118,9 @@ is recorded with the runs, not here.
      - The synchronised reset is ORed into every gate enable and held for at
        least three cycles (section 6.2).
      - ``test=latency``: each reset while idle and gated, then traffic in
-       the first cycle after it. The four-state simulation is not yet
-       written.
+       the first cycle after it. ``test=core_reset`` and ``test=pcie_reset``:
+       each reset in mid-traffic. ``make check-xprop``: four-state simulation
+       in which no control output is unknown after reset.
    * - 9
      - A store crosses the 4 KB limit, the write closes there and becomes
        eligible, and the store's last beat then faults, or a
@@ -142,11 +148,14 @@ is recorded with the runs, not here.
        which does not fit from the centre of a 270 um core to its east edge.
        Two rows of four collide with the north band.
      - medium
-     - The row starts at about x = 95 um, east of the FIFO, the protection
-       table and region_check, and runs to the east edge. Egress sits above
-       its east end, and the read bus is budgeted at 175 um (section 9.2).
-     - The floorplan check of the CI flow (overlap, halos, channels), and
-       placed timing of the beat buffer read paths. Neither has run yet.
+     - The row stands flush with the east edge, east of the FIFO, the
+       protection table and region_check, and starts about 115 um from the
+       west edge at NUM_QP 48. Egress sits above its east end, and the read
+       bus is budgeted at 178 um (section 9.2).
+     - ``make ci-flow``: floorplan rules (overlap, halos, channel blockages)
+       and placed timing of the paths from the macros. Routed timing of the
+       beat buffer read paths does not exist yet, because it needs a routed
+       run.
    * - 12
      - The register-to-register budget of 760 ps left out 80 ps of skew and
        the clock OCV, so a table read followed by an add and a bounds check
@@ -157,7 +166,8 @@ is recorded with the runs, not here.
        macro read and 490 ps for a coarse enable, which is one register and a
        wire. The pick stays at 16 gate levels or fewer (section 7).
      - Routed timing at the slow corner with OCV and uncertainty, with the
-       worst path of each class recorded in runs/. Not yet run.
+       worst path of each class recorded with the runs. Not yet run, because
+       it needs a routed run.
    * - 13
      - The ingress carries at most 256 Gb/s at 1.0 GHz, 0.943 beats per
        core_clk cycle, so a write-only workload can never show 1.0 egress
@@ -185,12 +195,15 @@ is recorded with the runs, not here.
        store waits for its last beat, until every chunk is used and the
        block hangs.
      - high
-     - A read descriptor is taken only at a store boundary
-       (``read_desc_ready`` low while a store is in progress). A store starts
-       only with at least 18 free chunks and 2 free pool entries, enough for
-       a whole 128-beat store (section 3.4).
+     - A read is executed only at a store boundary, never inside a store.
+       ``read_desc_ready`` is low only while a data store is still entering
+       the region check, and each buffered read carries the count of stores
+       ordered ahead of it. A store starts only with at least 18 free chunks
+       and 2 free pool entries, enough for a whole 128-beat store
+       (section 3.4).
      - ``test=long_store_reads``: reads posted on QP 1, one per store beat,
        during a 128-beat store, alone and appended to an open write.
+       ``test=random +seed=7``: reads mixed with random stores.
    * - 16
      - A store that crosses the 128-beat limit faults on its last beat. The
        write closed inside it is dropped, and with it the earlier accepted
@@ -210,8 +223,9 @@ is recorded with the runs, not here.
        beat and the store starts at lane 0 of the next. Otherwise it starts a
        write whose descriptor carries the lane of its first byte, and lanes
        at egress follow the local address (section 3.4).
-     - ``test=faults`` (each fault code, code 5 included) and
-       ``test=ordering`` (stores with partial first and last beats).
+     - ``test=faults`` (each fault code, code 5 included),
+       ``test=ordering`` (stores with partial first and last beats) and
+       ``test=random +seed=7`` (faulty stores of every code).
    * - 18
      - A store with the fence flag is merged into the open write that it
        must wait for.

@@ -72,10 +72,11 @@ arrives before any tag is outstanding again.
 4 Pins
 ======
 
-The pins are placed by the floorplan's pin script, grouped by interface in a
-fixed order along each edge, at least four tracks apart. The order is given in
-the table below, from south to north on the west and east edges and from west
-to east on the north and south edges. A bus runs from bit 0 upward.
+The pins are placed by the flow's pin script (``flow/pins.tcl``), grouped by
+interface in a fixed order along each edge, four routing tracks apart
+(0.256 um on M6, 0.192 um on M5). The order is given in the table below, from
+south to north on the west and east edges and from west to east on the north
+and south edges. A bus runs from bit 0 upward.
 
 .. table:: Pin order
 
@@ -94,12 +95,28 @@ to east on the north and south edges. A bus runs from bit 0 upward.
                  ``scan_out``, ``core_clk``, ``core_rst_n``
    ====== ====== ======================================================
 
-On the north edge the read descriptor pins lie above the QP context and the
-pending queue, and the completion pins run from the middle of the pending
-queue to the east end. The south pins lie between the protection table and
-the beat buffer. Each pin's offset is written by the floorplan step into
-``pin_order.txt`` in its build folder, and the LEF view carries the same
-positions.
+The west and east groups start at the south end of their edge. On the north
+edge the read descriptor pins start above the west end of the pending queue,
+and the completion pins start at its east end and run toward the north-east
+corner. The south pins lie between the protection table and the beat buffer.
+The spans in the table below come from the floorplan of the NUM_QP 48 netlist
+(CI flow at commit 6b45408), in die coordinates. They follow the outline, which
+is fixed from the netlist, so they move when the netlist changes.
+
+.. table:: Pin spans at NUM_QP 48
+
+   ============= ============================ ===========================
+   Edge          Group                        Span (um)
+   ============= ============================ ===========================
+   west          ingress                      y = 1.04 to 91.66
+   east          egress, ack                  y = 1.04 to 117.01
+   north         read descriptors             x = 204.92 to 229.69
+   north         completions                  x = 249.28 to 274.04
+   south         clocks, resets, scan         x = 105.66 to 112.57
+   ============= ============================ ===========================
+
+The floorplan step writes every pin's position into ``pin_order.txt`` in its
+build folder, and the LEF view carries the same positions.
 
 5 Power
 =======

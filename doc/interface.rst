@@ -18,7 +18,7 @@ operations retire in order per QP as completion records. Configuration is
 written in band, by stores to a reserved page.
 
 This document states what is seen at the ports. A testbench built from it
-alone can check the block. The sizing parameter ``NUM_QP`` is 64 in the
+alone can check the block. The sizing parameter ``NUM_QP`` is 48 in the
 delivered configuration.
 
 Every interface uses valid/ready. A transfer happens on a rising edge of the
@@ -232,11 +232,13 @@ An open write closes:
 - when it reaches 128 beats;
 - when a store of its QP cannot be appended, as above;
 - after a store that carries the close flag;
-- when a read descriptor of its QP is accepted, ahead of that read;
+- ahead of a read descriptor of its QP, once every store ordered ahead of
+  the read (below) has been merged;
 - when its QP has seen no store for ``idle_timeout`` core cycles; the close
   is made at the next store boundary, at most ``NUM_QP`` + 8 cycles later;
-- when fewer than 18 of the 64 beat buffer chunks are free; open writes then
-  close at store boundaries, one per cycle, until 18 chunks are free.
+- when fewer than 28 of the 64 beat buffer chunks are free; open writes then
+  close at store boundaries, one per cycle, as long as fewer than 28 chunks
+  are free. A new store still waits until 18 chunks are free.
 
 A write begun inside a store after a close at 128 beats has its fence bit
 clear. A write keeps the remote address and rkey of its first store: a store
@@ -248,6 +250,31 @@ close flag.
 A closed write is queued at its QP in the order of closing. A write that
 closes at a store boundary is queued at once. A write that closes inside a
 store is held until that store's last beat has passed the region check.
+
+A read descriptor is ordered against the stores of its QP by the time of its
+handshake. It is queued behind every store of its QP whose last beat was
+taken at ``ingress_`` before the read was taken and whose first beat had
+entered the core domain by then. It is queued ahead of every store whose first
+beat is taken at ``ingress_`` after the read. For a store between the two the
+order is free. A beat enters the core domain (the first stage of the region
+check) 4 to 6 core_clk cycles after its ingress handshake while nothing is
+held up. Under back-pressure the ingress FIFO holds up to 64 beats, and a
+store can then wait longer.
+
+``read_desc_ready`` is low in the cases below, and high otherwise:
+
+- from the cycle after a data store's first beat enters the core domain up to
+  and including the cycle in which its last beat enters it, so a one-beat
+  store never lowers it;
+- while the core domain is in reset (section 6);
+- while the two-entry read buffer is full;
+- in the first cycle in which ``read_desc_valid`` is high, when the core
+  domain was idle in the cycle before, because the block then wakes its
+  clock.
+
+Configuration stores do not lower ``read_desc_ready``. While the read buffer
+has room, a read therefore waits at the port for at most the rest of one
+store, about 140 core_clk cycles for 128 beats.
 
 4.2 Release and retirement
 --------------------------
@@ -389,12 +416,17 @@ is given in the table below.
    configuration write to a region while  stores ahead of the write in the ingress
    a store checks against it              stream see the old entry, stores behind
                                           it the new one
-   read descriptor while its QP has an    the read is taken at the next store
-   open write                             boundary; the write closes and is queued
-                                          ahead of the read
+   read descriptor while its QP has an    the write takes every store ordered
+   open write                             ahead of the read (section 4.1), then
+                                          closes and is queued ahead of the read
    read descriptor during a long store    the read waits, with ``read_desc_ready``
                                           low, until the store's last beat has
-                                          passed the region check
+                                          entered the core domain, and is queued
+                                          behind the store
+   read descriptor and a store of its QP  ordered as section 4.1 gives, and free
+   taken within a few cycles of each      only for a store whose first beat has
+   other                                  not yet entered the core domain when
+                                          the read is taken
    fence behind outstanding operations    held until every earlier operation of
                                           its QP has retired; other QPs go on
    17th read                              held until an ack returns a credit;
@@ -405,8 +437,9 @@ is given in the table below.
    ack for a tag whose operation is done  the operation is not outstanding any
    or retiring in that cycle              more, so the ack is dropped and counted
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
-   beat buffer short of chunks            open writes close one per cycle; a new
-                                          store waits until 18 chunks are free
+   beat buffer short of chunks            below 28 free chunks, open writes close
+                                          one per cycle, and a new store waits
+                                          until 18 chunks are free
    retirement, fault and read-back all    one record per cycle; the order between
    waiting for the completion port        the three sources is free, each source
                                           keeps its own order

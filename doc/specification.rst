@@ -31,8 +31,8 @@ given in the table below.
    pcie_clk                        1.0 GHz, asynchronous to core_clk
    Scan shift clock                100 MHz on both clock ports
    SRAM macros                     21 (23 at NUM_QP above 64)
-   Placed cells                    about 50,000 (estimate until synthesis)
-   Queue pairs (NUM_QP)            64, accepted range 48 to 96
+   Cells after synthesis           62,992 at NUM_QP 48 (section 5)
+   Queue pairs (NUM_QP)            48, accepted range 48 to 96
    Operation tags                  256, shared by every QP
    Read credits                    16
    Throughput                      one 256-bit beat per cycle each way, one
@@ -175,9 +175,10 @@ read for its QP from the macro that holds its current copy, C2 registers the
 data and chooses the forwarding, and M makes the merge and close decision,
 updates the working context, writes the beat into the beat buffer and pushes
 descriptors into a four-entry output FIFO towards the pending queue. The beats
-of a store in progress go first. At a store boundary a waiting read
-descriptor goes before the next store's first beat, and idle and shortage
-closes come last.
+of a store in progress go first. At a store boundary the converter takes, in
+this order of priority, the oldest buffered read once no store is counted
+ahead of it, a shortage close, the next store's first beat, and an idle
+close (section 3.4).
 
 3.4 Merge, close and trim
 -------------------------
@@ -196,9 +197,9 @@ buffer and the pool, and each answers a failing case of the design review.
   local address modulo 32.
 - A store with the fence flag closes the open write of its QP and starts a new
   write, which carries the fence bit.
-- A read descriptor is taken only at a store boundary, so ``read_desc_ready``
-  is low while a store is in the converter or in region_check. The read
-  closes its QP's open write, which is queued ahead of it.
+- A read descriptor is ordered at its port handshake and executed only at a
+  store boundary, where it closes its QP's open write, which is queued ahead
+  of it. The read admission rules are given below.
 - A store starts (its first beat enters M) only with at least 18 free chunks
   and 2 free pool entries, counting the beats still in C2 and M and the
   descriptors still in the output FIFO as taken. A store of 128 beats needs
@@ -206,8 +207,9 @@ buffer and the pool, and each answers a failing case of the design review.
   starting after) and two entries. Only the store in flight allocates
   chunks, so a started store never waits for one. A close that finds the
   pool empty waits for a retirement, which never depends on the store.
-- When fewer than 18 chunks are free, open writes close at store boundaries,
-  at most one per cycle, until 18 are free again.
+- While fewer than 28 chunks are free (``SHORTAGE_MARK``, derived below),
+  open writes close at store boundaries, at most one per cycle. The 18-chunk
+  admission rule above is unchanged.
 - An idle write closes no earlier than ``idle_timeout`` core cycles after its
   QP's last store beat. The converter keeps a 17-bit time stamp per QP and
   visits one QP per cycle, so with no store in progress the close comes no
@@ -240,6 +242,71 @@ leaves free, and the QP's location flop is updated. An op at M whose QP
 matches the working register uses it, and one that matches either of the last
 two write-backs, which its C1 read could not yet see, uses that write-back
 register.
+
+Reads are admitted as follows. Region_check counts the data stores whose
+first beat has entered S1 and has not yet been taken by the converter
+(``rc_stores``, 0 to 4, because S1, S2, the skid register and ``chk_*`` each
+hold at most one first beat). A read taken at edge E enters the two-entry read
+buffer with that count, less one if a first beat is taken at E. Each first
+beat that the converter takes later, admitted or skipped because it faulted,
+lowers every nonzero count by one. The converter takes the oldest read only
+when its count is 0 and no store is being admitted, and a store's first beat
+may start only while the buffer is empty or the oldest read's count is
+nonzero. A read taken at E therefore goes ahead of every store whose first
+beat enters S1 at E or later, and behind every store whose first beat entered
+S1 before E. A rejected read (QP not below NUM_QP) is turned into its kind 5
+record as soon as the record register is free, and a store counted behind it
+waits until then.
+
+The port is driven as ``read_desc_ready = rb_ready_q & clock_on & ~core_rst &
+~rc_open``. ``rb_ready_q`` is a flop that is high while the read buffer will
+have room, and ``clock_on`` is the converter gate's enable register.
+``rc_open`` is a region_check flop, set when a non-last beat of a data store
+enters S1 and cleared when that store's last beat or cut token enters S1. The
+port is therefore closed only while a data store is still arriving into S1,
+from the cycle after its first beat enters S1 up to the cycle in which its
+last beat enters, and never while stores wait in S2, the skid register, at
+``chk_*`` or in the converter. Every store ordered ahead of a read has thus
+had its last beat taken at ``ingress_`` before the read was taken. A read
+waits at the port for at most the rest of one store, about 140 core_clk
+cycles for 128 beats, and reads offered on every beat of a 128-beat store
+only wait in the buffer and never split it (Rance-RWE design review, finding
+15). The Rance-RWE interface, section 4.1, states the rule at the ports,
+with the delay from an ingress handshake to S1 that section 3.6 counts.
+
+The shortage watermark covers the chunks that ingress can use between the
+choice of a shortage close and the return of that write's first chunk to the
+free list. Those cycles are counted in the table below.
+
+.. table:: Cycles from a shortage close to its first freed chunk
+
+   ====================================================== =========
+   Step                                                   Cycles
+   ====================================================== =========
+   Registered pick of the QP to close                     1
+   Close loaded into the converter                        1
+   C1, C2 and M                                           3
+   Output FIFO and pending queue                          2
+   Eligibility, pick and grant                            2
+   Issue, beat buffer read and egress entry register      5
+   Beats read out of the first chunk                      up to 8
+   Total                                                  14 to 22
+   ====================================================== =========
+
+In about 20 core_clk cycles ingress brings at most 0.943 beats per cycle,
+about 19 beats. Beats that extend open writes fill about 3 chunks of them,
+and every store that starts a new write on another QP takes a fresh chunk.
+If about one store in three starts a new write, about 10 chunks are used
+before the first close pays back, so the watermark is 18 + 10 = 28. The mix
+of one store in three is an estimate of the workload, not a measurement, and
+the watermark was not swept. Only one-beat stores that each start a new
+write could use 19 chunks in that time, and the 18-chunk admission rule still
+holds those back.
+
+The QP to close for a shortage is picked by a registered find-first over the
+open-write flags, with a per-QP mask that keeps a QP out of the pick from its
+close until its next op reaches M. Idle closes use the one-QP-per-cycle
+scanner and have the lowest priority.
 
 3.5 Release and retirement
 --------------------------
@@ -388,9 +455,11 @@ decides them as the table gives, and the testbench checks them the same way.
                                           old one retires, before the old completion
                                           record has left the completion port.
    read offered around a store            ``read_desc_ready`` is low from the cycle after
-                                          a store's first beat enters S1 until one cycle
-                                          after its last beat leaves region_check. A read
-                                          offered before that is taken ahead of the store.
+                                          a data store's first beat enters S1 up to the
+                                          cycle in which its last beat enters S1. A read
+                                          taken at edge E goes ahead of every store whose
+                                          first beat enters S1 at E or later, and behind
+                                          every earlier one (section 3.4).
    ====================================== ==================================================
 
 4 Memories
@@ -442,7 +511,7 @@ buffers per input pin must fit in front of each macro's pin edge.
 5 Sizing
 ========
 
-The sizing parameter is ``NUM_QP``, 64 planned and 48 to 96 accepted. It sets
+The sizing parameter is ``NUM_QP``, 48 to 96 accepted and 48 delivered. It sets
 the per-QP state in flops (list head, tail, release and retire pointers, the
 head entry's type and fence bits, the head-done bit, the eligibility bit, the
 open-write bit, the context location bit and the idle timer) and the width of
@@ -450,11 +519,26 @@ the pick. The pool of 256 entries and tags, with next pointers and done bits
 in flops, is shared, so one busy QP can use every entry.
 
 At NUM_QP above 64 the QP context takes four macros, two deep and two copies
-wide, and the block has 23 macros. After the first synthesis the cells are
-counted, and NUM_QP is set within its range to come nearest 50,000 placed
-cells. The cell ceiling is 100,000. The outline is fixed from that netlist
-(section 9.1), and the pick must still close in one cycle at the NUM_QP
-chosen (section 7).
+wide, and the block has 23 macros. NUM_QP is set within its range to come
+nearest 50,000 placed cells, a figure that the plan estimated before any
+synthesis. The first synthesis, at NUM_QP 64, gave 64,001 cells, 21,087 of
+them flops. The project's synthesis script on the current RTL gives the cell
+counts in the table below, without the macros.
+
+.. table:: Cells after synthesis
+
+   ========= ======== =======
+   NUM_QP    Cells    Macros
+   ========= ======== =======
+   48        62,992   21
+   64        69,722   21
+   96        80,428   23
+   ========= ======== =======
+
+The design does not reach 50,000 cells even at 48, so NUM_QP is set to 48,
+the value that comes nearest. The cell ceiling is 100,000. The outline is
+fixed from the netlist (section 9.1), and the pick must still close in one
+cycle at the NUM_QP chosen (section 7).
 
 6 Clocks, resets and modes
 ==========================
@@ -568,7 +652,7 @@ clock-to-output is the fakeram figure of 218 ps with its 10% derate.
    ========================================================= ============ ============
 
 A register-to-register path therefore has about 650 ps of logic and wire, and
-a path after a macro read about 505 ps. The one-cycle pick over 64 to 96 QPs
+a path after a macro read about 505 ps. The one-cycle pick over 48 to 96 QPs
 is a rotating priority tree of about 14 gate levels, and the credit term ahead
 of it (section 3.5) adds about two more. That reaches the limit of 16 levels,
 so the pick is the first path to check after each synthesis. The check at S3
@@ -674,11 +758,31 @@ LEFs, is given in the table below.
    Total                  21                                   13,645.8
    ====================== ====== ================ ============ ============
 
-The core area is (13,645.8 + cell area) / 0.54, its width is the square root
-of twice that area, and its height is half the width. With the estimate of
-6,500 um2 of cells this gives 37,307 um2 and a core of 273.2 x 136.6 um. The
-outline is fixed from the cell area of the first synthesized netlist. At
-NUM_QP above 64 the macro area is 16,758.0 um2.
+The floorplan script derives the outline from the synthesized netlist. It
+sums the area of the standard cells and of the macros and divides it by 0.54
+for the core area. The core height is the square root of half that area,
+rounded up to a whole number of 2.16 um, which holds both the 0.27 um rows
+and the macros' 0.048 um M4 pin tracks, so that macros flush with the north
+edge stay on track. The width is the area divided by the height, rounded up
+to 0.432 um, and the die adds a margin of 2.16 um on every side. At NUM_QP
+above 64 the macro area is 16,758.0 um2.
+
+The outlines of the two netlists laid out so far are given in the table
+below. The cells take about 1.5 times the plan's estimate of 6,500 um2.
+
+.. table:: Outline from the netlist
+
+   ======== ============= ================== ================= ==================
+   NUM_QP   Cell area     Core               Beat buffer row   Run
+                                             from west edge
+   ======== ============= ================== ================= ==================
+   48       9,525.1 um2   292.464 x 146.880  114.7 um          CI flow floorplan
+                          um                                   at commit 6b45408
+   64       about 10,200  296.784 x 149.040  119.0 um          routed trial on
+            um2           um                                   earlier RTL
+   ======== ============= ================== ================= ==================
+
+The figures in the rest of this section are those of NUM_QP 48.
 
 9.2 Regions
 -----------
@@ -697,26 +801,34 @@ north half. The regions are given in the table below.
    south-west, east of the   protection table, pin edge facing east to region_check,
    FIFO                      which sits between it and the beat buffer
    south band, from about    beat buffer, eight macros in one row as four mirrored pairs
-   x = 95 um to the east     whose pin edges face a channel, written from the west and
+   x = 115 um to the east    whose pin edges face a channel, written from the west and
    edge                      read toward the east
-   north band, centre        QP context macros over the converter
-   north band, centre-east   pending queue macros under the read descriptor pins
-   north-east                completion tag macros beside the completion pins
+   north band, centre        QP context macros, centred on the core, over the converter
+   north band, centre-east   pending queue macros, centred between the context and the
+                             completion tags, under the read descriptor pins
+   north-east                completion tag macros, flush with the north and east edges,
+                             beside the completion pins
    east band, above the end  egress output registers and ack decode
    of the beat buffer row
    centre                    release_pick and scoreboard logic
    ========================= ============================================================
 
 The beat buffer row holds 8 x 16.72 = 133.8 um of macros and four pin
-channels of 11 um, 177.8 um in all, which fits between x = 95 um and the east
-edge of a 273 um core. Its read bus is budgeted at 178 um. The FIFO takes
-2 x 8.36 um of macros and a 20 um channel at the west edge, and the
-protection table and region_check fill the rest of the south band up to the
-beat buffer. The south band is 42 um tall and the north band macros 46.8 um,
-which leaves about 48 um of the 136.6 um core height between them for logic.
+channels of 11 um, 177.8 um in all. It stands flush with the east edge, so it
+starts 114.7 um from the west edge of the 292.5 um core, and the script stops
+with an error if it comes within 20 um of the protection table. Its read bus
+is budgeted at 178 um. The FIFO takes 2 x 8.36 um of macros and a 20 um
+channel at the west edge. The protection table stands two halos (2 x 1.08 um)
+east of the FIFO, from 38.9 to 55.6 um, and region_check fills the 59 um
+between it and the beat buffer. The south band is 42 um tall and the north
+band macros 46.8 um, which leaves about 58 um of the 146.9 um core height
+between them for logic.
 
 Macros stand flush with the core edge where they touch it, in R0 or MY only,
-with halos, and with soft blockages in channels narrower than 10 um. Every
+with halos of 1.08 um. Rows and tap cells are cut a halo away from every
+macro, and every channel between two macros that is narrower than 10 um gets
+a soft blockage (seven at NUM_QP 48), so that it holds only the buffers that
+repair puts there. Every
 macro pin lies on the macro's left edge on M4, so a pair faces its pins by
 placing its left macro in MY. The macros block M1 to M4, and buses cross them
 on M5 to M7.
@@ -740,8 +852,9 @@ interface. The pin count per edge is given in the table below.
 
 Pins on the west and east edges lie on M6, and pins on the north and south
 edges on M5, so that they can stand in front of a macro and cross it. The
-busiest edge, the east, needs one pin every 0.30 um of its 136.6 um, which is
-more than four M6 tracks. The south pins lie between the protection table
+busiest edge, the east, needs one pin every 0.32 um of its 146.9 um, which is
+more than the four M6 tracks (0.256 um) that the pin script keeps between
+pins. The south pins lie between the protection table
 and the beat buffer, with ``pcie_rst_n`` and ``pcie_clk`` at their west end and
 ``core_clk`` and ``core_rst_n`` at their east end. The order of every edge is
 given in the Rance-RWE integration notes, section 4.
@@ -787,9 +900,10 @@ gives.
    check      region_check, config_regs          FIFO read side, region_check or config_regs busy
    convert    converter                          converter or region_check busy, or
                                                  ``read_desc_valid``
-   buffer     beat_buffer                        beat_buffer busy, a converter beat in flight, or
-                                                 a beat request from egress
-   egress     egress                             egress busy, or a release due (``issue_soon``)
+   buffer     beat_buffer                        beat_buffer busy, a converter beat in flight,
+                                                 egress busy, or an operation being issued
+   egress     egress                             egress busy, an operation being issued, or a
+                                                 release due (``issue_soon``)
    ordering   pending_queue, release_pick,       any of them or the converter busy, or
               scoreboard                         ``ack_valid``
    ========== ================================== =================================================
@@ -854,6 +968,28 @@ is already waiting. The workload run also gives the activity for power, over
 its loaded window for full load and a 3,000-cycle window after it drains for
 idle.
 
+The figures measured on the RTL testbench at NUM_QP 48, by the bench check
+of the sign-off command (``signoff run --only lock,design,bench``) at commit
+6b45408, are given in the table below.
+
+.. table:: Figures measured on the RTL testbench
+
+   ========================== ====== ================= =========
+   Figure                     Goal   Run               Measured
+   ========================== ====== ================= =========
+   ingress_beats_per_cycle    >= 1.0 ``workload``      0.926
+   egress_beats_per_cycle     >= 1.0 ``egress_rate``   1.0
+   releases_per_cycle         >= 1.0 ``release_rate``  1.0
+   retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
+   close_to_egress_cycles     <= 20  ``latency``       18
+   ========================== ====== ================= =========
+
+The ingress figure misses its goal. Its stalls were traced, before the
+shortage watermark of section 3.4, to stores waiting for 18 free chunks while
+open writes held them. Closes, like reads, wait for a store boundary, so a
+long store keeps them out for its whole length. The watermark was not swept,
+and the stalls that remain have not been traced.
+
 12 Kit update
 =============
 
@@ -915,7 +1051,7 @@ models and the results of one such run are given in the table below.
    ================== ========================================= ======= ========== =========== =============
    ordering_messages  2 QPs, 3 tags, 1 read credit, egress      113 bit 562,358    37 to 39 s  no error
                       queue of 2, ack and completion ports of 1
-   release_pipeline   2 QPs, 3 entries, 1 read credit, staging  135 bit 391,404    209 s       no error
+   release_pipeline   2 QPs, 3 entries, 1 read credit, staging  135 bit 269,708    140 s       no error
                       of 2, 2 egress slots
    ================== ========================================= ======= ========== =========== =============
 
@@ -929,7 +1065,7 @@ only the stalls and bypasses stated there. Both check that every tag or
 entry is in exactly one place, release and retirement in queue order, fences,
 credits, and that every queue can drain from every state.
 
-The pipeline model's run of 209 s leaves about 90 s under the 300 s limit,
+The pipeline model's run of 140 s leaves about 160 s under the 300 s limit,
 and a loaded machine can bring it close to the limit.
 
 13.2 Findings
@@ -1008,7 +1144,25 @@ The self-checking testbench is written from this specification and the
 Rance-RWE interface by someone other than the RTL's author, against a
 reference model. Each failing case of the design review has a run or test,
 named in the Rance-RWE design review. The project's own checks cover what the
-sign-off command does not measure: the SLVT share, skew within core_clk,
-utilisation, the clock-gated flop share and idle power, the pin sides and
-floorplan rules, a scan shift simulation through every chain, and a
-four-state simulation in which no control output is unknown after reset.
+sign-off command does not measure. They are listed in the table below.
+
+.. table:: Project checks
+
+   ============================ ===============================================
+   Target                       Check
+   ============================ ===============================================
+   ``make check-xprop``         four-state simulation in which no control
+                                output is unknown after reset
+   ``make check-slvt``          SLVT share of the cells at most 35%
+   ``make check-gating-power``  at least 85% of flops behind clock gates, and
+                                idle standard-cell power at most 15% of full
+                                load, on the workload run
+   ``make check-scan-shift``    scan shift simulation through every chain
+   ``make ci-flow``             floorplan and placement rules (utilisation,
+                                macro orientation, halos, channel blockages,
+                                pin sides and layers, supply connections,
+                                routing layers, scan chains)
+   ============================ ===============================================
+
+Skew within core_clk is reported after the clock tree, but no check holds it
+to its 80 ps limit yet.
