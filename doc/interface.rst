@@ -94,8 +94,9 @@ Every beat carries its own header. The fields are given in the table below.
    ========== ============ ========================================================
 
 The local byte address of byte lane ``i`` of a beat is
-``{hdr[32:5], 5'b0} + i``. The flags are taken from the first beat of a store
-and ignored on later beats.
+``{hdr[32:5], 5'b0} + i``. Whether a store goes to the configuration page,
+and its flags, are taken from its first beat. The flags of later beats are
+ignored, and their bit 32 is checked as part of the beat address.
 
 3.2 Stores
 ----------
@@ -234,11 +235,33 @@ An open write closes:
 - after a store that carries the close flag;
 - ahead of a read descriptor of its QP, once every store ordered ahead of
   the read (below) has been merged;
-- when its QP has seen no store for ``idle_timeout`` core cycles; the close
-  is made at the next store boundary, at most ``NUM_QP`` + 8 cycles later;
-- when fewer than 28 of the 64 beat buffer chunks are free; open writes then
-  close at store boundaries, one per cycle, as long as fewer than 28 chunks
-  are free. A new store still waits until 18 chunks are free.
+- when its QP has seen no store for ``idle_timeout`` core cycles (an idle
+  close);
+- when fewer than 28 of the 64 beat buffer chunks are free (a shortage
+  close).
+
+Idle and shortage closes are made one at a time at store boundaries, and a
+waiting close goes ahead of the next store. Shortage closes come at most one
+every two cycles, and a waiting store can be admitted in the cycle between
+two of them. They go on as long as fewer than 28 chunks are free, while a new
+store still waits until 18 chunks are free. A shortage close can take the
+place of a waiting idle close, which is then made later.
+
+The idle time is counted from the cycle in which the QP's last store beat is
+merged, about 10 core cycles after its ingress handshake while nothing is
+held up. An idle write is queued no earlier than ``idle_timeout`` cycles
+after that beat and, when the block has nothing else to do first, at most
+``NUM_QP`` + 8 cycles after the timeout. Each of the following adds to that
+window:
+
+- the rest of a store in progress;
+- one cycle for each read descriptor taken at the store boundary first;
+- for each other write whose idle close is made first, at most
+  ``NUM_QP`` - 1 of them, 2 cycles or the rest of the store then in
+  progress, whichever is longer;
+- the cycles in which the block is stalled by the pool of tags or by egress
+  back-pressure;
+- the whole of a chunk shortage, during which shortage closes go first.
 
 A write begun inside a store after a close at 128 beats has its fence bit
 clear. A write keeps the remote address and rkey of its first store: a store
@@ -254,9 +277,9 @@ store is held until that store's last beat has passed the region check.
 A read descriptor is ordered against the stores of its QP by the time of its
 handshake. It is queued behind every store of its QP whose last beat was
 taken at ``ingress_`` before the read was taken and whose first beat had
-entered the core domain by then. It is queued ahead of every store whose first
-beat is taken at ``ingress_`` after the read. For a store between the two the
-order is free. A beat enters the core domain (the first stage of the region
+entered the core domain before the edge at which the read was taken. It is
+queued ahead of every store whose first beat is taken at ``ingress_`` after
+the read. For a store between the two the order is free. A beat enters the core domain (the first stage of the region
 check) 4 to 6 core_clk cycles after its ingress handshake while nothing is
 held up. Under back-pressure the ingress FIFO holds up to 64 beats, and a
 store can then wait longer.
@@ -266,6 +289,11 @@ store can then wait longer.
 - from the cycle after a data store's first beat enters the core domain up to
   and including the cycle in which its last beat enters it, so a one-beat
   store never lowers it;
+- while a store that lowered it, as above, cannot bring in its last beat
+  because its first beat waits to be admitted for want of 18 free beat buffer
+  chunks or 2 free tags. The later beats then back up behind the first, and
+  the wait lasts as long as egress back-pressure, held acks or a held
+  completion port keep chunks and tags from returning;
 - while the core domain is in reset (section 6);
 - while the two-entry read buffer is full;
 - in the first cycle in which ``read_desc_valid`` is high, when the core
@@ -273,8 +301,10 @@ store can then wait longer.
   clock.
 
 Configuration stores do not lower ``read_desc_ready``. While the read buffer
-has room, a read therefore waits at the port for at most the rest of one
-store, about 140 core_clk cycles for 128 beats.
+has room and the store that lowered it is admitted at once, a read therefore
+waits at the port for at most the rest of that store, about 140 core_clk
+cycles for 128 beats. A faulty store of more than 128 beats keeps the port
+low until its last beat.
 
 4.2 Release and retirement
 --------------------------
@@ -312,7 +342,8 @@ start address and the length of bytes seen.
    3     a byte lies at or beyond the region length
    4     the region's QP is not below NUM_QP
    5     byte enables are not one contiguous run, or a beat enables none
-   6     a beat is not at the next beat address, or leaves the page
+   6     a beat is not at the next beat address or leaves the page, or a
+         later beat differs from the first in header bit 32
    7     the store has more than 128 beats
    8     configuration store to an undefined function (section 5)
    ===== ==================================================================
@@ -333,9 +364,10 @@ completion and fault code 4.
 5 Configuration
 ===============
 
-A store whose header has bit 32 set goes to the configuration page. Each beat
-of such a store is one command, decoded from its header and data as in the
-table below. Byte enables are ignored, and no merging, QP or fence applies.
+A store whose first beat has header bit 32 set goes to the configuration
+page. Each beat of such a store is one command, decoded from its header and
+data as in the table below. A later beat with bit 32 clear is no command, and
+it faults the store with code 6. Byte enables are ignored, and no merging, QP or fence applies.
 Each command acts on its own as it passes, so a beat with an undefined
 function faults the store without undoing the other beats' commands.
 
@@ -425,8 +457,8 @@ is given in the table below.
                                           behind the store
    read descriptor and a store of its QP  ordered as section 4.1 gives, and free
    taken within a few cycles of each      only for a store whose first beat has
-   other                                  not yet entered the core domain when
-                                          the read is taken
+   other                                  not entered the core domain before
+                                          the edge at which the read is taken
    fence behind outstanding operations    held until every earlier operation of
                                           its QP has retired; other QPs go on
    17th read                              held until an ack returns a credit;
@@ -438,8 +470,9 @@ is given in the table below.
    or retiring in that cycle              more, so the ack is dropped and counted
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
    beat buffer short of chunks            below 28 free chunks, open writes close
-                                          one per cycle, and a new store waits
-                                          until 18 chunks are free
+                                          at most one every two cycles, and a
+                                          new store waits until 18 chunks are
+                                          free
    retirement, fault and read-back all    one record per cycle; the order between
    waiting for the completion port        the three sources is free, each source
                                           keeps its own order

@@ -170,6 +170,14 @@ before any later one, so it costs no cycle. A beat held in S1 reads the table
 again, since the macro output lasts one cycle. Store-level faults are gathered
 over the store, and the kind 3 record leaves after its last beat.
 
+Whether a store goes to the configuration page is taken from its first beat
+as it enters S1, and every later beat of the store follows it in the table
+access, the read port's ``rc_open`` flag and the routing at S3. A later beat
+whose header bit 32 differs from the first is therefore still a data beat of
+a data store, or no command in a configuration store. It does no table
+write, and the checks fault it with code 6, because bit 32 is compared as
+part of the beat address.
+
 The converter runs in three stages. C1 picks an op and starts the context
 read for its QP from the macro that holds its current copy, C2 registers the
 data and chooses the forwarding, and M makes the merge and close decision,
@@ -177,8 +185,8 @@ updates the working context, writes the beat into the beat buffer and pushes
 descriptors into a four-entry output FIFO towards the pending queue. The beats
 of a store in progress go first. At a store boundary the converter takes, in
 this order of priority, the oldest buffered read once no store is counted
-ahead of it, a shortage close, the next store's first beat, and an idle
-close (section 3.4).
+ahead of it, a waiting shortage or idle close, and the next store's first
+beat (section 3.4).
 
 3.4 Merge, close and trim
 -------------------------
@@ -208,12 +216,12 @@ buffer and the pool, and each answers a failing case of the design review.
   chunks, so a started store never waits for one. A close that finds the
   pool empty waits for a retirement, which never depends on the store.
 - While fewer than 28 chunks are free (``SHORTAGE_MARK``, derived below),
-  open writes close at store boundaries, at most one per cycle. The 18-chunk
-  admission rule above is unchanged.
+  open writes close at store boundaries, at most one every two cycles. The
+  18-chunk admission rule above is unchanged.
 - An idle write closes no earlier than ``idle_timeout`` core cycles after its
-  QP's last store beat. The converter keeps a 17-bit time stamp per QP and
-  visits one QP per cycle, so with no store in progress the close comes no
-  later than ``idle_timeout`` + NUM_QP + 6 cycles after that beat.
+  QP's last store beat reached M. The converter keeps a 17-bit time stamp per
+  QP and visits one QP per cycle. The bound on the close is derived at the
+  end of this section.
 - A write that closes inside a store is held in the converter until the
   store's last beat has passed the region check, and only then takes its
   pool entry.
@@ -267,11 +275,14 @@ port is therefore closed only while a data store is still arriving into S1,
 from the cycle after its first beat enters S1 up to the cycle in which its
 last beat enters, and never while stores wait in S2, the skid register, at
 ``chk_*`` or in the converter. Every store ordered ahead of a read has thus
-had its last beat taken at ``ingress_`` before the read was taken. A read
-waits at the port for at most the rest of one store, about 140 core_clk
-cycles for 128 beats, and reads offered on every beat of a 128-beat store
-only wait in the buffer and never split it (Rance-RWE design review, finding
-15). The Rance-RWE interface, section 4.1, states the rule at the ports,
+had its last beat taken at ``ingress_`` before the read was taken. While the
+store that closed the port is admitted at once, a read waits there for at
+most the rest of that store, about 140 core_clk cycles for 128 beats. When
+that store's first beat waits for 18 free chunks or 2 free pool entries, its
+later beats back up behind it, and the port stays closed until egress, acks
+and the completion port let chunks and entries return. Reads offered on
+every beat of a 128-beat store only wait in the buffer and never split it
+(Rance-RWE design review, finding 15). The Rance-RWE interface, section 4.1, states the rule at the ports,
 with the delay from an ingress handshake to S1 that section 3.6 counts.
 
 The shortage watermark covers the chunks that ingress can use between the
@@ -303,10 +314,35 @@ the watermark was not swept. Only one-beat stores that each start a new
 write could use 19 chunks in that time, and the 18-chunk admission rule still
 holds those back.
 
-The QP to close for a shortage is picked by a registered find-first over the
-open-write flags, with a per-QP mask that keeps a QP out of the pick from its
-close until its next op reaches M. Idle closes use the one-QP-per-cycle
-scanner and have the lowest priority.
+Shortage and idle closes share one close slot ahead of C1. The QP to close
+for a shortage is picked by a registered find-first over the open-write
+flags, with a per-QP mask (``closing``) that keeps a QP out of the pick from
+its close load until its next op reaches M. The slot is loaded again only in
+the cycle after its close is taken, so shortage closes come at most one
+every two cycles, with a waiting first beat admitted in between. One per
+cycle would need a second slot, or the load decision inside the 48-bit
+find-first, and the watermark above does not count on it. A shortage close
+replaces a waiting idle close in the slot and clears that QP's mask, and the
+scanner loads the idle close again on a later turn.
+
+The idle scanner registers the open flag and time stamp of one QP per cycle
+and compares them in the next. It stays on a QP whose close cannot be loaded
+because the slot is busy, so that the close is delayed and not lost for a
+whole turn. Because the held look-up is not read again, an op on that QP at
+M, in the look-up cycle or later, cancels the hit, and a QP already masked
+for a close is passed over.
+
+The bound of the Rance-RWE interface, section 4.1, follows from these rules.
+Counting cycles from the edge at which the QP's last store beat fires at M,
+the time since that beat reaches ``idle_timeout`` in cycle ``idle_timeout``.
+The scanner compares that QP at most NUM_QP - 1 cycles later and loads the
+close at the end of that cycle. At a store boundary with no read to take, C1
+takes it at the next edge, and M pushes the write into the output FIFO two
+edges after that. The write is therefore queued at most NUM_QP + 2 cycles
+after the timeout, 6 cycles inside the interface's NUM_QP + 8. Every other
+idle close loaded first holds the scanner until the slot is free again, which
+takes 2 cycles when every cycle is a store boundary, and at most NUM_QP - 1
+of them are met before the scanner reaches the QP.
 
 3.5 Release and retirement
 --------------------------

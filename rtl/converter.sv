@@ -329,13 +329,14 @@ module converter
   assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
 
   // A store starts ahead of the oldest buffered read only when it is one of
-  // the stores counted ahead of that read, a rejected read included. A close
-  // for a chunk shortage goes ahead of a first beat, so that chunks are
-  // freed before the store has to wait for them.
-  assign first_ok  = chk_first_op & (~rb_valid | rb_head_ahead != '0) & ~(close_op & close_urgent) & start_ok;
+  // the stores counted ahead of that read, a rejected read included. A
+  // pending close of either kind goes ahead of a first beat, so that back to
+  // back stores cannot hold it off and a shortage frees chunks before a
+  // store has to wait for them.
+  assign first_ok  = chk_first_op & (~rb_valid | rb_head_ahead != '0) & ~close_op & start_ok;
   assign sel_chk   = chk_trim_op | chk_next_op | first_ok;
   assign sel_read  = ~chk_trim_op & ~chk_next_op & read_op;
-  assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & ~first_ok & close_op;
+  assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & close_op;
   assign load      = advance & (sel_chk | sel_read | sel_close);
 
   assign chk_ready = clock_on & (chk_skip | (advance & sel_chk));
@@ -930,8 +931,12 @@ module converter
   logic [QP_IDX_W-1:0] scan_qp;
   logic                scan_open;
   logic [STAMP_W-1:0]  scan_stamp;
+  logic                scan_touched;
+  logic                scan_hold;
+  logic [NUM_QP-1:0]   closing;
   logic [STAMP_W-1:0]  idle_cycles;
   logic                idle_hit;
+  logic                idle_load;
   logic                shortage;
   logic                any_open;
   logic                store_fire;
@@ -953,30 +958,38 @@ module converter
   end
 
   // Idle scan, one QP per cycle; the look-up is registered before the
-  // compare. A store on that QP in between cancels the close.
+  // compare. The scan stays on an idle QP until its close can be loaded, so
+  // that a busy close slot delays an idle close instead of losing it for a
+  // whole turn. An op on the QP at M, in the look-up cycle or after it,
+  // cancels the hit, because the held look-up is not read again.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_ptr   <= '0;
       scan_valid <= 1'b0;
     end else begin
-      scan_ptr   <= (scan_ptr == QP_IDX_W'(NUM_QP - 1)) ? '0 : scan_ptr + QP_IDX_W'(1);
       scan_valid <= 1'b1;
+      if (!scan_hold) begin
+        scan_ptr <= (scan_ptr == QP_IDX_W'(NUM_QP - 1)) ? '0 : scan_ptr + QP_IDX_W'(1);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_qp    <= scan_ptr;
-    scan_open  <= qp_in_range(QP_W'(scan_ptr)) ? open_flags[scan_ptr] : 1'b0;
-    scan_stamp <= qp_in_range(QP_W'(scan_ptr)) ? stamp[scan_ptr] : '0;
+    if (!scan_hold) begin
+      scan_qp      <= scan_ptr;
+      scan_open    <= qp_in_range(QP_W'(scan_ptr)) ? open_flags[scan_ptr] : 1'b0;
+      scan_stamp   <= qp_in_range(QP_W'(scan_ptr)) ? stamp[scan_ptr] : '0;
+      scan_touched <= m_fire & m_op.qp == QP_W'(scan_ptr);
+    end
   end
 
   assign idle_cycles = now - scan_stamp;
-  assign idle_hit    = scan_valid & scan_open & idle_cycles >= {1'b0, idle_timeout} &
-                       ~(store_fire & m_op.qp == QP_W'(scan_qp));
+  assign idle_hit    = scan_valid & scan_open & ~scan_touched &
+                       (qp_in_range(QP_W'(scan_qp)) ? ~closing[scan_qp] : 1'b0) &
+                       idle_cycles >= {1'b0, idle_timeout} & ~(m_fire & m_op.qp == QP_W'(scan_qp));
 
   // Shortage pick: the lowest open QP without a close on its way, by a
   // log-depth prefix OR and an OR-tree encode, registered.
-  logic [NUM_QP-1:0]   closing;
   logic [NUM_QP-1:0]   short_request;
   logic [NUM_QP-1:0]   short_lower;
   logic [NUM_QP-1:0]   short_pick;
@@ -1016,11 +1029,16 @@ module converter
     short_qp <= short_index;
   end
 
+  // A shortage close takes the slot from a pending idle close, which the
+  // scan loads again on a later turn.
   assign short_hit  = shortage & short_found & (qp_in_range(QP_W'(short_qp)) ? ~closing[short_qp] : 1'b0);
-  assign close_load = ~close_valid & (short_hit | idle_hit);
+  assign idle_load  = idle_hit & ~close_valid & ~short_hit;
+  assign close_load = (short_hit & ~(close_valid & close_urgent)) | idle_load;
+  assign scan_hold  = idle_hit & ~idle_load;
 
   // A QP stays masked from the pick from its close load until its next op
-  // fires at M, after which open_flags is current again.
+  // fires at M, after which open_flags is current again. An idle close that
+  // is replaced before it is taken unmasks its QP at once.
   always_ff @(posedge clk) begin
     if (rst) begin
       closing <= '0;
@@ -1029,7 +1047,7 @@ module converter
         if ((close_load && QP_IDX_W'(q) == (short_hit ? short_qp : scan_qp)) ||
             (advance && sel_close && QP_IDX_W'(q) == close_qp)) begin
           closing[q] <= 1'b1;
-        end else if (m_fire && m_op.qp == QP_W'(q)) begin
+        end else if ((m_fire && m_op.qp == QP_W'(q)) || (close_load && close_valid && QP_IDX_W'(q) == close_qp)) begin
           closing[q] <= 1'b0;
         end
       end
@@ -1037,16 +1055,15 @@ module converter
   end
 
   // An idle close is dropped when a store on its QP fires first; a shortage
-  // close stands.
+  // close stands. A load wins over both, since it only meets a valid slot
+  // when it replaces an idle close.
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid <= 1'b0;
-    end else if (close_valid) begin
-      if ((advance && sel_close) || (~close_urgent && store_fire && m_op.qp == QP_W'(close_qp))) begin
-        close_valid <= 1'b0;
-      end
     end else if (close_load) begin
       close_valid <= 1'b1;
+    end else if ((advance && sel_close) || (~close_urgent && store_fire && m_op.qp == QP_W'(close_qp))) begin
+      close_valid <= 1'b0;
     end
   end
 

@@ -79,7 +79,10 @@ module region_check
   logic              s1_reads_table;
   logic              s2_free;
 
+  logic              in_store;
+  logic              store_config;
   logic              in_config;
+  logic              in_command;
   logic [2:0]        in_function;
   logic              table_write;
   logic              table_read;
@@ -89,7 +92,11 @@ module region_check
   logic [127:0]      table_data;
   logic [255:0]      mark;
 
-  assign in_config   = in_hdr[HDR_CONFIG];
+  // A store goes to the configuration page or not by its first beat. Header
+  // bit 32 of a later beat is an address bit, so a beat that differs from
+  // the first in it faults at S2 and does no table access.
+  assign in_config   = in_store ? store_config : in_hdr[HDR_CONFIG];
+  assign in_command  = in_config & in_hdr[HDR_CONFIG];
   assign in_function = in_hdr[15:13];
 
   assign s1_load    = in_valid & in_ready;
@@ -108,11 +115,12 @@ module region_check
 
   always_ff @(posedge clk) begin
     if (s1_load) begin
-      s1_cut   <= in_cut;
-      s1_last  <= in_last;
-      s1_addr  <= in_hdr[32:5];
-      s1_close <= in_hdr[HDR_CLOSE];
-      s1_fence <= in_hdr[HDR_FENCE];
+      s1_cut    <= in_cut;
+      s1_last   <= in_last;
+      s1_addr   <= in_hdr[32:5];
+      s1_config <= in_config;
+      s1_close  <= in_hdr[HDR_CLOSE];
+      s1_fence  <= in_hdr[HDR_FENCE];
     end
   end
 
@@ -128,16 +136,15 @@ module region_check
     s1_be   <= in_be;
   end
 
-  assign s1_config      = s1_addr[27];
   assign s1_function    = s1_addr[10:8];
   assign s1_table_addr  = s1_config ? s1_addr[7:0] : s1_addr[26:19];
-  assign s1_reads_table = ~s1_cut & (~s1_config | s1_function == CFG_READ_ENTRY);
+  assign s1_reads_table = ~s1_cut & (~s1_config | (s1_addr[27] & s1_function == CFG_READ_ENTRY));
 
   // A configuration write takes the port at the edge its command enters S1,
   // after every earlier beat has read the table and before any later one.
   // A beat held in S1 reads again, since the macro output lasts one cycle.
-  assign table_write  = s1_load & ~in_cut & in_config & in_function == CFG_WRITE_ENTRY;
-  assign table_read   = s1_load & ~in_cut & (~in_config | in_function == CFG_READ_ENTRY);
+  assign table_write  = s1_load & ~in_cut & in_command & in_function == CFG_WRITE_ENTRY;
+  assign table_read   = s1_load & ~in_cut & (~in_config | (in_command & in_function == CFG_READ_ENTRY));
   assign table_replay = s1_valid & s1_reads_table & ~s1_advance & ~s1_load;
   assign table_enable = table_write | table_read | table_replay;
 
@@ -228,6 +235,7 @@ module region_check
   logic              s2_valid;
   logic              s2_cut;
   logic              s2_last;
+  logic              s2_config;
   logic [ADDR_W-1:0] s2_addr;
   logic [OFFSET_W:0] s2_next_offset;
   logic              s2_close;
@@ -257,6 +265,7 @@ module region_check
     if (s1_advance) begin
       s2_cut         <= s1_cut;
       s2_last        <= s1_last;
+      s2_config      <= s1_config;
       s2_addr        <= s1_addr;
       s2_next_offset <= {1'b0, s1_addr[18:0]} + 20'd1;
       s2_close       <= s1_close;
@@ -299,7 +308,7 @@ module region_check
   logic                    st_fence;
   logic [32:0]             st_start;
 
-  logic                    s2_config;
+  logic                    s2_command;
   logic [2:0]              s2_function;
   logic [PAGE_W-1:0]       s2_page;
   logic [OFFSET_W-1:0]     s2_offset;
@@ -320,7 +329,7 @@ module region_check
   logic [QP_W-1:0]         record_qp;
   logic [32:0]             start_addr;
 
-  assign s2_config   = s2_addr[27];
+  assign s2_command  = s2_config & s2_addr[27];
   assign s2_function = s2_addr[10:8];
   assign s2_page     = s2_addr[26:19];
   assign s2_offset   = s2_addr[18:0];
@@ -337,7 +346,9 @@ module region_check
   always_comb begin
     beat_code = FAULT_NONE;
     if (s2_config) begin
-      if (s2_function[2]) begin
+      if (!s2_command) begin
+        beat_code = FAULT_ADDRESS;
+      end else if (s2_function[2]) begin
         beat_code = FAULT_CONFIG;
       end
     end else if (!entry_valid) begin
@@ -350,7 +361,7 @@ module region_check
       beat_code = FAULT_QP;
     end else if (s2_none || s2_split || (!s2_last && s2_lane_end != 5'd31) || (!first && s2_lane_start != 5'd0)) begin
       beat_code = FAULT_ENABLES;
-    end else if (!first && ({1'b0, s2_page, s2_offset} != {st_next_offset[OFFSET_W], st_next_page, st_next_offset[OFFSET_W-1:0]})) begin
+    end else if (!first && ({s2_addr[27], 1'b0, s2_page, s2_offset} != {1'b0, st_next_offset[OFFSET_W], st_next_page, st_next_offset[OFFSET_W-1:0]})) begin
       beat_code = FAULT_ADDRESS;
     end else if (!first && st_beats[7]) begin
       beat_code = FAULT_SIZE;
@@ -385,7 +396,7 @@ module region_check
   logic fault_load;
 
   assign to_chk    = s2_cut | ~s2_config;
-  assign to_cfg    = ~s2_cut & s2_config & (s2_function == CFG_READ_ENTRY || s2_function == CFG_WRITE_REG || s2_function == CFG_READ_REG);
+  assign to_cfg    = ~s2_cut & s2_command & (s2_function == CFG_READ_ENTRY || s2_function == CFG_WRITE_REG || s2_function == CFG_READ_REG);
   assign may_fault = ~s2_cut & s2_last;
   assign chk_free  = ~skid_valid;
 
@@ -550,7 +561,6 @@ module region_check
   // as the store state at S2, one stage earlier, so the converter sees
   // chk_first on exactly the beats counted here. rc_open marks a data store
   // whose later beats are still to enter S1.
-  logic in_store;
   logic store_entered;
   logic store_taken;
 
@@ -561,6 +571,12 @@ module region_check
     end else if (s1_load) begin
       in_store <= ~in_cut & ~in_last;
       rc_open  <= ~in_cut & ~in_config & ~in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_load && !in_store) begin
+      store_config <= in_hdr[HDR_CONFIG];
     end
   end
 
