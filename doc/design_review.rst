@@ -17,9 +17,9 @@ beat. Every finding was fixed in the plan, which is now the Rance-RWE
 specification, and each fix names the section of the specification that
 holds it.
 
-The read admission and the shortage watermark of the specification,
-section 3.4, changed the design after these reviews, and neither has been
-reviewed in the same way.
+Three later changes of the architecture (NUM_QP set to 48, the read
+admission and the shortage watermark of the specification, section 3.4) were
+reviewed in the same way. Findings 19 to 23 come from that review.
 
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
@@ -233,3 +233,50 @@ passes is recorded with the runs, not here.
      - A fenced store closes the open write of its QP and starts a new write
        that carries the fence bit (section 3.4).
      - ``test=ordering``: a fenced store behind an open write of its QP.
+   * - 19
+     - One-beat stores arrive every cycle with a read every eighth cycle. A
+       store's first beat or a read wins every store boundary, so QP 5's idle
+       close never runs, and while pending it holds the only close slot, so
+       no shortage close can load until stores stall at 18 free chunks.
+     - medium
+     - A pending close goes ahead of the next store's first beat, a shortage
+       close takes the slot from a waiting idle close, and the idle scanner
+       holds a hit until its close can load. An idle close is then queued
+       within NUM_QP + 2 cycles of its time-out when nothing competes
+       (section 3.4).
+     - ``test=workload`` (ingress rate with the fix). A directed run of an
+       idle close under back-to-back one-beat stores does not exist yet.
+   * - 20
+     - Shortage closes are documented as one per cycle, but the close slot
+       reloads only in the cycle after a close is taken.
+     - low
+     - The documents state at most one close every two cycles, with a store
+       admitted in between. The watermark does not depend on the rate.
+     - None needed beyond the documents.
+   * - 21
+     - 128-beat stores with ``egress_ready`` low leave 16 free chunks, and the
+       next long store waits for admission while ``read_desc_ready`` is low,
+       so a read waits far longer than the documented 140 cycles.
+     - low
+     - The interface lists the admission wait among the reasons that
+       ``read_desc_ready`` is low, and limits the 140-cycle figure to a store
+       admitted at once. The wait always rests on something outside the
+       block.
+     - None needed beyond the documents.
+   * - 22
+     - The interface ordered a read behind a store that had entered the core
+       domain "by then", which disagrees with the specification at the edge
+       where both happen.
+     - low
+     - Both now say "before the edge at which the read was taken".
+     - None needed beyond the documents.
+   * - 23
+     - A later beat of a data store with header bit 32 set runs as a
+       configuration command. As a last beat it queues a held write on the
+       next store's QP or leaks its chunks, and three leaks hang the block.
+     - medium
+     - Whether a store is a configuration store is taken from its first
+       beat, and bit 32 is part of the contiguity check, so such a beat
+       faults the store with code 6 and makes no table access (interface,
+       section 4.3).
+     - A directed run of the four bit-32 cases does not exist yet.
