@@ -416,7 +416,10 @@ next cycle.
 
 While ``pcie_rst_n`` is low, ``ingress_ready`` is low, the ingress FIFO is
 empty, and a store cut off in mid-flight is trimmed from its write as a
-faulted store is, without a completion. The core domain goes on with the
+faulted store is, without a completion. Beats that were taken at
+``ingress_`` but had not yet left the FIFO when the reset was asserted are
+discarded, so a store whose last beat was taken shortly before the reset can
+be lost whole, also without a completion. The core domain goes on with the
 writes that it already holds.
 
 While ``core_rst_n`` is low, ``ingress_ready``, ``read_desc_ready`` and

@@ -941,6 +941,73 @@ module rance_rwe_tb;
     wait_drained("egress_rate");
     check_quiet_registers("egress_rate");
     $display("FIGURE egress_beats_per_cycle %0.3f", real'(window) / real'(last - first + 1));
+
+    check_fifo_fill();
+    check_bank_collisions();
+    check_quiet_registers("egress_rate collisions");
+  endtask
+
+  // The same blocked traffic must fill the block to the same depth wherever
+  // the FIFO pointers stand, because the FIFO capacity is fixed.
+  task automatic check_fifo_fill();
+    longint held_first;
+    longint held;
+    longint accepted;
+    longint start;
+    int     still;
+
+    held_first = -1;
+    for (int trial = 0; trial < 8; trial++) begin
+      send(full_store(trial, 20000 + 200 * trial, 1 + 9 * trial, 1'b0, 1'b1));
+      wait_drained("fifo fill shift");
+
+      egress_hold = 1'b1;
+      start = ingress_accepted;
+      for (int i = 0; i < 48; i++)
+        send(full_store(i, 30000 + 2000 * trial + 20 * i, (i % 8 == 7) ? 1 : 16, 1'b0, 1'b1));
+      still = 0;
+      accepted = ingress_accepted;
+      while (still < 400 && (ingress_queue.size() > 0 || ingress_busy)) begin
+        @(negedge pcie_clk);
+        if (ingress_accepted == accepted)
+          still++;
+        else
+          still = 0;
+        accepted = ingress_accepted;
+      end
+      held = ingress_accepted - start;
+      if (held_first < 0)
+        held_first = held;
+      else if (held != held_first)
+        model.fail($sformatf("fifo fill: %0d beats taken before ingress_ready stayed low in trial %0d, %0d in trial 0",
+                             held, trial, held_first));
+      egress_hold = 1'b0;
+      wait_drained("fifo fill");
+    end
+    $display("egress_rate: %0d beats taken in each blocked fill", held_first);
+  endtask
+
+  // One-beat writes held while egress is closed share one bank, so when
+  // egress opens it reads that bank back to back while longer writes stream
+  // in and stack up in the skid buffer.
+  task automatic check_bank_collisions();
+    int lengths[8] = '{2, 8, 9, 16, 17, 3, 24, 33};
+
+    for (int round = 0; round < 3; round++) begin
+      egress_hold = 1'b1;
+      for (int i = 0; i < 48; i++)
+        send(full_store(i, 60000 + 400 * round + 2 * i, 1, 1'b0, 1'b1));
+      for (int i = 0; i < 24; i++) begin
+        int qp;
+        qp = (i + 5 * round) % NUM_QP;
+        send(full_store(qp, 70000 + 400 * round + 40 * i, lengths[(i + round) % 8], 1'b0, 1'b1));
+        if (i % 4 == 1)
+          send_read(make_read(qp, 1'b0, 64));
+      end
+      wait_core(600);
+      egress_hold = 1'b0;
+      wait_drained("bank collisions");
+    end
   endtask
 
   task automatic run_release_rate();
@@ -1182,6 +1249,60 @@ module rance_rwe_tb;
     ack_hold = 1'b0;
     wait_drained("read credits");
 
+    // Reads queued right behind a write of their QP with every credit in use
+    ack_hold = 1'b1;
+    for (int i = 0; i < READ_CREDITS; i++)
+      send_read(make_read(44 + i % 4, 1'b0, 128));
+    n = 0;
+    while (model.reads_out < READ_CREDITS && n < 2000) begin
+      wait_core(1);
+      n++;
+    end
+    egress_hold = 1'b1;
+    for (int q = 44; q < 48; q++)
+      send(full_store(q, 1300, 1, 1'b0, 1'b1));
+    for (int q = 0; q < 44; q++)
+      send(full_store(q, 1300, 1, 1'b0, 1'b1));
+    wait_ingress_idle();
+    wait_core(100);
+    for (int q = 0; q < 44; q++)
+      send_read(make_read(q, 1'b0, 64));
+    while (read_queue.size() > 0)
+      wait_core(1);
+    wait_core(50);
+    egress_hold = 1'b0;
+    wait_core(400);
+    if (model.reads_out != READ_CREDITS || model.pending_reads() != 44)
+      model.fail($sformatf("credit case behind writes: %0d reads out and %0d waiting, 16 and 44 expected",
+                           model.reads_out, model.pending_reads()));
+
+    // A read right behind another read at 15 credits in use
+    ack_hold = 1'b0;
+    wait_drained("reads behind writes without credit");
+    ack_hold = 1'b1;
+    for (int i = 0; i < READ_CREDITS - 1; i++)
+      send_read(make_read(44 + i % 4, 1'b0, 128));
+    n = 0;
+    while (model.reads_out < READ_CREDITS - 1 && n < 2000) begin
+      wait_core(1);
+      n++;
+    end
+    egress_hold = 1'b1;
+    for (int q = 0; q < 40; q++) begin
+      send(full_store(q, 1400, 1, 1'b0, 1'b1));
+      send_read(make_read(q, 1'b0, 64));
+      send_read(make_read(q, 1'b0, 64));
+    end
+    while (read_queue.size() > 0)
+      wait_core(1);
+    wait_core(50);
+    egress_hold = 1'b0;
+    wait_core(400);
+    if (model.reads_out != READ_CREDITS)
+      model.fail($sformatf("credit case at 15 in use: %0d reads out, 16 expected", model.reads_out));
+    ack_hold = 1'b0;
+    wait_drained("reads behind reads at 15 credits");
+
     // Read descriptor while its QP has an open write
     a = full_store(16, 700, 2, 1'b0, 1'b0);
     send(a);
@@ -1310,6 +1431,17 @@ module rance_rwe_tb;
     completion_hold = 1'b0;
     wait_drained("completion port contention");
 
+    // Read-backs held behind a full completion port for odd and even times
+    for (int hold = 0; hold < 4; hold++) begin
+      completion_hold = 1'b1;
+      for (int k = 0; k < 4; k++)
+        send(command(FUNCTION_READ_ENTRY, 81 + k % 3, 256'(k % 2)));
+      wait_ingress_idle();
+      wait_core(100 + hold);
+      completion_hold = 1'b0;
+      wait_drained("read-backs behind a full port");
+    end
+
     // Read descriptors with a QP not below NUM_QP
     send_read(make_read(NUM_QP, 1'b0, 64));
     send_read(make_read(200, 1'b0, 64));
@@ -1420,6 +1552,31 @@ module rance_rwe_tb;
     int stale_tag;
 
     begin_run(1'b0, IDLE_TIMEOUT_RESET);
+
+    // Reset while idle with the unit gates closed: the register, the open
+    // write and the queued operations from before must all be gone
+    write_register(REG_IDLE_TIMEOUT, 64'h3FF);
+    send(full_store(6, 3000, 2, 1'b0, 1'b0));
+    wait_ingress_idle();
+    wait_core(400);
+    core_reset(4);
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_core(1200);
+    wait_drained("first cycle after the gated reset");
+    ack_hold = 1'b1;
+    configure_regions();
+    for (int q = 0; q < 4; q++)
+      send(full_store(q, 3000, 3, 1'b0, 1'b1));
+    send_read(make_read(8, 1'b0, 64));
+    wait_ingress_idle();
+    wait_core(700);
+    core_reset(4);
+    ack_hold = 1'b0;
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_core(400);
+    wait_drained("queued operations before the gated reset");
+    configure_regions();
     send(command(FUNCTION_WRITE_ENTRY, 100, {128'd0, regions[9]}));
     ack_delay_min        = 5;
     ack_delay_max        = 80;
