@@ -23,6 +23,8 @@ EQUIV_LIBS = $(foreach vt,LVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7
 
 include tools/tools.mk
 -include model/model.mk
+-include flow/back_end.mk
+-include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ir images clean-flow FORCE
 FORCE:
@@ -117,3 +119,21 @@ images: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_JOBS ?= 8
+
+# The test command of the README: the function checks on the RTL, the flow
+# through placement with its checks, equivalence of the placed netlist, and
+# the early sign-off of the placed block.
+ci:
+	signoff run signoff/rance_rwe.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	@echo "ci: pass"
+
+.PHONY: ci

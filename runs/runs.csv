@@ -4,3 +4,19 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 6,snapshot-vt-kept,place,0.9,0.0,-2.7,0.100,n/a,12561.1,77749
 7,snapshot-vt-repair,place,54.4,0.0,-2.7,0.100,n/a,12513.2,77876
 8,snapshot-scan-tree,place,51.4,0.0,-2.7,0.099,n/a,12551.2,78134
+9,cts-macro-leaf,cts,-112.5,-302.2,-249.0,n/a,n/a,n/a,n/a
+10,cts-macro-buffer,cts,-0.04,0.0,10.0,n/a,n/a,13530.8,90777
+11,cts-macro-tree-trial,cts,-84.5,-135.3,-48.8,n/a,n/a,n/a,n/a
+12,cts-skew-40,cts,39.9,0.0,10.0,n/a,n/a,13420.4,89537
+13,grt-stock-adjustment,global_route,39.0,0.0,-2.9,4,n/a,13420.4,89537
+14,grt-horizontal-015,global_route,39.1,0.0,-4.4,0,n/a,13420.4,89537
+15,grt-horizontal-020,global_route,39.1,0.0,-3.2,0,n/a,13420.4,89537
+16,route-first,finish,81.4,0.0,1.3,0,0,13630.9,93001
+17,route-enable-repair,finish,72.9,0.0,5.9,0,0,13623.1,92911
+18,route-port-buffers,finish,92.0,0.0,6.1,0,0,13704.6,93977
+19,route-port-buffers-lvt,finish,76.0,0.0,2.3,0,0,13701.8,93753
+20,route-scan-enable-kept,finish,65.4,0.0,6.5,0,0,13673.0,93769
+21,signoff-run-20,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+22,grt-qp48-m6-015,global_route,24.5,0.0,-5.5,1,n/a,12744.6,84617
+23,grt-qp48-m4-m6-015,global_route,24.8,0.0,-5.2,1,n/a,12744.6,84617
+24,grt-qp48-m6-010,global_route,29.8,0.0,-5.1,0,n/a,12744.6,84617

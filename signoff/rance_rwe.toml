@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/rance_rwe.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/route/6_final.def"
+gds   = "build/route/6_final.gds"
 
 # =============================================================================
 # Modes
