@@ -64,3 +64,40 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["egress_desc[125]", "egress_desc[126]", "egress_desc[127]"]
+reason = "descriptor bits 127:125 are reserved and always 0 at egress"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]", "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]"]
+reason = "ack bits 63:16 are ignored by the block; only the tag and status are defined"
+
+# =============================================================================
+# Clock domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.rd_gray", "u_ingress_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step, through two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pcie_rst_n"]
+to     = ["u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+modes  = ["func"]
+reason = "asynchronous reset of the ingress domain, asserted at once and released through reset synchronisers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clock_reset.u_core_rst.chain", "u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+modes  = ["func"]
+reason = "asynchronous reset of the core domain, which also holds the ingress domain and both FIFO sides in reset"
