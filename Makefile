@@ -24,6 +24,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7
 include tools/tools.mk
 -include model/model.mk
 -include flow/back_end.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ir images clean-flow FORCE
@@ -130,10 +131,30 @@ SIGNOFF_JOBS ?= 8
 # through placement with its checks, equivalence of the placed netlist, and
 # the early sign-off of the placed block.
 ci:
-	signoff run signoff/rance_rwe.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 	@echo "ci: pass"
 
 .PHONY: ci
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Rebuilds the block to GDS and views, runs the sign-off command, then the
+# project's own checks on the routed block. Any miss stops with a failing
+# status.
+signoff: place
+	$(MAKE) finish gds views
+	signoff run signoff/rance_rwe.toml -D stage=route --only parasitics --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
+	$(MAKE) eco
+	signoff run signoff/rance_rwe.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -s check-slvt SLVT_INPUT=build/route/6_final.def
+	$(MAKE) -s check-xprop
+	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
+	$(MAKE) -s check-gating-power POWER_NETLIST=build/route/6_final.v POWER_DESIGN=build/route/6_final.def
+	@echo "signoff: pass"
+
+.PHONY: signoff

@@ -11,9 +11,9 @@ Run 21: sign-off of run 20's layout
 
 The sign-off command judged run 20's DEF and GDS in its timing, layout and
 decks groups, from a copy of the block's configuration whose files name the
-routed DEF and GDS, with four cores. The run was cut short after 28 minutes,
-when its output folder was removed while the layout was rebuilt from a newer
-placement. The results below are those it had printed by then.
+routed DEF and GDS, with four cores. Its report was written with the verdict
+FAIL, and its folder was later moved aside when the layout was rebuilt from a
+newer placement. The results below are those of that report.
 
 .. table:: Checks of run 21
 
@@ -32,11 +32,11 @@ placement. The results below are those it had printed by then.
    antenna      N/A        the kit has no antenna rules
    power        error      the workload fails on the final netlist
    ir           error      follows from power
-   drc          not read   the run ended before its verdict
-   clocks       not read   the run ended before its verdict
-   sdc          not read   the run ended before its verdict
-   constrained  not read   the run ended before its verdict
-   exceptions   not read   the run ended before its verdict
+   drc          pass
+   clocks       pass
+   sdc          pass
+   constrained  pass
+   exceptions   pass
    ============ ========== =================================================
 
 2 Failing items
@@ -57,10 +57,10 @@ read waits. The bench that the command ran is the later one, so the failure
 is taken to come from that mismatch of versions, not from the layout. This
 was not confirmed by a run of the same bench on the matching RTL.
 
-The DRC windows that had finished held markers in rules that stock blocks
-do not break, besides many in stock rules. The table below counts them as
-found in the window reports, before the command's own count, which leaves
-out markers that a window's edge makes. They are therefore not a verdict.
+The DRC window reports held markers in rules that stock blocks do not break,
+besides many in stock rules. The command's own count, which leaves out
+markers that a window's edge makes, passed the drc check, so the table below
+lists raw window counts only.
 
 .. table:: Markers outside the stock rules in the window reports of run 21
 
@@ -81,7 +81,5 @@ out markers that a window's edge makes. They are therefore not a verdict.
 3 Open
 ======
 
-The drc, clocks, sdc, constrained and exceptions checks of this layout were
-not read. The power and IR drop checks were not judged. A whole run on the
-rebuilt layout, with a netlist of the current RTL, is needed for all of
-them.
+The power and IR drop checks were not judged on this layout. The whole run
+on the rebuilt layout of NUM_QP 48 (run 25) judges them.

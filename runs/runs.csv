@@ -20,3 +20,4 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 22,grt-qp48-m6-015,global_route,24.5,0.0,-5.5,1,n/a,12744.6,84617
 23,grt-qp48-m4-m6-015,global_route,24.8,0.0,-5.2,1,n/a,12744.6,84617
 24,grt-qp48-m6-010,global_route,29.8,0.0,-5.1,0,n/a,12744.6,84617
+25,eco-slew,eco,60.1,0.0,7.2,n/a,0,12927.9,87858

@@ -5,10 +5,15 @@
 include = "signoff/rance_rwe.limits.toml"
 design  = "design.json"
 
+# The routed block after its electrical ECO; stage = "route" judges the
+# block before it, whose parasitics the ECO reads.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/synth/rance_rwe.v"
-def   = "build/route/6_final.def"
-gds   = "build/route/6_final.gds"
+def   = "build/$stage/6_final.def"
+gds   = "build/$stage/6_final.gds"
 
 # =============================================================================
 # Modes
