@@ -31,7 +31,7 @@ given in the table below.
    pcie_clk                        1.0 GHz, asynchronous to core_clk
    Scan shift clock                100 MHz on both clock ports
    SRAM macros                     21 (23 at NUM_QP above 64)
-   Cells after synthesis           62,992 at NUM_QP 48 (section 5)
+   Cells after synthesis           63,341 at NUM_QP 48 (section 5)
    Queue pairs (NUM_QP)            48, accepted range 48 to 96
    Operation tags                  256, shared by every QP
    Read credits                    16
@@ -558,15 +558,16 @@ At NUM_QP above 64 the QP context takes four macros, two deep and two copies
 wide, and the block has 23 macros. NUM_QP is set within its range to come
 nearest 50,000 placed cells, a figure that the plan estimated before any
 synthesis. The first synthesis, at NUM_QP 64, gave 64,001 cells, 21,087 of
-them flops. The project's synthesis script on the current RTL gives the cell
-counts in the table below, without the macros.
+them flops. The project's synthesis script gives the cell counts in the table
+below, without the macros (NUM_QP 48 on the RTL of commit edb5892, 64 and 96
+on that of commit 6b45408).
 
 .. table:: Cells after synthesis
 
    ========= ======== =======
    NUM_QP    Cells    Macros
    ========= ======== =======
-   48        62,992   21
+   48        63,341   21
    64        69,722   21
    96        80,428   23
    ========= ======== =======
@@ -1005,26 +1006,29 @@ its loaded window for full load and a 3,000-cycle window after it drains for
 idle.
 
 The figures measured on the RTL testbench at NUM_QP 48, by the bench check
-of the sign-off command (``signoff run --only lock,design,bench``) at commit
-6b45408, are given in the table below.
+of the sign-off command in its full run on commit cee573a (RTL of commit
+edb5892), are given in the table below.
 
 .. table:: Figures measured on the RTL testbench
 
    ========================== ====== ================= =========
    Figure                     Goal   Run               Measured
    ========================== ====== ================= =========
-   ingress_beats_per_cycle    >= 1.0 ``workload``      0.926
+   ingress_beats_per_cycle    >= 1.0 ``workload``      0.959
    egress_beats_per_cycle     >= 1.0 ``egress_rate``   1.0
    releases_per_cycle         >= 1.0 ``release_rate``  1.0
    retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
    close_to_egress_cycles     <= 20  ``latency``       18
    ========================== ====== ================= =========
 
-The ingress figure misses its goal. Its stalls were traced, before the
-shortage watermark of section 3.4, to stores waiting for 18 free chunks while
-open writes held them. Closes, like reads, wait for a store boundary, so a
-long store keeps them out for its whole length. The watermark was not swept,
-and the stalls that remain have not been traced.
+The ingress figure misses its goal. Its stalls were traced to stores waiting
+for 18 free chunks while open writes held them. Three changes raised it:
+shortage closes from a watermark of 28 free chunks (0.899 to 0.926), and a
+pending close ahead of the next store's first beat with a shortage close
+taking the slot from an idle one (0.926 to 0.959). Closes, like reads, wait
+for a store boundary, so a long store keeps them out for its whole length.
+The watermark was not swept, and the stalls that remain have not been
+traced.
 
 12 Kit update
 =============
