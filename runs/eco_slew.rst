@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =========================================
-Run 25: slew repair on the routed block
+Run 27: slew repair on the routed block
 =========================================
 
 1 Cause
@@ -72,7 +72,7 @@ The table below compares the block before and after the ECO. Setup is the
 worst at the slow corner and hold the worst at the fast one, in the
 functional mode, as the sign-off timer reports them.
 
-.. table:: Run 25 against the routed block
+.. table:: Run 27 against the routed block
 
    ============================== ============ ============
    Figure                         Before       After

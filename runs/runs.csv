@@ -20,4 +20,6 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 22,grt-qp48-m6-015,global_route,24.5,0.0,-5.5,1,n/a,12744.6,84617
 23,grt-qp48-m4-m6-015,global_route,24.8,0.0,-5.2,1,n/a,12744.6,84617
 24,grt-qp48-m6-010,global_route,29.8,0.0,-5.1,0,n/a,12744.6,84617
-25,eco-slew,eco,60.1,0.0,7.2,n/a,0,12927.9,87858
+25,route-qp48,finish,60.1,0.0,7.2,0,0,12927.8,87858
+26,signoff-route-qp48,signoff,63.6,0.0,7.1,0,0,12928,87858
+27,eco-slew,eco,60.1,0.0,7.2,n/a,0,12927.9,87858
