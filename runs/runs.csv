@@ -23,3 +23,4 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 25,route-qp48,finish,60.1,0.0,7.2,0,0,12927.8,87858
 26,signoff-route-qp48,signoff,63.6,0.0,7.1,0,0,12928,87858
 27,eco-slew,eco,60.1,0.0,7.2,n/a,0,12927.9,87858
+28,signoff-eco,signoff,63.6,0.0,7.1,0,0,12928,87858
