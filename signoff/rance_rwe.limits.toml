@@ -120,3 +120,11 @@ min    = 1.0
 [[goal]]
 figure = "bench_close_to_egress_cycles"
 max    = 20
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze, 2:1 at 54% starting utilization
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 45000
