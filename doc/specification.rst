@@ -1027,8 +1027,17 @@ shortage closes from a watermark of 28 free chunks (0.899 to 0.926), and a
 pending close ahead of the next store's first beat with a shortage close
 taking the slot from an idle one (0.926 to 0.959). Closes, like reads, wait
 for a store boundary, so a long store keeps them out for its whole length.
-The watermark was not swept, and the stalls that remain have not been
-traced.
+
+The stalls that remain were traced on the same run by a probe bound into
+the block (run record "Ingress stalls of the workload run"). Of the 679
+core_clk cycles of its window in which a beat in the FIFO was not read, 150
+are first beats waiting for 18 free chunks, which were then held by closed
+writes waiting for egress, not by open writes. The other 529 are reads and
+idle or shortage closes, each of which takes the C1 slot in place of a
+beat. Reads and closes need more cycles than the 6% by which core_clk is
+faster than pcie_clk, so no admission rule alone brings the figure to 1.0.
+The watermark was varied only in a trial of admission by a declared store
+size, recorded there, and moved the figure by at most 0.012.
 
 12 Kit update
 =============
