@@ -84,7 +84,9 @@ Every beat carries its own header. The fields are given in the table below.
    ========== ============ ========================================================
    Bits       Field        Meaning
    ========== ============ ========================================================
-   63:33      --           ignored
+   63:41      --           ignored
+   40:33      beats        number of beats in the store, 1 to 128, or 0 if not
+                           given (first beat only, section 3.2)
    32         config       1 selects the configuration page (section 5)
    31:24      page         region number, index into the protection table
    23:5       offset       beat offset within the region, in 32-byte units
@@ -108,6 +110,15 @@ beats enable every lane, and the last beat enables lanes 0 to ``e``. A
 one-beat store enables lanes ``s`` to ``e``. The store's length is the number
 of enabled bytes, and its start address is the local address of its first
 enabled byte. A store holds at most 128 beats.
+
+The beats field of the first beat declares the store's beat count, and the
+field of later beats is ignored. A count of 0 means that none is given, and a
+count above 128 is taken as 128. The block reserves beat buffer space for the
+declared count, so a store with a count of 0 is admitted as a 128-beat store
+(section 4.1). A store with a nonzero count that carries more beats than the
+count is faulted with code 7 at its first beat beyond the count. A store with
+fewer beats than its count is accepted, and only takes longer to admit than
+its beats need.
 
 A PCIe write whose byte enables have a gap must be split by the PCIe
 controller into stores of contiguous bytes. A store that breaks a rule of this
@@ -240,12 +251,14 @@ An open write closes:
 - when fewer than 28 of the 64 beat buffer chunks are free (a shortage
   close).
 
-Idle and shortage closes are made one at a time at store boundaries, and a
-waiting close goes ahead of the next store. Shortage closes come at most one
-every two cycles, and a waiting store can be admitted in the cycle between
-two of them. They go on as long as fewer than 28 chunks are free, while a new
-store still waits until 18 chunks are free. A shortage close can take the
-place of a waiting idle close, which is then made later.
+Idle and shortage closes are made one at a time, at a store boundary or
+during a store of another QP, and a waiting close goes ahead of the next
+store. A close is never made inside a store of its own QP. Shortage closes
+come at most one every two cycles, and a waiting store can be admitted in
+the cycle between two of them. They go on as long as fewer than 28 chunks
+are free, while a new store still waits for the chunks of its declared count
+(section 3.2). A shortage close can take the place of a waiting idle close,
+which is then made later.
 
 The idle time is counted from the cycle in which the QP's last store beat is
 merged, about 10 core cycles after its ingress handshake while nothing is
@@ -290,8 +303,9 @@ store can then wait longer.
   and including the cycle in which its last beat enters it, so a one-beat
   store never lowers it;
 - while a store that lowered it, as above, cannot bring in its last beat
-  because its first beat waits to be admitted for want of 18 free beat buffer
-  chunks or 2 free tags. The later beats then back up behind the first, and
+  because its first beat waits to be admitted for want of free beat buffer
+  chunks (``ceil(n / 8) + 2`` for a declared count ``n``, 18 without one) or
+  2 free tags. The later beats then back up behind the first, and
   the wait lasts as long as egress back-pressure, held acks or a held
   completion port keep chunks and tags from returning;
 - while the core domain is in reset (section 6);
@@ -344,7 +358,8 @@ start address and the length of bytes seen.
    5     byte enables are not one contiguous run, or a beat enables none
    6     a beat is not at the next beat address or leaves the page, or a
          later beat differs from the first in header bit 32
-   7     the store has more than 128 beats
+   7     the store has more than 128 beats, or more beats than the nonzero
+         beat count of its first beat's header
    8     configuration store to an undefined function (section 5)
    ===== ==================================================================
 

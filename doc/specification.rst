@@ -147,7 +147,7 @@ from the ``read_desc_`` port, and the ack port feeds the scoreboard.
 
 A beat is registered at the west port and written into the FIFO on the next
 pcie_clk edge, together with its Gray write pointer. The FIFO stores 353 bits
-of a beat (data, byte enables, header and last), of which header bits 63:33
+of a beat (data, byte enables, header and last), of which header bits 63:41
 and 4:2 are never read. On the core side a read starts as soon as the
 synchronised write pointer shows an entry, and the register file's read data
 is itself the stream to region_check. A read that region_check does not take
@@ -186,7 +186,8 @@ descriptors into a four-entry output FIFO towards the pending queue. The beats
 of a store in progress go first. At a store boundary the converter takes, in
 this order of priority, the oldest buffered read once no store is counted
 ahead of it, a waiting shortage or idle close, and the next store's first
-beat (section 3.4).
+beat. A waiting close can also go beside a middle beat of a store on another
+QP, in the context read that the beat does not need (section 3.4).
 
 3.4 Merge, close and trim
 -------------------------
@@ -208,16 +209,20 @@ buffer and the pool, and each answers a failing case of the design review.
 - A read descriptor is ordered at its port handshake and executed only at a
   store boundary, where it closes its QP's open write, which is queued ahead
   of it. The read admission rules are given below.
-- A store starts (its first beat enters M) only with at least 18 free chunks
-  and 2 free pool entries, counting the beats still in C2 and M and the
-  descriptors still in the output FIFO as taken. A store of 128 beats needs
-  at most 17 new chunks (one write closing at 128 beats inside it and one
-  starting after) and two entries. Only the store in flight allocates
-  chunks, so a started store never waits for one. A close that finds the
-  pool empty waits for a retirement, which never depends on the store.
+- A store starts (its first beat is taken into C1) only with at least
+  ``ceil(n / 8) + 2`` free chunks and 2 free pool entries, where ``n`` is the
+  beat count declared in its first beat's header (128 when the field is 0 or
+  above 128). The beats still in C2 and M, the chunk taken at the last edge
+  and the descriptors still in the output FIFO are counted as taken. Only
+  the store in flight allocates chunks, so a started store never waits for
+  one. A close that finds the pool empty waits for a retirement, which never
+  depends on the store.
+- Region_check faults a store with code 7 at its first beat beyond the
+  declared count, or beyond 128 beats, so that such a beat and every later
+  one reaches the converter faulted and takes no chunk.
 - While fewer than 28 chunks are free (``SHORTAGE_MARK``, derived below),
-  open writes close at store boundaries, at most one every two cycles. The
-  18-chunk admission rule above is unchanged.
+  open writes close at store boundaries or beside middle beats, at most one
+  every two cycles. The admission rule above is unchanged by a shortage.
 - An idle write closes no earlier than ``idle_timeout`` core cycles after its
   QP's last store beat reached M. The converter keeps a 17-bit time stamp per
   QP and visits one QP per cycle. The bound on the close is derived at the
@@ -233,10 +238,24 @@ buffer and the pool, and each answers a failing case of the design review.
   and is trimmed in the same way, without a completion.
 
 A write starts in a fresh chunk, and beat k of a write lies at beat k mod 8 of
-chunk k / 8 of its chain. M can push two descriptors in one cycle (a closing
-write and a read, for example) into the four-entry output FIFO, which passes
-one per cycle to the pending queue. M completes only when the FIFO has room
-for two, and otherwise C2 and M hold and C2 reads its context again.
+chunk k / 8 of its chain. A store of ``n`` beats therefore takes at most
+``ceil(n / 8)`` new chunks. When it starts a write, that is its own count. When
+it is appended, the first beats fill the open write's current chunk. When the
+write closes at 128 beats after ``a`` of the store's beats, those beats take
+``floor(a / 8)`` new chunks (128 is a multiple of 8, so the current chunk has
+room for ``a mod 8``), and the rest of the store starts a new write, which
+takes ``ceil((n - a) / 8)``. Two more chunks are kept free, because M
+completes a beat only while ``chunk_alloc_ok`` is high, and the beat buffer
+offers its last free chunk only in every other cycle (the offer register
+leaves out the chunk it offered in the cycle before). A 128-beat store, or
+one without a count, needs 18.
+
+M can push two descriptors in one cycle (a closing write and a read, for
+example) into the four-entry output FIFO, which passes one per cycle to the
+pending queue. M completes only when the FIFO has room for what its op can
+push: two for a first or last beat and for a read, one for a trim, a close
+and a middle beat with a close beside it, and none for another middle beat.
+Otherwise C2 and M hold and C2 reads its context again.
 
 The QP context is 256 bits per QP: the start page, beat address and lane, the
 byte length, the beat count, the remote address of the first byte, the rkey,
@@ -278,7 +297,7 @@ last beat enters, and never while stores wait in S2, the skid register, at
 had its last beat taken at ``ingress_`` before the read was taken. While the
 store that closed the port is admitted at once, a read waits there for at
 most the rest of that store, about 140 core_clk cycles for 128 beats. When
-that store's first beat waits for 18 free chunks or 2 free pool entries, its
+that store's first beat waits for free chunks or 2 free pool entries, its
 later beats back up behind it, and the port stays closed until egress, acks
 and the completion port let chunks and entries return. Reads offered on
 every beat of a 128-beat store only wait in the buffer and never split it
@@ -308,11 +327,12 @@ In about 20 core_clk cycles ingress brings at most 0.943 beats per cycle,
 about 19 beats. Beats that extend open writes fill about 3 chunks of them,
 and every store that starts a new write on another QP takes a fresh chunk.
 If about one store in three starts a new write, about 10 chunks are used
-before the first close pays back, so the watermark is 18 + 10 = 28. The mix
+before the first close pays back, so the watermark is 18 (the admission
+figure of a 128-beat store) + 10 = 28. The mix
 of one store in three is an estimate of the workload, not a measurement, and
 the watermark was not swept. Only one-beat stores that each start a new
-write could use 19 chunks in that time, and the 18-chunk admission rule still
-holds those back.
+write could use 19 chunks in that time, and the admission rule still holds
+those back.
 
 Shortage and idle closes share one close slot ahead of C1. The QP to close
 for a shortage is picked by a registered find-first over the open-write
@@ -324,6 +344,79 @@ cycle would need a second slot, or the load decision inside the 48-bit
 find-first, and the watermark above does not count on it. A shortage close
 replaces a waiting idle close in the slot and clears that QP's mask, and the
 scanner loads the idle close again on a later turn.
+
+A close in the slot is taken at a store boundary as above, or beside a middle
+beat (neither first nor last) of the store being admitted. M merges a middle
+beat into the working register, which already holds the store's QP, so the
+beat uses no context read and pushes no descriptor. C1 takes the close beside
+such a beat when all of the following hold:
+
+- the close is for another QP than the store being admitted (``adm_qp``),
+  whose write closes only by the rules of its own stores;
+- the close is not an idle close that a store of its QP drops in that cycle
+  by firing at M;
+- the pool has at least three more free entries than the descriptors in the
+  output FIFO and the closes in C2 and M beside beats.
+
+C1 then reads the closing QP's context from the macro that its location flop
+names, in place of the beat's read, and the close travels with the beat as a
+side lane (a valid bit and the QP) through C2 to M. C2 chooses the
+write-back forwarding for the QP that was read, so the side lane sees a
+write-back of its QP exactly as an op does. At M the beat completes from the
+working register, and the close forms its descriptor from the read context.
+The descriptor is pushed into the first FIFO slot if the QP's open flag is
+set, and at the same edge the open flag and the closing mask of the QP are
+cleared.
+A close beside a beat writes neither the working register, the write-back
+registers, a macro nor a location flop. The context of a closed write is
+never read again, because the next op of its QP finds the open flag clear and
+a new write sets every context field. A close that does not meet the rules
+above waits in the slot, at the latest for the next store boundary, where it
+is taken as before.
+
+The hazards of a close beside a beat, and how each is handled, are given in
+the table below. X is the closing QP and S the store's QP.
+
+.. table:: Hazards of a close beside a beat
+
+   ============================================ ==================================================
+   Case                                         Handling
+   ============================================ ==================================================
+   First beat or read of X enters C1 while the  The open flag read in C1 is one edge old. It is
+   close of X is at M                           cleared on its way into C2 when a close of the
+                                                same QP fires at M at that edge. An op of X
+                                                cannot be in C2 then, because the store's last
+                                                beat lies between the close and any op of X.
+   X written back in the cycle of the side read The write goes to the other macro, as for any op,
+   or the cycle after (the store's first beat   and C2 takes the context from the write-back
+   at M switches the working register from X)   register that holds it.
+   Later op of X and a write-back register      X is written back no later than the store's first
+   that still shows X open                      beat at M, at least one cycle before any op of X
+                                                can enter C1, so that op reads the macro and takes
+                                                its open bit from the flag.
+   X in the working register                    Cannot occur, because the working register holds
+                                                S from the store's first beat on. An assertion in
+                                                the RTL checks that the beat at M uses the working
+                                                register and that X differs from S.
+   Second close of X while one is in flight     The closing mask of X is set from the load until
+                                                the close fires at M, and the idle scanner and
+                                                shortage pick pass over masked QPs.
+   Idle scan of X around the close              A close of X firing at M counts as an op of X at M
+                                                and cancels a pending hit on X.
+   Idle close of X while a store of X fires at  The close is dropped in that cycle and C1 takes it
+   M                                            neither beside a beat nor at a boundary.
+   Pool empty or nearly so                      The close waits for the boundary, where it is
+                                                taken without a pool test and waits in the output
+                                                FIFO for a retirement, as before.
+   Output FIFO                                  A middle beat pushes nothing, so the cycle pushes
+                                                at most one descriptor. First and last beats,
+                                                which can push two, never carry a close.
+   Chunks                                       The close allocates and frees no chunk. Its
+                                                write's chunks return through egress.
+   Faulted, cut or trimmed store, write closed  A middle beat is taken only unfaulted and uncut,
+   at 128 beats inside the store, fence         and a trim, a held write or a fence concerns only
+                                                S, which a close beside a beat never is.
+   ============================================ ==================================================
 
 The idle scanner registers the open flag and time stamp of one QP per cycle
 and compares them in the next. It stays on a QP whose close cannot be loaded
@@ -342,7 +435,9 @@ edges after that. The write is therefore queued at most NUM_QP + 2 cycles
 after the timeout, 6 cycles inside the interface's NUM_QP + 8. Every other
 idle close loaded first holds the scanner until the slot is free again, which
 takes 2 cycles when every cycle is a store boundary, and at most NUM_QP - 1
-of them are met before the scanner reaches the QP.
+of them are met before the scanner reaches the QP. A close beside a middle
+beat only empties the slot earlier than the next boundary would, so it adds
+nothing to this bound.
 
 3.5 Release and retirement
 --------------------------
@@ -441,6 +536,9 @@ two handshakes, can print 20 at the worst phase. No stage may be added on
 this path. In particular a staged descriptor must not be delayed to match
 the SRAM's two-cycle read. The QP context read starts only after the region
 gives the QP, and a context swap after a change of QP is inside that read.
+A close beside a beat (section 3.4) uses the context read of a middle beat,
+and the store that closes a write does so at its last beat, which never
+carries such a close, so it adds nothing to this path.
 Units behind coarse clock gates are woken from the status of the stage ahead
 of them (section 10.2), so waking adds no cycle.
 
@@ -1021,23 +1119,26 @@ edb5892), are given in the table below.
    close_to_egress_cycles     <= 20  ``latency``       18
    ========================== ====== ================= =========
 
-The ingress figure misses its goal. Its stalls were traced to stores waiting
-for 18 free chunks while open writes held them. Three changes raised it:
-shortage closes from a watermark of 28 free chunks (0.899 to 0.926), and a
-pending close ahead of the next store's first beat with a shortage close
-taking the slot from an idle one (0.926 to 0.959). Closes, like reads, wait
-for a store boundary, so a long store keeps them out for its whole length.
+The ingress figure of the table missed its goal. Its stalls were first traced
+to stores waiting for 18 free chunks while open writes held them. Shortage
+closes from a watermark of 28 free chunks raised it from 0.899 to 0.926, and
+a pending close ahead of the next store's first beat, with a shortage close
+taking the slot from an idle one, to 0.959.
 
-The stalls that remain were traced on the same run by a probe bound into
+The stalls that remained were traced on the same run by a probe bound into
 the block (run record "Ingress stalls of the workload run"). Of the 679
 core_clk cycles of its window in which a beat in the FIFO was not read, 150
-are first beats waiting for 18 free chunks, which were then held by closed
-writes waiting for egress, not by open writes. The other 529 are reads and
-idle or shortage closes, each of which takes the C1 slot in place of a
-beat. Reads and closes need more cycles than the 6% by which core_clk is
-faster than pcie_clk, so no admission rule alone brings the figure to 1.0.
-The watermark was varied only in a trial of admission by a declared store
-size, recorded there, and moved the figure by at most 0.012.
+were first beats waiting for 18 free chunks, and 529 were reads and idle or
+shortage closes, each of which took the C1 slot in place of a beat. Reads
+and closes needed more cycles than the 6% by which core_clk is faster than
+pcie_clk, so no admission rule alone could bring the figure to 1.0.
+Admission by the declared beat count (section 3.4) then gave 0.967, and
+closes beside middle beats (section 3.4) gave 1.000, with no ingress stall
+left in the window. Both figures come from the bench check of the sign-off
+command (design and bench checks only) on the RTL of that change with the
+testbench that drives the beat count, as the run record gives. The
+remaining lost core_clk cycles are reads at store boundaries (254 of 330),
+which the 6% clock margin absorbs in that run.
 
 12 Kit update
 =============
@@ -1182,7 +1283,9 @@ The models leave out the following:
 - Ack status, completion record contents, the completion-tag banks, the
   converter's close rules, the QP context forwarding and the beat buffer. No
   model covers the context forwarding of section 3.4, so its only test is the
-  testbench.
+  testbench. The pipeline model covers the release pipeline only, not the
+  converter's close slot, so it was not extended for closes beside beats,
+  whose hazards section 3.4 lists.
 - Sizes above 2 QPs, 3 entries and one credit. The message model with 3 tags
   and no symmetry took 26 minutes and was cut down to the size above.
 

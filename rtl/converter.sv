@@ -31,6 +31,7 @@ module converter
   input  logic                chk_close,
   input  logic                chk_fence,
   input  logic [3:0]          chk_fault,
+  input  logic [4:0]          chk_chunks,
   input  logic [2:0]          rc_stores,
   input  logic                rc_open,
 
@@ -298,6 +299,7 @@ module converter
   logic               boundary;
   logic               read_op;
   logic               close_op;
+  logic               close_drop;
   logic               start_ok;
   logic               first_ok;
   logic [6:0]         chunks_needed;
@@ -309,6 +311,14 @@ module converter
   logic [DATA_W-1:0]  c1_payload;
   logic               c1_loc;
   logic               c1_open;
+  logic               side_ok;
+  logic               side_take;
+  logic               side_loc;
+  logic               c2_side_valid;
+  logic [QP_W-1:0]    c2_side_qp;
+  logic               m_side_valid;
+  logic [QP_W-1:0]    m_side_qp;
+  logic               m_fire;
 
   assign advance = ~m_valid | m_complete;
   assign boundary = ~adm_active;
@@ -320,12 +330,12 @@ module converter
   assign chk_next_op  = chk_valid & ~chk_cut & ~chk_faulted & ~chk_first;
   assign chk_first_op = chk_valid & ~chk_cut & ~chk_faulted & chk_first;
   assign read_op      = rb_valid & ~rb_reject & boundary & rb_head_ahead == '0;
-  assign close_op     = close_valid & boundary;
+  assign close_op     = close_valid & boundary & ~close_drop;
   assign store_taken  = chk_valid & chk_ready & chk_first & ~chk_cut;
 
   // The free chunk count is one edge old, and each beat still in C2 or M may
   // take a chunk, so those are counted as taken.
-  assign chunks_needed = 7'(CHUNK_RESERVE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
+  assign chunks_needed = {2'b0, chk_chunks} + 7'(CHUNK_SPARE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
   assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
 
   // A store starts ahead of the oldest buffered read only when it is one of
@@ -338,6 +348,14 @@ module converter
   assign sel_read  = ~chk_trim_op & ~chk_next_op & read_op;
   assign sel_close = ~chk_trim_op & ~chk_next_op & ~read_op & close_op;
   assign load      = advance & (sel_chk | sel_read | sel_close);
+
+  // Close beside a middle beat. M takes that beat's context from the working
+  // register, so the C1 read is free for the closing QP. The store's own QP
+  // is left to its own rules, and one pool entry beyond the store's two and
+  // the descriptors already on their way must be free.
+  assign side_ok   = close_valid & ~close_drop & chk_next_op & ~chk_last & (QP_W'(close_qp) != adm_qp) &
+                     pool_free >= 9'd3 + {6'b0, enq_count} + {8'b0, c2_side_valid} + {8'b0, m_side_valid};
+  assign side_take = advance & side_ok;
 
   assign chk_ready = clock_on & (chk_skip | (advance & sel_chk));
   assign rb_pop    = (advance & sel_read) | reject_take;
@@ -411,10 +429,12 @@ module converter
   logic               write_active;
   logic               write_copy;
   logic               c2_loc;
+  logic [QP_W-1:0]    c2_read_qp;
   logic [255:0]       context_read [GROUPS][2];
 
-  assign c1_loc  = qp_in_range(c1_op.qp) ? loc[qp_index(c1_op.qp)] : 1'b0;
-  assign c1_open = qp_in_range(c1_op.qp) ? open_flags[qp_index(c1_op.qp)] : 1'b0;
+  assign c1_loc   = qp_in_range(c1_op.qp) ? loc[qp_index(c1_op.qp)] : 1'b0;
+  assign side_loc = qp_in_range(QP_W'(close_qp)) ? loc[close_qp] : 1'b0;
+  assign c1_open  = qp_in_range(c1_op.qp) ? open_flags[qp_index(c1_op.qp)] : 1'b0;
 
   assign wb_now = m_valid & working_valid & (m_op.qp != working_qp);
 
@@ -424,11 +444,11 @@ module converter
   always_comb begin
     if (advance) begin
       read_active = load & (c1_op.kind != OP_TRIM);
-      read_qp     = c1_op.qp;
-      read_copy   = c1_loc;
+      read_qp     = side_ok ? QP_W'(close_qp) : c1_op.qp;
+      read_copy   = side_ok ? side_loc : c1_loc;
     end else begin
       read_active = c2_valid & (c2_op.kind != OP_TRIM);
-      read_qp     = c2_op.qp;
+      read_qp     = c2_read_qp;
       read_copy   = c2_loc;
     end
   end
@@ -483,17 +503,22 @@ module converter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      c2_valid <= 1'b0;
+      c2_valid      <= 1'b0;
+      c2_side_valid <= 1'b0;
     end else if (advance) begin
-      c2_valid <= load;
+      c2_valid      <= load;
+      c2_side_valid <= side_take;
     end
   end
 
+  // A side close at M clears its open flag at this edge, which an op of the
+  // same QP entering C2 has not seen.
   always_ff @(posedge clk) begin
     if (advance && load) begin
-      c2_op   <= c1_op;
-      c2_loc  <= c1_loc;
-      c2_open <= c1_open;
+      c2_op      <= c1_op;
+      c2_loc     <= side_ok ? side_loc : c1_loc;
+      c2_open    <= c1_open & ~(m_fire & m_side_valid & m_side_qp == c1_op.qp);
+      c2_side_qp <= QP_W'(close_qp);
     end
   end
 
@@ -513,10 +538,11 @@ module converter
   assign next_working_qp    = m_valid ? m_op.qp : working_qp;
   assign next_working_valid = m_valid | working_valid;
   assign c2_sel_work        = next_working_valid & (c2_op.qp == next_working_qp);
-  assign c2_sel_wb1         = wb_now & (working_qp == c2_op.qp);
-  assign c2_sel_wb2         = wb1_valid & (wb1_qp == c2_op.qp);
+  assign c2_read_qp         = c2_side_valid ? c2_side_qp : c2_op.qp;
+  assign c2_sel_wb1         = wb_now & (working_qp == c2_read_qp);
+  assign c2_sel_wb2         = wb1_valid & (wb1_qp == c2_read_qp);
 
-  assign c2_read = context_read[group_of(c2_op.qp)][c2_loc];
+  assign c2_read = context_read[group_of(c2_read_qp)][c2_loc];
 
   // ---------------------------------------------------------------------------
   // M: merge and close decision
@@ -532,15 +558,18 @@ module converter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_valid <= 1'b0;
+      m_valid      <= 1'b0;
+      m_side_valid <= 1'b0;
     end else if (advance) begin
-      m_valid <= c2_valid;
+      m_valid      <= c2_valid;
+      m_side_valid <= c2_valid & c2_side_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && c2_valid) begin
       m_op       <= c2_op;
+      m_side_qp  <= c2_side_qp;
       m_open     <= c2_open;
       m_sel_work <= c2_sel_work;
       m_sel_wb1  <= c2_sel_wb1;
@@ -576,7 +605,9 @@ module converter
   logic                   st_end_full;
   logic [CHUNKS-1:0]      st_alloc_mask;
 
+  context_t               read_ctx;
   context_t               ctx;
+  logic                   side_open;
   context_t               next_ctx;
   logic                   m_beat;
   logic                   appendable;
@@ -594,20 +625,22 @@ module converter
   logic [DESC_W-1:0]      read_desc;
   logic [DESC_W-1:0]      trimmed_desc;
   logic [2:0]             push_room;
-  logic                   m_fire;
 
+  // The read context serves the op at M, or the side close beside a beat
+  // that takes the working register.
   always_comb begin
-    if (m_sel_work) begin
-      ctx = working;
-    end else if (m_sel_wb1) begin
-      ctx = wb1_ctx;
+    if (m_sel_wb1) begin
+      read_ctx = wb1_ctx;
     end else if (m_sel_wb2) begin
-      ctx = wb2_ctx;
+      read_ctx = wb2_ctx;
     end else begin
-      ctx      = m_memory;
-      ctx.open = m_open;
+      read_ctx      = m_memory;
+      read_ctx.open = m_open;
     end
   end
+
+  assign ctx       = m_sel_work ? working : read_ctx;
+  assign side_open = qp_in_range(m_side_qp) ? open_flags[qp_index(m_side_qp)] : 1'b0;
 
   always_comb begin
     read_desc = m_payload[DESC_W-1:0];
@@ -691,6 +724,13 @@ module converter
         push_room     = 3'd1;
       end
     endcase
+
+    // A middle beat pushes nothing, so a side close takes slot 0
+    if (m_side_valid) begin
+      push0      = side_open;
+      push0_desc = write_desc(read_ctx, m_side_qp);
+      push_room  = 3'd1;
+    end
   end
 
   // Every input of the completion test is a register
@@ -759,8 +799,13 @@ module converter
   always_ff @(posedge clk) begin
     if (rst) begin
       open_flags <= '0;
-    end else if (m_fire && qp_in_range(m_op.qp)) begin
-      open_flags[qp_index(m_op.qp)] <= next_ctx.open;
+    end else if (m_fire) begin
+      if (qp_in_range(m_op.qp)) begin
+        open_flags[qp_index(m_op.qp)] <= next_ctx.open;
+      end
+      if (m_side_valid && qp_in_range(m_side_qp)) begin
+        open_flags[qp_index(m_side_qp)] <= 1'b0;
+      end
     end
   end
 
@@ -979,14 +1024,15 @@ module converter
       scan_qp      <= scan_ptr;
       scan_open    <= qp_in_range(QP_W'(scan_ptr)) ? open_flags[scan_ptr] : 1'b0;
       scan_stamp   <= qp_in_range(QP_W'(scan_ptr)) ? stamp[scan_ptr] : '0;
-      scan_touched <= m_fire & m_op.qp == QP_W'(scan_ptr);
+      scan_touched <= m_fire & (m_op.qp == QP_W'(scan_ptr) | m_side_valid & m_side_qp == QP_W'(scan_ptr));
     end
   end
 
   assign idle_cycles = now - scan_stamp;
   assign idle_hit    = scan_valid & scan_open & ~scan_touched &
                        (qp_in_range(QP_W'(scan_qp)) ? ~closing[scan_qp] : 1'b0) &
-                       idle_cycles >= {1'b0, idle_timeout} & ~(m_fire & m_op.qp == QP_W'(scan_qp));
+                       idle_cycles >= {1'b0, idle_timeout} &
+                       ~(m_fire & (m_op.qp == QP_W'(scan_qp) | m_side_valid & m_side_qp == QP_W'(scan_qp)));
 
   // Shortage pick: the lowest open QP without a close on its way, by a
   // log-depth prefix OR and an OR-tree encode, registered.
@@ -1045,9 +1091,10 @@ module converter
     end else begin
       for (int q = 0; q < NUM_QP; q++) begin
         if ((close_load && QP_IDX_W'(q) == (short_hit ? short_qp : scan_qp)) ||
-            (advance && sel_close && QP_IDX_W'(q) == close_qp)) begin
+            (advance && (sel_close || side_take) && QP_IDX_W'(q) == close_qp)) begin
           closing[q] <= 1'b1;
-        end else if ((m_fire && m_op.qp == QP_W'(q)) || (close_load && close_valid && QP_IDX_W'(q) == close_qp)) begin
+        end else if ((m_fire && (m_op.qp == QP_W'(q) || m_side_valid && m_side_qp == QP_W'(q))) ||
+                     (close_load && close_valid && QP_IDX_W'(q) == close_qp)) begin
           closing[q] <= 1'b0;
         end
       end
@@ -1056,13 +1103,16 @@ module converter
 
   // An idle close is dropped when a store on its QP fires first; a shortage
   // close stands. A load wins over both, since it only meets a valid slot
-  // when it replaces an idle close.
+  // when it replaces an idle close. C1 does not take a close in the cycle of
+  // its drop, because the store at M has just made the write busy again.
+  assign close_drop = ~close_urgent & store_fire & m_op.qp == QP_W'(close_qp);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       close_valid <= 1'b0;
     end else if (close_load) begin
       close_valid <= 1'b1;
-    end else if ((advance && sel_close) || (~close_urgent && store_fire && m_op.qp == QP_W'(close_qp))) begin
+    end else if ((advance && (sel_close || side_take)) || close_drop) begin
       close_valid <= 1'b0;
     end
   end
@@ -1092,5 +1142,18 @@ module converter
 
   assign beat_active = c2_valid | m_valid | bb_wr_valid | conv_free_valid;
   assign active      = beat_active | enq_valid | rb_valid | reject_valid | close_valid | any_open | held_valid;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(m_valid && m_side_valid && !(m_sel_work && m_beat && !m_op.first && !m_op.last && m_side_qp != m_op.qp)))
+        else $error("converter: side close beside an op that needs the context read");
+      assert (!(m_valid && m_side_valid && qp_in_range(m_side_qp) && !closing[qp_index(m_side_qp)]))
+        else $error("converter: side close of a QP without its closing mask");
+    end
+  end
 
 endmodule

@@ -142,6 +142,7 @@ module rance_rwe
   logic                chk_close;
   logic                chk_fence;
   logic [3:0]          chk_fault;
+  logic [4:0]          chk_chunks;
   logic [2:0]          rc_stores;
   logic                rc_open;
   logic                cfg_valid;
@@ -193,6 +194,7 @@ module rance_rwe
     .chk_close      (chk_close),
     .chk_fence      (chk_fence),
     .chk_fault      (chk_fault),
+    .chk_chunks     (chk_chunks),
     .rc_stores      (rc_stores),
     .rc_open        (rc_open),
     .cfg_valid      (cfg_valid),
@@ -279,6 +281,7 @@ module rance_rwe
     .chk_close        (chk_close),
     .chk_fence        (chk_fence),
     .chk_fault        (chk_fault),
+    .chk_chunks       (chk_chunks),
     .rc_stores        (rc_stores),
     .rc_open          (rc_open),
     .read_desc_valid  (read_desc_valid),

@@ -39,6 +39,7 @@ module region_check
   output logic                chk_close,
   output logic                chk_fence,
   output logic [3:0]          chk_fault,
+  output logic [4:0]          chk_chunks,
   output logic [2:0]          rc_stores,
   output logic                rc_open,
 
@@ -68,6 +69,7 @@ module region_check
   logic [ADDR_W-1:0] s1_addr;
   logic              s1_close;
   logic              s1_fence;
+  logic [7:0]        s1_count;
   logic [DATA_W-1:0] s1_data;
   logic [BE_W-1:0]   s1_be;
   logic              s1_load;
@@ -121,6 +123,7 @@ module region_check
       s1_config <= in_config;
       s1_close  <= in_hdr[HDR_CLOSE];
       s1_fence  <= in_hdr[HDR_FENCE];
+      s1_count  <= in_hdr[HDR_COUNT +: COUNT_W];
     end
   end
 
@@ -240,6 +243,7 @@ module region_check
   logic [OFFSET_W:0] s2_next_offset;
   logic              s2_close;
   logic              s2_fence;
+  logic [7:0]        s2_limit;
   logic [LANE_W-1:0] s2_lane_start;
   logic [LANE_W-1:0] s2_lane_end;
   logic [5:0]        s2_bytes;
@@ -270,6 +274,7 @@ module region_check
       s2_next_offset <= {1'b0, s1_addr[18:0]} + 20'd1;
       s2_close       <= s1_close;
       s2_fence       <= s1_fence;
+      s2_limit       <= (s1_count == '0 || s1_count > COUNT_W'(MAX_BEATS)) ? 8'(MAX_BEATS) : s1_count;
       s2_lane_start  <= lane_start;
       s2_lane_end    <= lane_end;
       s2_bytes       <= byte_count;
@@ -298,6 +303,7 @@ module region_check
   logic                    st_in_store;
   logic [3:0]              st_fault;
   logic [7:0]              st_beats;
+  logic [7:0]              st_limit;
   logic [LEN_W-1:0]        st_bytes;
   logic [PAGE_W-1:0]       st_next_page;
   logic [OFFSET_W:0]       st_next_offset;
@@ -328,6 +334,7 @@ module region_check
   logic                    region_valid;
   logic [QP_W-1:0]         record_qp;
   logic [32:0]             start_addr;
+  logic [4:0]              store_chunks;
 
   assign s2_command  = s2_config & s2_addr[27];
   assign s2_function = s2_addr[10:8];
@@ -363,7 +370,7 @@ module region_check
       beat_code = FAULT_ENABLES;
     end else if (!first && ({s2_addr[27], 1'b0, s2_page, s2_offset} != {1'b0, st_next_offset[OFFSET_W], st_next_page, st_next_offset[OFFSET_W-1:0]})) begin
       beat_code = FAULT_ADDRESS;
-    end else if (!first && st_beats[7]) begin
+    end else if (!first && st_beats >= st_limit) begin
       beat_code = FAULT_SIZE;
     end
   end
@@ -380,6 +387,9 @@ module region_check
   assign region_valid = first ? (entry_valid & ~s2_config) : st_region_valid;
   assign record_qp    = !region_valid ? '0 : (first ? entry_qp : st_qp);
   assign start_addr   = first ? {s2_addr, s2_config ? 5'd0 : s2_lane_start} : st_start;
+
+  // Chunks that the store's declared beats can take, ceil(limit / 8)
+  assign store_chunks = 5'((9'(s2_limit) + 9'd7) >> 3);
 
   // ---------------------------------------------------------------------------
   // S2 to S3 transfer
@@ -432,6 +442,7 @@ module region_check
         st_rkey         <= entry_rkey;
         st_close        <= s2_close;
         st_fence        <= s2_fence;
+        st_limit        <= s2_limit;
         st_start        <= start_addr;
       end
     end
@@ -453,6 +464,7 @@ module region_check
   logic              skid_close;
   logic              skid_fence;
   logic [3:0]        skid_fault;
+  logic [4:0]        skid_chunks;
   logic [DATA_W-1:0] skid_data;
   logic              skid_clk;
   logic              main_free;
@@ -495,6 +507,7 @@ module region_check
       skid_close      <= first ? s2_close : st_close;
       skid_fence      <= first ? s2_fence : st_fence;
       skid_fault      <= store_code;
+      skid_chunks     <= store_chunks;
     end
   end
 
@@ -515,6 +528,7 @@ module region_check
         chk_close      <= skid_close;
         chk_fence      <= skid_fence;
         chk_fault      <= skid_fault;
+        chk_chunks     <= skid_chunks;
       end else begin
         chk_cut        <= s2_cut;
         chk_first      <= first;
@@ -530,6 +544,7 @@ module region_check
         chk_close      <= first ? s2_close : st_close;
         chk_fence      <= first ? s2_fence : st_fence;
         chk_fault      <= store_code;
+        chk_chunks     <= store_chunks;
       end
     end
   end

@@ -27,7 +27,7 @@ package rwe_pkg;
   localparam int CHUNK_W     = 6;
   localparam int BEAT_W      = 3;
   localparam int MAX_BEATS   = 128;
-  localparam int CHUNK_RESERVE = 18;
+  localparam int CHUNK_SPARE = 2;
 
   // Ingress FIFO word: {last, hdr, be, data}
   localparam int FIFO_WORD_W = DATA_W + BE_W + HDR_W + 1;
@@ -73,6 +73,8 @@ package rwe_pkg;
   localparam int HDR_CLOSE  = 0;
   localparam int HDR_FENCE  = 1;
   localparam int HDR_CONFIG = 32;
+  localparam int HDR_COUNT  = 33;
+  localparam int COUNT_W    = 8;
 
   // Protection table entry fields
   localparam int ENTRY_BASE_LSB   = 0;

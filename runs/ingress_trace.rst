@@ -106,20 +106,93 @@ closes taken were 284, 283, 302 and 359. A lower watermark only turns
 shortage closes into idle closes, because almost every write of the
 workload ends with a close of one kind or the other.
 
-4 Outcome and open points
-=========================
+4 Change
+========
 
-Admission by declared size was not made in the RTL, because the trace
-shows that most of the loss comes from reads and closes in the C1 slot and
-the trial stayed at 0.967. The goal needs closes (or reads) to be taken
-beside beats, which is a change of the converter's pipeline and needs its
-own design review.
+Both parts were made in the RTL. A store is admitted by the beat count of
+its first beat's header (``ceil(n / 8) + 2`` free chunks), and a store that
+runs past a nonzero count is faulted with code 7 at the first beat beyond
+it. A waiting idle or shortage close is taken beside a middle beat of a store
+on another QP. Such a beat is merged from the working register, so C1 reads
+the closing QP's context instead, a side lane carries the close through C2,
+and M pushes its descriptor beside the beat (Rance-RWE specification,
+section 3.4, which lists the hazards). Closes at store boundaries are taken
+as before. In the same change a close is no longer taken at a boundary in
+the cycle in which a store of its QP fires at M and drops it, which the
+earlier RTL allowed.
 
-The following were run: the sign-off command's design and bench checks on
-commit edb5892 (16 of 16 bench items passed, 0.959), the trace above in the
-simulator and in Verilator, and the trial's workload run with and without
-the count. The other 11 runs of the testbench passed on the trial in the simulator,
-compiled without the probe, which fails a run that has no load window. Synthesis was not run, because the RTL is unchanged. The trace
-target fails when the bench fails or the probe's table is incomplete, and
-it was seen to fail on a run name that the testbench does not know. Only
-seed 1 of the workload was traced.
+5 After
+=======
+
+The probe was run again with ``make -f scripts/ingress_trace.mk`` on the
+changed RTL and the testbench that drives the beat count. It now counts the
+closes taken beside a beat within the shortage and idle totals.
+
+::
+
+   FIGURE ingress_beats_per_cycle 1.000
+   PROBE window: pcie_clk cycles 5999, beats 5999, stall cycles 0
+   PROBE window: core_clk cycles 6358, FIFO reads 5997, FIFO empty 31, lost 330
+   PROBE ops taken: 447 first beats, 256 reads, 97 shortage closes, 238 idle closes, 259 of the closes beside a beat
+   PROBE chunks held, mean over the window: 13.3 by open writes, 17.0 by closed writes
+
+The causes before and after are given in the table below. The window of the
+changed RTL is 6,000 beats long, as before.
+
+.. table:: Stall causes before and after the change
+
+   ======================================== ======== ======== ======== ========
+   Cause                                    pcie     core     pcie     core
+                                            before   before   after    after
+   ======================================== ======== ======== ======== ========
+   first beat waits for free chunks         125      150      0        0
+   shortage close in the close slot         47       175      0        38
+   idle close in the close slot             7        112      0        37
+   read taken at a store boundary           81       242      0        254
+   M hold, descriptor FIFO full             0        0        0        1
+   Total                                    260      679      0        330
+   ======================================== ======== ======== ======== ========
+
+Of 335 closes, 259 went beside a beat and 76 took the slot at a boundary.
+The rest of the lost core cycles are reads, which still take the C1 slot at
+a store boundary. They fit into the 6% by which core_clk is faster in this
+run. Of the 6,358 core cycles, 5,997 read a beat, 330 were lost and the FIFO
+was empty in 31, which is all the margin left. More reads, or more stores of one or two
+beats, which have no middle beat, would bring the stalls back.
+
+.. table:: Workload figure by RTL
+
+   ======================================== ============ ============ ============
+   Figure                                   edb5892      admission    both parts
+   ======================================== ============ ============ ============
+   ingress_beats_per_cycle                  0.959        0.967        1.000
+   pcie_clk stall cycles                    260          205          0
+   ======================================== ============ ============ ============
+
+6 Runs and open points
+======================
+
+The following were run on the changed RTL with the testbench that drives the
+beat count: the sign-off command's design and bench checks (15 of 16 bench
+items passed, ``bench_ingress_beats_per_cycle=1``), the four-state reset
+check (``make check-xprop``, pass) and a synthesis (63,275 cells, against
+63,341 before). The one failing bench item is ``test=reset_phases``, whose
+31 mismatches are all the testbench's checks of ``ingress_ready`` during a
+reset, which the reset synchronisation change is to meet and this RTL does
+not contain. The synthesis log names a path in the configuration registers
+as the latest, and its timing report shows no converter or region check path
+among its 20 worst.
+
+Three changed copies of the converter were run against the testbench, to see
+that the new rules are tested. Without the QP test of the side close, the
+new assertions in the converter fail on the workload run. Without the
+write-back forwarding for the side read, the workload and random runs fail.
+Without the open flag clearing into C2 (an op of the closing QP entering C1
+while the close fires at M), every run passes. A count in a scratch copy
+found that case 0 times in the workload and random runs, so it has no test
+yet, and the rule rests on the reasoning of the specification. The boundary
+fix for a dropped idle close also has no test that fails without it.
+
+Only seed 1 of the workload was traced. The idle-close bound was checked
+only by the testbench's ``test=idle_close`` run. No layout was run on this
+RTL.

@@ -56,6 +56,7 @@ module ingress_stall_probe (
   input logic       store_taken,
   input logic       sel_read,
   input logic       sel_close,
+  input logic       side_take,
   input logic       skid_load,
 
   // Chunks and closed writes
@@ -181,6 +182,7 @@ module ingress_stall_probe (
   longint reads_taken     = 0;
   longint closes_shortage = 0;
   longint closes_idle     = 0;
+  longint closes_beside   = 0;
 
   // Chunks held by open writes and by closed ones
   logic [5:0]  chain [64];
@@ -227,6 +229,12 @@ module ingress_stall_probe (
         closes_shortage++;
       if (advance && sel_close && !close_urgent)
         closes_idle++;
+      if (side_take && close_urgent)
+        closes_shortage++;
+      if (side_take && !close_urgent)
+        closes_idle++;
+      if (side_take)
+        closes_beside++;
       if (advance && sel_read)
         reads_taken++;
       if (store_taken)
@@ -345,8 +353,8 @@ module ingress_stall_probe (
     $display("PROBE chunk waits: %0d core cycles over %0d stores, mean free %0.1f, mean open writes %0.1f",
              wait_cycles, wait_stores, wait_cycles ? real'(wait_free_sum) / real'(wait_cycles) : 0.0,
              wait_cycles ? real'(wait_open_sum) / real'(wait_cycles) : 0.0);
-    $display("PROBE ops taken: %0d first beats, %0d reads, %0d shortage closes, %0d idle closes",
-             stores_taken, reads_taken, closes_shortage, closes_idle);
+    $display("PROBE ops taken: %0d first beats, %0d reads, %0d shortage closes, %0d idle closes, %0d of the closes beside a beat",
+             stores_taken, reads_taken, closes_shortage, closes_idle, closes_beside);
     $display("PROBE chunks held, mean over the window: %0.1f by open writes, %0.1f by closed writes",
              core_cycles ? real'(held_open_sum) / real'(core_cycles) : 0.0,
              core_cycles ? real'(held_closed_sum) / real'(core_cycles) : 0.0);
@@ -408,11 +416,12 @@ bind rance_rwe ingress_stall_probe u_ingress_stall_probe (
   .start_ok         (u_converter.start_ok),
   .chunk_free_count (u_converter.chunk_free_count),
   .chunks_needed    (u_converter.chunks_needed),
-  .chunk_reserve    (7'd18),
+  .chunk_reserve    (7'(u_converter.chk_chunks) + 7'(rwe_pkg::CHUNK_SPARE)),
   .open_writes      (6'($countones(u_converter.open_flags))),
   .store_taken      (u_converter.store_taken),
   .sel_read         (u_converter.sel_read),
   .sel_close        (u_converter.sel_close),
+  .side_take        (u_converter.side_take),
   .skid_load        (u_region_check.skid_load),
   .free_map         (u_beat_buffer.free_map),
   .chunk_link_valid (chunk_link_valid),
