@@ -409,28 +409,63 @@ it. A read-back shows every write ahead of it.
 6 Resets
 ========
 
-Each domain has its own asynchronous reset. Assertion takes effect at once,
-and release is synchronised to the domain's clock; the domain leaves reset
-three cycles after ``*_rst_n`` rises, and ports behind it may accept in the
-next cycle.
+``core_rst_n`` resets the core domain and empties the ingress FIFO.
+``pcie_rst_n`` closes the ingress port and ends the store in flight there,
+and the block delivers every beat that it has already taken. Both are
+asynchronous and active low. Both clocks must run while either is low.
+``pcie_rst_n`` must stay low for at least two pcie_clk cycles, and
+``core_rst_n`` has no minimum width. Every other port keeps the rules of
+section 1 throughout: a transfer happens at every rising edge at which valid
+and ready are both high, whatever the reset pins are doing.
 
-While ``pcie_rst_n`` is low, ``ingress_ready`` is low, the ingress FIFO is
-empty, and a store cut off in mid-flight is trimmed from its write as a
-faulted store is, without a completion. Beats that were taken at
-``ingress_`` but had not yet left the FIFO when the reset was asserted are
-discarded, so a store whose last beat was taken shortly before the reset can
-be lost whole, also without a completion. The core domain goes on with the
-writes that it already holds.
+The timing at the ports is given in the table below. Edge n is the n-th
+rising edge of the port's clock after the pin changes. "Low from edge n"
+means low after edge n, so a beat offered at edge n or earlier is still taken
+if the ready signal was high before that edge.
 
-While ``core_rst_n`` is low, ``ingress_ready``, ``read_desc_ready`` and
-``ack_ready`` are low, and ``egress_valid`` and ``completion_valid`` are low.
-A core reset empties the FIFO, clears every open write, queued operation, tag,
-credit and counter, and restores the registers. The transport and send
-engines must share ``core_rst_n`` and discard their pending acks on it. An
-ack for an operation from before the reset is dropped and counted only while
-its tag is not outstanding again: once the tag has been given to a new
-operation and sent, the block cannot tell the stale ack from the new
-operation's own.
+.. table:: Ports at each reset edge
+
+   ================= ============================================ =============================================
+   Pin change        ``ingress_ready`` (pcie_clk)                 ``read_desc_ready``, ``ack_ready``,
+                                                                  ``egress_valid``, ``completion_valid``
+   ================= ============================================ =============================================
+   pcie_rst_n falls  low from edge 3 or 4                         unchanged
+   pcie_rst_n rises  high from edge 3 or 4, or later while the    unchanged
+                     FIFO is full, a cut store's end waits for
+                     room, or a core reset holds the port
+   core_rst_n falls  low from edge 3, 4 or 5                      low at once, before the next core_clk edge
+   core_rst_n rises  high from one of edges 8 to 16 if            low up to and including core_clk edge 3, or
+                     ``core_rst_n`` was low for at least 8        edge 4, then as in sections 4 and 5
+                     pcie_clk cycles, else from one of edges 8
+                     to 21 counted from its fall
+   ================= ============================================ =============================================
+
+While ``pcie_rst_n`` is low, the core domain goes on with the writes and
+stores that it holds. Every beat taken at ``ingress_`` before the port closed
+is delivered in order. A store whose last beat was taken is handled as usual.
+A store whose last beat was not taken is cut: it is trimmed from its write as
+a faulted store is, without a completion and without a count in ``faults``.
+The PCIe controller shares ``pcie_rst_n`` and abandons the store in flight,
+so the first beat taken after the reset is the first beat of a store.
+
+While ``core_rst_n`` is low, a core reset clears every open write, queued
+operation, tag, credit and counter, restores the registers and makes every
+protection table entry read as 0 (section 3.3). Every beat still in the ingress
+FIFO, and every beat taken from the fall of ``core_rst_n`` up to the edge at
+which ``ingress_ready`` falls, is discarded without a completion. The store
+in flight at ``ingress_`` ends with the reset, so the PCIe controller must
+send the next beat as the first beat of a new store. ``pcie_rst_n`` is not
+needed for this.
+
+In the first cycle after a reset ends, each port accepts as it does
+normally. The first beat taken at ``ingress_`` after ``ingress_ready`` rises
+starts a store. A read descriptor or ack offered in the first core_clk cycle
+after the reset is taken if its ready signal is high, subject to the wake-up
+rule of section 4.1. The transport and send engines must share
+``core_rst_n`` and discard their pending acks on it. An ack for an operation
+from before the reset is dropped and counted only while its tag is not
+outstanding again: once the tag has been given to a new operation and sent,
+the block cannot tell the stale ack from the new operation's own.
 
 7 Where requests meet
 =====================

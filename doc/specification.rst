@@ -607,43 +607,104 @@ one destination cycle of each other, and its hold check is false.
 6.2 Resets
 ----------
 
-Each domain has its own asynchronous reset, asserted at once and released
-through a reset synchroniser of its own clock. Logic uses synchronous resets
-from the synchronised signal, because no ASAP7 scan flop has an asynchronous
-reset. The synchronised reset is held for at least three cycles and is ORed
-into every clock gate enable, so that gated registers see it. Three internal
-resets come from clock_reset:
+Each domain has its own active-low reset pin. Logic uses synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset, and every reset is ORed
+into the clock gate enables of the logic that it resets, so that gated
+registers see it. A reset reaches the flops of the other domain only through
+a synchroniser of that domain's clock, and both its assertion and its release
+are then taken on that clock's edges. The internal resets are listed in the
+table below. Edge counts are rising edges of the named clock after the cause
+changes, for a synchroniser whose first flop resolves at once; each
+synchroniser can take one edge more.
 
-- ``core_rst`` from ``core_rst_n`` alone.
-- ``pcie_rst``, asserted while ``pcie_rst_n`` or ``core_rst_n`` is low, so that
-  ``ingress_ready`` drops at once on a core reset.
-- ``fifo_core_rst``, on the FIFO's read side, asserted while either reset is
-  low and released on core_clk. It empties the read side and resets no other
-  core logic.
+.. table:: Internal resets
 
-What a reset of one domain alone does is given in the table below. No port
-accepts a transfer while the logic behind it is in reset, and a port may
-accept in the first cycle after its domain leaves reset.
+   ==================== ===== ========================= ================= ======================= =============================
+   Signal               Clock Source                    Asserted          Released                Acts on
+   ==================== ===== ========================= ================= ======================= =============================
+   ``core_rst``         core  ``core_rst_n``,           at once           edge 3 after            all core logic but the FIFO
+                              ``reset_sync`` of 3 flops                   ``core_rst_n`` rises    read side, and the core ports
+   ``pcie_stop``        pcie  ``pcie_rst_n``,           edge 2            edge 2                  closes the ingress port and
+                              ``sync_2ff``                                                        ends a store in flight
+   ``flush_request``    core  ``core_rst``              edge 1            first edge with         stops FIFO reads, asks the
+                                                                          ``core_rst`` low and    write side to reset
+                                                                          ``fifo_core_rst`` high
+   ``fifo_write_rst``   pcie  ``flush_request``,        edge 3 after      edge 3 after it falls,  closes the ingress port,
+                              ``sync_2ff`` and one flop ``flush_request`` once the pointer has    clears the port register
+                                                                          been clear for 2 edges  and the store state
+   ``fifo_write_clear`` pcie  ``fifo_write_rst`` and    edge 2 after      with ``fifo_write_rst`` write pointer to 0
+                              ``fifo_core_rst``,        ``fifo_core_rst``
+                              ``sync_2ff``
+   ``fifo_core_rst``    core  ``fifo_write_rst``,       edge 2            edge 2                  read pointer and pending
+                              ``sync_2ff``                                                        read to 0
+   ==================== ===== ========================= ================= ======================= =============================
 
-.. table:: Resets of one domain
+The ingress port is closed (``ingress_ready`` low) while ``pcie_stop``, the
+synchronised ``flush_request``, ``fifo_write_rst`` or the synchronised
+``fifo_core_rst`` is high, and while a cut word is waiting. All of these are
+pcie_clk flops, and ``ingress_ready`` is itself a flop, so it changes only on
+pcie_clk edges. It falls at the edge after the first of these rises, which is
+no later than the edge at which ``fifo_write_rst`` rises, so the write side
+is reset only with the port already closed. It rises only after the read
+side has left reset and that has been seen on pcie_clk.
 
-   =============== ============================================== ==============================================
-   Reset           pcie_clk domain                                core_clk domain
-   =============== ============================================== ==============================================
-   pcie_rst_n low  Port register and FIFO write side cleared.     FIFO read side emptied. A store half read
-                   ``ingress_ready`` low.                         becomes a cut token and is trimmed without a
-                                                                  completion. Held writes go on to egress.
-   core_rst_n low  Reset through ``pcie_rst``, so                 Open writes, pool, tags, credits and counters
-                   ``ingress_ready`` falls at once.               cleared, registers restored, protection
-                                                                  entries marked invalid. Every ready output
-                                                                  and every valid output low.
-   Release         Three pcie_clk cycles after both resets are    Three core_clk cycles after ``core_rst_n``
-                   high.                                          rises.
-   =============== ============================================== ==============================================
+``core_rst_n`` asserts ``core_rst`` asynchronously into flops of its own
+domain that have synchronous resets, so a flop can take its reset one edge
+later than its neighbours or go metastable at the first edge. This is
+accepted, because the whole domain is then in reset and stays there for at
+least three more edges, which overwrite every such value, and because no
+state survives the reset except the SRAM contents, which flops guard (below).
+The core ports fall at once with it, which only the transport and send
+engines see, and they share ``core_rst_n``. The FIFO read side is the one
+part whose pointer crosses to pcie_clk, and its reads stop at the first edge
+of ``flush_request``. A disturbed read pointer there is sent across while the
+ingress port is about to close, and the FIFO reset that follows discards it.
+``pcie_rst_n`` is sampled rather than used as a clear, because
+``ingress_ready`` must not fall within a pcie_clk cycle, where it would break
+the PCIe controller's setup time.
+
+An ingress reset alone does not reset the FIFO pointers. Beats already taken
+at the port are written and delivered in order, and the core domain goes on
+without a break. If the last beat taken before the port closed was not the
+last of its store, the write side writes a cut word after it, in which FIFO
+bit 353 is set. Region_check and the converter treat the cut word as the end
+of a store that is trimmed without a completion (section 3.4). The port stays
+closed until the cut word is written, which waits for room when the FIFO is
+full.
+
+A core reset empties the FIFO with a four-step handshake, each step seen by
+the other domain through its own synchroniser before the next:
+
+1. ``flush_request`` stops the read side, and ``fifo_write_rst`` closes the
+   port and stops writes. The write pointer stays where it is.
+2. ``fifo_core_rst`` clears the read pointer.
+3. Once the read side is seen in reset, ``fifo_write_clear`` clears the write
+   pointer, two edges before ``fifo_write_rst`` may fall.
+4. ``fifo_write_rst`` falls after ``flush_request`` has fallen, then
+   ``fifo_core_rst``, and the port opens once that is seen on pcie_clk.
+
+No Gray pointer jumps while the other side can read it. Outside a core reset
+each pointer moves by one per cycle, so a beat is never lost, read twice or
+read stale. ``flush_request`` is held until the read side has answered, so a
+core reset of any width empties the FIFO, and the port opens only after the
+core logic has left reset. Beats taken after ``core_rst_n`` falls and before
+the port closes are discarded with the rest of the FIFO. A store in flight at
+the port is ended by a core reset, so the next beat taken is the first of a
+store. The timing at the ports is given in the Rance-RWE interface, section 6.
+
+Both clocks must run while a reset is asserted, because the logic resets
+synchronously. Without pcie_clk, a core reset leaves the ingress port closed
+and FIFO reads stopped until pcie_clk runs and the handshake completes.
 
 Reset does not clear any SRAM. Every state read from one is guarded by flops
 that reset clears: the protection valid flops, the QP open flags, the pool
-free list, and the done bits, which are also cleared at allocation.
+free list, and the done bits, which are also cleared at allocation. A store
+to a page that has had no configuration write since the last core reset
+faults with code 1 whatever the protection table holds, because the entry is
+valid only when its mark flop and its valid bit are both set. After a core
+reset every QP's open flag is clear, and the working context and write-back
+registers are unused until their valid flops are set again, so a contiguous
+store on a QP that had an open write starts a new write.
 
 An ack for an operation from before a core reset is dropped and counted in
 ``stale_acks`` only if it arrives before any tag is outstanding again. Later,

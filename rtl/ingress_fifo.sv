@@ -7,7 +7,10 @@ module ingress_fifo
 (
   // pcie_clk side
   input  logic                 pcie_clk,
-  input  logic                 pcie_rst,
+  input  logic                 pcie_stop,
+  input  logic                 ingress_hold,
+  input  logic                 fifo_write_rst,
+  input  logic                 fifo_write_clear,
   input  logic                 scan_en,
   input  logic                 ingress_valid,
   output logic                 ingress_ready,
@@ -18,8 +21,8 @@ module ingress_fifo
 
   // core_clk side
   input  logic                 core_clk,
-  input  logic                 core_rst,
   input  logic                 fifo_core_rst,
+  input  logic                 fifo_read_stop,
   output logic                 in_valid,
   input  logic                 in_ready,
   output logic                 in_cut,
@@ -32,6 +35,7 @@ module ingress_fifo
 
   localparam int MACROS = 6;
   localparam int WORD_W = MACROS * 64;
+  localparam int CUT    = FIFO_WORD_W;
 
   function automatic logic [FIFO_PTR_W-1:0] to_gray(input logic [FIFO_PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -53,6 +57,7 @@ module ingress_fifo
   logic                   port_accept;
   logic                   port_clk;
   logic                   port_valid;
+  logic                   port_cut;
   logic [FIFO_WORD_W-1:0] port_word;
   logic [FIFO_PTR_W-1:0]  wr_ptr;
   logic [FIFO_PTR_W-1:0]  wr_ptr_next;
@@ -62,13 +67,23 @@ module ingress_fifo
   logic [FIFO_PTR_W-1:0]  rd_ptr_pcie;
   logic [FIFO_PTR_W-1:0]  used_next;
   logic                   ready_q;
+  logic                   store_open;
+  logic                   store_open_next;
+  logic                   cut_owed;
+  logic                   load_cut;
+  logic                   close;
 
-  assign ingress_ready = ready_q & ~pcie_rst;
-  assign port_accept   = ingress_valid & ingress_ready;
+  // ingress_ready is the flop itself, so it moves only on pcie_clk edges
+  assign ingress_ready = ready_q;
+  assign port_accept   = ingress_valid & ready_q;
+
+  // cut_owed is set only while the port is closed, so a cut word never
+  // meets an accepted beat.
+  assign load_cut = cut_owed & (used_next < FIFO_PTR_W'(64));
 
   clock_gate u_port_gate (
     .clk         (pcie_clk),
-    .enable      (port_accept | pcie_rst),
+    .enable      (port_accept | load_cut | fifo_write_rst),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -85,22 +100,43 @@ module ingress_fifo
     .q   (rd_gray_pcie)
   );
 
-  assign used_next = wr_ptr_next - rd_ptr_pcie;
+  assign used_next       = wr_ptr_next - rd_ptr_pcie;
+  assign store_open_next = port_accept ? ~ingress_last : store_open;
+  assign close           = ingress_hold | pcie_stop | cut_owed;
 
-  // Room is kept for the beat in the port register and one more
+  // Room is kept for the beat in the port register and one more. The write
+  // pointer survives an ingress reset, because beats already taken are
+  // still delivered; a store left open is ended by a cut word.
   always_ff @(posedge pcie_clk) begin
-    if (pcie_rst) begin
+    if (fifo_write_rst) begin
       port_valid  <= 1'b0;
+      port_cut    <= 1'b0;
+      store_open  <= 1'b0;
+      cut_owed    <= 1'b0;
       rd_ptr_pcie <= '0;
-      wr_ptr      <= '0;
-      wr_gray     <= '0;
       ready_q     <= 1'b0;
     end else begin
-      port_valid  <= port_accept;
+      port_valid  <= port_accept | load_cut;
+      port_cut    <= load_cut;
       rd_ptr_pcie <= from_gray(rd_gray_pcie);
-      wr_ptr      <= wr_ptr_next;
-      wr_gray     <= to_gray(wr_ptr_next);
-      ready_q     <= used_next < FIFO_PTR_W'(63);
+      ready_q     <= ~close & (used_next < FIFO_PTR_W'(63));
+      if (pcie_stop && store_open_next) begin
+        store_open <= 1'b0;
+        cut_owed   <= 1'b1;
+      end else begin
+        store_open <= store_open_next;
+        cut_owed   <= cut_owed & ~load_cut;
+      end
+    end
+  end
+
+  always_ff @(posedge pcie_clk) begin
+    if (fifo_write_clear) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_ptr  <= wr_ptr_next;
+      wr_gray <= to_gray(wr_ptr_next);
     end
   end
 
@@ -113,7 +149,7 @@ module ingress_fifo
   logic [FIFO_PTR_W-1:0] rd_ptr_next;
   logic                  read_enable;
 
-  assign write_word = {{(WORD_W-FIFO_WORD_W){1'b0}}, port_word};
+  assign write_word = {{(WORD_W-FIFO_WORD_W-1){1'b0}}, port_cut, port_word};
 
   for (genvar i = 0; i < MACROS; i++) begin : g_macro
     sram_regfile_64x64 u_regfile (
@@ -129,15 +165,13 @@ module ingress_fifo
   end
 
   // ---------------------------------------------------------------------------
-  // core_clk: read pointer, replayed reads and cut token
+  // core_clk: read pointer and replayed reads
   // ---------------------------------------------------------------------------
 
   logic [FIFO_PTR_W-1:0] wr_gray_core;
   logic [FIFO_PTR_W-1:0] wr_ptr_core;
   logic [FIFO_PTR_W-1:0] rd_ptr;
   logic                  pending;
-  logic                  cut_pending;
-  logic                  mid_store;
   logic [FIFO_PTR_W-1:0] rd_ptr_plus1;
   logic                  take;
   logic                  not_empty;
@@ -154,11 +188,14 @@ module ingress_fifo
   // issued again at the same address in the next cycle.
   // Both outcomes are compared ahead, so in_ready, which arrives late, only
   // selects between them.
-  assign take         = pending & in_ready & ~cut_pending;
+  assign take         = pending & in_ready;
   assign rd_ptr_plus1 = rd_ptr + FIFO_PTR_W'(1);
   assign rd_ptr_next  = take ? rd_ptr_plus1 : rd_ptr;
   assign not_empty    = take ? (rd_ptr_plus1 != wr_ptr_core) : (rd_ptr != wr_ptr_core);
-  assign read_enable  = not_empty & ~cut_pending & ~fifo_core_rst;
+
+  // Reads stop from the start of a core reset until the read side leaves its
+  // own reset, so no beat from before the reset reaches region_check.
+  assign read_enable  = not_empty & ~fifo_read_stop;
 
   always_ff @(posedge core_clk) begin
     if (fifo_core_rst) begin
@@ -172,30 +209,12 @@ module ingress_fifo
     end
   end
 
-  // A store cut off by the ingress reset after some of its beats were passed
-  // on is closed by a cut token, so the converter can trim it. The reset
-  // asserts within a cycle whose beat may still be taken, so that beat
-  // decides whether the store was left open.
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      mid_store   <= 1'b0;
-      cut_pending <= 1'b0;
-    end else if (fifo_core_rst) begin
-      mid_store   <= 1'b0;
-      cut_pending <= (cut_pending & ~in_ready) | (take ? ~in_last : mid_store);
-    end else if (cut_pending) begin
-      cut_pending <= ~in_ready;
-    end else if (take) begin
-      mid_store   <= ~in_last;
-    end
-  end
-
-  assign in_valid = pending | cut_pending;
-  assign in_cut   = cut_pending;
+  assign in_valid = pending;
+  assign in_cut   = pending & read_word[CUT];
   assign in_data  = read_word[0 +: DATA_W];
   assign in_be    = read_word[DATA_W +: BE_W];
   assign in_hdr   = read_word[DATA_W + BE_W +: HDR_W];
   assign in_last  = read_word[DATA_W + BE_W + HDR_W];
-  assign active   = pending | cut_pending | (rd_ptr != wr_ptr_core);
+  assign active   = ~fifo_read_stop & (pending | (rd_ptr != wr_ptr_core));
 
 endmodule

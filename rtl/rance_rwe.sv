@@ -63,8 +63,12 @@ module rance_rwe
   // --------------------------------------------------------------------------
 
   logic                 core_rst;
-  logic                 pcie_rst;
+  logic                 pcie_stop;
+  logic                 ingress_hold;
+  logic                 fifo_write_rst;
+  logic                 fifo_write_clear;
   logic                 fifo_core_rst;
+  logic                 fifo_read_stop;
   logic [NUM_GATES-1:0] gate_request;
   logic [NUM_GATES-1:0] gated_clk;
   logic [NUM_GATES-1:0] clock_on;
@@ -72,17 +76,21 @@ module rance_rwe
   clock_reset #(
     .NUM_GATES (NUM_GATES)
   ) u_clock_reset (
-    .core_clk      (core_clk),
-    .pcie_clk      (pcie_clk),
-    .core_rst_n    (core_rst_n),
-    .pcie_rst_n    (pcie_rst_n),
-    .scan_en       (scan_en),
-    .gate_request  (gate_request),
-    .core_rst      (core_rst),
-    .pcie_rst      (pcie_rst),
-    .fifo_core_rst (fifo_core_rst),
-    .gated_clk     (gated_clk),
-    .clock_on      (clock_on)
+    .core_clk         (core_clk),
+    .pcie_clk         (pcie_clk),
+    .core_rst_n       (core_rst_n),
+    .pcie_rst_n       (pcie_rst_n),
+    .scan_en          (scan_en),
+    .gate_request     (gate_request),
+    .core_rst         (core_rst),
+    .pcie_stop        (pcie_stop),
+    .ingress_hold     (ingress_hold),
+    .fifo_write_rst   (fifo_write_rst),
+    .fifo_write_clear (fifo_write_clear),
+    .fifo_core_rst    (fifo_core_rst),
+    .fifo_read_stop   (fifo_read_stop),
+    .gated_clk        (gated_clk),
+    .clock_on         (clock_on)
   );
 
   // --------------------------------------------------------------------------
@@ -99,26 +107,29 @@ module rance_rwe
   logic              fifo_active;
 
   ingress_fifo u_ingress_fifo (
-    .pcie_clk      (pcie_clk),
-    .pcie_rst      (pcie_rst),
-    .scan_en       (scan_en),
-    .ingress_valid (ingress_valid),
-    .ingress_ready (ingress_ready),
-    .ingress_data  (ingress_data),
-    .ingress_be    (ingress_be),
-    .ingress_hdr   (ingress_hdr),
-    .ingress_last  (ingress_last),
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .fifo_core_rst (fifo_core_rst),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_cut        (in_cut),
-    .in_data       (in_data),
-    .in_be         (in_be),
-    .in_hdr        (in_hdr),
-    .in_last       (in_last),
-    .active        (fifo_active)
+    .pcie_clk         (pcie_clk),
+    .pcie_stop        (pcie_stop),
+    .ingress_hold     (ingress_hold),
+    .fifo_write_rst   (fifo_write_rst),
+    .fifo_write_clear (fifo_write_clear),
+    .scan_en          (scan_en),
+    .ingress_valid    (ingress_valid),
+    .ingress_ready    (ingress_ready),
+    .ingress_data     (ingress_data),
+    .ingress_be       (ingress_be),
+    .ingress_hdr      (ingress_hdr),
+    .ingress_last     (ingress_last),
+    .core_clk         (core_clk),
+    .fifo_core_rst    (fifo_core_rst),
+    .fifo_read_stop   (fifo_read_stop),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_cut           (in_cut),
+    .in_data          (in_data),
+    .in_be            (in_be),
+    .in_hdr           (in_hdr),
+    .in_last          (in_last),
+    .active           (fifo_active)
   );
 
   // --------------------------------------------------------------------------

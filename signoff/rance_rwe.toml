@@ -91,18 +91,30 @@ reason = "ack bits 63:16 are ignored by the block; only the tag and status are d
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress_fifo.rd_gray", "u_ingress_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per step, through two-flop synchronisers"
+reason = "Gray-coded FIFO pointers, one bit changes per step, through two-flop synchronisers; a pointer is cleared only while the other side is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.flush_request", "u_clock_reset.u_write_reset_sync.stage2"]
+to     = ["u_clock_reset.u_request_sync.stage1", "u_clock_reset.u_read_reset_sync.stage1"]
+reason = "core reset request and read side reset state, taken into pcie_clk for the FIFO reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.write_reset"]
+to     = ["u_clock_reset.u_write_reset_sync.stage1"]
+reason = "write side reset state of the FIFO reset handshake, taken into core_clk as the read side reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["pcie_rst_n"]
-to     = ["u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+to     = ["u_clock_reset.u_pcie_rst_sync.stage1"]
 modes  = ["func"]
-reason = "asynchronous reset of the ingress domain, asserted at once and released through reset synchronisers in both domains"
+reason = "ingress reset pin, sampled on pcie_clk for both assertion and release so that ingress_ready changes only on pcie_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_clock_reset.u_core_rst.chain", "u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+to     = ["u_clock_reset.u_core_rst.chain"]
 modes  = ["func"]
-reason = "asynchronous reset of the core domain, which also holds the ingress domain and both FIFO sides in reset"
+reason = "core reset pin, asserted at once into its own domain and released through a reset synchroniser; it reaches pcie_clk only through the FIFO reset handshake"
