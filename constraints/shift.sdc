@@ -87,9 +87,9 @@ set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 # Resets
 # =============================================================================
 
-# Both resets are asserted asynchronously and released through a reset
-# synchroniser in each domain. The port is bounded to one core period and
-# has no hold relation to either clock.
+# core_rst_n clears the core reset synchroniser at once, and pcie_rst_n is
+# only sampled on pcie_clk. Each pin reaches only its own synchroniser, so it
+# is bounded to one core period and has no hold relation to either clock.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$pcie_outside 0 [get_ports pcie_rst_n]
 set reset_ports [get_ports {core_rst_n pcie_rst_n}]

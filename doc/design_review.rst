@@ -21,6 +21,15 @@ Three later changes of the architecture (NUM_QP set to 48, the read
 admission and the shortage watermark of the specification, section 3.4) were
 reviewed in the same way. Findings 19 to 23 come from that review.
 
+The reset structure was reviewed again after the ingress reset was found to
+reach the port asynchronously. Findings 24 and 25 come from that review.
+The two changes that followed, store admission by the declared beat count
+with closes beside middle beats, and synchronised reset assertion with the
+FIFO reset handshake, were reviewed from the specification, the interface
+and the RTL. Findings 26 to 32 come from that review. The RTL was kept as it
+is for these, and each fix names the section of the specification or the
+interface that now holds it.
+
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
 (``make`` target, Rance-RWE specification, section 14) or flow run that
@@ -139,7 +148,8 @@ passes is recorded with the runs, not here.
      - high
      - The transport and send engines share ``core_rst_n``. Done bits are
        cleared at allocation, a stale ack is dropped and counted, and the
-       core reset reaches the pcie_clk side asynchronously (section 6.2).
+       core reset closes the ingress port and empties the FIFO through the
+       FIFO reset handshake (section 6.2).
      - ``test=core_reset`` and ``test=pcie_reset``: each reset alone in
        mid-traffic, then a stale ack, a read, a command and a store in the
        first cycle after it.
@@ -198,9 +208,10 @@ passes is recorded with the runs, not here.
      - A read is executed only at a store boundary, never inside a store.
        ``read_desc_ready`` is low only while a data store is still entering
        the region check, and each buffered read carries the count of stores
-       ordered ahead of it. A store starts only with at least 18 free chunks
-       and 2 free pool entries, enough for a whole 128-beat store
-       (section 3.4).
+       ordered ahead of it. A store starts only with at least
+       ``ceil(n / 8) + 2`` free chunks for the beat count ``n`` declared in
+       its first beat (18 when none is given) and 2 free pool entries.
+       Beats beyond the count are faulted and take no chunk (section 3.4).
      - ``test=long_store_reads``: reads posted on QP 1, one per store beat,
        during a 128-beat store, alone and appended to an open write.
        ``test=random +seed=7``: reads mixed with random stores.
@@ -280,3 +291,151 @@ passes is recorded with the runs, not here.
        faults the store with code 6 and makes no table access (interface,
        section 4.3).
      - A directed run of the four bit-32 cases does not exist yet.
+   * - 24
+     - The protection table and QP contexts power up with any content, and
+       a core reset does not clear them. A store to a page never configured
+       could pass the check if the macro held a set valid bit, and a store
+       that continues a write open before a core reset could join it.
+     - high
+     - None needed in the RTL. An entry is valid only when its mark flop,
+       cleared by reset, and its valid bit are both set, so such a store
+       faults with code 1. Open writes are held in per-QP flops, and the
+       working context and write-back registers are used only behind valid
+       flops that reset clears, so the store starts a new write. Shown by
+       reading the RTL, and stated in the specification, section 6.2,
+       Resets.
+     - ``test=random_macros``: every macro starts from random content
+       (``+macro_seed``). Stores and entry read-backs on unconfigured pages
+       at power-up and after a core reset, the first store of every QP over
+       a random context, and a core reset in mid-traffic followed by a
+       store contiguous to the write that it ended.
+   * - 25
+     - ``pcie_rst_n`` and ``core_rst_n`` reached the ingress side through an
+       asynchronous clear, so ``ingress_ready`` fell anywhere in a pcie_clk
+       cycle, inside the PCIe controller's setup window. The FIFO read side
+       reset asserted asynchronously into core_clk flops with synchronous
+       resets, so read pointer bits could clear at different edges, and a
+       one-sided reset made a Gray pointer jump while the other side read
+       it, so a stale beat could be read.
+     - high
+     - ``pcie_rst_n`` is sampled on pcie_clk, and ``ingress_ready`` is a
+       flop that falls before or with the write side's reset. An ingress
+       reset keeps the FIFO pointers, delivers every beat taken, and ends a
+       store left open with a cut word in the FIFO. A core reset empties the
+       FIFO by a handshake through a synchroniser in each domain, which
+       clears each pointer only while the other side is held, and opens the
+       port only after the read side has left reset (specification,
+       section 6.2, Resets, and interface, section 6, Resets).
+     - ``test=reset_phases``: each reset asserted at eight phases of the
+       other clock while a 40-beat store streams in. It checks that
+       ``ingress_ready`` changes only at pcie_clk edges and keeps the edge
+       counts of the interface, section 6, that every beat taken is
+       delivered in order with a cut store trimmed, and that a beat and a
+       read offered from the first cycle after the reset are taken in time.
+       The crossings check of the sign-off command needs a layout and was
+       not run on this structure.
+   * - 26
+     - A configuration store of three beats whose first beat declares a
+       count of 1: write reg 0 = 100, write reg 0 = 200, read reg 0. The
+       interface faulted any store with more beats than its count with
+       code 7. The RTL checks the count and the 128-beat limit only for data
+       stores, so every command acts, the read-back shows 200 and no kind 3
+       record leaves. A 129-beat configuration store is not faulted either.
+     - medium
+     - The RTL is kept. The beat count field, the 128-beat limit and code 7
+       apply to data stores only. A configuration store can have any
+       number of beats, each acted on as its own command, and faults only
+       with code 6 or 8. One longer than 128 beats is not faulted, and the
+       length of a kind 3 record for it stops at 8191 (interface, sections
+       3.2, Stores, 4.3, Faults, and 5, Configuration).
+     - No run yet. ``test=faults`` lacks the three-beat store above and a
+       129-beat configuration store, for which every command must act and
+       no kind 3 record leave. A four-state simulation of the first case
+       outside the testbench gave the kind 4 record with value 200 and no
+       kind 3 record.
+   * - 27
+     - A core reset while the PCIe controller is inside a store (beats 1
+       and 2 of 4 taken). The port closes and reopens as it does for
+       back-pressure, and only the transport and send engines were required
+       to see ``core_rst_n``. A controller that resumes with beat 3 has it
+       taken as a first beat, so beats 3 and 4 leave as a valid RDMA write
+       of part of a PCIe write.
+     - medium
+     - The PCIe controller must learn of a core reset, by sharing
+       ``core_rst_n`` or by a signal of the top. It must then end its store
+       in flight and send the next store from its first beat, because the
+       block ends that store and takes the next beat as a first beat
+       (interface, section 6, Resets). The integration notes, section 3,
+       Resets, give the same rule to the top.
+     - ``test=core_reset`` and ``test=reset_phases``: a core reset in
+       mid-store, with the next store sent from its first beat in the first
+       cycle after ``ingress_ready`` rises. A controller that resumes its
+       store instead is outside the block and has no run.
+   * - 28
+     - Power-up with both reset pins low from time 0. The ``ingress_ready``
+       flop has no reset of its own and is loaded from ``pcie_stop``, which
+       is unknown until the second pcie_clk edge. ``ingress_ready`` is
+       therefore unknown up to and including edge 3, and in silicon can
+       power up high while the ingress domain is in reset. The interface
+       gave ``ingress_ready`` only at pin changes.
+     - low
+     - The RTL is kept, because an asynchronous clear of the flop would let
+       ``ingress_ready`` fall inside a pcie_clk cycle. A power-up row gives
+       ``ingress_ready`` as unknown up to and including the third pcie_clk
+       edge with ``pcie_rst_n`` low and low after it, and the PCIe
+       controller must hold ``ingress_valid`` low until then (interface,
+       section 6, Resets).
+     - ``make check-xprop`` requires ``ingress_ready`` to be known from the
+       falling pcie_clk edge after the third rising edge with both resets
+       low. No run checks that it is 0 there.
+   * - 29
+     - The interface gave ``core_rst_n`` no minimum width. It is an
+       asynchronous clear of the three ``reset_sync`` flops, and the kit's
+       DFFASRHQNx1 needs 28 to 321 ps on RESETN at the slow corner, by
+       slew. A runt pulse that clears the first flop and not the third gives
+       ``core_rst`` for one cycle, two edges late. The gate enable registers
+       take it one edge later still, so a gated unit sees no reset edge
+       (the case of finding 8).
+     - low
+     - ``core_rst_n`` must be low for at least two core_clk cycles
+       (1.887 ns), far above the cell figure. ``core_rst`` is then high at
+       four or more edges, and every gated unit sees at least three reset
+       edges after its enable register has taken ``core_rst``.
+       ``pcie_rst_n`` keeps its two pcie_clk cycles, because it is sampled
+       and clears no flop (interface, section 6, Resets, derived in the
+       specification, section 6.2, Resets).
+     - No run yet. RTL simulation cannot show it, because its clears act at
+       any width, and no check of the project holds the pin's low time,
+       which is a rule for the top.
+   * - 30
+     - The interface still said that a new store waits until 18 chunks are
+       free, so a testbench built from it would hold a one-beat store with
+       a count of 1 at 10 free chunks, which the RTL admits (it needs 3).
+       Finding 15's fix also gave 18 chunks.
+     - low
+     - ``ceil(n / 8) + 2`` free chunks for a declared count ``n``, and 18
+       without one (interface, section 7, Where requests meet). Finding
+       15's fix names the declared count.
+     - None needed beyond the documents.
+   * - 31
+     - The specification listed among the crossings the reset state of each
+       domain and an idle status used for gating. No idle status crosses,
+       the pcie reset no longer crosses, and the handshake signals
+       (``flush_request``, ``write_reset`` and ``fifo_core_rst``) were
+       missing. The reset comments of both mode constraints, finding 10's
+       fix and the units table still described the reset before the change.
+     - low
+     - The crossings are listed in a table with their synchronisers, as the
+       sign-off configuration gives them (specification, section 6.1,
+       Clocks and modes). The reset comments of both mode constraints,
+       finding 10's fix and the units table (specification, section 3.1,
+       Units) now follow section 6.2, Resets.
+     - The clock-domain crossing check of the sign-off command takes the
+       same crossings. It needs a layout and was not run on this structure.
+   * - 32
+     - The specification said that a FIFO entry stores 353 bits of a beat,
+       while the cut flag lies in FIFO bit 353, so 354 bits are stored.
+     - low
+     - 354 bits, the cut flag included (specification, sections 3.3, Store
+       path, and 4, Memories), as section 6.2, Resets, gives.
+     - None needed beyond the documents.

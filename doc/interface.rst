@@ -86,7 +86,7 @@ Every beat carries its own header. The fields are given in the table below.
    ========== ============ ========================================================
    63:41      --           ignored
    40:33      beats        number of beats in the store, 1 to 128, or 0 if not
-                           given (first beat only, section 3.2)
+                           given (first beat of a data store only, section 3.2)
    32         config       1 selects the configuration page (section 5)
    31:24      page         region number, index into the protection table
    23:5       offset       beat offset within the region, in 32-byte units
@@ -103,26 +103,30 @@ ignored, and their bit 32 is checked as part of the beat address.
 3.2 Stores
 ----------
 
-A store is a run of beats that ends with ``ingress_last``. Its beats must
-carry consecutive beat addresses in the same page, and its enabled bytes must
-form one contiguous run: the first beat enables lanes ``s`` to 31, middle
-beats enable every lane, and the last beat enables lanes 0 to ``e``. A
-one-beat store enables lanes ``s`` to ``e``. The store's length is the number
-of enabled bytes, and its start address is the local address of its first
-enabled byte. A store holds at most 128 beats.
+A store is a run of beats that ends with ``ingress_last``. A data store goes
+to the protection table, and a configuration store to the configuration
+page. The rules of this section apply to data stores only, and section 5
+gives those of a configuration store.
 
-The beats field of the first beat declares the store's beat count, and the
-field of later beats is ignored. A count of 0 means that none is given, and a
-count above 128 is taken as 128. The block reserves beat buffer space for the
-declared count, so a store with a count of 0 is admitted as a 128-beat store
-(section 4.1). A store with a nonzero count that carries more beats than the
-count is faulted with code 7 at its first beat beyond the count. A store with
-fewer beats than its count is accepted, and only takes longer to admit than
-its beats need.
+The beats of a data store must carry consecutive beat addresses in the same
+page, and its enabled bytes must form one contiguous run: the first beat
+enables lanes ``s`` to 31, middle beats enable every lane, and the last beat
+enables lanes 0 to ``e``. A one-beat store enables lanes ``s`` to ``e``. The
+store's length is the number of enabled bytes, and its start address is the
+local address of its first enabled byte. A store holds at most 128 beats.
+
+The beats field of a data store's first beat declares the store's beat count,
+and the field of later beats is ignored. A count of 0 means that none is
+given, and a count above 128 is taken as 128. The block reserves beat buffer
+space for the declared count, so a store with a count of 0 is admitted as a
+128-beat store (section 4.1). A store with a nonzero count that carries more
+beats than the count is faulted with code 7 at its first beat beyond the
+count. A store with fewer beats than its count is accepted, and only takes
+longer to admit than its beats need.
 
 A PCIe write whose byte enables have a gap must be split by the PCIe
-controller into stores of contiguous bytes. A store that breaks a rule of this
-section is faulted (section 4.3).
+controller into stores of contiguous bytes. A data store that breaks a rule of
+this section is faulted (section 4.3).
 
 3.3 Protection table entry
 --------------------------
@@ -358,15 +362,19 @@ start address and the length of bytes seen.
    5     byte enables are not one contiguous run, or a beat enables none
    6     a beat is not at the next beat address or leaves the page, or a
          later beat differs from the first in header bit 32
-   7     the store has more than 128 beats, or more beats than the nonzero
-         beat count of its first beat's header
+   7     a data store has more than 128 beats, or more beats than the
+         nonzero beat count of its first beat's header
    8     configuration store to an undefined function (section 5)
    ===== ==================================================================
 
 Within one beat the lowest failing code counts, and across beats the first
-failing beat's. The length field saturates at 8191. For a configuration store
-the start address is the first beat's address with lane 0 and the length is
-32 bytes per beat.
+failing beat's. The length field saturates at 8191.
+
+A configuration store can fault only with code 6 (a later beat with header
+bit 32 clear) or code 8. Codes 1 to 5 and 7 are checked on data stores only.
+For a configuration store the start address is the first beat's address with
+lane 0, and the length is 32 bytes per beat, so it reaches 8191 from the
+256th beat on.
 
 A faulted store leaves no data at egress. Its bytes are trimmed from the open
 write, which keeps the bytes of earlier accepted stores. A write that closed
@@ -385,6 +393,12 @@ data as in the table below. A later beat with bit 32 clear is no command, and
 it faults the store with code 6. Byte enables are ignored, and no merging, QP or fence applies.
 Each command acts on its own as it passes, so a beat with an undefined
 function faults the store without undoing the other beats' commands.
+
+A configuration store can have any number of beats. The beats field of its
+first beat is ignored, and neither a declared count nor the 128-beat limit
+applies, so a configuration store of more than 128 beats, or of more beats
+than its first beat declares, is not faulted, and every one of its commands
+acts.
 
 .. table:: Configuration commands
 
@@ -428,10 +442,12 @@ it. A read-back shows every write ahead of it.
 ``pcie_rst_n`` closes the ingress port and ends the store in flight there,
 and the block delivers every beat that it has already taken. Both are
 asynchronous and active low. Both clocks must run while either is low.
-``pcie_rst_n`` must stay low for at least two pcie_clk cycles, and
-``core_rst_n`` has no minimum width. Every other port keeps the rules of
-section 1 throughout: a transfer happens at every rising edge at which valid
-and ready are both high, whatever the reset pins are doing.
+``core_rst_n`` must stay low for at least two core_clk cycles (1.887 ns), and
+``pcie_rst_n`` for at least two pcie_clk cycles (2 ns). ``core_rst_n`` must
+be low at power-up, because only a core reset clears the FIFO pointers.
+Every other port keeps the rules of section 1 throughout: a transfer happens
+at every rising edge at which valid and ready are both high, whatever the
+reset pins are doing.
 
 The timing at the ports is given in the table below. Edge n is the n-th
 rising edge of the port's clock after the pin changes. "Low from edge n"
@@ -444,6 +460,8 @@ if the ready signal was high before that edge.
    Pin change        ``ingress_ready`` (pcie_clk)                 ``read_desc_ready``, ``ack_ready``,
                                                                   ``egress_valid``, ``completion_valid``
    ================= ============================================ =============================================
+   power-up with     unknown up to and including edge 3, low from low while ``core_rst_n`` is low
+   pcie_rst_n low    edge 3
    pcie_rst_n falls  low from edge 3 or 4                         unchanged
    pcie_rst_n rises  high from edge 3 or 4, or later while the    unchanged
                      FIFO is full, a cut store's end waits for
@@ -454,6 +472,11 @@ if the ready signal was high before that edge.
                      pcie_clk cycles, else from one of edges 8
                      to 21 counted from its fall
    ================= ============================================ =============================================
+
+At power-up the edges are counted from the first pcie_clk edge with
+``pcie_rst_n`` low, and the PCIe controller must hold ``ingress_valid`` low
+up to and including edge 3. ``ingress_ready`` then stays low until the
+resets end as the table gives.
 
 While ``pcie_rst_n`` is low, the core domain goes on with the writes and
 stores that it holds. Every beat taken at ``ingress_`` before the port closed
@@ -467,10 +490,12 @@ While ``core_rst_n`` is low, a core reset clears every open write, queued
 operation, tag, credit and counter, restores the registers and makes every
 protection table entry read as 0 (section 3.3). Every beat still in the ingress
 FIFO, and every beat taken from the fall of ``core_rst_n`` up to the edge at
-which ``ingress_ready`` falls, is discarded without a completion. The store
-in flight at ``ingress_`` ends with the reset, so the PCIe controller must
-send the next beat as the first beat of a new store. ``pcie_rst_n`` is not
-needed for this.
+which ``ingress_ready`` falls, is discarded without a completion. The block
+ends the store in flight at ``ingress_`` and takes the next beat as the first
+beat of a store. The PCIe controller must therefore learn of a core reset,
+by sharing ``core_rst_n`` or by a signal of the top, end its own store in
+flight, and send the next store from its first beat. A controller that
+resumes its store instead has the rest of it taken as a new store.
 
 In the first cycle after a reset ends, each port accepts as it does
 normally. The first beat taken at ``ingress_`` after ``ingress_ready`` rises
@@ -524,8 +549,10 @@ is given in the table below.
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
    beat buffer short of chunks            below 28 free chunks, open writes close
                                           at most one every two cycles, and a
-                                          new store waits until 18 chunks are
-                                          free
+                                          new store waits until
+                                          ``ceil(n / 8) + 2`` chunks are free
+                                          for its declared count ``n`` (18
+                                          without one)
    retirement, fault and read-back all    one record per cycle; the order between
    waiting for the completion port        the three sources is free, each source
                                           keeps its own order

@@ -31,7 +31,7 @@ given in the table below.
    pcie_clk                        1.0 GHz, asynchronous to core_clk
    Scan shift clock                100 MHz on both clock ports
    SRAM macros                     21 (23 at NUM_QP above 64)
-   Cells after synthesis           63,341 at NUM_QP 48 (section 5)
+   Cells after synthesis           63,275 at NUM_QP 48 (section 5)
    Queue pairs (NUM_QP)            48, accepted range 48 to 96
    Operation tags                  256, shared by every QP
    Read credits                    16
@@ -98,7 +98,8 @@ gates and synchronisers sit behind wrapper modules (``sram_*``,
    egress         core     descriptor and beat formation, chunk free           none
    scoreboard     core     tag records, done bits, ack decode, retirement      2 x fakeram7_256x32
    completion_mux core     one record per cycle from four sources              none
-   clock_reset    both     reset synchronisers, unit clock gates               none
+   clock_reset    both     reset synchronisers, FIFO reset handshake, unit     none
+                           clock gates
    ============== ======== =================================================== ======================
 
 3.2 Internal handshakes
@@ -115,7 +116,8 @@ not ready. The streams between units are listed in the table below.
    ``in_*``               ingress_fifo   region_check   beat, byte enables, header, last, cut token
    ``chk_*``              region_check   converter      beat, enabled lane range, QP, remote address
                                                         of lane 0, rkey, page and beat address,
-                                                        flags, first, last, fault code, cut token
+                                                        flags, first, last, fault code, cut token,
+                                                        chunks for the declared beat count
    ``fault_*``            region_check   completion_mux kind 3 records
    ``cfg_*``              region_check   config_regs    register commands, and table read-backs with
                                                         the entry half already read
@@ -146,9 +148,10 @@ from the ``read_desc_`` port, and the ack port feeds the scoreboard.
 --------------
 
 A beat is registered at the west port and written into the FIFO on the next
-pcie_clk edge, together with its Gray write pointer. The FIFO stores 353 bits
-of a beat (data, byte enables, header and last), of which header bits 63:41
-and 4:2 are never read. On the core side a read starts as soon as the
+pcie_clk edge, together with its Gray write pointer. Each FIFO entry stores
+354 bits: the 353 of the beat (data, byte enables, header and last) and the
+cut flag in bit 353 (section 6.2). Header bits 63:41 and 4:2 are never read,
+and the other 30 bits of the entry are written as 0. On the core side a read starts as soon as the
 synchronised write pointer shows an entry, and the register file's read data
 is itself the stream to region_check. A read that region_check does not take
 is made again at the same address in the next cycle. Region_check runs in
@@ -176,7 +179,9 @@ access, the read port's ``rc_open`` flag and the routing at S3. A later beat
 whose header bit 32 differs from the first is therefore still a data beat of
 a data store, or no command in a configuration store. It does no table
 write, and the checks fault it with code 6, because bit 32 is compared as
-part of the beat address.
+part of the beat address. The beat count and the 128-beat limit are checked
+only on the data branch of S2, so a configuration store of any length is a
+run of commands, and it can fault only with code 6 or 8.
 
 The converter runs in three stages. C1 picks an op and starts the context
 read for its QP from the macro that holds its current copy, C2 registers the
@@ -217,7 +222,7 @@ buffer and the pool, and each answers a failing case of the design review.
   the store in flight allocates chunks, so a started store never waits for
   one. A close that finds the pool empty waits for a retirement, which never
   depends on the store.
-- Region_check faults a store with code 7 at its first beat beyond the
+- Region_check faults a data store with code 7 at its first beat beyond the
   declared count, or beyond 128 beats, so that such a beat and every later
   one reaches the converter faulted and takes no chunk.
 - While fewer than 28 chunks are free (``SHORTAGE_MARK``, derived below),
@@ -553,10 +558,11 @@ decides them as the table gives, and the testbench checks them the same way.
    ====================================== ==================================================
    Case                                   Decision
    ====================================== ==================================================
-   store appended to a write near 128     A store's length is not known at its first beat,
-   beats                                  so an open write (always below 128 beats) takes
-                                          the store when the other merge rules allow it,
-                                          and closes inside it at 128 beats.
+   store appended to a write near 128     The merge does not use the declared beat count,
+   beats                                  which may be absent or too large, so an open
+                                          write (always below 128 beats) takes the store
+                                          when the other merge rules allow it, and closes
+                                          inside it at 128 beats.
    fence of the write begun after a       Clear. A fenced store never appends, so it is
    128-beat split                         never split.
    store that faults on its first beat    No write changes.
@@ -609,7 +615,7 @@ port per cycle.
    ================== ===================== ======================== ==============================================
    Memory             Macros                Organisation             Accesses per cycle
    ================== ===================== ======================== ==============================================
-   Ingress FIFO       6 x fakeregfile_64x64 64 x 384 bits, 353       one write on pcie_clk, one read on core_clk
+   Ingress FIFO       6 x fakeregfile_64x64 64 x 384 bits, 354       one write on pcie_clk, one read on core_clk
                                             stored
    Protection table   1 x fakeram_256x128   256 regions x 128 bits   one read per beat at S1, or a
                                                                      configuration write in its place
@@ -648,24 +654,29 @@ buffers per input pin must fit in front of each macro's pin edge.
 The sizing parameter is ``NUM_QP``, 48 to 96 accepted and 48 delivered. It sets
 the per-QP state in flops (list head, tail, release and retire pointers, the
 head entry's type and fence bits, the head-done bit, the eligibility bit, the
-open-write bit, the context location bit and the idle timer) and the width of
-the pick. The pool of 256 entries and tags, with next pointers and done bits
-in flops, is shared, so one busy QP can use every entry.
+open-write bit, the closing mask bit, the context location bit and the idle
+timer) and the width of the pick. The pool of 256 entries and tags, with next
+pointers and done bits in flops, is shared, so one busy QP can use every
+entry.
 
 At NUM_QP above 64 the QP context takes four macros, two deep and two copies
 wide, and the block has 23 macros. NUM_QP is set within its range to come
 nearest 50,000 placed cells, a figure that the plan estimated before any
 synthesis. The first synthesis, at NUM_QP 64, gave 64,001 cells, 21,087 of
 them flops. The project's synthesis script gives the cell counts in the table
-below, without the macros (NUM_QP 48 on the RTL of commit edb5892, 64 and 96
-on that of commit 6b45408).
+below, without the macros. The count at NUM_QP 48 is that of the admission
+change (commit aef9f64, run record "Ingress stalls of the workload run"),
+which had 63,341 cells before it (commit edb5892). The counts at 64 and 96
+are those of commit 6b45408. The RTL with the reset change (commit 86b4707),
+which adds a few flops to clock_reset and the FIFO, has not been
+synthesized.
 
 .. table:: Cells after synthesis
 
    ========= ======== =======
    NUM_QP    Cells    Macros
    ========= ======== =======
-   48        63,341   21
+   48        63,275   21
    64        69,722   21
    96        80,428   23
    ========= ======== =======
@@ -695,12 +706,35 @@ on the macros.
    shift  10 ns                           10 ns                           scan_en = 1
    ====== =============================== =============================== ===============
 
-The two clocks are asynchronous and are timed apart. The crossings are the
-FIFO's Gray pointers (7 bits each way), the reset state of each domain, and
-the idle status used for gating, each through a ``sync_2ff`` wrapper. Every
-crossing is bounded by set_max_delay of one core_clk period with
-``-ignore_clock_latency``, so that the bits of a Gray pointer change within
-one destination cycle of each other, and its hold check is false.
+The two clocks are asynchronous and are timed apart. Every signal that
+crosses between them goes through a ``sync_2ff`` wrapper of the receiving
+clock, and no other value crosses. The crossings, with the two reset pins,
+are given in the table below.
+
+.. table:: Clock domain crossings
+
+   ==================== ====== ====== ===================================== =====================================
+   Signal               From   To     Synchroniser                          Use
+   ==================== ====== ====== ===================================== =====================================
+   ``wr_gray`` (7 bits) pcie   core   ``u_wr_sync`` in ingress_fifo         write pointer, Gray coded
+   ``rd_gray`` (7 bits) core   pcie   ``u_rd_sync`` in ingress_fifo         read pointer, Gray coded
+   ``flush_request``    core   pcie   ``u_request_sync`` in clock_reset     core reset asks the write side to
+                                                                            reset
+   ``write_reset``      pcie   core   ``u_write_reset_sync`` in             write side in reset, read as
+                                      clock_reset                           ``fifo_core_rst``
+   ``fifo_core_rst``    core   pcie   ``u_read_reset_sync`` in clock_reset  read side in reset, allows the write
+                                                                            pointer clear
+   ``pcie_rst_n``       pin    pcie   ``u_pcie_rst_sync`` in clock_reset    sampled as ``pcie_stop``
+   ``core_rst_n``       pin    core   ``u_core_rst`` (``reset_sync``, 3     asynchronous clear, released as
+                                      flops) in clock_reset                 ``core_rst``
+   ==================== ====== ====== ===================================== =====================================
+
+Every crossing between the clocks is bounded by set_max_delay of one
+core_clk period with ``-ignore_clock_latency``, so that the bits of a Gray
+pointer change within one destination cycle of each other, and its hold
+check is false. The reset pins are bounded in the same way from the port.
+A pointer is cleared only while the other side is held in reset
+(section 6.2), so a jump of more than one bit is never sampled.
 
 6.2 Resets
 ----------
@@ -761,6 +795,23 @@ ingress port is about to close, and the FIFO reset that follows discards it.
 ``ingress_ready`` must not fall within a pcie_clk cycle, where it would break
 the PCIe controller's setup time.
 
+Both reset pins have a minimum low time, which the Rance-RWE interface,
+section 6, gives. ``core_rst_n`` clears the three flops of ``reset_sync``
+(DFFASRHQNx1), whose RESETN pin needs a low pulse of 28 to 321 ps at the slow
+corner, by input slew. A shorter pulse can clear the first flop and not the
+third. ``core_rst`` then rises for one cycle, two edges late, and the gate
+enable registers take it one edge later still, so a gated unit sees no reset
+edge. ``core_rst_n`` must therefore be low for at least two core_clk cycles
+(1.887 ns), far above the cell figure. The first core_clk edge after the fall
+may go metastable, but the next one comes at least one cycle before the pin
+rises, so every gate enable register takes ``core_rst`` at that edge.
+``core_rst`` is still high at the three edges that follow, because the
+synchroniser releases it only at edge 3 after the pin rises, and every gated
+unit sees at least three reset edges. ``pcie_rst_n`` clears no flop. Two
+pcie_clk cycles let its synchroniser sample it low at one edge with setup
+and hold met, and one cycle of ``pcie_stop`` is enough to close the port and
+end a store in flight.
+
 An ingress reset alone does not reset the FIFO pointers. Beats already taken
 at the port are written and delivered in order, and the core domain goes on
 without a break. If the last beat taken before the port closed was not the
@@ -783,12 +834,15 @@ the other domain through its own synchroniser before the next:
 
 No Gray pointer jumps while the other side can read it. Outside a core reset
 each pointer moves by one per cycle, so a beat is never lost, read twice or
-read stale. ``flush_request`` is held until the read side has answered, so a
-core reset of any width empties the FIFO, and the port opens only after the
-core logic has left reset. Beats taken after ``core_rst_n`` falls and before
-the port closes are discarded with the rest of the FIFO. A store in flight at
-the port is ended by a core reset, so the next beat taken is the first of a
-store. The timing at the ports is given in the Rance-RWE interface, section 6.
+read stale. ``flush_request`` is held until the read side has answered, so
+every core reset that raises ``core_rst``, even for one cycle, empties the
+FIFO, and the port opens only after the core logic has left reset. Beats
+taken after ``core_rst_n`` falls and before the port closes are discarded
+with the rest of the FIFO. A store in flight at the port is ended by a core
+reset, and the next beat taken is the first of a store, so the PCIe
+controller must end its own store on a core reset too. The timing at the
+ports and the controller's rule are given in the Rance-RWE interface,
+section 6.
 
 Both clocks must run while a reset is asserted, because the logic resets
 synchronously. Without pcie_clk, a core reset leaves the ingress port closed
@@ -1132,7 +1186,8 @@ the table below.
    Figure                     Goal   Clock     Run and window
    ========================== ====== ========= =======================================================
    ingress_beats_per_cycle    >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
-                                               QPs with ingress_valid held high, reads mixed in, and
+                                               QPs, each declaring its beat count, with
+                                               ingress_valid held high, reads mixed in, and
                                                acks returned after 4 to 60 cycles. Ingress beats
                                                from the first handshake to the last of 6,000.
    egress_beats_per_cycle     >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
@@ -1164,24 +1219,30 @@ is already waiting. The workload run also gives the activity for power, over
 its loaded window for full load and a 3,000-cycle window after it drains for
 idle.
 
-The figures measured on the RTL testbench at NUM_QP 48, by the bench check
-of the sign-off command in its full run on commit cee573a (RTL of commit
-edb5892), are given in the table below.
+The figures measured on the RTL testbench at NUM_QP 48 are given in the
+table below. They come from the bench check of the sign-off command (design
+and bench checks only) on the admission change (commit aef9f64), with the
+testbench that drives the beat count, before the reset change was merged.
+That run passed 15 of its 16 bench items. The miss was ``test=reset_phases``,
+whose checks of ``ingress_ready`` during a reset need the reset change. The
+merged RTL has not been run on the testbench yet.
 
 .. table:: Figures measured on the RTL testbench
 
    ========================== ====== ================= =========
    Figure                     Goal   Run               Measured
    ========================== ====== ================= =========
-   ingress_beats_per_cycle    >= 1.0 ``workload``      0.959
+   ingress_beats_per_cycle    >= 1.0 ``workload``      1.000
    egress_beats_per_cycle     >= 1.0 ``egress_rate``   1.0
    releases_per_cycle         >= 1.0 ``release_rate``  1.0
    retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
    close_to_egress_cycles     <= 20  ``latency``       18
    ========================== ====== ================= =========
 
-The ingress figure of the table missed its goal. Its stalls were first traced
-to stores waiting for 18 free chunks while open writes held them. Shortage
+The ingress figure reached its goal only with the admission change. In the
+full sign-off run on commit cee573a (RTL of commit edb5892) it was 0.959,
+with the other four figures as in the table. Its stalls were first traced to
+stores waiting for 18 free chunks while open writes held them. Shortage
 closes from a watermark of 28 free chunks raised it from 0.899 to 0.926, and
 a pending close ahead of the next store's first beat, with a shortage close
 taking the slot from an idle one, to 0.959.
@@ -1195,11 +1256,11 @@ and closes needed more cycles than the 6% by which core_clk is faster than
 pcie_clk, so no admission rule alone could bring the figure to 1.0.
 Admission by the declared beat count (section 3.4) then gave 0.967, and
 closes beside middle beats (section 3.4) gave 1.000, with no ingress stall
-left in the window. Both figures come from the bench check of the sign-off
-command (design and bench checks only) on the RTL of that change with the
-testbench that drives the beat count, as the run record gives. The
-remaining lost core_clk cycles are reads at store boundaries (254 of 330),
-which the 6% clock margin absorbs in that run.
+left in the window. The remaining lost core_clk cycles are reads at store
+boundaries (254 of 330), which the 6% clock margin absorbs in that run. The
+FIFO was empty in only 31 of the window's 6,358 core_clk cycles, so the
+margin is nearly used up. More reads, or more stores of one or two beats,
+which have no middle beat to carry a close, would bring stalls back.
 
 12 Kit update
 =============
@@ -1355,9 +1416,48 @@ The models leave out the following:
 
 The self-checking testbench is written from this specification and the
 Rance-RWE interface by someone other than the RTL's author, against a
-reference model. Each failing case of the design review has a run or test,
-named in the Rance-RWE design review. The project's own checks cover what the
-sign-off command does not measure. They are listed in the table below.
+reference model. It stamps the beat count on the first beat of every store
+and puts random values in the header bits that the block ignores. Its runs,
+each chosen with ``+test=NAME``, are given in the table below. The five
+figure runs are those of section 11.
+
+.. table:: Testbench runs
+
+   ==================== ==============================================================
+   Run                  What it checks
+   ==================== ==============================================================
+   ``workload``         sustained mixed traffic, the ingress figure and the activity
+                        for power
+   ``egress_rate``      egress figure
+   ``release_rate``     release figure
+   ``retire_rate``      retirement figure
+   ``latency``          store to egress bound from an idle, gated block, and each
+                        reset while idle
+   ``ordering``         merging, fences, grant mask, read credits, partial beats and
+                        context forwarding
+   ``faults``           every fault code, trims, and declared counts of 0, short,
+                        long and above 128
+   ``pcie_reset``       ingress reset in mid-traffic and in mid-store, cut stores,
+                        and an access in the first cycle after it
+   ``core_reset``       core reset in mid-traffic, stale acks, and a read, a command
+                        and a store in the first cycle after it
+   ``pool``             256 operations in flight on one QP, then a full pool
+   ``long_store_reads`` reads offered on every beat of 128-beat stores
+   ``random``           random stores, reads, faults and acks (``+seed``)
+   ``idle_close``       idle close of one QP under back-to-back one-beat stores and
+                        reads, against the bound of the interface, section 4.1
+   ``config_bit32``     header bit 32 changing on a middle or last beat of a data or
+                        configuration store
+   ``random_macros``    random macro contents at power-up and after a core reset
+                        (``+macro_seed``)
+   ``reset_phases``     each reset at eight phases of the other clock, with the
+                        port timing of the interface, section 6
+   ==================== ==============================================================
+
+Each failing case of the design review names its run or test, or states that
+it has none, in the Rance-RWE design review. The project's own checks cover
+what the sign-off command does not measure. They are listed in the table
+below.
 
 .. table:: Project checks
 
