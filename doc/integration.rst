@@ -10,158 +10,268 @@ Rance-RWE integration notes
 =======
 
 Rance-RWE is hardened once as the flat block ``rance_rwe`` and placed twice in
-the HCA, once per 200 Gb/s port. The top sees it through its LEF and Liberty
-views, with the pins in the fixed order of section 4. The ports, formats and
-ordering rules are given in the Rance-RWE interface, and the design in the
-Rance-RWE specification.
+the HCA, once per 200 Gb/s port. The block is 297.216 um by 151.2 um, uses M1
+to M7 for signals and has its supply pins on M9. The top sees it through the
+views of section 8. The ports, formats and ordering rules are given in the
+Rance-RWE interface, and the design in the Rance-RWE specification.
+
+Two databases are handed over. The base is the routed block, and the ECO is
+the same block after the kit update (Rance-RWE specification, section 12).
+Figures below name the run that made them. Run 25 is the routed block, run 27
+its electrical ECO (one buffer resized, two nets rerouted), and run 28 the
+last full sign-off, which judged the database of run 27.
 
 2 Clocks
 ========
 
-The block takes two clocks, both on the south edge. The table below gives
-what the top must supply.
+The block takes two clocks on its south edge. The table below gives the
+frequency and the insertion delay from the clock pin to the registers.
 
 .. table:: Clocks
 
-   ========== ============= ==================================================
-   Port       Frequency     Requirement
-   ========== ============= ==================================================
-   core_clk   1.06 GHz      the clock of the transport engine, the send engine
-                            and the completion consumer, with 28 ps of setup
-                            uncertainty
-   pcie_clk   1.0 GHz       the clock of the PCIe controller's posted-write
-                            port, asynchronous to core_clk, with 30 ps of
-                            setup uncertainty
-   ========== ============= ==================================================
+   ========== ========== ====================== ====================== ======================
+   Port       Frequency  Insertion, slow (SS)   Insertion, fast (FF)   Mean at port registers
+                         run 25                 run 25                 run 28, SS / TT / FF
+   ========== ========== ====================== ====================== ======================
+   core_clk   1.06 GHz   236.6 to 318.0 ps      139.2 to 190.3 ps      278.6 / 206.4 / 166.1 ps
+   pcie_clk   1.0 GHz    127.1 to 157.2 ps      75.8 to 95.3 ps        141.4 / 105.8 / 86.0 ps
+   ========== ========== ====================== ====================== ======================
 
-Both ports carry the 100 MHz scan shift clock in the shift mode. Every port
-budget counts from the mean clock arrival at the block's port registers, so
-the top balances its own registers at each interface to the insertion delay
-that the block's Liberty view gives for that clock. The two clocks are never
-timed against each other, and no interface of the block crosses between
-them.
+The insertion ranges come from the finish report of run 25 and include the
+5% derates, so their spread is the derated skew (81.4 ps on core_clk at the
+slow corner, 53.8 ps without derates). The tree builder's log of the same run
+gave 278.0 to 309.2 ps for core_clk and 147.0 to 159.3 ps for pcie_clk, before
+routing. The Liberty views carry the insertion delay as clock tree path arcs
+on each clock pin.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, so the top must balance its own registers at each interface to
+the mean arrival of the table. The two clocks are asynchronous and are never
+timed against each other, and no interface of the block crosses between them.
+In the scan shift mode both clock pins carry the 100 MHz shift clock.
 
 3 Resets
 ========
 
-Each clock domain has its own active-low asynchronous reset, asserted at once
+Each clock domain has its own active-low reset port, asserted asynchronously
 and released through a synchroniser inside the block. The table below gives
-the rules that the top must keep.
+the ports.
 
 .. table:: Resets
 
-   =========== ================================================================
-   Port        Requirement
-   =========== ================================================================
-   core_rst_n  The transport engine and the send engine must share this reset
-               and discard their pending acks with it. A core reset clears
-               every tag and read credit, and once a tag is given to a new
-               operation, an old ack for it would retire that operation
-               before the transport has finished it.
-   pcie_rst_n  Resets the ingress side alone. The core side keeps the writes
-               that it holds and sends them on.
-   =========== ================================================================
+   =========== ========= ==========================================
+   Port        Domain    Note
+   =========== ========= ==========================================
+   core_rst_n  core_clk  also holds the ingress side in reset
+   pcie_rst_n  pcie_clk  resets the ingress side alone
+   =========== ========= ==========================================
 
-While ``core_rst_n`` is low, the ingress side is held in reset too, so
-``ingress_ready`` is low. A domain leaves reset three cycles of its own clock
-after its reset rises (for the ingress side, after both have risen), and its
-ports may accept from the next cycle. An ack for a tag from before a core
-reset is dropped and counted in the ``stale_acks`` register only if it
-arrives before any tag is outstanding again.
+The order of release, what a reset of one domain alone does, and the first
+cycle in which each port may accept are given in the Rance-RWE
+specification, section 6.2 (Resets). The transport and send engines must
+share ``core_rst_n`` with the block, for the reason given there.
 
-4 Pins
+4 Port timing
+=============
+
+The top may use the external share of each budget given in the table below,
+at the slow corner. The block's internal share of each budget is derived in
+the Rance-RWE specification, section 7.
+
+.. table:: Port budgets
+
+   ================ ========= ============= ============= =================================
+   Interface        Clock     Input delay   Output delay  Worst slack inside, run 28 (SS)
+   ================ ========= ============= ============= =================================
+   ingress\_        pcie_clk  450 ps        450 ps
+   read_desc\_      core_clk  470 ps        470 ps
+   egress\_         core_clk  380 ps        380 ps        63.6 ps setup from egress_ready,
+                                                          118.3 ps at egress_data[10]
+   ack\_            core_clk  380 ps        380 ps
+   completion\_     core_clk  420 ps        420 ps
+   scan\_           both      40% of period 40% of period
+   ================ ========= ============= ============= =================================
+
+The worst input path of the block is also its worst setup path, so
+``egress_ready`` leaves 63.6 ps at the slow corner in run 28. The worst output
+hold slack was 55.6 ps at the fast corner (``completion_data[44]``). The reset
+ports must reach the synchronisers within one core_clk period and have no hold
+relation to either clock. The SDC views of section 8 hold these budgets.
+
+5 Hold margin at the top
+========================
+
+The last sign-off (run 28) read a worst hold slack of +7.1 ps, at the fast
+corner, between two registers of the pending queue. On other ASAP7 blocks,
+flat timing of the top read hold inside a block 4 to 6 ps worse than the
+block alone (sign-off tool notes, "closing", asap7 section). That leaves 1.1
+to 3.1 ps for the top. The top must therefore check hold by flat timing with
+the block's netlist and SPEF (read_spef -path), and not with the Liberty view
+alone, which has no paths inside the block.
+
+6 Pins
 ======
 
-The pins are placed by the flow's pin script (``flow/pins.tcl``), grouped by
-interface in a fixed order along each edge, four routing tracks apart
-(0.256 um on M6, 0.192 um on M5). The order is given in the table below, from
-south to north on the west and east edges and from west to east on the north
-and south edges. A bus runs from bit 0 upward.
+The pins are placed by the flow's pin script, grouped by interface in a fixed
+order along each edge, four routing tracks apart (0.256 um on M6, 0.192 um on
+M5). The groups are given in the table below, from south to north on the west
+and east edges and from west to east on the north and south edges. A bus
+runs from bit 0 upward.
 
-.. table:: Pin order
+.. table:: Pin groups
 
-   ====== ====== ======================================================
-   Edge   Layer  Order
-   ====== ====== ======================================================
-   west   M6     ``ingress_valid``, ``ingress_ready``, ``ingress_last``,
+   ====== ====== ======================================================= ======================
+   Edge   Layer  Order                                                   Span in run 25 (um)
+   ====== ====== ======================================================= ======================
+   west   M6     ``ingress_valid``, ``ingress_ready``, ``ingress_last``, y = 1.040 to 91.664
                  ``ingress_hdr``, ``ingress_be``, ``ingress_data``
-   east   M6     ``egress_data``, ``egress_desc``, ``egress_first``,
+   east   M6     ``egress_data``, ``egress_desc``, ``egress_first``,     y = 1.040 to 117.008
                  ``egress_last``, ``egress_valid``, ``egress_ready``,
                  ``ack_valid``, ``ack_ready``, ``ack_data``
-   north  M5     ``read_desc_valid``, ``read_desc_ready``,
-                 ``read_desc_data``, then ``completion_valid``,
-                 ``completion_ready``, ``completion_data``
-   south  M5     ``pcie_rst_n``, ``pcie_clk``, ``scan_in``, ``scan_en``,
-                 ``scan_out``, ``core_clk``, ``core_rst_n``
-   ====== ====== ======================================================
+   north  M5     ``read_desc_valid``, ``read_desc_ready``,               x = 205.308 to 230.076
+                 ``read_desc_data``
+   north  M5     ``completion_valid``, ``completion_ready``,             x = 249.660 to 274.428
+                 ``completion_data``
+   south  M5     ``pcie_rst_n``, ``pcie_clk``, ``scan_in``,              x = 99.516 to 106.428
+                 ``scan_en``, ``scan_out``, ``core_clk``,
+                 ``core_rst_n``
+   ====== ====== ======================================================= ======================
 
-The west and east groups start at the south end of their edge. On the north
-edge the read descriptor pins start above the west end of the pending queue,
-and the completion pins start at its east end and run toward the north-east
-corner. The south pins lie between the protection table and the beat buffer.
-The spans in the table below come from the floorplan of the NUM_QP 48 netlist
-(CI flow at commit 6b45408), in die coordinates. They follow the outline, which
-is fixed from the netlist, so they move when the netlist changes.
+The spans follow the outline, which is fixed from the netlist, so they move
+when the netlist changes. The exact place of every pin is given by the pin
+order file of each database's views (``rance_rwe_pins.txt``), which is
+written from the DEF by ``flow/pin_order.tcl``. After two comment lines (the
+source and the die box in um) it holds one line per pin, with the fields given
+in the table below.
 
-.. table:: Pin spans at NUM_QP 48
+.. table:: Pin order file
 
-   ============= ============================ ===========================
-   Edge          Group                        Span (um)
-   ============= ============================ ===========================
-   west          ingress                      y = 1.04 to 91.66
-   east          egress, ack                  y = 1.04 to 117.01
-   north         read descriptors             x = 204.92 to 229.69
-   north         completions                  x = 249.28 to 274.04
-   south         clocks, resets, scan         x = 105.66 to 112.57
-   ============= ============================ ===========================
+   ========= ==================================================================
+   Field     Content
+   ========= ==================================================================
+   edge      west, north, east or south, and area for the supply straps
+   order     position along the edge, from 1
+   pin       port name, one bit a line
+   direction input, output or inout
+   layer     layer of the pin shape
+   x_um      centre of the pin shape, in die coordinates
+   y_um      centre of the pin shape, in die coordinates
+   ========= ==================================================================
 
-The floorplan step writes every pin's position into ``pin_order.txt`` in its
-build folder, and the LEF view carries the same positions.
+Each supply pin (VDD, VSS) is a set of 27 straps on M9 that span the block's
+height, and each strap has a line of its own, numbered from west to east.
 
-5 Power
+7 Power
 =======
 
-The block's supply pins are on M9, and its grid has straps on M5 to M9. The
-block's own static drop limit is 3% per rail. The top's grid drop, from the
-bumps to the block's M9 pins, adds to the block's own, so the top's share of
-the chip's IR budget must leave room for the block's measured drop, which the
-README gives with its run. The macros draw 61 mW at full rate (Rance-RWE
-specification, section 8).
+The block's supply pins are VDD and VSS on M9, 10.8 um apart in each rail.
+The static drop limit of 3% per rail covers the block and the top together,
+since their drops add. Run 28 judged the block alone, with its M9 pins held
+ideal, and read the drops given in the table below.
 
-6 Views
+.. table:: Static IR drop
+
+   ===== ===================== ===================== ====================
+   Rail  Block drop, run 28    Worst point           Left to the top
+   ===== ===================== ===================== ====================
+   VDD   1.56% (10.9 mV)       FIFO register file 5  1.44%
+   VSS   1.38% (9.6 mV)        FIFO register file 0  1.62%
+   ===== ===================== ===================== ====================
+
+The top's grid, from the bumps to the block's M9 pins, must therefore drop no
+more than 1.44% on VDD and 1.62% on VSS at any strap of the block. The
+worst points lie under the FIFO column at the west edge, so the straps there
+are the ones to feed. The macros draw 61 mW at full rate, with the figures by
+macro given in the Rance-RWE specification, section 8. The sign-off IR
+analysis of run 28 took those figures for the macros.
+
+8 Views
 =======
 
-The views handed over for each database (base and ECO) are given in the table
-below. The Liberty views are written one corner per session, from
-constraints without the driving-cell lines, so that each corner keeps its own
-clock-to-output.
+Each database's views are written into its own build folder, ``views/`` below
+the database (``build/route/views`` for the base as it stands). The files are
+given in the table below.
 
-.. table:: Views
+.. table:: View files
 
-   ======== ================================================ ======================
-   View     Content                                          Corners
-   ======== ================================================ ======================
-   GDS      merged layout with the macros and standard cells single
-   LEF      abstract with pins, obstructions on M1 to M7,    single
-            supply pins on M9
-   Liberty  timing model of the ports                        slow, typical, fast
-   Netlist  routed Verilog netlist, scan stitched            single
-   SPEF     extracted parasitics of the routed block         slow, fast
-   SDC      clocks, port budgets and modes (func, shift)     single
-   ======== ================================================ ======================
+   ============================ ====================================================
+   File                         Content
+   ============================ ====================================================
+   ``rance_rwe.gds``            the merged layout of the database, copied
+   ``rance_rwe.lef``            abstract with every pin and the obstructions
+   ``rance_rwe_slow.lib``       timing model at SS, 0.63 V, 100 C
+   ``rance_rwe_typical.lib``    timing model at TT
+   ``rance_rwe_fast.lib``       timing model at FF
+   ``rance_rwe.v``              routed netlist, scan stitched
+   ``rance_rwe_slow.spef``      parasitics of the slow corner
+   ``rance_rwe_typical.spef``   parasitics of the typical corner
+   ``rance_rwe_fast.spef``      parasitics of the fast corner
+   ``rance_rwe_func.sdc``       constraints of the functional mode
+   ``rance_rwe_shift.sdc``      constraints of the scan shift mode
+   ``rance_rwe_pins.txt``       pin order (section 6)
+   ``source.txt``               database, its sha256 and the source of the SPEF
+   ``manifest.txt``             sha256 of every file above
+   ============================ ====================================================
 
-The fakeram views are typical only, so the Liberty timing of paths through a
-macro is an estimate at every corner.
+Each timing model is written in a layout session of its own with only that
+corner's libraries loaded, from the functional constraints without the
+``set_driving_cell`` lines. A second corner in the session gives the fast
+model the slow corner's minimum period, and a driving cell on the clock pin
+is counted into every arc. The models hold library delays without the
+block's derates (a model written without them came out the same), so the top
+applies its own. The macro views are typical only, so
+every arc through a macro is an estimate at each corner. The layout tool
+leaves out the exceptions that use ``-through`` or ``-to``, and the models
+are tighter than the block for those paths.
 
-7 Building the views
+The SPEF is copied from the sign-off run of the same database when that run's
+report names the database's DEF with the same sha256. Otherwise each corner's
+session extracts it. The ASAP7 extraction rules have one corner, so the three
+SPEF files hold the same extraction. ``source.txt`` says which source was
+taken. The LEF blocks every layer that holds a shape, M8 and M9 included, so
+the top routes around the block and joins its supply pins on M9. The SDC
+views are the block's own constraint files with a header line. They source
+the sign-off tool's ``sdc.tcl`` for the mean clock arrival, which the top
+must have on its path or replace.
+
+9 Building the views
 ====================
 
-The views are built from a clean checkout with make, as shown below.
+The views are built with make from the database as it stands, which make
+never rebuilds from here. The targets are given in the table below.
 
-.. code-block:: sh
+.. table:: Targets
 
-   make views        # base database and its views
-   make eco-views    # the kit update applied by ECO, and its views
+   ================================= ==========================================================
+   Target                            Action
+   ================================= ==========================================================
+   ``make views``                    views of the base, and of the ECO once its database exists
+   ``make views-base``               views of ``VIEWS_BASE`` (default ``build/route``)
+   ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/kit_eco``)
+   ``make views-check-bad-case``     Liberty check on a fast view with slow figures, must fail
+   ``make views-lef-check-bad-case`` LEF check on an abstract with a stale pin, must fail
+   ================================= ==========================================================
 
-Both write into ``build/views/``, one folder per database. A view is rebuilt
-when its database changes, and nothing in ``build/`` is committed.
+``views-base`` and ``views-eco`` stop with an error when their database is
+missing. ``make views`` prints a line when it leaves the ECO out. The ECO's
+sign-off parasitics are read from ``build/signoff/rance_rwe_eco``, and it has
+no extraction fallback unless ``VIEWS_ECO_RULES`` names rules with the kit
+update's wire capacitance.
+
+Every build reads its views back before it writes the manifest. The LEF is
+read by the layout tool and each pin must stand on the layer and at the place
+that the pin order gives. Each Liberty view is read into a corner of its own
+in OpenSTA, its ports must equal the pin order, and its clock-to-output (late
+and early) and minimum period must fall from slow to typical to fast. A view
+that fails stops the build.
+
+10 Status
+=========
+
+The views of the base were built from run 25's database (``build/route``),
+with SPEF extracted in each corner's session, because the SPEF of run 28
+belongs to run 27's database. The views of run 27's database were built too,
+with run 28's SPEF. Both passed the read-back checks, as recorded in the run
+record "Hand-off views of the routed block". The views of the ECO database do
+not exist yet, because the kit update's ECO has not produced its database. The
+top's flat timing with these views has not been run.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# back_end.mk    Clock tree, routing, finish, GDS and hand-off views
+# back_end.mk    Clock tree, routing, finish and GDS
 # -----------------------------------------------------------------------------
 
 PLACE_BUILD   := build/flow
@@ -8,11 +8,10 @@ ROUTE_THREADS := 4
 ROUTE_SDC     := constraints/func.sdc
 ROUTE_COMMON  := flow/settings.tcl flow/setup.tcl flow/back_end.tcl $(ROUTE_SDC)
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
-VIEWS_DIR     := $(ROUTE_BUILD)/views
 
 ROUTE_ENV = FLOW_BUILD=$(ROUTE_BUILD) FLOW_SDC=$(ROUTE_SDC) FLOW_THREADS=$(ROUTE_THREADS)
 
-.PHONY: cts route finish gds views
+.PHONY: cts route finish gds
 
 # Every stage after placement runs on four threads.
 $(ROUTE_BUILD)/%: THREADS := $(ROUTE_THREADS)
@@ -46,9 +45,6 @@ $(ROUTE_BUILD)/stamps/image: $(ROUTE_BUILD)/6_final.def FORCE
 
 $(ROUTE_BUILD)/stamps/gds: $(ROUTE_BUILD)/6_final.def FORCE
 	$(call route_stamp,$< flow/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
-
-$(ROUTE_BUILD)/stamps/views: $(ROUTE_BUILD)/6_final.odb FORCE
-	$(call route_stamp,$< $(ROUTE_SDC) flow/settings.tcl flow/views.tcl)
 
 # =============================================================================
 # Stages
@@ -103,23 +99,3 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/stamps/gds
 	    $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	    $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' --output $@
-
-# =============================================================================
-# Hand-off views
-# =============================================================================
-
-views: $(VIEWS_DIR)/manifest.txt
-
-# The timing models are written from an SDC without set_driving_cell, one
-# corner a session.
-$(VIEWS_DIR)/manifest.txt: $(ROUTE_BUILD)/stamps/views
-	@mkdir -p $(VIEWS_DIR) $(ROUTE_BUILD)/logs
-	grep -v '^set_driving_cell' $(ROUTE_SDC) > $(VIEWS_DIR)/views.sdc
-	for corner in slow fast; do \
-	    $(ROUTE_ENV) FLOW_SDC=$(VIEWS_DIR)/views.sdc FLOW_INPUT_DB=$(ROUTE_BUILD)/6_final.odb \
-	        FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$$corner \
-	        $(call layout,flow/views.tcl,$(ROUTE_BUILD)/logs/views_$$corner.log) || exit 1; \
-	done
-	cp $(ROUTE_BUILD)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cd $(VIEWS_DIR) && sha256sum $(DESIGN).* $(DESIGN)_*.* > manifest.txt
-	cat $(VIEWS_DIR)/manifest.txt
