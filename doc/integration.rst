@@ -53,23 +53,30 @@ In the scan shift mode both clock pins carry the 100 MHz shift clock.
 3 Resets
 ========
 
-Each clock domain has its own active-low reset port, asserted asynchronously
-and released through a synchroniser inside the block. The table below gives
-the ports.
+Each clock domain has its own active-low reset port. ``core_rst_n`` clears
+the core domain at once and is released through a synchroniser.
+``pcie_rst_n`` is sampled on pcie_clk, so ``ingress_ready`` falls and rises
+only at pcie_clk edges. The table below gives the ports.
 
 .. table:: Resets
 
-   =========== ========= ==========================================
+   =========== ========= ==============================================
    Port        Domain    Note
-   =========== ========= ==========================================
-   core_rst_n  core_clk  also holds the ingress side in reset
+   =========== ========= ==============================================
+   core_rst_n  core_clk  also closes the ingress port and empties the FIFO
    pcie_rst_n  pcie_clk  resets the ingress side alone
-   =========== ========= ==========================================
+   =========== ========= ==============================================
 
-The order of release, what a reset of one domain alone does, and the first
-cycle in which each port may accept are given in the Rance-RWE
-specification, section 6.2 (Resets). The transport and send engines must
-share ``core_rst_n`` with the block, for the reason given there.
+A core reset closes the ingress port, empties the FIFO through a handshake
+between the two domains and ends the store in flight at the port. The PCIe
+controller must learn of a core reset, by sharing ``core_rst_n`` or by a
+signal of the top, then end its own store and send the next store from its
+first beat. ``core_rst_n`` must be low for at least two core_clk cycles and
+at power-up, and ``pcie_rst_n`` for at least two pcie_clk cycles. The port
+timing at each reset edge is given in the Rance-RWE interface, section 6
+(Resets), and the order of release in the Rance-RWE specification, section
+6.2 (Resets). The transport and send engines must share ``core_rst_n`` with
+the block, for the reason given there.
 
 4 Port timing
 =============
