@@ -25,6 +25,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/back_end.mk
 -include flow/eco.mk
+-include flow/kit_eco.mk
 -include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ir images clean-flow FORCE

@@ -1033,43 +1033,142 @@ traced.
 12 Kit update
 =============
 
-After base sign-off the kit changes as given in the table below. Both changes
-are applied by script to a run-time copy of the kit, outside the repository.
+After base sign-off the kit changes as given in the table below. The change
+is absorbed by an ECO on the routed block, not by a new implementation. The
+base design's RTL, constraints and scripts stay as they are, so that make
+still rebuilds its database.
 
 .. table:: Kit update
 
    ====================== ============================================================
    Change                 Extent
    ====================== ============================================================
-   Banned cells           every 0.33x-drive cell (30 types, ``*xp33``), every SLVT
-                          flop, and the majority cells (MAJIxp5, MAJx2, MAJx3)
+   Banned cells           every 0.33x-drive cell (``*xp33``), every SLVT flop, and the
+                          majority cells (MAJIxp5, MAJx2, MAJx3)
    Wire capacitance       up 10% on M1 to M4 and 6% on M5 to M7
    ====================== ============================================================
 
-The exit is met when no banned instance remains, every target is met, and the
-instances resized or swapped beyond the banned ones stay under 5% of the
-total. The base design is built with the kit as it stands. The frozen
-design's RTL and scripts stay as they are, so that make rebuilds its
-database, and the ECO is a script on the routed base database, with its own
-sign-off configuration under the same limits.
+The ECO is done when no banned instance remains, every target of the
+specification is met, and the instances resized, swapped, added or removed
+beyond the banned ones stay under 5% of the standard cells of the base.
 
-Only INV, NAND2, AOI21, OAI21, AOI22 and OAI22 have a 0.5x or 0.67x cell of
-the same width, and SLVT flops have LVT flops of the same footprint. The other
-0.33x cells and every majority cell are remapped to an allowed cell or pair
-of cells, which are wider. The ECO therefore runs in the steps below.
+12.1 Updated kit
+----------------
 
-1. Count the banned instances by type (also done on the first netlist).
-2. Swap in place where the footprint is the same.
-3. Remap the rest to allowed cells, place them incrementally and legalise
-   locally.
-4. Extract with the raised capacitance and repair timing.
-5. Route incrementally, then count the instances changed beyond the banned
-   ones against 5% of the total.
+``make kit-update`` runs ``scripts/kit_update.py``, which lays a copy of the
+installed ASAP7 platform under ``build/kit_update/platforms/asap7``. Nothing
+of the kit is committed. The copy differs from the kit as listed below, and
+links every other file of the platform.
 
-The 54% starting utilisation leaves whitespace for the wider cells. The base
-design closes with setup margin on the macro buses, where the added
-capacitance lands. A trial of the ECO script runs on a routed base database
-before base sign-off, to measure the other changes against the 5% limit.
+.. table:: Files of the kit copy
+
+   ============================== =============================================================
+   File                           Change
+   ============================== =============================================================
+   Cell LEF (L, R, SL)            banned macros removed
+   Cell Liberty (AO, INVBUF, OA,  banned cells removed, at SS, TT and FF, in LVT, RVT and SLVT
+   SEQ, SIMPLE)
+   ``setRC.tcl``                  capacitance of M1 to M4 times 1.10 and of M5 to M7 times
+                                  1.06. The blended signal and clock values take 1.10 and 1.06,
+                                  the scale of the layers that carry most of their wire
+   ``rcx_patterns.rules``         coupling and fringe columns of every table of M1 to M7 scaled
+                                  as above. Resistance is unchanged
+   other cell views (SRAM Vt,     left out, because they would still hold banned cells
+   single flops, later tables)
+   ============================== =============================================================
+
+The banned cells are removed rather than marked dont_use, so that a netlist
+or DEF that still names one fails to link in the layout tool, and the
+sign-off timing finds no Liberty for it.
+The rule for a banned cell is kept once, in ``scripts/count_banned.py``, and
+the kit script imports it.
+
+12.2 ECO stage
+--------------
+
+``make kit-eco`` runs the stage in ``build/kit_eco`` on the routed base named
+by ``KIT_ECO_BASE`` (``build/route`` by default, or ``build/eco`` after the
+electrical ECO). The layout runs with FLOW_HOME on the kit copy, so the base's
+settings read the updated Liberty, LEF and wire values. No RTL or testbench
+change is needed, so there is no patch in ``eco/``. The stage has the steps
+below.
+
+.. table:: Steps of the kit ECO
+
+   ======================= ========================== ===============================================
+   Step                    Script                     Work
+   ======================= ========================== ===============================================
+   base timing             ``kit_eco_base.tcl``       The base is timed with the installed kit on both
+                                                      sets of extraction rules, and the input with the
+                                                      least setup slack of each banned cell is noted.
+   remedy                  ``kit_eco.tcl``            Banned cells are swapped or rebuilt, moved cells
+                                                      are legalised with all others locked, and their
+                                                      nets are routed again.
+   repair                  ``kit_eco_repair.tcl``     Timing is repaired on the updated extraction,
+                                                      sizing first, and the changed nets are routed.
+   GDS                     ``gds_merge.py``           The final DEF is streamed with the LEF copies.
+   ======================= ========================== ===============================================
+
+Each banned instance keeps its name and gets one of the remedies below. The
+twins of INV, NAND2, AOI21, OAI21, AOI22 and OAI22 have the width of the
+banned cell and stay in place. Every other remedy is wider, and is placed
+again in the whitespace next to it.
+
+.. table:: Remedies
+
+   ================================================== ==============================================
+   Banned cells                                       Remedy
+   ================================================== ==============================================
+   INV, NAND2, AOI21, OAI21, AOI22, OAI22 xp33        0.5x or 0.67x cell of the same width
+   NOR2, NAND3, NOR3, AOI31, OAI31, O2A1O1I xp33      next drive of the same function
+   SLVT flops                                         LVT flop of the same footprint
+   other complex xp33 cells, MAJIxp5, MAJx2, MAJx3    two allowed gates of the same function
+   ================================================== ==============================================
+
+A complex cell is rebuilt as a gate that takes its most critical input
+directly and a second gate that combines the other inputs, so that a chain
+of such cells (the find-first and carry chains) still passes one gate a
+stage. A2O1A1I, for example, becomes !(A1·X + B·C) with X = A2·C when A1 is
+the most critical input. The variant is chosen from the slack of each input
+in the base. The gate that drives the output keeps the banned instance's
+name, so no instance of the base is removed.
+
+Repair runs on the extraction with the raised capacitance. Drivers are sized
+first, then buffers are added where sizing is not enough. Setup is repaired
+to 15 ps, which covers the change from estimated to routed wires, and hold
+to 0 ps. Nets whose cells changed or moved lose their wires and are routed
+again incrementally. Markers that the router leaves are mended by the layout
+tool's own command, through a hook in ``tools/``.
+
+12.3 Checks
+-----------
+
+The ECO's own checks are make targets that print a PASS or FAIL line. Each
+was seen to fail on the bad input given in the table below.
+
+.. table:: Checks of the kit ECO
+
+   ============================= ========================================= =====================================
+   Target                        Passes when                               Bad input
+   ============================= ========================================= =====================================
+   ``check-kit-banned``          no banned instance is in the ECO DEF      the routed base
+   ``check-kit-changes``         cells added, removed or given another     ``tests/cases/kit_changes_*.def``,
+                                 master beyond the banned ones and their   3 of 40 cells resized
+                                 parts are under 5% of the base
+   ``kit-equiv``                 the equivalence checker proves the ECO    the ECO netlist with one AOI22 made
+                                 netlist equal to the RTL (exit 0 only)    an OAI22
+   ============================= ========================================= =====================================
+
+The sign-off configuration ``signoff/rance_rwe_eco.toml`` holds the same
+limits, modes, macros and structure entries as the base's. Its corners read
+the Liberty and extraction rules of the kit copy. Its platform stays at the
+kit's LEF, because the frozen start still names banned cells and does not
+read with the LEF copies. Its frozen table starts from the base DEF that the
+stage copied in, and keeps ports, pins, pin order, outline and the clock tree. Logic,
+netlist, placement and base layers are not kept, because rebuilt cells have
+other gates and the wider cells move. The banned count and the 5% limit are
+not sign-off figures, so they stay own checks. The trial of the stage on the
+signed-off block of run 28 is run 29, whose record gives its figures.
 
 13 Protocol models
 ==================
