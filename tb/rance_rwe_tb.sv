@@ -1784,6 +1784,212 @@ module rance_rwe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Checks added to runs
+  // -------------------------------------------------------------------------
+
+  bit           pair_watch = 0;
+  realtime      pair_egress_time [int];
+
+  always @(posedge core_clk) begin : pair_monitor
+    if (pair_watch && core_rst_n === 1'b1 && egress_valid === 1'b1 && egress_ready === 1'b1 &&
+        egress_first === 1'b1 && egress_desc[1:0] == TYPE_WRITE) begin
+      int qp;
+      qp = int'(egress_desc[10:3]);
+      if (!pair_egress_time.exists(qp))
+        pair_egress_time[qp] = $realtime;
+    end
+  end
+
+  // Two one-beat stores on neighbouring QPs go idle together. The second
+  // close may wait for the first, and the idle window then grants it two
+  // cycles more, never a whole turn of the idle scan. The scan only runs
+  // while the converter is awake, so the pairs are spread over the QPs to
+  // meet the scan at different points.
+  task automatic check_idle_close_pairs();
+    int timeout;
+
+    // The table was cleared by the core reset of the latency run
+    configure_regions();
+    timeout = 40;
+    write_register(REG_IDLE_TIMEOUT, 64'(timeout));
+    wait_drained("idle pairs setup");
+    pair_watch = 1'b1;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      store_item pair[2];
+      int        qp;
+      int        n;
+
+      qp = (3 + 17 * trial) % (NUM_QP - 2);
+      pair_egress_time.delete();
+      for (int i = 0; i < 2; i++) begin
+        pair[i] = full_store(qp + i, 3000 + 20 * trial, 1, 1'b0, 1'b0);
+        pair[i].after = BOUNDARY_MAY;
+        send(pair[i]);
+      end
+      wait_ingress_idle();
+
+      n = 0;
+      while (!(pair_egress_time.exists(qp) && pair_egress_time.exists(qp + 1)) && n < timeout + 600) begin
+        wait_core(1);
+        n++;
+      end
+
+      // Store to egress bound plus the idle window, with one close ahead
+      for (int i = 0; i < 2; i++) begin
+        int cycles;
+        int limit;
+        limit = 20 + timeout + NUM_QP + 8 + 2;
+        if (!pair_egress_time.exists(qp + i)) begin
+          model.fail($sformatf("idle pair: write on QP %0d not released within %0d cycles (idle_timeout %0d)",
+                               qp + i, timeout + 600, timeout));
+        end else begin
+          cycles = int'($ceil((pair_egress_time[qp + i] - pair[i].last_time) / core_period_ns - 0.001));
+          $display("idle pair: trial %0d, QP %0d released %0d cycles after its store (limit %0d)",
+                   trial, qp + i, cycles, limit);
+          if (cycles > limit)
+            model.fail($sformatf("idle pair: write on QP %0d released %0d cycles after its store, above %0d with idle_timeout %0d",
+                                 qp + i, cycles, limit, timeout));
+        end
+      end
+      wait_drained("idle pair");
+      wait_core(11 * trial);
+    end
+
+    pair_watch = 1'b0;
+    write_register(REG_IDLE_TIMEOUT, 64'(IDLE_TIMEOUT_RESET));
+    wait_drained("idle pairs");
+  endtask
+
+  // Registers read their reset values after the first power-on, with no
+  // traffic before, so that a unit left behind a closed gate during reset
+  // is seen. The run itself then starts with a power-on of its own.
+  task automatic check_power_on_registers();
+    model.strict = 1'b1;
+    power_on();
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    read_register(REG_STALE_ACKS, 1'b1);
+    read_register(REG_FAULTS, 1'b1);
+    read_register(REG_NUM_QP, 1'b1);
+    read_register(REG_OUTSTANDING, 1'b1);
+    wait_drained("registers after power-on");
+  endtask
+
+  // A store appended to a write that ends on a chunk boundary takes a new
+  // chunk. The block works on another QP in between, so the append reads
+  // its write from the context memory, and nothing follows it.
+  task automatic check_chunk_chains();
+    store_item a;
+
+    for (int round = 0; round < 4; round++) begin
+      int beats;
+      int offset;
+      beats  = 8 * (round % 3 + 1);
+      offset = 6000 + 200 * round;
+      a = full_store(18, offset, beats, 1'b0, 1'b0);
+      a.after = BOUNDARY_MUST_NOT;
+      send(a);
+      send(full_store(19, offset, 1, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(40);
+      send(full_store(18, offset + beats, 1 + round, 1'b0, 1'b1));
+      wait_drained("append at a chunk boundary");
+    end
+  endtask
+
+  // With every tag held, read descriptors still pass the store boundary
+  // and queue up inside the block. Tags are then freed one at a time, so
+  // that each waiting read moves up by one place, and every read must still
+  // leave intact and in order.
+  task automatic check_pool_refill();
+    int n;
+
+    ack_hold = 1'b1;
+    for (int i = 0; i < NUM_TAGS; i++)
+      send(make_store(11, 5000 + 2 * i, 0, 32, 1'b0, 1'b1));
+    n = 0;
+    while (model.tags_held < NUM_TAGS) begin
+      wait_core(1);
+      n++;
+      if (n > 20000) begin
+        model.fail($sformatf("pool refill: %0d of 256 writes released with acks held", model.tags_held));
+        end_run();
+      end
+    end
+
+    for (int i = 0; i < 12; i++)
+      send_read(make_read(12 + i % 4, 1'b0, 64 + i));
+    wait_core(200);
+
+    // Acks for the oldest writes, one per step
+    for (int step = 0; step < 8; step++) begin
+      ack_entry_t entry;
+      entry = ack_pending.pop_front();
+      forced_acks.push_back(ack_word(entry.tag, entry.status, '0));
+      wait_core(60);
+    end
+
+    ack_hold = 1'b0;
+    wait_drained("pool refill", 100000);
+    check_quiet_registers("pool refill");
+  endtask
+
+  // A store is cut by an ingress reset while the core side is blocked by an
+  // empty pool, so that its cut token is still waiting in the FIFO when the
+  // reset ends. Tags then come back one at a time, a second reset follows
+  // with no store in flight, and traffic resumes. The delay moves the end of
+  // the wait by one cycle per trial.
+  task automatic check_held_cut_token(int delay);
+    store_item cut;
+    int        n;
+
+    ack_hold = 1'b1;
+    for (int i = 0; i < NUM_TAGS; i++)
+      send(make_store(11, 9000 + 2 * i, 0, 32, 1'b0, 1'b1));
+    n = 0;
+    while (model.tags_held < NUM_TAGS) begin
+      wait_core(1);
+      n++;
+      if (n > 20000) begin
+        model.fail($sformatf("held cut token: %0d of 256 writes released with acks held", model.tags_held));
+        end_run();
+      end
+    end
+
+    send(full_store(20, 100 + 10 * delay, 2, 1'b0, 1'b1));
+    cut = full_store(21, 100 + 40 * delay, 20, 1'b0, 1'b1);
+    cut.pause_after = 8;
+    send(cut);
+    while (!ingress_at(cut, 8))
+      @(negedge pcie_clk);
+    wait_core(50);
+    pcie_reset(10);
+    wait_core(delay);
+
+    // Acks for the oldest writes, one per step
+    for (int step = 0; step < 6; step++) begin
+      ack_entry_t entry;
+      entry = ack_pending.pop_front();
+      forced_acks.push_back(ack_word(entry.tag, entry.status, '0));
+      wait_core(40);
+    end
+    wait_core(100);
+
+    pcie_reset(6);
+    ack_hold = 1'b0;
+    send(full_store(21, 100 + 40 * delay, 3, 1'b0, 1'b1));
+    send(full_store(22, 100 + 10 * delay, 2, 1'b0, 1'b0));
+    send(full_store(22, 102 + 10 * delay, 1, 1'b0, 1'b1));
+    wait_drained("held cut token", 100000);
+  endtask
+
+  task automatic check_held_cut_tokens();
+    for (int delay = 0; delay < 4; delay++)
+      check_held_cut_token(delay);
+    check_quiet_registers("held cut tokens");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Start and end
   // -------------------------------------------------------------------------
 
@@ -1831,6 +2037,9 @@ module rance_rwe_tb;
     join_none
 
     $display("run %s, seed %0d, core_clk %0.6f ns, pcie_clk %0.6f ns", test_name, seed, core_period_ns, pcie_period_ns);
+    if (test_name == "core_reset")
+      check_power_on_registers();
+
     case (test_name)
       "workload":         run_workload();
       "egress_rate":      run_egress_rate();
@@ -1845,6 +2054,15 @@ module rance_rwe_tb;
       "long_store_reads": run_long_store_reads();
       "random":           run_random();
       default:            model.fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // Checks that share a run with the runs above
+    case (test_name)
+      "latency":    check_idle_close_pairs();
+      "ordering":   check_chunk_chains();
+      "pool":       check_pool_refill();
+      "pcie_reset": check_held_cut_tokens();
+      default:      ;
     endcase
     wait_core(20);
     end_run();
