@@ -574,8 +574,68 @@ on that of commit 6b45408).
 
 The design does not reach 50,000 cells even at 48, so NUM_QP is set to 48,
 the value that comes nearest. The cell ceiling is 100,000. The outline is
-fixed from the netlist (section 9.1), and the pick must still close in one
+fixed from the frozen netlist (section 9.1), and the pick must still close in one
 cycle at the NUM_QP chosen (section 7).
+
+The planned size is therefore about 88,000 placed cells at NUM_QP 48, without
+taps, end caps and fill, and about 94,000 with them. The synthesized netlist
+is flat, so its cells are given to units by name and connectivity: every
+register, macro and clock gate keeps its unit's instance name, and a logic
+cell belongs to the unit of the nearest named cell that it drives. Logic that
+drives only output ports is counted apart. The table below gives the count
+of the frozen netlist by unit.
+
+.. table:: Synthesized cells by unit, NUM_QP 48
+
+   ==================== ======== ======== ==================================================
+   Unit                 Cells    Flops    Main content
+   ==================== ======== ======== ==================================================
+   pending_queue        23,630   7,780    pool of 256 entries with next pointers and
+                                          per-entry state, 48 per-QP lists, staging buffer
+   converter            11,047   3,816    48 open writes, merge and close, read intake
+   scoreboard           7,127    1,702    256 tag records, done bits, retirement
+   region_check         5,730    2,117    checks, remote address, configuration decode
+   beat_buffer          4,992    1,814    chunk free list and chains, skid buffers
+   egress               3,751    2,333    descriptor and beat formation
+   release_pick         1,790    202      48-way eligibility and one-cycle pick
+   completion_mux       693      260      four sources, skid register
+   ingress_fifo         576      421      port register, pointers
+   config_regs          345      105      registers
+   clock_reset          99       14       reset synchronisers, coarse gates
+   output ports only    3,561    0        logic that drives only output ports
+   Total                63,341   20,564
+   ==================== ======== ======== ==================================================
+
+The pending queue and the converter hold 55% of the cells, because their
+per-entry and per-QP state is kept in flops so that every list and open write
+can be read in one cycle. The layout then adds the cells in the table below,
+counted on the routed block of run 31.
+
+.. table:: Placed cells by class, run 31
+
+   ============================================ ======== ================================================
+   Class                                        Cells    Cause
+   ============================================ ======== ================================================
+   Synthesized cells placed                     62,147   63,341 less 1,194 that repair and stitching
+                                                         took out. Of these, 20,541 flops became scan
+                                                         flops and 14,749 cells were resized.
+   Hold buffers                                 13,790   hold repair at the fast corner. Their runs end
+                                                         at 9,642 scan inputs, 1,096 flop data inputs,
+                                                         1,082 macro inputs and 320 logic inputs.
+   Repair buffers                               7,499    slew, load and setup repair
+   Clock tree                                   1,205    both trees
+   Port buffers                                 966      one buffer on every switching port
+   Scan enable tree                             925      leaf, middle and chain buffers
+   Tie cells                                    681      placed by the tie repair of the placement
+   Placed cells                                 87,213
+   Taps and end caps                            6,250    not counted as placed cells
+   ============================================ ======== ================================================
+
+The layout adds 25,066 cells, 40% of the synthesized count, and more than
+half of them are hold buffers, most of them on the scan chains. The plan's
+50,000 was an estimate made before any synthesis, with about 6,500 um2 of
+cells against the 9,572.6 um2 that synthesis gave, and it counted none of the
+cells that the layout adds.
 
 6 Clocks, resets and modes
 ==========================
@@ -795,29 +855,36 @@ LEFs, is given in the table below.
    Total                  21                                   13,645.8
    ====================== ====== ================ ============ ============
 
-The floorplan script derives the outline from the synthesized netlist. It
-sums the area of the standard cells and of the macros and divides it by 0.54
-for the core area. The core height is the square root of half that area,
-rounded up to a whole number of 2.16 um, which holds both the 0.27 um rows
-and the macros' 0.048 um M4 pin tracks, so that macros flush with the north
-edge stay on track. The width is the area divided by the height, rounded up
-to 0.432 um, and the die adds a margin of 2.16 um on every side. At NUM_QP
-above 64 the macro area is 16,758.0 um2.
+The outline was derived once, from the netlist frozen with the RTL (NUM_QP
+48, commit edb5892), and is held as fixed figures in the layout settings. The
+standard cells of that netlist take 9,572.6 um2, so cells and macros take
+23,218.4 um2 and the core at 54% takes 42,997 um2. The core height is the
+square root of half that area, rounded up to a whole number of 2.16 um, which
+holds both the 0.27 um rows and the macros' 0.048 um M4 pin tracks, so that
+macros flush with the north edge stay on track. The width is the area
+divided by the height, rounded up to 0.432 um, and the die adds a margin of
+2.16 um on every side. The resulting outline is given in the table below.
 
-The outlines of the two netlists laid out so far are given in the table
-below. The cells take about 1.5 times the plan's estimate of 6,500 um2.
+.. table:: Fixed outline
 
-.. table:: Outline from the netlist
+   ====================== ============ ============ ============
+   Item                   Width (um)   Height (um)  Area (um2)
+   ====================== ============ ============ ============
+   Core                   292.896      146.880      43,020.6
+   Die                    297.216      151.200      44,939.1
+   ====================== ============ ============ ============
 
-   ======== ============= ================== ================= ==================
-   NUM_QP   Cell area     Core               Beat buffer row   Run
-                                             from west edge
-   ======== ============= ================== ================= ==================
-   48       9,525.1 um2   292.464 x 146.880  114.7 um          CI flow floorplan
-                          um                                   at commit 6b45408
-   64       about 10,200  296.784 x 149.040  119.0 um          routed trial on
-            um2           um                                   earlier RTL
-   ======== ============= ================== ================= ==================
+The die area is under the outline limit of 45,000 um2. A netlist after the
+freeze changes the utilization in this outline, never the outline itself.
+The floorplan check compares the die and core of every floorplan with these
+figures to the database unit, and reports the utilization that the netlist
+gives. It fails when the utilization at the floorplan is above 56%, or when
+the placed utilization is above 64%. Scan flops, placement repair, the clock
+tree and routing repair added 7.8 points between the floorplan (54.0%) and
+the routed block of run 25 (61.8%), so 56% at the floorplan is the most that
+keeps a routed block under 64%. At NUM_QP above 64 the macro area is
+16,758.0 um2, which this outline cannot hold at 56%, so the outline must be
+derived again for such a size.
 
 The figures in the rest of this section are those of NUM_QP 48.
 
@@ -852,7 +919,7 @@ north half. The regions are given in the table below.
 
 The beat buffer row holds 8 x 16.72 = 133.8 um of macros and four pin
 channels of 11 um, 177.8 um in all. It stands flush with the east edge, so it
-starts 114.7 um from the west edge of the 292.5 um core, and the script stops
+starts 115.1 um from the west edge of the 292.9 um core, and the script stops
 with an error if it comes within 20 um of the protection table. Its read bus
 is budgeted at 178 um. The FIFO takes 2 x 8.36 um of macros and a 20 um
 channel at the west edge. The protection table stands two halos (2 x 1.08 um)
@@ -918,6 +985,15 @@ tree is built for about 300 ps of insertion with 80 ps of skew at the
 registers. The macros' clock pins are hung on the register tree after it is
 built, so that they are balanced with their flops and not on a tree of their
 own. ``pcie_clk`` has a small tree of its own in the west band.
+
+Skew within core_clk is the spread of the rising-edge clock arrival, the
+latest arrival less the earliest, over every register clock pin and every
+macro clock pin of the core_clk domain. Clock gates are not counted. It is
+measured on the routed block with the sign-off parasitics, at the slow and at
+the fast corner with one corner loaded at a time, and without derates, and it
+must be at most 80 ps at each corner. The spread with the 5% early and late
+derates (the latest late arrival less the earliest early one) is reported
+beside it and is not held to the limit.
 
 10.2 Clock gates
 ----------------

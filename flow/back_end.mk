@@ -6,11 +6,11 @@ PLACE_BUILD   := build/flow
 ROUTE_BUILD   := build/route
 ROUTE_THREADS := 4
 ROUTE_SDC     := constraints/func.sdc
-ROUTE_COMMON  := flow/settings.tcl flow/setup.tcl flow/back_end.tcl $(ROUTE_SDC)
+ROUTE_COMMON  := flow/settings.tcl flow/setup.tcl flow/back_end.tcl $(LAYOUT_SDC) $(ROUTE_SDC)
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 VIEWS_DIR     := $(ROUTE_BUILD)/views
 
-ROUTE_ENV = FLOW_BUILD=$(ROUTE_BUILD) FLOW_SDC=$(ROUTE_SDC) FLOW_THREADS=$(ROUTE_THREADS)
+ROUTE_ENV = FLOW_BUILD=$(ROUTE_BUILD) FLOW_SDC=$(LAYOUT_SDC) FLOW_THREADS=$(ROUTE_THREADS)
 
 .PHONY: cts route finish gds views
 

@@ -75,6 +75,25 @@ proc clock_figures {clock scene} {
     return [list $spread $nominal "$latency\n$skew"]
 }
 
+# Pins of the scan enable tree, from the port through buffers and inverters
+proc scan_enable_pins {} {
+    set pins {}
+    set pending [get_nets -of_objects [get_ports scan_en]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin [get_pins -of_objects $net] {
+            lappend pins $pin
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_property $pin instance]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $pins
+}
+
 proc report_back_end {folder} {
     file mkdir $folder
     set summary [open $folder/summary.txt w]
@@ -94,15 +113,29 @@ proc report_back_end {folder} {
     puts $summary [format "%-26s %.1f" setup_wns_fast [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $summary [format "%-26s %.1f" hold_wns_all   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-    # Slew and load limits
+    # Slew and load limits, and those of the scan enable tree alone
+    set enable_pins [scan_enable_pins]
+    set enable_names {}
+    set enable_slew 0.0
+    foreach pin $enable_pins {
+        dict set enable_names [get_full_name $pin] 1
+        set enable_slew [expr {max($enable_slew, [get_property $pin slew_max])}]
+    }
     foreach scene {slow fast} {
         sta::with_output_to_variable text {
             report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene
         }
+        set enable_over 0
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin] && [dict exists $enable_names $pin]} { incr enable_over }
+        }
         puts $summary [format "%-26s %d" limit_violations_$scene [regexp -all {VIOLATED} $text]]
+        puts $summary [format "%-26s %d" scan_enable_over_$scene $enable_over]
         puts $paths "=== limits $scene"
         puts $paths $text
     }
+    puts $summary [format "%-26s %.1f" scan_enable_slew_max $enable_slew]
+    puts $summary [format "%-26s %d" scan_enable_pins [llength $enable_pins]]
 
     # Clock spread and skew
     foreach clock {core_clk pcie_clk} {

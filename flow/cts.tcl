@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/back_end.tcl
 
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -keep_sizing_vt 1
 
@@ -17,28 +16,6 @@ set_opt_config -keep_sizing_vt 1
 # root buffers from the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
-
-# =============================================================================
-# Scan enable tree
-# =============================================================================
-
-# The scan enable is constant in both modes, so the repairs see no slew on
-# its tree and would size its cells down. The tree stays as placed.
-set pending [list [[$block findBTerm scan_en] getNet]]
-set enable_count 0
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [$inst isDoNotTouch]} continue
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-        $inst setDoNotTouch 1
-        incr enable_count
-        lappend pending [[$inst findITerm Y] getNet]
-    }
-}
-puts "cts: $enable_count scan enable buffers kept as placed"
 
 # =============================================================================
 # Clock trees

@@ -4,7 +4,7 @@
 
 ECO_BUILD       := build/eco
 ECO_THREADS     := 4
-ECO_SDC         := constraints/func.sdc
+ECO_SDC         := $(LAYOUT_SDC)
 ECO_PARASITICS  := build/signoff/$(DESIGN)/parasitics
 
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SDC) FLOW_THREADS=$(ECO_THREADS) \

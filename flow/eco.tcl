@@ -26,17 +26,12 @@ foreach inst [$block getInsts] {
 # Limit checks
 # =============================================================================
 
-# The sign-off timer gives slew to nets that the modes hold constant, while
-# this timer gives them none. The scan enable tree is such a net, so the
-# case analysis is lifted while limits are checked.
-set constant_ports [get_ports scan_en]
-
+# The layout constraints leave scan_en free, so the limits of its tree are
+# checked here as the sign-off timer checks them.
 proc limit_violators {scene} {
-    unset_case_analysis $::constant_ports
     sta::with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators -scenes $scene
     }
-    set_case_analysis 0 $::constant_ports
     set found {}
     foreach line [split $text \n] {
         if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit value]} {
@@ -109,7 +104,6 @@ foreach scene {slow fast} {
     }
 }
 
-unset_case_analysis $constant_ports
 dict for {name limit} $targets {
     set inst [$block findInst $name]
     set step 0
@@ -125,7 +119,6 @@ dict for {name limit} $targets {
         incr step
     }
 }
-set_case_analysis 0 $constant_ports
 
 # =============================================================================
 # Hold
@@ -218,5 +211,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_back_end $build_dir/reports/eco/after
 foreach scene {slow fast} {
     set count [expr {[llength [limit_violators $scene]] / 3}]
-    puts "eco: $count pins over a slew or load limit at $scene, constants lifted"
+    puts "eco: $count pins over a slew or load limit at $scene"
 }

@@ -11,7 +11,7 @@ proc to_um {value} { expr {double($value) / $::dbu} }
 proc snap {value grid} { expr {round(ceil($value / $grid - 1e-9)) * $grid} }
 
 # =============================================================================
-# Outline from the netlist
+# Outline
 # =============================================================================
 
 set cell_area  0.0
@@ -25,17 +25,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
 
-# The height is a whole number of 2.16 um, which holds rows (0.27 um) and the
-# macro pins' M4 tracks (0.048 um) alike, so north-flush macros stay on track.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area * $core_aspect)}] 2.16]
-set core_width  [snap [expr {$core_area / $core_height}] 0.432]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
-          $cell_area $macro_area $core_width $core_height \
-          [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+    error "floorplan: die $die_width x $die_height um is not the core with a $core_margin um margin"
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -32,10 +32,8 @@ if {$::env(FLOW_SCAN) eq "1"} {
 # Repair and legalisation
 # =============================================================================
 
-# The scan enable is constant in both modes, and its nets are repaired only
-# when asked for.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement
@@ -45,6 +43,32 @@ check_placement -verbose
 estimate_parasitics -placement
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -skip_pin_swap
+
+# Buffers without loads
+# Setup repair can leave a buffer or inverter whose loads have all moved to
+# another driver. They are taken out with their nets, over again, since the
+# buffer that drove one may then have no load either.
+set block [ord::get_db_block]
+set removed 0
+while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend unloaded [list $inst $net]
+        }
+    }
+    if {![llength $unloaded]} break
+    foreach pair $unloaded {
+        lassign $pair inst net
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "place: $removed buffers without loads removed"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,11 +39,16 @@ set tap_cell    TAPCELL_ASAP7_75t_L
 # Floorplan
 # =============================================================================
 
-# Cells and macros fill this share of the core at the floorplan, in a core
-# twice as wide as it is tall.
-set core_utilization 0.54
-set core_aspect      0.5
-set core_margin      2.16
+# Fixed outline, from the frozen netlist at 54% utilization and 2:1. A later
+# netlist moves the utilization, never the outline. The ceilings bound the
+# utilization at the floorplan and after placement.
+set core_width          292.896
+set core_height         146.880
+set core_margin           2.160
+set die_width           297.216
+set die_height          151.200
+set utilization_ceiling   0.56
+set placed_ceiling        0.64
 
 # Channels between macros. Pin channels carry the macro buses and the hold
 # buffers on the macro inputs. The FIFO channel also holds its read and

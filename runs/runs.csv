@@ -24,3 +24,9 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 26,signoff-route-qp48,signoff,63.6,0.0,7.1,0,0,12928,87858
 27,eco-slew,eco,60.1,0.0,7.2,n/a,0,12927.9,87858
 28,signoff-eco,signoff,63.6,0.0,7.1,0,0,12928,87858
+29,route-flow-sdc,finish,50.3,0.0,6.4,0,0,12938.3,88244
+30,route-fixed-outline,finish,49.2,0.0,7.7,0,0,12894.6,87519
+31,route-unloaded-buffers,finish,50.6,0.0,7.5,1,0,12888.8,87213
+32,signoff-subset-29,signoff,68.5,0.0,5.6,n/a,n/a,12938.3,88244
+33,signoff-subset-30,signoff,54.9,0.0,5.0,n/a,n/a,12894.6,87519
+34,signoff-subset-31,signoff,61.8,0.0,6.0,n/a,n/a,12888.8,87213

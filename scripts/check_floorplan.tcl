@@ -38,17 +38,27 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
-set aspect [expr {double([$core dy]) / [$core dx]}]
-puts [format "utilization %.3f, core %.2f x %.2f um" $utilization [um [$core dx]] [um [$core dy]]]
-if {$stage eq "floorplan" && abs($utilization - $core_utilization) > 0.01} {
-    fail [format "utilization %.3f is not within 0.01 of %.2f" $utilization $core_utilization]
+puts [format "utilization %.3f, core %.3f x %.3f um, die %.3f x %.3f um" $utilization \
+          [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
+if {$stage eq "floorplan" && $utilization > $utilization_ceiling} {
+    fail [format "utilization %.3f is above the ceiling of %.2f" $utilization $utilization_ceiling]
 }
-if {$stage eq "place" && ($utilization < $core_utilization || $utilization > $core_utilization + 0.10)} {
-    fail [format "placed utilization %.3f is outside %.2f to %.2f" $utilization \
-              $core_utilization [expr {$core_utilization + 0.10}]]
+if {$stage eq "place" && $utilization > $placed_ceiling} {
+    fail [format "placed utilization %.3f is above the ceiling of %.2f" $utilization $placed_ceiling]
 }
-if {abs($aspect - $core_aspect) > 0.02} {
-    fail [format "core height to width %.3f, not %.2f" $aspect $core_aspect]
+
+# Fixed outline, to the database unit
+set outline [list \
+    die_width   [$die dx]  $die_width \
+    die_height  [$die dy]  $die_height \
+    core_width  [$core dx] $core_width \
+    core_height [$core dy] $core_height \
+    core_west   [expr {[$core xMin] - [$die xMin]}] $core_margin \
+    core_south  [expr {[$core yMin] - [$die yMin]}] $core_margin]
+foreach {name value figure} $outline {
+    if {$value != round($figure * $dbu)} {
+        fail [format "%s %.3f um, not the fixed %.3f um" $name [um $value] $figure]
+    }
 }
 
 # =============================================================================

@@ -16,9 +16,10 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 DESIGN_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
-.PHONY: checks check-xprop check-slvt check-gating-power check-scan-shift
+.PHONY: checks check-xprop check-slvt check-gating-power check-scan-shift check-skew check-skew-bad-case \
+        check-floorplan-bad-case path-classes cell-classes routed-report
 
-checks: check-xprop check-slvt check-gating-power check-scan-shift
+checks: check-xprop check-slvt check-gating-power check-scan-shift check-skew
 
 # =============================================================================
 # Four-state reset check
@@ -92,5 +93,103 @@ check-scan-shift:
 # Bad case: a copy of the netlist with one scan input of chain 3 rewired
 check-scan-shift-bad-case:
 	@$(MAKE) -s -f scripts/checks.mk check-scan-shift SCAN_OPTIONS='--break-chain 3' SCAN_BUILD=$(CHECKS)/scan_bad_case
+
+# =============================================================================
+# Clock skew
+# =============================================================================
+
+# The routed block with the parasitics that the sign-off command extracted
+# from it, one corner a session.
+SKEW_DEF         ?= build/route/6_final.def
+SKEW_PARASITICS  ?= build/signoff/rance_rwe/parasitics
+SKEW_SDC         ?= constraints/func.sdc
+SKEW_LIMIT_PS    ?= 80
+SKEW_BUILD       ?= $(CHECKS)/skew
+
+check-skew:
+	@rm -rf $(SKEW_BUILD) && mkdir -p $(SKEW_BUILD)
+	@status=0; \
+	for corner in slow fast; do \
+	    spef=$(SKEW_PARASITICS)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    SKEW_CORNER=$$corner SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$$spef SKEW_SDC=$(SKEW_SDC) \
+	        SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_RESULT=$(SKEW_BUILD)/$$corner.txt FLOW_BUILD=$(SKEW_BUILD) \
+	        openroad -no_splash -threads 4 -exit scripts/clock_skew.tcl > $(SKEW_BUILD)/$$corner.log 2>&1 || status=1; \
+	    grep -h '^clock_skew' $(SKEW_BUILD)/$$corner.log || { echo "clock_skew: $$corner printed no result"; status=1; }; \
+	    [ -s $(SKEW_BUILD)/$$corner.txt ] || status=1; \
+	done; \
+	figures=$$(cat $(SKEW_BUILD)/slow.txt $(SKEW_BUILD)/fast.txt 2>/dev/null | \
+	    awk '{ printf "%s%s %s ps (%s ps with derates)", (NR > 1 ? ", " : ""), $$1, $$3, $$4 }'); \
+	if [ $$status -eq 0 ]; then \
+	    echo "CHECK clock_skew: PASS, core_clk spread $$figures against $(SKEW_LIMIT_PS) ps, $(SKEW_DEF)"; \
+	else \
+	    echo "CHECK clock_skew: FAIL, core_clk spread $${figures:-not measured} against $(SKEW_LIMIT_PS) ps, $(SKEW_DEF)"; \
+	    exit 1; \
+	fi
+
+# Bad case: the leaf cell of one register 200 ps slow
+check-skew-bad-case:
+	@if $(MAKE) -s -f scripts/checks.mk check-skew SKEW_SDC=tests/cases/clock_skew_bad.sdc \
+	        SKEW_BUILD=$(CHECKS)/skew_bad_case; then \
+	    echo "check-skew-bad-case: FAIL, the check passed a clock leaf 200 ps slow"; exit 1; \
+	fi
+	@grep -q ' fail, spread' $(CHECKS)/skew_bad_case/slow.log
+	@echo "check-skew-bad-case: pass, the check failed as expected"
+
+# =============================================================================
+# Worst path of each class
+# =============================================================================
+
+PATHS_DEF  ?= build/route/6_final.def
+PATHS_SPEF ?= build/signoff/rance_rwe/parasitics/SS.spef
+PATHS_OUT  ?= $(CHECKS)/path_classes
+
+path-classes:
+	@mkdir -p $(PATHS_OUT)
+	@PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC=constraints/func.sdc PATHS_OUT=$(PATHS_OUT) \
+	    FLOW_BUILD=$(PATHS_OUT) openroad -no_splash -threads 4 -exit scripts/path_classes.tcl > $(PATHS_OUT)/run.log 2>&1 || \
+	    { tail -5 $(PATHS_OUT)/run.log; exit 1; }
+	@cat $(PATHS_OUT)/summary.txt
+
+# =============================================================================
+# Stage figures on the sign-off parasitics
+# =============================================================================
+
+# The flow SDC, so that the scan enable tree is judged as the sign-off timer
+# judges it.
+REPORT_DB         ?= build/route/6_final.odb
+REPORT_PARASITICS ?= build/signoff/rance_rwe/parasitics
+REPORT_BUILD      ?= $(CHECKS)/routed_report
+
+routed-report: THREADS := 4
+routed-report:
+	@mkdir -p $(REPORT_BUILD)
+	@FLOW_BUILD=$(REPORT_BUILD) FLOW_INPUT_DB=$(REPORT_DB) FLOW_SDC=constraints/flow.sdc FLOW_THREADS=4 \
+	    FLOW_SPEF_SLOW=$(REPORT_PARASITICS)/SS.spef FLOW_SPEF_FAST=$(REPORT_PARASITICS)/FF.spef \
+	    $(call layout,scripts/routed_report.tcl,$(REPORT_BUILD)/run.log)
+	@cat $(REPORT_BUILD)/summary/summary.txt
+
+# =============================================================================
+# Placed cells by class
+# =============================================================================
+
+CLASSES_DEF ?= build/route/6_final.def
+
+cell-classes:
+	@$(PYTHON) scripts/cell_classes.py --def $(CLASSES_DEF) --netlist build/flow/synth/rance_rwe.v
+
+# =============================================================================
+# Floorplan rules
+# =============================================================================
+
+# Bad case: an outline derived from an earlier netlist, off the fixed figures
+check-floorplan-bad-case:
+	@mkdir -p $(CHECKS)/floorplan_bad_case
+	@if CHECK_DEF=tests/cases/floorplan_off_outline.def CHECK_STAGE=floorplan FLOW_BUILD=$(CHECKS)/floorplan_bad_case \
+	        openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_bad_case/check.log 2>&1; then \
+	    echo "check-floorplan-bad-case: FAIL, the check passed an outline off the fixed figures"; exit 1; \
+	fi
+	@grep -E '^FAIL (die|core)_' $(CHECKS)/floorplan_bad_case/check.log
+	@grep -q '^FAIL die_width' $(CHECKS)/floorplan_bad_case/check.log
+	@echo "check-floorplan-bad-case: pass, the check failed on the outline as expected"
 
 .DEFAULT_GOAL := $(check_default_goal)
