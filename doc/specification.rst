@@ -1476,7 +1476,7 @@ stage copied in, and keeps ports, pins, pin order, outline and the clock tree. L
 netlist, placement and base layers are not kept, because rebuilt cells have
 other gates and the wider cells move. The banned count and the 5% limit are
 not sign-off figures, so they stay own checks. The trial of the stage on the
-signed-off block of run 28 is run 29, whose record gives its figures.
+signed-off block of run 28 is run 35, whose record gives its figures.
 
 13 Protocol models
 ==================

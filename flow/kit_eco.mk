@@ -6,7 +6,7 @@ KIT_UPDATE      := build/kit_update
 KIT_PLATFORM    := $(KIT_UPDATE)/platforms/asap7
 KIT_ECO_BUILD   := build/kit_eco
 KIT_ECO_THREADS := 4
-KIT_ECO_SDC     := constraints/func.sdc
+KIT_ECO_SDC     := $(LAYOUT_SDC)
 
 # Routed base: build/route, or the block after its electrical ECO (build/eco)
 KIT_ECO_BASE    ?= build/route

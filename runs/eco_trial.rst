@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================
-Run 29: kit-update ECO on the routed block
+Run 35: kit-update ECO on the routed block
 ==========================================
 
 1 Base and kit copy
@@ -193,7 +193,7 @@ of the 256-bit buses, kept 141 ps of setup slack in the layout tool.
 .. table:: Sign-off slack
 
    ======================= ========= ==========
-   Figure                  Run 28    Run 29
+   Figure                  Run 28    Run 35
    ======================= ========= ==========
    setup slack             0.0636    0.0336
    hold slack              0.0071    0.0076

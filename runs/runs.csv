@@ -30,3 +30,4 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 32,signoff-subset-29,signoff,68.5,0.0,5.6,n/a,n/a,12938.3,88244
 33,signoff-subset-30,signoff,54.9,0.0,5.0,n/a,n/a,12894.6,87519
 34,signoff-subset-31,signoff,61.8,0.0,6.0,n/a,n/a,12888.8,87213
+35,kit-eco-trial,eco,17.8,0.0,7.8,n/a,0,13494.7,91552

@@ -5,10 +5,10 @@
 include = "signoff/rance_rwe.limits.toml"
 design  = "design.json"
 
-# The routed block after its electrical ECO; stage = "route" judges the
-# block before it, whose parasitics the ECO reads.
+# The routed block. The optional electrical ECO writes build/eco, judged
+# with stage = "eco".
 [vars]
-stage = "eco"
+stage = "route"
 
 [files]
 synth = "build/flow/synth/rance_rwe.v"
