@@ -40,16 +40,16 @@
     "plusargs": [
       "+test=workload",
       "+test=egress_rate",
-      "+test=release_rate",
-      "+test=retire_rate",
+      "+test=release_rate,retire_rate",
       "+test=latency",
       "+test=ordering",
       "+test=faults",
-      "+test=pcie_reset",
-      "+test=core_reset",
+      "+test=pcie_reset,core_reset",
       "+test=pool",
       "+test=long_store_reads",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=idle_close,config_bit32,random_macros +macro_seed=11",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/specification.rst",

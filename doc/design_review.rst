@@ -244,8 +244,11 @@ passes is recorded with the runs, not here.
        holds a hit until its close can load. An idle close is then queued
        within NUM_QP + 2 cycles of its time-out when nothing competes
        (section 3.4).
-     - ``test=workload`` (ingress rate with the fix). A directed run of an
-       idle close under back-to-back one-beat stores does not exist yet.
+     - ``test=workload`` (ingress rate with the fix) and ``test=idle_close``:
+       one QP's write goes idle under back-to-back one-beat stores of other
+       QPs with a read every fourth or eighth cycle, at idle_timeout 16, 64
+       and 200, and must reach egress within the bound of the Rance-RWE
+       interface, section 4.1.
    * - 20
      - Shortage closes are documented as one per cycle, but the close slot
        reloads only in the cycle after a close is taken.
@@ -279,4 +282,7 @@ passes is recorded with the runs, not here.
        beat, and bit 32 is part of the contiguity check, so such a beat
        faults the store with code 6 and makes no table access (interface,
        section 4.3).
-     - A directed run of the four bit-32 cases does not exist yet.
+     - ``test=config_bit32``: a data store with bit 32 set, and a
+       configuration store with it clear, on a middle and on the last beat,
+       each beat shaped as a table write. Every store faults with code 6, and
+       the entries read back and used afterwards are unchanged.

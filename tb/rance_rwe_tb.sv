@@ -101,6 +101,7 @@ module rance_rwe_tb;
   bench_random  pacing;
   bench_random  transport;
   bench_random  transport_timing;
+  bench_random  header_noise;
 
   logic [127:0] regions [256];
   int           cursor  [NUM_QP];
@@ -126,12 +127,28 @@ module rance_rwe_tb;
   bit           latency_armed = 0;
   longint       latency_cycles = 0;
 
+  // The PCIe controller knows a write's length at its first beat, so every
+  // store carries its beat count unless a test sets another. Bits that the
+  // block ignores get random values.
+  function automatic void stamp_header(store_item s);
+    int count;
+    count = (s.beat_count < 0) ? s.beats.size() : s.beat_count;
+    if (count > 255)
+      count = 255;
+    foreach (s.beats[k]) begin
+      s.beats[k].hdr[63:41] = 23'(header_noise.next());
+      s.beats[k].hdr[40:33] = (k == 0) ? 8'(count) : 8'(header_noise.next());
+    end
+  endfunction
+
   always @(posedge pcie_clk) begin : ingress_driver
     bit offer;
     pcie_cycle++;
 
-    if (ingress_busy && ingress_valid === 1'b1 && ingress_ready === 1'b1 &&
-        pcie_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+    // A transfer counts while pcie_rst_n is low, because the block delivers
+    // every beat taken before its port closes. Beats taken while core_rst_n
+    // is low are discarded.
+    if (ingress_busy && ingress_valid === 1'b1 && ingress_ready === 1'b1 && core_rst_n === 1'b1) begin
       ingress_accepted++;
       ingress_last_cycle = pcie_cycle;
       if (ingress_index == 0)
@@ -162,6 +179,7 @@ module rance_rwe_tb;
       ingress_index = 0;
     end else if (!ingress_busy && ingress_queue.size() > 0 && ingress_enable) begin
       ingress_current = ingress_queue.pop_front();
+      stamp_header(ingress_current);
       ingress_busy    = 1'b1;
       ingress_index   = 0;
     end
@@ -309,26 +327,36 @@ module rance_rwe_tb;
                            when, read_desc_ready, ack_ready, egress_valid, completion_valid));
   endfunction
 
+  // ingress_ready is sampled at each pcie_clk edge, so its level there is the
+  // one set at the edge before. It closes by edge 4 after pcie_rst_n falls
+  // and by edge 5 after core_rst_n falls, and stays closed after edges 1 and
+  // 2 once pcie_rst_n rises.
+  int           core_low_edges = 0;
+
   always @(posedge pcie_clk) begin : pcie_reset_monitor
     if (pcie_rst_n !== 1'b1) begin
       pcie_reset_edges++;
       pcie_release_edges = 0;
-      if (pcie_reset_edges >= 2)
+      if (pcie_reset_edges >= 5)
         pcie_reset_acted = 1'b1;
     end else begin
       pcie_reset_edges = 0;
       if (pcie_release_edges < 1000)
         pcie_release_edges++;
     end
+    if (core_rst_n !== 1'b1)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
 
     if (pcie_reset_acted) begin
       if ($isunknown(ingress_ready))
         model.fail("ingress_ready is unknown after reset");
-      else if (pcie_rst_n !== 1'b1 && ingress_ready !== 1'b0)
-        model.fail("ingress_ready high while pcie_rst_n is low");
-      else if (core_rst_n !== 1'b1 && core_reset_acted && ingress_ready !== 1'b0)
-        model.fail("ingress_ready high while core_rst_n is low");
-      else if (pcie_rst_n === 1'b1 && pcie_release_edges <= 3 && ingress_ready !== 1'b0)
+      else if (pcie_reset_edges > 4 && ingress_ready !== 1'b0)
+        model.fail($sformatf("ingress_ready high at pcie_clk edge %0d after pcie_rst_n fell", pcie_reset_edges));
+      else if (core_low_edges > 5 && ingress_ready !== 1'b0)
+        model.fail($sformatf("ingress_ready high at pcie_clk edge %0d after core_rst_n fell", core_low_edges));
+      else if (pcie_rst_n === 1'b1 && pcie_release_edges >= 2 && pcie_release_edges <= 3 && ingress_ready !== 1'b0)
         model.fail($sformatf("ingress_ready high in cycle %0d after pcie_rst_n rose", pcie_release_edges));
     end
   end
@@ -1477,7 +1505,65 @@ module rance_rwe_tb;
     read_register(REG_NUM_QP, 1'b1);
     read_register(9, 1'b1);
     read_register(255, 1'b1);
+
+    check_beat_counts();
     check_quiet_registers("faults");
+  endtask
+
+  // Beat counts in the first beat's header: short counts fault with code 7
+  // at the first beat beyond the count, and 0 or a long count accepts.
+  function automatic store_item counted_store(int page, int offset, int beats, int count, bit close);
+    store_item s;
+    s = full_store(page, offset, beats, 1'b0, close);
+    s.beat_count = count;
+    return s;
+  endfunction
+
+  task automatic check_beat_counts();
+    store_item a;
+    store_item f;
+
+    // Short count inside an open write, which is trimmed and takes the next store
+    a = full_store(26, 100, 2, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST_NOT;
+    send(a);
+    send(counted_store(26, 102, 6, 4, 1'b0));
+    send(full_store(26, 102, 1, 1'b0, 1'b1));
+    wait_drained("short beat count in an open write");
+
+    // Short counts against other failing beats
+    send(counted_store(27, 10, 2, 1, 1'b1));
+    f = counted_store(27, 20, 5, 3, 1'b1);
+    f.beats[3].hdr[23:5] = f.beats[3].hdr[23:5] + 19'd1;
+    send(f);
+    f = counted_store(27, 30, 6, 2, 1'b1);
+    f.beats[4].be = 32'h0;
+    send(f);
+    f = counted_store(27, 40, 6, 4, 1'b1);
+    f.beats[1].hdr[23:5] = 19'd3;
+    send(f);
+    send(counted_store(27, 50, 3, 2, 1'b0));
+    send(full_store(27, 60, 1, 1'b0, 1'b1));
+    wait_drained("short beat counts");
+
+    // Short count across the 128-beat close of the open write
+    a = full_store(28, 5000, 120, 1'b0, 1'b0);
+    a.after = BOUNDARY_MUST;
+    send(a);
+    send(counted_store(28, 5120, 20, 15, 1'b0));
+    send(full_store(28, 5120, 1, 1'b0, 1'b1));
+    wait_drained("short beat count across 128 beats");
+
+    // No count, long counts and counts above 128
+    send(counted_store(29, 10, 5, 0, 1'b1));
+    send(counted_store(29, 20, MAX_BEATS + 1, 0, 1'b1));
+    send(counted_store(29, 200, 3, 7, 1'b1));
+    send(counted_store(29, 210, 1, MAX_BEATS, 1'b1));
+    send(counted_store(29, 220, 100, 200, 1'b1));
+    send(counted_store(29, 400, MAX_BEATS, 255, 1'b1));
+    send(counted_store(29, 600, MAX_BEATS + 1, 129, 1'b1));
+    send(counted_store(29, 800, MAX_BEATS + 2, 255, 1'b1));
+    wait_drained("beat counts of 0 and above the store");
   endtask
 
   task automatic run_pcie_reset();
@@ -1784,6 +1870,468 @@ module rance_rwe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Runs of the design review cases
+  // -------------------------------------------------------------------------
+
+  // An idle write under back-to-back one-beat stores and reads on other QPs.
+  // The bound counts from the store's last handshake: 11 cycles to M (the
+  // latency budget), the interface's timeout plus NUM_QP + 8 and one cycle a
+  // read, 3 for the output FIFO ahead of it and 9 from there to the port,
+  // and NUM_QP - 1 grants of other QPs ahead in the round-robin pick.
+  task automatic idle_close_under_load(int qp, int timeout, int read_gap);
+    store_item s;
+    longint    start;
+    longint    reads_before;
+    longint    stores_before;
+    int        reads;
+    int        bound;
+    int        other;
+    int        n;
+
+    watch_qp   = qp;
+    watch_seen = 1'b0;
+    s = full_store(qp, 900, 1, 1'b0, 1'b0);
+    s.after = BOUNDARY_MAY;
+    send(s);
+
+    start         = -1;
+    other         = qp;
+    reads_before  = reads_accepted;
+    stores_before = model.stores_accepted;
+    bound         = timeout + 2 * NUM_QP + 32;
+    n             = 0;
+    while (!watch_seen && n < bound + 400) begin
+      while (ingress_queue.size() < 4) begin
+        other = (other + 1) % NUM_QP;
+        if (other == qp)
+          other = (other + 1) % NUM_QP;
+        send(full_store(other, 4000 + n, 1, 1'b0, 1'b1));
+      end
+      if (n % read_gap == read_gap - 1)
+        send_read(make_read(other, 1'b0, 64));
+      wait_core(1);
+      n++;
+      if (start < 0 && s.last_time > 0.0)
+        start = core_cycle;
+    end
+    reads = int'(reads_accepted - reads_before) + 2;
+
+    if (!watch_seen) begin
+      model.fail($sformatf("idle write on QP %0d not released in %0d cycles of one-beat stores (idle_timeout %0d)",
+                           qp, n, timeout));
+    end else begin
+      if (watch_cycle - start < timeout)
+        model.fail($sformatf("idle write on QP %0d released %0d cycles after its store, before idle_timeout %0d",
+                             qp, watch_cycle - start, timeout));
+      else if (watch_cycle - start > bound + reads)
+        model.fail($sformatf("idle write on QP %0d released %0d cycles after its store, bound %0d (idle_timeout %0d, %0d reads)",
+                             qp, watch_cycle - start, bound + reads, timeout, reads - 2));
+      $display("idle_close: QP %0d released %0d cycles after its store, bound %0d, idle_timeout %0d, %0d stores and %0d reads taken meanwhile",
+               qp, watch_cycle - start, bound + reads, timeout, model.stores_accepted - stores_before, reads - 2);
+    end
+    watch_qp = -1;
+    wait_drained("idle close under load");
+  endtask
+
+  task automatic run_idle_close();
+    begin_run(1'b1, IDLE_TIMEOUT_RESET);
+    idle_close_under_load(5, IDLE_TIMEOUT_RESET, 8);
+    idle_close_under_load(NUM_QP - 1, IDLE_TIMEOUT_RESET, 4);
+    write_register(REG_IDLE_TIMEOUT, 64'd16);
+    wait_ingress_idle();
+    idle_close_under_load(0, 16, 8);
+    write_register(REG_IDLE_TIMEOUT, 64'd200);
+    wait_ingress_idle();
+    idle_close_under_load(23, 200, 8);
+    check_quiet_registers("idle_close");
+  endtask
+
+  // A later beat whose header bit 32 differs from the first beat's. Each
+  // such beat is shaped to decode as a table write if it were taken as a
+  // command, and the entries are read back and used afterwards.
+  function automatic store_item config_store(logic [63:0] headers[$], logic [255:0] data[$]);
+    store_item s;
+    s    = new();
+    s.id = next_store_id++;
+    foreach (headers[k]) begin
+      ingress_beat_t beat;
+      beat.data = data[k];
+      beat.be   = '1;
+      beat.hdr  = headers[k];
+      beat.last = (k == headers.size() - 1);
+      s.beats.push_back(beat);
+    end
+    return s;
+  endfunction
+
+  task automatic run_config_bit32();
+    store_item    s;
+    logic [127:0] decoy;
+    logic [63:0]  headers[$];
+    logic [255:0] data[$];
+
+    begin_run(1'b1, 16'hFFFF);
+    for (int round = 0; round < 4; round++) begin
+      decoy = random_region(24'hFF_FFFF, 40, 1'b1, 1'b1);
+
+      // Data store, middle beat with bit 32 set, decoding as a write of entry 31
+      s = full_store(20, 2048 * (round + 1) + 30, 3, 1'b0, 1'b0);
+      s.beats[1].hdr[32]     = 1'b1;
+      s.beats[1].data[127:0] = decoy;
+      send(s);
+      send(full_store(21, 100 + 4 * round, 1, 1'b0, 1'b1));
+
+      // Data store, last beat with bit 32 set, decoding as a write of entry 32
+      s = full_store(20, 2048 * (round + 1) + 30, 3, 1'b0, 1'b0);
+      s.beats[2].hdr[32]     = 1'b1;
+      s.beats[2].data[127:0] = decoy;
+      send(s);
+      send(full_store(21, 102 + 4 * round, 1, 1'b0, 1'b1));
+
+      // Configuration store, middle beat with bit 32 clear
+      regions[33] = random_region(24'hFF_FFFF, 33, 1'b1, 1'b1);
+      headers = '{config_header(FUNCTION_WRITE_ENTRY, 33),
+                  store_header(1'b0, 22, 34, 1'b0, 1'b0),
+                  config_header(FUNCTION_READ_ENTRY, 33)};
+      data    = '{{128'd0, regions[33]}, {128'd0, decoy}, 256'd0};
+      send(config_store(headers, data));
+      send(full_store(22, 200 + 4 * round, 1, 1'b0, 1'b1));
+
+      // Configuration store, last beat with bit 32 clear
+      regions[35] = random_region(24'hFF_FFFF, 35, 1'b1, 1'b1);
+      headers = '{config_header(FUNCTION_WRITE_ENTRY, 35),
+                  config_header(FUNCTION_READ_ENTRY, 35),
+                  store_header(1'b0, 22, 35, 1'b0, 1'b0)};
+      data    = '{{128'd0, regions[35]}, 256'd1, {128'd0, decoy}};
+      send(config_store(headers, data));
+      send(full_store(22, 202 + 4 * round, 1, 1'b0, 1'b1));
+      wait_drained("bit 32 cases");
+    end
+
+    // Entries behind the decoys are unchanged and still in use
+    for (int p = 31; p < 36; p++) begin
+      send(command(FUNCTION_READ_ENTRY, p, 256'd0));
+      send(command(FUNCTION_READ_ENTRY, p, 256'd1));
+      send(full_store(p, 300, 2, 1'b0, 1'b1));
+    end
+    wait_drained("entries after the bit 32 cases");
+    check_quiet_registers("config_bit32");
+  endtask
+
+  // Tables and contexts start from random macro contents (+macro_seed), at
+  // power-up and again after a core reset, which clears no macro.
+  task automatic run_random_macros();
+    store_item a;
+
+    power_on();
+    send(full_store(5, 10, 1, 1'b0, 1'b1));
+    send(full_store(200, 10, 2, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, 5, 256'd0));
+    send(command(FUNCTION_READ_ENTRY, 200, 256'd1));
+    wait_drained("unconfigured pages at power-up");
+
+    // First stores of each QP start new writes over random contexts
+    configure_regions();
+    for (int q = 0; q < NUM_QP; q++)
+      send(full_store(q, 10, 1 + q % 3, 1'b0, 1'b1));
+    wait_drained("first stores at power-up");
+
+    // Core reset in mid-traffic with an open write on QP 5
+    ack_delay_min = 5;
+    ack_delay_max = 40;
+    a = full_store(5, 500, 4, 1'b0, 1'b0);
+    a.after = BOUNDARY_MAY;
+    send(a);
+    for (int i = 0; i < 24; i++)
+      send(traffic_store());
+    wait_ingress_idle();
+    for (int i = 0; i < 6; i++)
+      send(traffic_store());
+    while (ingress_queue.size() > 3)
+      @(negedge pcie_clk);
+    core_reset(5);
+
+    // The table is empty again, although the macro still holds the old entries
+    send(full_store(5, 504, 1, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, 5, 256'd0));
+    wait_drained("unconfigured page after core reset");
+
+    // A store contiguous to the dead write starts a write of its own
+    send(command(FUNCTION_WRITE_ENTRY, 5, {128'd0, regions[5]}));
+    send(full_store(5, 504, 2, 1'b0, 1'b0));
+    send(full_store(5, 506, 1, 1'b0, 1'b1));
+    wait_drained("store after the dead write");
+
+    configure_regions();
+    for (int i = 0; i < 40; i++)
+      send(traffic_store());
+    wait_drained("traffic after core reset");
+    check_quiet_registers("random_macros");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reset phases
+  // -------------------------------------------------------------------------
+
+  // Port timing of the resets, in edges of the port's clock after the pin
+  // changes, as the source samples ready at each edge. ingress_ready still
+  // takes a beat at the edges up to *_OPEN and is low from *_SHUT on. After
+  // a core reset it is low up to CORE_RISE_SHUT and takes a waiting beat by
+  // CORE_RISE_TAKE from the rise, or after a reset shorter than 8 pcie_clk
+  // cycles up to CORE_RISE_SHUT and by CORE_SHORT_TAKE from the fall. A read
+  // waits one cycle more than its port for the clock wake-up.
+  localparam int PCIE_FALL_OPEN  = 3;
+  localparam int PCIE_FALL_SHUT  = 5;
+  localparam int PCIE_RISE_SHUT  = 3;
+  localparam int PCIE_RISE_TAKE  = 5;
+  localparam int CORE_FALL_OPEN  = 3;
+  localparam int CORE_FALL_SHUT  = 6;
+  localparam int CORE_RISE_SHUT  = 8;
+  localparam int CORE_RISE_TAKE  = 17;
+  localparam int CORE_SHORT_TAKE = 22;
+  localparam int READ_TAKE       = 6;
+
+  typedef enum int {
+    TRIAL_IDLE,
+    TRIAL_PCIE_FALL,
+    TRIAL_PCIE_RISE,
+    TRIAL_CORE_FALL,
+    TRIAL_CORE_RISE
+  } trial_step_t;
+
+  bit           phase_watch = 0;
+  trial_step_t  trial_step = TRIAL_IDLE;
+  bit           ready_at_fall;
+  bit           level_reported;
+  bit           short_reset;
+  int           change_edges = 0;
+  int           fall_edges = 0;
+  int           ingress_first_edge = -1;
+  int           ingress_first_fall_edge = -1;
+  int           core_change_edges = 0;
+  int           read_first_edge = -1;
+
+  // Samples just after each pcie_clk edge, in mid-cycle and just before the
+  // next edge, so that a change of ingress_ready between edges is seen.
+  always @(posedge pcie_clk) begin : ready_samples
+    logic after_edge;
+    logic mid_cycle;
+    logic before_edge;
+    if (phase_watch) begin
+      #(0.02);
+      after_edge = ingress_ready;
+      #(pcie_period_ns / 2.0 - 0.02);
+      mid_cycle = ingress_ready;
+      #(pcie_period_ns / 2.0 - 0.02);
+      before_edge = ingress_ready;
+      if (mid_cycle !== after_edge || before_edge !== after_edge)
+        model.fail($sformatf("ingress_ready changed between pcie_clk edges: %b after the edge, %b in mid-cycle, %b before the next edge (pcie_rst_n %b, core_rst_n %b)",
+                             after_edge, mid_cycle, before_edge, pcie_rst_n, core_rst_n));
+    end
+  end
+
+  // Any change at another time than a pcie_clk edge, however close to it
+  realtime      pcie_edge_time = 0.0;
+
+  always @(posedge pcie_clk)
+    pcie_edge_time = $realtime;
+
+  always @(ingress_ready)
+    if (phase_watch && $realtime != pcie_edge_time)
+      model.fail($sformatf("ingress_ready changed to %b %0.3f ns after a pcie_clk edge (pcie_rst_n %b, core_rst_n %b)",
+                           ingress_ready, $realtime - pcie_edge_time, pcie_rst_n, core_rst_n));
+
+  // Levels of ingress_ready at each pcie_clk edge, as sampled by the source.
+  // The first wrong level of each step is reported.
+  function automatic void level_fail(string text);
+    if (!level_reported)
+      model.fail(text);
+    level_reported = 1'b1;
+  endfunction
+
+  always @(posedge pcie_clk) begin : ingress_reset_timing
+    bit taken;
+    if (phase_watch && trial_step != TRIAL_IDLE) begin
+      change_edges++;
+      fall_edges++;
+      taken = ingress_valid === 1'b1 && ingress_ready === 1'b1;
+      case (trial_step)
+        TRIAL_PCIE_FALL: begin
+          if (change_edges <= PCIE_FALL_OPEN && ready_at_fall && ingress_ready !== 1'b1)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after pcie_rst_n fell, still high expected",
+                                 ingress_ready, change_edges));
+          if (change_edges >= PCIE_FALL_SHUT && ingress_ready !== 1'b0)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after pcie_rst_n fell, low expected",
+                                 ingress_ready, change_edges));
+        end
+        TRIAL_CORE_FALL: begin
+          if (change_edges <= CORE_FALL_OPEN && ready_at_fall && ingress_ready !== 1'b1)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after core_rst_n fell, still high expected",
+                                 ingress_ready, change_edges));
+          if (change_edges >= CORE_FALL_SHUT && ingress_ready !== 1'b0)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after core_rst_n fell, low expected",
+                                 ingress_ready, change_edges));
+        end
+        TRIAL_PCIE_RISE: begin
+          if (change_edges <= PCIE_RISE_SHUT && (change_edges >= 2 || fall_edges >= PCIE_FALL_SHUT) &&
+              ingress_ready !== 1'b0)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after pcie_rst_n rose, low expected",
+                                 ingress_ready, change_edges));
+          if (taken && ingress_first_edge < 0)
+            ingress_first_edge = change_edges;
+        end
+        TRIAL_CORE_RISE: begin
+          if (fall_edges >= CORE_FALL_SHUT && (short_reset ? fall_edges : change_edges) <= CORE_RISE_SHUT &&
+              ingress_ready !== 1'b0)
+            level_fail($sformatf("ingress_ready %b at pcie_clk edge %0d after core_rst_n rose (%0d after it fell), low expected",
+                                 ingress_ready, change_edges, fall_edges));
+          if (taken && ingress_first_edge < 0) begin
+            ingress_first_edge      = change_edges;
+            ingress_first_fall_edge = fall_edges;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Core ports are low from the first core_clk edge of a core reset
+  always @(posedge core_clk) begin : core_reset_timing
+    if (phase_watch) begin
+      core_change_edges++;
+      if (core_rst_n !== 1'b1) begin
+        if (read_desc_ready !== 1'b0 || ack_ready !== 1'b0 || egress_valid !== 1'b0 || completion_valid !== 1'b0)
+          model.fail($sformatf("core_clk edge %0d of a core reset: read_desc_ready %b ack_ready %b egress_valid %b completion_valid %b, all must be 0",
+                               core_change_edges, read_desc_ready, ack_ready, egress_valid, completion_valid));
+      end else if (trial_step == TRIAL_CORE_RISE) begin
+        if (read_first_edge < 0 && read_desc_valid === 1'b1 && read_desc_ready === 1'b1)
+          read_first_edge = core_change_edges;
+      end
+    end
+  end
+
+  // Waits for the next edge of one clock and then for a fraction of its period
+  task automatic at_phase(bit on_pcie, int phase);
+    if (on_pcie) begin
+      @(posedge pcie_clk);
+      #(pcie_period_ns * (2 * phase + 1) / 16.0);
+    end else begin
+      @(posedge core_clk);
+      #(core_period_ns * (2 * phase + 1) / 16.0);
+    end
+  endtask
+
+  function automatic void trial_change(trial_step_t step);
+    trial_step        = step;
+    level_reported    = 1'b0;
+    change_edges      = 0;
+    core_change_edges = 0;
+    if (step == TRIAL_PCIE_FALL || step == TRIAL_CORE_FALL) begin
+      ready_at_fall = ingress_ready === 1'b1;
+      fall_edges    = 0;
+    end
+  endfunction
+
+  // A reset of one domain at a phase of the other clock, with a store
+  // streaming in, and an access on each port in the first cycle after it.
+  // Even phases cut the store in its middle with a short reset. Odd core
+  // resets come near its last beat and last longer than 8 pcie_clk cycles,
+  // and odd ingress resets come just after its last beat, which must then be
+  // delivered, and last 9 cycles.
+  task automatic reset_phase_trial(bit core, int phase);
+    store_item a;
+    store_item b;
+    realtime   fall_time;
+    int        qp;
+
+    qp = (core ? 24 : 36) + phase;
+    a = full_store(qp, 100, 4, 1'b0, 1'b0);
+    a.after = core ? BOUNDARY_MAY : BOUNDARY_MUST_NOT;
+    send(a);
+    wait_ingress_idle();
+    wait_core(30);
+    b = full_store(qp, 104, 40, 1'b0, 1'b0);
+    send(b);
+    send(full_store(qp ^ 1, 100, 3, 1'b0, 1'b1));
+    if (phase % 2 == 0 || core)
+      while (!ingress_at(b, (phase % 2 == 0) ? 8 + phase : 38))
+        @(negedge pcie_clk);
+    else
+      while (b.last_time == 0.0)
+        @(negedge pcie_clk);
+    ingress_first_edge      = -1;
+    ingress_first_fall_edge = -1;
+    read_first_edge         = -1;
+
+    if (core) begin
+      at_phase(1'b1, phase);
+      trial_change(TRIAL_CORE_FALL);
+      core_rst_n = 1'b0;
+      fall_time  = $realtime;
+      model.reset_state();
+      ack_pending.delete();
+      forced_acks.delete();
+      read_queue.delete();
+      ingress_queue.delete();
+      forced_acks.push_back(ack_word(3, 0, '0));
+      send_read(make_read(qp, 1'b0, 64));
+      send(command(FUNCTION_WRITE_ENTRY, qp, {128'd0, regions[qp]}));
+      send(full_store(qp, 104, 2, 1'b0, 1'b1));
+      repeat ((phase % 2 == 0) ? 4 : 12) @(posedge core_clk);
+      at_phase(1'b1, 7 - phase);
+      short_reset = ($realtime - fall_time) < 8.0 * pcie_period_ns;
+      trial_change(TRIAL_CORE_RISE);
+      core_rst_n = 1'b1;
+    end else begin
+      at_phase(1'b0, phase);
+      trial_change(TRIAL_PCIE_FALL);
+      pcie_rst_n = 1'b0;
+      send(full_store(qp, 104, 2, 1'b0, 1'b1));
+      repeat ((phase % 2 == 0) ? 2 : 8) @(posedge pcie_clk);
+      at_phase(1'b0, 7 - phase);
+      trial_change(TRIAL_PCIE_RISE);
+      pcie_rst_n = 1'b1;
+    end
+
+    while (ingress_first_edge < 0 && change_edges < 60)
+      @(negedge pcie_clk);
+    if (!core && (ingress_first_edge < 1 || ingress_first_edge > PCIE_RISE_TAKE))
+      model.fail($sformatf("beat offered from the first cycle after a pcie reset taken at pcie_clk edge %0d, by edge %0d expected",
+                           ingress_first_edge, PCIE_RISE_TAKE));
+    if (core && !short_reset && (ingress_first_edge < 1 || ingress_first_edge > CORE_RISE_TAKE))
+      model.fail($sformatf("beat offered from the first cycle after a core reset taken at pcie_clk edge %0d, by edge %0d expected",
+                           ingress_first_edge, CORE_RISE_TAKE));
+    if (core && short_reset && (ingress_first_fall_edge < 1 || ingress_first_fall_edge > CORE_SHORT_TAKE))
+      model.fail($sformatf("beat offered from the first cycle after a short core reset taken at pcie_clk edge %0d from its fall, by edge %0d expected",
+                           ingress_first_fall_edge, CORE_SHORT_TAKE));
+    if (core && (read_first_edge < 1 || read_first_edge > READ_TAKE))
+      model.fail($sformatf("read descriptor offered from the first cycle after a core reset taken at core_clk edge %0d, by edge %0d expected",
+                           read_first_edge, READ_TAKE));
+    if (core)
+      $display("reset_phases: %s core reset at phase %0d/8 of pcie_clk, first beat at pcie_clk edge %0d after it (%0d after its fall), first read at core_clk edge %0d",
+               short_reset ? "short" : "long", phase, ingress_first_edge, ingress_first_fall_edge, read_first_edge);
+    else
+      $display("reset_phases: pcie reset at phase %0d/8 of core_clk, first beat at pcie_clk edge %0d after it", phase, ingress_first_edge);
+    trial_step = TRIAL_IDLE;
+    wait_drained(core ? "core reset at a pcie_clk phase" : "pcie reset at a core_clk phase");
+    if (core)
+      configure_regions();
+  endtask
+
+  task automatic run_reset_phases();
+    begin_run(1'b1, 16'hFFFF);
+    ack_delay_min = 5;
+    ack_delay_max = 30;
+    phase_watch   = 1'b1;
+    for (int phase = 0; phase < 8; phase++)
+      reset_phase_trial(1'b1, phase);
+    for (int phase = 0; phase < 8; phase++)
+      reset_phase_trial(1'b0, phase);
+    phase_watch = 1'b0;
+    check_quiet_registers("reset_phases");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Start and end
   // -------------------------------------------------------------------------
 
@@ -1804,34 +2352,43 @@ module rance_rwe_tb;
     end
   endfunction
 
-  initial begin : main
-    $timeformat(-9, 3, " ns", 12);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    model            = new();
-    model.trace      = $test$plusargs("trace");
-    traffic          = new(longint'(seed));
-    requests         = new(longint'(seed) + 4000);
-    pacing           = new(longint'(seed) + 1000);
-    transport        = new(longint'(seed) + 2000);
-    transport_timing = new(longint'(seed) + 3000);
-    watchdog_ns      = 150000.0;
-    if (test_name == "workload" || test_name == "random" || test_name == "pool")
-      watchdog_ns = 400000.0;
-
-    fork
-      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
-      forever #(pcie_period_ns / 2.0) pcie_clk = ~pcie_clk;
-      begin
-        #(watchdog_ns);
-        model.fail($sformatf("watchdog: run %s still going at %t", test_name, $realtime));
-        end_run();
+  // A run line may name several runs, separated by commas. Each starts
+  // from power-on with the bench settings and the model as at time 0.
+  function automatic void split_runs(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
       end
-    join_none
+  endfunction
 
-    $display("run %s, seed %0d, core_clk %0.6f ns, pcie_clk %0.6f ns", test_name, seed, core_period_ns, pcie_period_ns);
-    case (test_name)
+  function automatic void restore_settings();
+    ingress_enable           = 1'b1;
+    background               = 1'b0;
+    latency_store            = -1;
+    latency_armed            = 1'b0;
+    ack_hold                 = 1'b0;
+    ack_in_order             = 1'b0;
+    ack_delay_min            = 2;
+    ack_delay_max            = 20;
+    ack_error_percent        = 0;
+    ack_stale_percent        = 0;
+    ack_repeat_percent       = 0;
+    egress_hold              = 1'b0;
+    egress_ready_percent     = 100;
+    completion_hold          = 1'b0;
+    completion_ready_percent = 100;
+    watch_qp                 = -1;
+    phase_watch              = 1'b0;
+    model.strict             = 1'b0;
+    model.counters_exact     = 1'b0;
+    model.reset_state();
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":         run_workload();
       "egress_rate":      run_egress_rate();
       "release_rate":     run_release_rate();
@@ -1844,8 +2401,52 @@ module rance_rwe_tb;
       "pool":             run_pool();
       "long_store_reads": run_long_store_reads();
       "random":           run_random();
-      default:            model.fail($sformatf("unknown run %s", test_name));
+      "idle_close":       run_idle_close();
+      "config_bit32":     run_config_bit32();
+      "random_macros":    run_random_macros();
+      "reset_phases":     run_reset_phases();
+      default:            model.fail($sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  initial begin : main
+    string names[$];
+
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    model            = new();
+    model.trace      = $test$plusargs("trace");
+    traffic          = new(longint'(seed));
+    requests         = new(longint'(seed) + 4000);
+    pacing           = new(longint'(seed) + 1000);
+    transport        = new(longint'(seed) + 2000);
+    transport_timing = new(longint'(seed) + 3000);
+    header_noise     = new(longint'(seed) + 5000);
+    split_runs(test_name, names);
+    watchdog_ns = 0.0;
+    foreach (names[i])
+      watchdog_ns += (names[i] == "workload" || names[i] == "random" || names[i] == "pool") ? 400000.0 : 150000.0;
+
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(pcie_period_ns / 2.0) pcie_clk = ~pcie_clk;
+      begin
+        #(watchdog_ns);
+        model.fail($sformatf("watchdog: run %s still going at %t", test_name, $realtime));
+        end_run();
+      end
+    join_none
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        wait_core(20);
+        restore_settings();
+      end
+      $display("run %s, seed %0d, core_clk %0.6f ns, pcie_clk %0.6f ns", names[i], seed, core_period_ns, pcie_period_ns);
+      run_test(names[i]);
+    end
     wait_core(20);
     end_run();
   end

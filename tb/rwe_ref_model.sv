@@ -24,6 +24,7 @@ package rwe_ref_model;
     int            id;
     ingress_beat_t beats[$];
     int            pause_after = -1;
+    int            beat_count  = -1;
     realtime       first_time;
     realtime       last_time;
 
@@ -250,6 +251,10 @@ package rwe_ref_model;
       s.length      = 0;
       s.local_start = {s.beats[0].hdr[32:5], 5'b0};
       first_lane    = -1;
+      if (s.is_config) begin
+        s.length = 32 * s.beats.size();
+        return;
+      end
       foreach (s.beats[k]) begin
         s.length += count_lanes(s.beats[k].be);
         if (first_lane < 0 && s.beats[k].be != 0) begin
@@ -278,6 +283,14 @@ package rwe_ref_model;
         readback_item item;
         code  = int'(s.beats[k].hdr[15:13]);
         index = int'(s.beats[k].hdr[12:5]);
+
+        // A later beat with bit 32 clear is no command
+        if (!s.beats[k].hdr[32]) begin
+          if (s.fault == 0)
+            s.fault = FAULT_ADDRESS;
+          continue;
+        end
+
         case (code)
           FUNCTION_WRITE_ENTRY:
             table_entry[index] = s.beats[k].data[127:0];
@@ -313,6 +326,7 @@ package rwe_ref_model;
       int           region_length;
       int           region_qp;
       int           n;
+      int           limit;
 
       s.is_config = 0;
       s.page      = int'(s.beats[0].hdr[31:24]);
@@ -322,6 +336,7 @@ package rwe_ref_model;
       region_length = int'(entry[79:56]);
       region_qp     = int'(entry[119:112]);
       n             = s.beats.size();
+      limit         = beat_limit(s.beats[0].hdr);
 
       // First failing check, lowest code first within a beat
       s.fault = 0;
@@ -342,7 +357,7 @@ package rwe_ref_model;
           code = FAULT_ENABLES;
         else if (k > 0 && !address_follows(s, k))
           code = FAULT_ADDRESS;
-        else if (k >= MAX_BEATS)
+        else if (k >= limit)
           code = FAULT_TOO_LONG;
         s.fault = code;
       end
@@ -377,6 +392,15 @@ package rwe_ref_model;
         state = qps[s.qp];
         state.stores.push_back(s);
       end
+    endfunction
+
+    // Header bits 40:33 of the first beat give the beat count, 0 for none
+    static function int beat_limit(logic [63:0] hdr);
+      int count;
+      count = int'(hdr[40:33]);
+      if (count == 0 || count > MAX_BEATS)
+        return MAX_BEATS;
+      return count;
     endfunction
 
     static function bit beyond_region(ingress_beat_t beat, int region_length);
@@ -769,7 +793,8 @@ package rwe_ref_model;
         return;
       end
       s        = faults_expected.pop_front();
-      expected = completion_record(KIND_FAULT, s.qp, 0, s.fault, s.length, 64'(s.local_start));
+      expected = completion_record(KIND_FAULT, s.qp, 0, s.fault, (s.length > 8191) ? 8191 : s.length,
+                                   64'(s.local_start));
       if (record !== expected)
         fail($sformatf("fault record of store %0d: %s, expected %s", s.id, record_text(record), record_text(expected)));
     endfunction

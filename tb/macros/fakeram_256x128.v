@@ -13,6 +13,45 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+  // Random power-up contents with +macro_seed=N, so that a run can show that
+  // nothing read from the macro is used before it is written. Each instance
+  // draws its own words from the seed and its hierarchical name.
+  function [31:0] next_random(input [31:0] value);
+    reg [31:0] x;
+    begin
+      x           = value;
+      x           = x ^ (x << 13);
+      x           = x ^ (x >> 17);
+      x           = x ^ (x << 5);
+      next_random = x;
+    end
+  endfunction
+
+  initial begin : power_up
+    integer      seed;
+    integer      i;
+    integer      j;
+    reg [1023:0] path;
+    reg [31:0]   state;
+    reg [127:0]  word;
+    if ($value$plusargs("macro_seed=%d", seed)) begin
+      $sformat(path, "%m");
+      state = seed;
+      for (i = 0; i < 128; i = i + 1)
+        state = (state * 33) ^ path[8*i +: 8];
+      if (state == 0)
+        state = 1;
+      for (i = 0; i < 256; i = i + 1) begin
+        for (j = 0; j < 4; j = j + 1) begin
+          state            = next_random(state);
+          word[32*j +: 32] = state;
+        end
+        mem[i] = word;
+      end
+      rd_out = word;
+    end
+  end
+
   // Write replaces the word; a read registers the word at the clock edge.
   // Read data is unknown after a write or an idle cycle, as in the kit's
   // model, so that no design relies on the output being held.
