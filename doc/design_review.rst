@@ -163,9 +163,10 @@ passes is recorded with the runs, not here.
        west edge at NUM_QP 48. Egress sits above its east end, and the read
        bus is budgeted at 178 um (section 9.2).
      - ``make ci-flow``: floorplan rules (overlap, halos, channel blockages)
-       and placed timing of the paths from the macros. Routed timing of the
-       beat buffer read paths does not exist yet, because it needs a routed
-       run.
+       and placed timing of the paths from the macros. ``make
+       path-classes`` on the routed block: the worst macro-to-register path
+       has +131.9 ps of setup slack at the slow corner (run record "Worst
+       setup path of each class", run 31).
    * - 12
      - The register-to-register budget of 760 ps left out 80 ps of skew and
        the clock OCV, so a table read followed by an add and a bounds check
@@ -175,9 +176,11 @@ passes is recorded with the runs, not here.
      - Budgets restated as about 650 ps register to register, 505 ps after a
        macro read and 490 ps for a coarse enable, which is one register and a
        wire. The pick stays at 16 gate levels or fewer (section 7).
-     - Routed timing at the slow corner with OCV and uncertainty, with the
-       worst path of each class recorded with the runs. Not yet run, because
-       it needs a routed run.
+     - ``make path-classes``: routed timing at the slow corner with OCV and
+       uncertainty. Worst setup slack by class in run 31: register to
+       register +65.9 ps, macro to register +131.9 ps, coarse enable
+       +480.1 ps, release pick +231.4 ps (run record "Worst setup path of
+       each class").
    * - 13
      - The ingress carries at most 256 Gb/s at 1.0 GHz, 0.943 beats per
        core_clk cycle, so a write-only workload can never show 1.0 egress
@@ -255,8 +258,11 @@ passes is recorded with the runs, not here.
        holds a hit until its close can load. An idle close is then queued
        within NUM_QP + 2 cycles of its time-out when nothing competes
        (section 3.4).
-     - ``test=workload`` (ingress rate with the fix). A directed run of an
-       idle close under back-to-back one-beat stores does not exist yet.
+     - ``test=workload`` (ingress rate with the fix) and ``test=idle_close``:
+       one QP's write goes idle under back-to-back one-beat stores of other
+       QPs with a read every fourth or eighth cycle, at idle_timeout 16, 64
+       and 200, and must reach egress within the bound of the Rance-RWE
+       interface, section 4.1.
    * - 20
      - Shortage closes are documented as one per cycle, but the close slot
        reloads only in the cycle after a close is taken.
@@ -290,7 +296,10 @@ passes is recorded with the runs, not here.
        beat, and bit 32 is part of the contiguity check, so such a beat
        faults the store with code 6 and makes no table access (interface,
        section 4.3).
-     - A directed run of the four bit-32 cases does not exist yet.
+     - ``test=config_bit32``: a data store with bit 32 set, and a
+       configuration store with it clear, on a middle and on the last beat,
+       each beat shaped as a table write. Every store faults with code 6, and
+       the entries read back and used afterwards are unchanged.
    * - 24
      - The protection table and QP contexts power up with any content, and
        a core reset does not clear them. A store to a page never configured
