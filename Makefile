@@ -148,18 +148,27 @@ ci:
 # Sign-off
 # =============================================================================
 
-# Rebuilds the block to GDS and views, runs the sign-off command on the
-# routed block, then the project's own checks on it. Any miss stops with a
+# Rebuilds the base block to GDS, runs the sign-off command and the own
+# checks on it, then the kit-update ECO on the routed base, its sign-off and
+# the same checks, and last the hand-off views of both. Any miss stops with a
 # failing status. The electrical ECO is not part of it, since the layout
 # stages repair the scan enable tree themselves.
 signoff: place
-	$(MAKE) finish gds views
+	$(MAKE) finish gds
 	signoff run signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS)
 	$(MAKE) -s check-skew
 	$(MAKE) -s check-slvt SLVT_INPUT=build/route/6_final.def
 	$(MAKE) -s check-xprop
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
 	$(MAKE) -s check-gating-power POWER_NETLIST=build/route/6_final.v POWER_DESIGN=build/route/6_final.def
+	$(MAKE) kit-eco
+	signoff run signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -s check-skew SKEW_DEF=build/kit_eco/6_final.def SKEW_PARASITICS=build/signoff/rance_rwe_eco/parasitics \
+	    SKEW_BUILD=build/checks/skew_eco
+	$(MAKE) -s check-slvt SLVT_INPUT=build/kit_eco/6_final.def
+	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v
+	$(MAKE) -s check-gating-power POWER_NETLIST=build/kit_eco/6_final.v POWER_DESIGN=build/kit_eco/6_final.def
+	$(MAKE) views
 	@echo "signoff: pass"
 
 .PHONY: signoff
