@@ -99,3 +99,12 @@ $(ROUTE_BUILD)/6_final.gds: $(ROUTE_BUILD)/stamps/gds
 	    $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	    $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' --output $@
+
+# =============================================================================
+# README picture
+# =============================================================================
+
+# A smaller copy of the routed picture, committed with the README
+.PHONY: picture
+picture: $(ROUTE_BUILD)/route.png
+	convert $< -resize 1000x doc/layout.png

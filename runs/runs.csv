@@ -31,3 +31,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 33,signoff-subset-30,signoff,54.9,0.0,5.0,n/a,n/a,12894.6,87519
 34,signoff-subset-31,signoff,61.8,0.0,6.0,n/a,n/a,12888.8,87213
 35,kit-eco-trial,eco,17.8,0.0,7.8,n/a,0,13494.7,91552
+36,route-declared-size-resets,finish,57.7,0.0,8.1,1,0,12908.7,87369
+37,signoff-route,signoff,66.4,0.0,6.2,0,0,12909,87369
