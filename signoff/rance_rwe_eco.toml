@@ -5,8 +5,11 @@
 include = "signoff/rance_rwe.limits.toml"
 design  = "design.json"
 
+# The reference netlist is the unchanged RTL synthesized with the kit copy
+# (make kit-synth), since the base's own netlist holds banned cells that the
+# copy's Liberty no longer has.
 [files]
-synth = "build/flow/synth/rance_rwe.v"
+synth = "build/kit_eco/synth/rance_rwe.v"
 def   = "build/kit_eco/6_final.def"
 gds   = "build/kit_eco/6_final.gds"
 
