@@ -165,8 +165,8 @@ passes is recorded with the runs, not here.
      - ``make ci-flow``: floorplan rules (overlap, halos, channel blockages)
        and placed timing of the paths from the macros. ``make
        path-classes`` on the routed block: the worst macro-to-register path
-       has +131.9 ps of setup slack at the slow corner (run record "Worst
-       setup path of each class", run 31).
+       has +139.2 ps of setup slack at the slow corner in run 36 (run
+       record "Worst setup path of each class").
    * - 12
      - The register-to-register budget of 760 ps left out 80 ps of skew and
        the clock OCV, so a table read followed by an add and a bounds check
@@ -177,9 +177,9 @@ passes is recorded with the runs, not here.
        macro read and 490 ps for a coarse enable, which is one register and a
        wire. The pick stays at 16 gate levels or fewer (section 7).
      - ``make path-classes``: routed timing at the slow corner with OCV and
-       uncertainty. Worst setup slack by class in run 31: register to
-       register +65.9 ps, macro to register +131.9 ps, coarse enable
-       +480.1 ps, release pick +231.4 ps (run record "Worst setup path of
+       uncertainty. Worst setup slack by class in run 36: register to
+       register +66.4 ps, macro to register +139.2 ps, coarse enable
+       +389.6 ps, release pick +248.9 ps (run record "Worst setup path of
        each class").
    * - 13
      - The ingress carries at most 256 Gb/s at 1.0 GHz, 0.943 beats per

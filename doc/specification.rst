@@ -1295,13 +1295,10 @@ is already waiting. The workload run also gives the activity for power, over
 its loaded window for full load and a 3,000-cycle window after it drains for
 idle.
 
-The figures measured on the RTL testbench at NUM_QP 48 are given in the
-table below. They come from the bench check of the sign-off command (design
-and bench checks only) on the admission change (commit aef9f64), with the
-testbench that drives the beat count, before the reset change was merged.
-That run passed 15 of its 16 bench items. The miss was ``test=reset_phases``,
-whose checks of ``ingress_ready`` during a reset need the reset change. The
-merged RTL has not been run on the testbench yet.
+The figures measured at NUM_QP 48 are given in the table below. They come
+from the full sign-off run 37 on the routed block (RTL and testbench of
+commit e03601e), whose bench and goals checks ran the testbench in
+Verilator.
 
 .. table:: Figures measured on the RTL testbench
 
@@ -1312,12 +1309,12 @@ merged RTL has not been run on the testbench yet.
    egress_beats_per_cycle     >= 1.0 ``egress_rate``   1.0
    releases_per_cycle         >= 1.0 ``release_rate``  1.0
    retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
-   close_to_egress_cycles     <= 20  ``latency``       18
+   close_to_egress_cycles     <= 20  ``latency``       19
    ========================== ====== ================= =========
 
 The ingress figure reached its goal only with the admission change. In the
-full sign-off run on commit cee573a (RTL of commit edb5892) it was 0.959,
-with the other four figures as in the table. Its stalls were first traced to
+full sign-off run 28 (RTL of commit edb5892) it was 0.959, and the latency
+was 18 cycles, with the other three figures as in the table. Its stalls were first traced to
 stores waiting for 18 free chunks while open writes held them. Shortage
 closes from a watermark of 28 free chunks raised it from 0.899 to 0.926, and
 a pending close ahead of the next store's first beat, with a shortage close

@@ -86,3 +86,39 @@ Only setup at the slow corner in the functional mode is reported. Hold and
 the shift mode are in the sign-off slack check of run 34, which passed. The
 paths into or out of a macro rest on the macros' typical-only views with a
 10% derate, so those figures are estimates.
+
+4 Run 36, the signed-off base
+=============================
+
+The same script ran on the routed block of run 36 with the slow-corner SPEF
+of its sign-off, run 37. The worst path of the block, 66.4 ps, is the
+figure of run 37. The classes are given in the table below.
+
+.. table:: Worst setup slack by class, run 36, slow corner
+
+   ==================== ======== =========================================================
+   Class                Slack    Endpoint
+   ==================== ======== =========================================================
+   macro_to_register    139.2 ps u_egress.request_single, from a pending-queue macro
+   register_to_register 66.4 ps  u_beat_buffer.chunk_free_count[4]
+   register_to_macro    120.8 ps a context macro's address
+   coarse_gate_enable   389.6 ps u_clock_reset.g_gate[0].u_gate.u_icg/ENA
+   fine_gate_enable     104.0 ps u_pending_queue.g_link[10].u_gate.u_icg/ENA
+   release_pick         248.9 ps u_release_pick.grant[21]
+   ingress_in           254.3 ps u_ingress_fifo.u_port_gate.u_icg/ENA
+   ingress_out          364.1 ps ingress_ready, from u_ingress_fifo.ready_q
+   read_desc_in         108.6 ps u_converter.g_read_ahead[1].ahead[0]
+   read_desc_out        131.7 ps read_desc_ready, from the core reset synchroniser
+   egress_in            92.2 ps  u_release_pick.eligible[45]
+   egress_out           97.7 ps  egress_last
+   ack_in               195.6 ps u_clock_reset.clock_on[4]
+   ack_out              184.4 ps ack_ready
+   completion_in        127.6 ps u_completion_mux.u_skid_gate.u_icg/ENA
+   completion_out       160.2 ps completion_valid
+   scan_in              276.2 ps u_pending_queue.g_slot[6].own_desc[3] (SI)
+   scan_out             211.8 ps scan_out[13]
+   ==================== ======== =========================================================
+
+The worst path moved from the ``egress_ready`` input to the beat buffer's
+free count, which the admission by declared size now reads. ``ingress_ready``
+now leaves a pcie_clk flop of the FIFO, with 364.1 ps to spare.
