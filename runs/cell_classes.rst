@@ -95,3 +95,29 @@ hierarchy, so logic shared between units goes to whichever unit is reached
 first. A synthesis with the units kept as modules would give exact figures
 and was not run. The 3,561 cells that reach only output ports belong
 mostly to egress and completion_mux and are not split further.
+
+5 Run 36, the signed-off base
+=============================
+
+``make cell-classes`` on the routed block of run 36 gave the classes below,
+for 87,369 placed cells and 6,250 taps and end caps (93,619 in all).
+
+::
+
+   synthesized logic, unchanged                        26479   28.3%
+   synthesized flops swapped to scan flops             20602   22.0%
+   synthesized clock gates sized or set to LVT           367    0.4%
+   synthesized cells resized by repair                 14609   15.6%
+   scan enable tree                                      958    1.0%
+   taps and end caps                                    6250    6.7%
+   port buffers                                          963    1.0%
+   repair buffers                                       7211    7.7%
+   hold buffers                                        14265   15.2%
+   clock tree                                           1243    1.3%
+   tie cells added                                       672    0.7%
+
+Of the runs of hold buffers, 10,074 end on a scan input, 1,120 on a flop's
+data input and 1,077 on a macro input. The hold buffers on scan inputs are
+the largest class that serves no functional path, and stitching the chains
+with their flops' clock arrival in view would remove most of them. That was
+not done.
