@@ -19,7 +19,7 @@ KIT_ECO_ENV = FLOW_HOME=$(abspath $(KIT_UPDATE)) FLOW_BUILD=$(KIT_ECO_BUILD) FLO
 
 include tools/eco_tools.mk
 
-.PHONY: kit-update kit-eco kit-synth check-kit-banned check-kit-banned-bad-case check-kit-changes \
+.PHONY: kit-update kit-eco check-kit-banned check-kit-banned-bad-case check-kit-changes \
         check-kit-changes-bad-case kit-checks
 
 $(KIT_ECO_BUILD)/% kit-equiv kit-equiv-bad-case: THREADS := $(KIT_ECO_THREADS)
@@ -102,18 +102,7 @@ $(KIT_ECO_BUILD)/6_final.gds: $(KIT_ECO_BUILD)/stamps/gds
 	    $(foreach vt,L R SL,--gds $(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' --output $@
 
-# The reference netlist of the ECO's sign-off: the unchanged RTL synthesized
-# with the kit copy, whose Liberty lacks the banned cells that the base's
-# own netlist holds.
-kit-synth: $(KIT_ECO_BUILD)/synth/$(DESIGN).v
-
-$(KIT_ECO_BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth $(KIT_PLATFORM)/setRC.tcl
-	@mkdir -p $(@D)
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(@D)/sources.f
-	FLOW_HOME=$(abspath $(KIT_UPDATE)) \
-	    $(call synthesize,$(@D)/sources.f,constraints/func.sdc,$@,$(@D)/stages,$(@D)/reports,$(@D)/synth.log)
-
-kit-eco: $(KIT_ECO_BUILD)/6_final.gds $(KIT_ECO_BUILD)/synth/$(DESIGN).v
+kit-eco: $(KIT_ECO_BUILD)/6_final.gds
 	$(MAKE) -s kit-checks
 
 # =============================================================================

@@ -6,7 +6,9 @@
 
 Lays a copy of the platform folder DIR at OUT/platforms/asap7: the cell
 Liberty and LEF files without the banned cells, setRC.tcl and the extraction
-rules with the raised wire capacitance, and links to every other file.
+rules with the raised wire capacitance, and links to every other file. The
+banned cells alone go to OUT/reference, one Liberty file per original, for
+reading the base's synthesized netlist.
 Exits 1 when an input is missing or a rule changes nothing.
 """
 
@@ -53,15 +55,16 @@ def link(source, target):
 # Liberty
 # =============================================================================
 
-def strip_liberty(text):
-    """Drops each banned cell group; returns the text and the names dropped."""
+def strip_liberty(text, keep_banned=False):
+    """Drops each banned cell group, or each other one with keep_banned;
+    returns the text and the names dropped."""
     lines = text.splitlines(keepends=True)
     kept, dropped = [], []
     index = 0
     while index < len(lines):
         line = lines[index]
         match = re.match(r'\s*cell\s*\(\s*"?([^\s")]+)"?\s*\)', line)
-        if match and banned_reason(match.group(1)):
+        if match and bool(banned_reason(match.group(1))) != keep_banned:
             dropped.append(match.group(1))
             depth = 0
             started = False
@@ -77,15 +80,21 @@ def strip_liberty(text):
     return "".join(kept), dropped
 
 
-def copy_liberty(source, target):
+def copy_liberty(source, target, reference):
     opener = gzip.open if source.name.endswith(".gz") else open
     with opener(source, "rt") as handle:
-        text = handle.read()
-    text, dropped = strip_liberty(text)
+        original = handle.read()
+    text, dropped = strip_liberty(original)
     if text.count("{") != text.count("}"):
         fail(f"{target.name}: braces do not balance after the banned cells were dropped")
     with (gzip.open(target, "wt", compresslevel=5) if target.name.endswith(".gz") else open(target, "w")) as handle:
         handle.write(text)
+
+    # The banned cells alone, for reading the base's synthesized netlist
+    if dropped:
+        banned, _ = strip_liberty(original, keep_banned=True)
+        name = reference / target.name.replace(".lib.gz", ".lib").replace(".lib", "_banned.lib")
+        name.write_text(banned.replace("library (", "library (banned_", 1))
     return dropped
 
 
@@ -179,6 +188,10 @@ def main():
         shutil.rmtree(copy)
     (copy / "lef").mkdir(parents=True)
     (copy / "lib" / "NLDM").mkdir(parents=True)
+    reference = options.out.resolve() / "reference"
+    if reference.exists():
+        shutil.rmtree(reference)
+    reference.mkdir(parents=True)
 
     for entry in platform.iterdir():
         if entry.name not in ("lef", "lib", "setRC.tcl", "rcx_patterns.rules"):
@@ -200,7 +213,7 @@ def main():
             link(entry, copy / "lef" / entry.name)
     for entry in sorted((platform / "lib" / "NLDM").iterdir()):
         if CELL_LIBERTY.search(entry.name):
-            removed[entry.name] = copy_liberty(entry, copy / "lib" / "NLDM" / entry.name)
+            removed[entry.name] = copy_liberty(entry, copy / "lib" / "NLDM" / entry.name, reference)
         elif entry.name.startswith("asap7sc7p5t_"):
             left_out.append(entry.name)
         else:

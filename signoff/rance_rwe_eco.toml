@@ -5,11 +5,11 @@
 include = "signoff/rance_rwe.limits.toml"
 design  = "design.json"
 
-# The reference netlist is the unchanged RTL synthesized with the kit copy
-# (make kit-synth), since the base's own netlist holds banned cells that the
-# copy's Liberty no longer has.
+# The reference netlist is the base's own synthesized netlist, from which
+# the ECO netlist was made. Its banned cells are read from the kit's views of
+# those cells alone (extra_lib below), which nothing of the ECO instantiates.
 [files]
-synth = "build/kit_eco/synth/rance_rwe.v"
+synth = "build/flow/synth/rance_rwe.v"
 def   = "build/kit_eco/6_final.def"
 gds   = "build/kit_eco/6_final.gds"
 
@@ -18,7 +18,9 @@ gds   = "build/kit_eco/6_final.gds"
 # =============================================================================
 
 # The Liberty and extraction rules of the run-time copy of make kit-update.
-# Its Liberty lacks the banned cells, so timing cannot link one. [platform]
+# Its Liberty lacks the banned cells. The extra files hold those cells alone,
+# for the reference netlist, and make kit-checks shows that the ECO's own
+# netlist instantiates none of them. [platform]
 # is left at the kit's LEF, because the frozen start, the base DEF, names
 # banned cells and does not read with the LEF copies; every other cell of
 # the copies is the kit's own.
@@ -26,6 +28,7 @@ gds   = "build/kit_eco/6_final.gds"
 name = "SS"
 role = "slow"
 rcx  = "build/kit_update/platforms/asap7/rcx_patterns.rules"
+extra_lib = ["build/kit_update/reference/*_SS_*_banned.lib"]
 lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
@@ -46,6 +49,7 @@ lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_21
 name = "TT"
 role = "typical"
 rcx  = "build/kit_update/platforms/asap7/rcx_patterns.rules"
+extra_lib = ["build/kit_update/reference/*_TT_*_banned.lib"]
 lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
@@ -66,6 +70,7 @@ lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_21
 name = "FF"
 role = "fast"
 rcx  = "build/kit_update/platforms/asap7/rcx_patterns.rules"
+extra_lib = ["build/kit_update/reference/*_FF_*_banned.lib"]
 lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
@@ -183,18 +188,31 @@ reason = "ack bits 63:16 are ignored by the block; only the tag and status are d
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress_fifo.rd_gray", "u_ingress_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per step, through two-flop synchronisers"
+reason = "Gray-coded FIFO pointers, one bit changes per step, through two-flop synchronisers; a pointer is cleared only while the other side is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.flush_request", "u_clock_reset.u_write_reset_sync.stage2"]
+to     = ["u_clock_reset.u_request_sync.stage1", "u_clock_reset.u_read_reset_sync.stage1"]
+reason = "core reset request and read side reset state, taken into pcie_clk for the FIFO reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.write_reset"]
+to     = ["u_clock_reset.u_write_reset_sync.stage1"]
+reason = "write side reset state of the FIFO reset handshake, taken into core_clk as the read side reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["pcie_rst_n"]
-to     = ["u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+to     = ["u_clock_reset.u_pcie_rst_sync.stage1"]
 modes  = ["func"]
-reason = "asynchronous reset of the ingress domain, asserted at once and released through reset synchronisers in both domains"
+reason = "ingress reset pin, sampled on pcie_clk for both assertion and release so that ingress_ready changes only on pcie_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_clock_reset.u_core_rst.chain", "u_clock_reset.u_fifo_core_rst.chain", "u_clock_reset.u_pcie_rst.chain"]
+to     = ["u_clock_reset.u_core_rst.chain"]
 modes  = ["func"]
-reason = "asynchronous reset of the core domain, which also holds the ingress domain and both FIFO sides in reset"
+reason = "core reset pin, asserted at once into its own domain and released through a reset synchroniser; it reaches pcie_clk only through the FIFO reset handshake"
+
