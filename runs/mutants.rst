@@ -123,3 +123,56 @@ difference at once with no sequence at the ports. The checks ran on the RTL of c
 progress to the reset synchronisation, the ingress FIFO and the store
 admission were not included, and the mutants' line numbers will move with
 them. Only the ``design``, ``bench`` and ``mutants`` checks were run.
+
+5 Draw of the run with store admission by declared size
+========================================================
+
+The full sign-off run with store admission by declared size, close beside
+beats, and the new reset synchronisation and FIFO reset handshake passed its
+mutation check with 27 of 30 mutants caught over all modules and 17 of 20 in
+control logic. It left the six survivors in the table below.
+
+.. table:: Survivors of the draw
+
+   ====== ======= ===================================================================== ===========================
+   Number Draw    Mutant                                                                Answer
+   ====== ======= ===================================================================== ===========================
+   6      all     ``used_next[6]`` stuck at 0 in ``load_cut`` (ingress_fifo.sv:82)      ``check_full_fifo_cut``
+   8      all     ``flush_request`` not held (clock_reset.sv:64)                        none, still survives
+   10     all     ordering gate clock inverted at link entry 11 (clock_gate.sv:12)      reasoning, old survivor 9
+   95     control ``request_read`` stuck at 0 (egress.sv:244)                           reasoning, old survivor 95
+   100    control ``adm_qp`` loaded without the handshake (converter.sv:411)            reasoning, old survivor 102
+   105    control bit 2 of ``skid_older[3]`` stuck at 0 in ``oldest`` (beat_buffer.sv)  ``check_skid_order``
+   ====== ======= ===================================================================== ===========================
+
+Mutants 6, 8 and 105 were applied by hand to copies of the RTL outside the
+repository and run in the four-state simulator. Each bench run passed on
+mutants 6 and 8 with the old testbench. On mutant 6 the FIFO did hold 64
+words with a cut word owed (three times in the pcie_reset run), but the
+entry overwritten held a beat of the cut store itself, and a cut store is
+trimmed whole. ``check_full_fifo_cut`` fills the FIFO with complete stores
+ahead of the cut one, and on mutant 6 it fails with the lines below.
+
+::
+
+   ERROR write raddr 44f88dd0f68ee0, expected 44f88dd0f68e40 (store 1197 byte 0)
+   ERROR write closed inside store 1197 after 15 beats, not at 128 beats
+
+On mutant 105 the existing ``check_bank_collisions`` of the egress_rate run
+already fails in the four-state simulator (``write tag 61 QP 7 beat 5 lane
+0: data ef, expected b7``), so ``check_skid_order`` was not reached there.
+The mutant still survived the sign-off's Verilator run of the netlist, for a
+reason not found.
+
+``check_short_core_resets`` was written for mutant 8 and passes on it. Its
+first version failed on the RTL as well, because the bench source offered
+its next store in the cycle after a two-cycle reset, and the block discards
+beats taken before ``ingress_ready`` falls. The check now offers that store
+once the port has shut.
+
+The results of ``signoff run signoff/rance_rwe.toml --only design,bench
+--out build/signoff/mut2-bench -j 1`` and ``signoff run
+signoff/rance_rwe.toml --only mutants --out build/signoff/mut2-check -j 2``
+on the final testbench are given below. The two ran side by side, within
+three threads.
+

@@ -2075,6 +2075,120 @@ module rance_rwe_tb;
     check_quiet_registers("held cut tokens");
   endtask
 
+  // Stores fill the FIFO to its 64 beats behind a closed egress, and an
+  // ingress reset then cuts the store in flight. The oldest beats in the
+  // FIFO belong to complete stores, and the cut word must wait for room
+  // rather than take the entry of one of them.
+  task automatic check_full_fifo_cut();
+    longint accepted;
+    int     still;
+    int     cuts;
+
+    cuts = 0;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      egress_hold = 1'b1;
+      for (int i = 0; i < 40; i++)
+        send(full_store(40 + i % 6, 14000 + 2000 * trial + 40 * i, 17 + 3 * trial, 1'b0, 1'b1));
+
+      // Ingress stops inside a store
+      still = 0;
+      accepted = ingress_accepted;
+      while (still < 300) begin
+        @(negedge pcie_clk);
+        if (ingress_accepted == accepted)
+          still++;
+        else
+          still = 0;
+        accepted = ingress_accepted;
+      end
+      if (ingress_busy && ingress_index > 0)
+        cuts++;
+
+      pcie_reset(4 + trial);
+      wait_core(40);
+      egress_hold = 1'b0;
+      send(full_store(46, 14000 + 300 * trial, 3, 1'b0, 1'b1));
+      wait_drained("full fifo cut", 100000);
+    end
+    if (cuts == 0)
+      model.fail("full fifo cut: ingress stopped between stores in every trial, so no store was cut");
+  endtask
+
+  // Core resets of the shortest width, two core_clk cycles, end before the
+  // FIFO handshake has crossed both domains. Beats taken before the reset
+  // must still be discarded, and the port must open as the short-reset
+  // timing gives.
+  task automatic check_short_core_resets();
+    store_item a;
+    int        qp;
+
+    phase_watch = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      qp = 8 + 2 * phase;
+      a = full_store(qp, 500, 60, 1'b0, 1'b1);
+      send(a);
+      while (!ingress_at(a, 10 + phase))
+        @(negedge pcie_clk);
+      ingress_first_edge      = -1;
+      ingress_first_fall_edge = -1;
+
+      at_phase(1'b1, phase);
+      trial_change(TRIAL_CORE_FALL);
+      core_rst_n = 1'b0;
+      model.reset_state();
+      ack_pending.delete();
+      forced_acks.delete();
+      read_queue.delete();
+      ingress_queue.delete();
+      ingress_enable = 1'b0;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      short_reset = 1'b1;
+      trial_change(TRIAL_CORE_RISE);
+      core_rst_n = 1'b1;
+
+      // Beats taken before ingress_ready falls are discarded, and this
+      // reset ends before then, so the next store waits for the port to shut
+      while (fall_edges < CORE_FALL_SHUT)
+        @(negedge pcie_clk);
+      send(command(FUNCTION_WRITE_ENTRY, qp + 1, {128'd0, regions[qp + 1]}));
+      send(full_store(qp + 1, 700, 3, 1'b0, 1'b1));
+      ingress_enable = 1'b1;
+
+      while (ingress_first_edge < 0 && change_edges < 60)
+        @(negedge pcie_clk);
+      if (ingress_first_fall_edge < 1 || ingress_first_fall_edge > CORE_SHORT_TAKE)
+        model.fail($sformatf("short core reset at phase %0d: first beat taken at pcie_clk edge %0d from its fall, by edge %0d expected",
+                             phase, ingress_first_fall_edge, CORE_SHORT_TAKE));
+      trial_step = TRIAL_IDLE;
+      wait_drained("short core reset");
+      configure_regions();
+    end
+    phase_watch = 1'b0;
+    check_quiet_registers("short core resets");
+  endtask
+
+  // Egress takes beats in an irregular pattern while writes to many chunks
+  // stream in, so that reads keep taking the bank that a write wants and
+  // the skid buffer fills and drains in every order of its entries.
+  task automatic check_skid_order();
+    for (int round = 0; round < 6; round++) begin
+      egress_hold = 1'b1;
+      for (int i = 0; i < 40; i++)
+        send(full_store(i, 80000 + 400 * round + 2 * i, 1 + (i + round) % 3, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(300);
+      egress_ready_percent = 35 + 10 * round;
+      egress_hold = 1'b0;
+      for (int i = 0; i < 30; i++)
+        send(full_store((7 * i + round) % NUM_QP, 90000 + 400 * round + 40 * i, 2 + (i * 5 + round) % 31, 1'b0, 1'b1));
+      wait_drained("skid order");
+    end
+    egress_ready_percent = 100;
+  endtask
+
   // -------------------------------------------------------------------------
   // Runs of the design review cases
   // -------------------------------------------------------------------------
@@ -2622,7 +2736,12 @@ module rance_rwe_tb;
       "latency":    check_idle_close_pairs();
       "ordering":   check_chunk_chains();
       "pool":       check_pool_refill();
-      "pcie_reset": check_held_cut_tokens();
+      "pcie_reset": begin
+        check_held_cut_tokens();
+        check_full_fifo_cut();
+      end
+      "reset_phases": check_short_core_resets();
+      "egress_rate":  check_skid_order();
       default:      ;
     endcase
   endtask
