@@ -17,9 +17,9 @@ Rance-RWE interface, and the design in the Rance-RWE specification.
 
 Two databases are handed over. The base is the routed block, and the ECO is
 the same block after the kit update (Rance-RWE specification, section 12).
-Figures below name the run that made them. Run 25 is the routed block, run 27
-its electrical ECO (one buffer resized, two nets rerouted), and run 28 the
-last full sign-off, which judged the database of run 27.
+Figures below name the run that made them. Run 36 is the routed base and
+run 37 its full sign-off, which passed. Run 38 is the kit-update ECO on
+that base and run 39 its full sign-off.
 
 2 Clocks
 ========
@@ -31,18 +31,19 @@ frequency and the insertion delay from the clock pin to the registers.
 
    ========== ========== ====================== ====================== ======================
    Port       Frequency  Insertion, slow (SS)   Insertion, fast (FF)   Mean at port registers
-                         run 25                 run 25                 run 28, SS / TT / FF
+                         run 37                 run 37                 run 37, SS / TT / FF
    ========== ========== ====================== ====================== ======================
-   core_clk   1.06 GHz   236.6 to 318.0 ps      139.2 to 190.3 ps      278.6 / 206.4 / 166.1 ps
-   pcie_clk   1.0 GHz    127.1 to 157.2 ps      75.8 to 95.3 ps        141.4 / 105.8 / 86.0 ps
+   core_clk   1.06 GHz   263.9 to 306.3 ps      158.1 to 185.9 ps      285.6 / 211.7 / 170.5 ps
+   pcie_clk   1.0 GHz    --                     --                     144.5 / 107.7 / 87.2 ps
    ========== ========== ====================== ====================== ======================
 
-The insertion ranges come from the finish report of run 25 and include the
-5% derates, so their spread is the derated skew (81.4 ps on core_clk at the
-slow corner, 53.8 ps without derates). The tree builder's log of the same run
-gave 278.0 to 309.2 ps for core_clk and 147.0 to 159.3 ps for pcie_clk, before
-routing. The Liberty views carry the insertion delay as clock tree path arcs
-on each clock pin.
+The insertion ranges of core_clk are the earliest and latest arrival over
+every register and macro clock pin, without derates, from ``make
+check-skew`` on the sign-off parasitics of run 37. Their spread is 42.4 ps at
+the slow corner and 27.8 ps at the fast one (70.9 and 45.0 ps with the 5%
+derates). The means at the port registers are those of the sign-off
+command's port skew check. The Liberty views carry the insertion delay as
+clock tree path arcs on each clock pin.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, so the top must balance its own registers at each interface to
@@ -88,33 +89,34 @@ the Rance-RWE specification, section 7.
 .. table:: Port budgets
 
    ================ ========= ============= ============= =================================
-   Interface        Clock     Input delay   Output delay  Worst slack inside, run 28 (SS)
+   Interface        Clock     Input delay   Output delay  Worst setup slack inside, run 37
    ================ ========= ============= ============= =================================
-   ingress\_        pcie_clk  450 ps        450 ps
-   read_desc\_      core_clk  470 ps        470 ps
-   egress\_         core_clk  380 ps        380 ps        63.6 ps setup from egress_ready,
-                                                          118.3 ps at egress_data[10]
-   ack\_            core_clk  380 ps        380 ps
-   completion\_     core_clk  420 ps        420 ps
-   scan\_           both      40% of period 40% of period
+   ingress\_        pcie_clk  450 ps        450 ps        254.3 ps in, 364.1 ps out
+   read_desc\_      core_clk  470 ps        470 ps        108.6 ps in, 131.7 ps out
+   egress\_         core_clk  380 ps        380 ps        92.2 ps in, 97.7 ps out
+   ack\_            core_clk  380 ps        380 ps        195.6 ps in, 184.4 ps out
+   completion\_     core_clk  420 ps        420 ps        127.6 ps in, 160.2 ps out
+   scan\_           both      40% of period 40% of period 276.2 ps in, 211.8 ps out
    ================ ========= ============= ============= =================================
 
-The worst input path of the block is also its worst setup path, so
-``egress_ready`` leaves 63.6 ps at the slow corner in run 28. The worst output
-hold slack was 55.6 ps at the fast corner (``completion_data[44]``). The reset
-ports must reach the synchronisers within one core_clk period and have no hold
-relation to either clock. The SDC views of section 8 hold these budgets.
+The figures are those of ``make path-classes`` on run 36 with the slow SPEF
+of run 37 (run record "Worst setup path of each class"). The worst output
+hold slack was 55.9 ps at the fast corner (``completion_data[35]``). The
+reset ports must reach the synchronisers within one core_clk period and have
+no hold relation to either clock. The SDC views of section 8 hold these
+budgets.
 
 5 Hold margin at the top
 ========================
 
-The last sign-off (run 28) read a worst hold slack of +7.1 ps, at the fast
-corner, between two registers of the pending queue. On other ASAP7 blocks,
+The sign-off of the base (run 37) read a worst hold slack of +6.2 ps, at the
+fast corner, into the write data of a context macro. On other ASAP7 blocks,
 flat timing of the top read hold inside a block 4 to 6 ps worse than the
-block alone (sign-off tool notes, "closing", asap7 section). That leaves 1.1
-to 3.1 ps for the top. The top must therefore check hold by flat timing with
+block alone (sign-off tool notes, "closing", asap7 section). That leaves 0.2
+to 2.2 ps for the top. The top must therefore check hold by flat timing with
 the block's netlist and SPEF (read_spef -path), and not with the Liberty view
-alone, which has no paths inside the block.
+alone, which has no paths inside the block. The worst hold slack at a port
+was 20.0 ps at the slow corner (``ack_data[5]``).
 
 6 Pins
 ======
@@ -128,7 +130,7 @@ runs from bit 0 upward.
 .. table:: Pin groups
 
    ====== ====== ======================================================= ======================
-   Edge   Layer  Order                                                   Span in run 25 (um)
+   Edge   Layer  Order                                                   Span in run 36 (um)
    ====== ====== ======================================================= ======================
    west   M6     ``ingress_valid``, ``ingress_ready``, ``ingress_last``, y = 1.040 to 91.664
                  ``ingress_hdr``, ``ingress_be``, ``ingress_data``
@@ -139,13 +141,14 @@ runs from bit 0 upward.
                  ``read_desc_data``
    north  M5     ``completion_valid``, ``completion_ready``,             x = 249.660 to 274.428
                  ``completion_data``
-   south  M5     ``pcie_rst_n``, ``pcie_clk``, ``scan_in``,              x = 99.516 to 106.428
+   south  M5     ``pcie_rst_n``, ``pcie_clk``, ``scan_in``,              x = 104.508 to 111.420
                  ``scan_en``, ``scan_out``, ``core_clk``,
                  ``core_rst_n``
    ====== ====== ======================================================= ======================
 
-The spans follow the outline, which is fixed from the netlist, so they move
-when the netlist changes. The exact place of every pin is given by the pin
+The outline is fixed, but the south group stood 5 um further west in run 25
+than in run 36, so the top must take every place from the pin order file of
+the database that it integrates. The exact place of every pin is given by the pin
 order file of each database's views (``rance_rwe_pins.txt``), which is
 written from the DEF by ``flow/pin_order.tcl``. After two comment lines (the
 source and the die box in um) it holds one line per pin, with the fields given
@@ -173,24 +176,24 @@ height, and each strap has a line of its own, numbered from west to east.
 
 The block's supply pins are VDD and VSS on M9, 10.8 um apart in each rail.
 The static drop limit of 3% per rail covers the block and the top together,
-since their drops add. Run 28 judged the block alone, with its M9 pins held
+since their drops add. Run 37 judged the block alone, with its M9 pins held
 ideal, and read the drops given in the table below.
 
 .. table:: Static IR drop
 
    ===== ===================== ===================== ====================
-   Rail  Block drop, run 28    Worst point           Left to the top
+   Rail  Block drop, run 37    Worst point           Left to the top
    ===== ===================== ===================== ====================
-   VDD   1.56% (10.9 mV)       FIFO register file 5  1.44%
-   VSS   1.38% (9.6 mV)        FIFO register file 0  1.62%
+   VDD   1.57% (11.0 mV)       FIFO register file 5  1.43%
+   VSS   1.38% (9.6 mV)        FIFO register file 2  1.62%
    ===== ===================== ===================== ====================
 
 The top's grid, from the bumps to the block's M9 pins, must therefore drop no
-more than 1.44% on VDD and 1.62% on VSS at any strap of the block. The
+more than 1.43% on VDD and 1.62% on VSS at any strap of the block. The
 worst points lie under the FIFO column at the west edge, so the straps there
 are the ones to feed. The macros draw 61 mW at full rate, with the figures by
 macro given in the Rance-RWE specification, section 8. The sign-off IR
-analysis of run 28 took those figures for the macros.
+analysis of run 37 took those figures for the macros.
 
 8 Views
 =======
