@@ -1465,8 +1465,14 @@ was seen to fail on the bad input given in the table below.
    ============================= ========================================= =====================================
 
 The sign-off configuration ``signoff/rance_rwe_eco.toml`` holds the same
-limits, modes, macros and structure entries as the base's. Its corners read
-the Liberty and extraction rules of the kit copy. Its platform stays at the
+limits, modes, macros, structure and crossing entries as the base's. Its
+corners read the Liberty and extraction rules of the kit copy. Its
+reference netlist for equivalence is the base's synthesized netlist, from
+which the ECO netlist was made, and the banned cells in it are read from
+Liberty files that ``make kit-update`` writes with those cells alone. A
+reference synthesized anew with the kit copy left four registers of the
+region check's byte count undecided, because the two netlists build the
+count from different adders. Its platform stays at the
 kit's LEF, because the frozen start still names banned cells and does not
 read with the LEF copies. Its frozen table starts from the base DEF that the
 stage copied in, and keeps ports, pins, pin order, outline and the clock tree. Logic,
