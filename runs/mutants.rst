@@ -170,9 +170,22 @@ its next store in the cycle after a two-cycle reset, and the block discards
 beats taken before ``ingress_ready`` falls. The check now offers that store
 once the port has shut.
 
-The results of ``signoff run signoff/rance_rwe.toml --only design,bench
---out build/signoff/mut2-bench -j 1`` and ``signoff run
-signoff/rance_rwe.toml --only mutants --out build/signoff/mut2-check -j 2``
-on the final testbench are given below. The two ran side by side, within
-three threads.
+The bench with these checks passed every run (``--only design,bench``, 16
+of 16 items). Its mutation check ran within the full sign-off run 39, on the
+same RTL and draw, and caught mutant 6. The figures are given in the table
+below.
 
+.. table:: Mutation check on the same draw
+
+   ============ ======================= =======================
+   Draw         Run 37, earlier bench   Run 39, this bench
+   ============ ======================= =======================
+   all          27 of 30                28 of 30
+   control      17 of 20                17 of 20
+   survivors    6, 8, 10, 95, 100, 105  8, 10, 95, 100, 105
+   ============ ======================= =======================
+
+Mutant 105 survives the sign-off's run although ``check_bank_collisions``
+fails on it in the four-state simulator, and the reason was not found.
+Mutant 8 has no test that kills it. Mutants 10, 95 and 100 cannot change a
+port value, by the reasoning in the bench's notes.

@@ -33,3 +33,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 35,kit-eco-trial,eco,17.8,0.0,7.8,n/a,0,13494.7,91552
 36,route-declared-size-resets,finish,57.7,0.0,8.1,1,0,12908.7,87369
 37,signoff-route,signoff,66.4,0.0,6.2,0,0,12909,87369
+38,kit-eco,eco,17.3,0.0,8.7,n/a,0,13535.3,91522
+39,signoff-kit-eco,signoff,32.3,0.0,8.3,0,0,13535,91522
