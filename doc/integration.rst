@@ -278,10 +278,27 @@ that fails stops the build.
 10 Status
 =========
 
-The views of the base were built from run 25's database (``build/route``),
-with SPEF extracted in each corner's session, because the SPEF of run 28
-belongs to run 27's database. The views of run 27's database were built too,
-with run 28's SPEF. Both passed the read-back checks, as recorded in the run
-record "Hand-off views of the routed block". The views of the ECO database do
-not exist yet, because the kit update's ECO has not produced its database. The
-top's flat timing with these views has not been run.
+Both databases are signed off: the base by run 37 and the ECO by run 39,
+each with SIGNOFF PASS. Their views were built by ``make views`` from those
+databases, with the SPEF of those sign-off runs, and passed the read-back
+checks. The ECO's figures that differ from the base's are given in the
+table below. Every other figure of these notes holds for both.
+
+.. table:: ECO figures for the top
+
+   =============================== ======================= =======================
+   Figure                          Base, run 37            ECO, run 39
+   =============================== ======================= =======================
+   core_clk insertion, SS          263.9 to 306.3 ps       269.3 to 310.9 ps
+   core_clk insertion, FF          158.1 to 185.9 ps       160.4 to 188.8 ps
+   Worst hold slack (FF)           +6.2 ps                 +8.3 ps
+   Worst setup slack (SS)          +66.4 ps                +32.3 ps
+   Clock-to-output, core_clk, SS   677.2 ps                698.7 ps
+   Clock-to-output, core_clk, FF   385.8 ps (early 216.2)  400.4 ps (early 217.8)
+   Static IR drop, VDD / VSS       1.57% / 1.38%           1.57% / 1.38%
+   Power, workload (TT)            168.8 mW                169.6 mW
+   =============================== ======================= =======================
+
+The clock-to-output figures are the latest over the block's outputs in each
+Liberty view, as the views' read-back check prints them. The top's flat
+timing with these views and netlists has not been run.

@@ -1479,7 +1479,10 @@ stage copied in, and keeps ports, pins, pin order, outline and the clock tree. L
 netlist, placement and base layers are not kept, because rebuilt cells have
 other gates and the wider cells move. The banned count and the 5% limit are
 not sign-off figures, so they stay own checks. The trial of the stage on the
-signed-off block of run 28 is run 35, whose record gives its figures.
+signed-off block of run 28 is run 35. The ECO of the signed-off base of run
+37 is run 38, and its sign-off, run 39, passed with +32.3 ps of setup slack,
+0 banned instances and 0.34% of the other cells changed (run record "Runs 38
+and 39").
 
 13 Protocol models
 ==================
