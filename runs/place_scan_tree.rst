@@ -2,9 +2,9 @@
 .. place_scan_tree.rst    Scan chains and enable tree at placement
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 8: scan chains and the enable tree
-=====================================
+======================================
 
 1 Finding
 =========
