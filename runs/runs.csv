@@ -35,3 +35,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 37,signoff-route,signoff,66.4,0.0,6.2,0,0,12909,87369
 38,kit-eco,eco,17.3,0.0,8.7,n/a,0,13535.3,91522
 39,signoff-kit-eco,signoff,32.3,0.0,8.3,0,0,13535,91522
+40,release-signoff-base,signoff,66.4,0.0,6.2,0,0,12909,87369
+41,release-signoff-kit-eco,signoff,32.3,0.0,8.3,0,0,13535,91522
