@@ -930,12 +930,40 @@ acks with it.
 
 Scan uses 16 chains, each within one clock domain and balanced within it: 14
 on core_clk and 2 on pcie_clk. Flops are swapped to SDFH cells after the
-floorplan and stitched by location after the first global placement. The reset
+floorplan and stitched by location after the first global placement, which
+gives placement its scan wires and the ``scan_en`` tree its groups. The reset
 synchroniser flops and the first stage of every synchroniser stay off the
 chains, and no chain ends on a synchroniser's first stage. ASAP7's SDFH cells
 have only an inverted output, so a chain inverts at each such flop. Clock
 gates take ``scan_en`` on their test enable, and ``scan_en`` gets its own
 buffer tree.
+
+Once the clock tree is built, and before any hold repair, the chains are
+stitched again on the same scan ports with the tree in view. Two chain
+neighbours on one leaf net share the whole clock path, so the timer's
+pessimism removal gives back the 5% derates on all of it, and the link meets
+hold at the fast corner with no buffer. Neighbours on different leaves keep
+the derates below their branch point and most of them need hold buffers
+(run record "Scan chain hold by clock leaf"). The flops of each clock domain
+are therefore grouped by the net on their clock pin. The groups are taken in
+serpentine order of their centres, in rows of 10.8 um. The flops of a group
+follow a short path that starts at the flop nearest the one before, built
+nearest neighbour first and then shortened by reversing stretches of it.
+This sequence is cut into the domain's chains, in order of the scan ports,
+with lengths that differ by at most one flop. A chain then
+changes leaf net about once for each leaf it passes, and only those links
+take hold buffers. The ``scan_en`` tree keeps its placement groups, since
+``scan_en`` has no relation to the clock leaves. The clock tree stage and
+the finish stage check the chains of their DEF (every scan flop on a chain,
+each chain from its ``scan_in`` to its ``scan_out`` within one clock, and
+balance), and stop on a fault.
+
+The order does not change the shift mode's clocking. In shift mode every
+clock gate is held open by ``scan_en``, so each flop is clocked by the same
+tree and leaf as in the functional mode, and a link that meets hold in one
+mode meets it in the other. The layout stages repair hold against the flow
+constraints with ``scan_en`` free, so the links are repaired for both modes
+at once.
 
 7 Timing budgets
 ================

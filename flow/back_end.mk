@@ -32,7 +32,7 @@ $(ROUTE_BUILD)/stamps/input: $(PLACE_BUILD)/3_place.odb FORCE
 	$(call route_stamp,$(PLACE_BUILD)/3_place.odb $(PLACE_BUILD)/3_place.def)
 
 $(ROUTE_BUILD)/stamps/cts: $(ROUTE_BUILD)/3_place.odb FORCE
-	$(call route_stamp,$< $(ROUTE_COMMON) flow/cts.tcl flow/report.tcl)
+	$(call route_stamp,$< $(ROUTE_COMMON) flow/cts.tcl flow/scan_order.tcl flow/report.tcl)
 
 $(ROUTE_BUILD)/stamps/route: $(ROUTE_BUILD)/4_cts.odb FORCE
 	$(call route_stamp,$< $(ROUTE_COMMON) flow/route.tcl)
@@ -45,6 +45,15 @@ $(ROUTE_BUILD)/stamps/image: $(ROUTE_BUILD)/6_final.def FORCE
 
 $(ROUTE_BUILD)/stamps/gds: $(ROUTE_BUILD)/6_final.def FORCE
 	$(call route_stamp,$< flow/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+# Chains, pins and outline of a stage's DEF. The stage's database is taken
+# away on a failure, so that the next make runs the stage again.
+define check_chains
+	CHECK_DEF=$(1) CHECK_STAGE=$(2) FLOW_BUILD=$(ROUTE_BUILD) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ROUTE_BUILD)/logs/check_$(2).log 2>&1 || \
+	    { grep -E '^(FAIL|check_floorplan)' $(ROUTE_BUILD)/logs/check_$(2).log; rm -f $@; exit 1; }
+	grep -E '^check_floorplan' $(ROUTE_BUILD)/logs/check_$(2).log
+endef
 
 # =============================================================================
 # Stages
@@ -61,6 +70,7 @@ $(ROUTE_BUILD)/4_cts.odb: $(ROUTE_BUILD)/stamps/cts
 	$(ROUTE_ENV) FLOW_INPUT_DB=$(ROUTE_BUILD)/3_place.odb \
 	    $(call layout,flow/cts.tcl,$(ROUTE_BUILD)/logs/cts.log)
 	cat $(ROUTE_BUILD)/reports/cts/summary.txt
+	$(call check_chains,$(ROUTE_BUILD)/4_cts.def,cts)
 
 route: $(ROUTE_BUILD)/5_route.odb
 
@@ -79,6 +89,7 @@ $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.v &
 	    $(call layout,flow/finish.tcl,$(ROUTE_BUILD)/logs/finish.log)
 	grep -E '^finish:|check_drc' $(ROUTE_BUILD)/logs/finish.log
 	cat $(ROUTE_BUILD)/reports/final/summary.txt
+	$(call check_chains,$(ROUTE_BUILD)/6_final.def,route)
 
 # The picture is drawn by OpenROAD from the DEF, with the power straps hidden.
 $(ROUTE_BUILD)/route.png: $(ROUTE_BUILD)/stamps/image

@@ -41,6 +41,13 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_back_end $build_dir/reports/cts_tree
 
+# =============================================================================
+# Scan chains by leaf net
+# =============================================================================
+
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 # The tree builder sizes up the coarse gates near the root, far from the
 # registers that drive their enables, so those nets are repaired again.
 repair_design

@@ -93,6 +93,9 @@ set slvt_share_limit 0.35
 set scan_chains(core_clk) 14
 set scan_chains(pcie_clk) 2
 
+# After the clock tree, leaves are taken in rows of about a leaf's size.
+set scan_group_band 10.8
+
 # =============================================================================
 # Macro groups
 # =============================================================================

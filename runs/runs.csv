@@ -37,3 +37,6 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 39,signoff-kit-eco,signoff,32.3,0.0,8.3,0,0,13535,91522
 40,release-signoff-base,signoff,66.4,0.0,6.2,0,0,12909,87369
 41,release-signoff-kit-eco,signoff,32.3,0.0,8.3,0,0,13535,91522
+42,rebuild-1.0-base-slack,signoff-slack,66.4,0.0,6.2,n/a,n/a,12908.7,87369
+43,scan-leaf-serpentine-slack,signoff-slack,66.5,0.0,6.5,n/a,n/a,12295.9,76321
+44,scan-leaf-short-path-slack,signoff-slack,64.5,0.0,7.1,n/a,n/a,12273.4,75995

@@ -82,7 +82,8 @@ def read_def(path):
 
 
 def hold_ends(cells, nets):
-    """Pins where each run of hold buffers ends, traced from the run's first buffer."""
+    """Pins where each run of hold buffers ends, and the run's buffers by the
+    kind of those pins, traced from the run's first buffer."""
     output_net = {}
     fed_by_hold = set()
     for net, pins in nets.items():
@@ -93,24 +94,32 @@ def hold_ends(cells, nets):
             elif driver and driver.startswith("hold") and name.startswith("hold"):
                 fed_by_hold.add(name)
     ends = collections.Counter()
+    buffers = collections.Counter()
     for first in sorted(set(output_net) - fed_by_hold):
         pending = [first]
+        members = 0
+        kinds = set()
         while pending:
             driver = pending.pop()
+            members += 1
             for name, pin in nets[output_net[driver]]:
                 if name == driver:
                     continue
                 if name in output_net:
                     pending.append(name)
-                elif cells[name].startswith(MACRO_PREFIXES):
-                    ends["macro input"] += 1
+                    continue
+                if cells[name].startswith(MACRO_PREFIXES):
+                    kind = "macro input"
                 elif pin == "SI":
-                    ends["scan input (SI)"] += 1
+                    kind = "scan input (SI)"
                 elif pin == "D":
-                    ends["flop data input (D)"] += 1
+                    kind = "flop data input (D)"
                 else:
-                    ends["logic input"] += 1
-    return ends
+                    kind = "logic input"
+                ends[kind] += 1
+                kinds.add(kind)
+        buffers[kinds.pop() if len(kinds) == 1 else "more than one kind"] += members
+    return ends, buffers
 
 
 def read_netlist(path):
@@ -226,9 +235,11 @@ def main():
     print(f"synthesized cells {synthesized}, of them not placed {missing}")
 
     print()
+    ends, buffers = hold_ends(placed, nets)
     print("Ends of the runs of hold buffers")
-    for label, count in hold_ends(placed, nets).most_common():
-        print(f"{label:48s} {count:8d}")
+    print(f"{'end':48s} {'pins':>8s} {'buffers':>8s}")
+    for label in sorted(set(ends) | set(buffers), key=lambda label: -ends[label]):
+        print(f"{label:48s} {ends[label]:8d} {buffers[label]:8d}")
 
     # Synthesized cells by unit
     owner = units(masters, inputs, outputs)

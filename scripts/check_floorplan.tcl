@@ -2,7 +2,7 @@
 # check_floorplan.tcl    Floorplan, pin, grid and scan rules of a layout
 # -----------------------------------------------------------------------------
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF, CHECK_STAGE
-# (floorplan or place) and FLOW_HOME set. Exits 1 on any failure.
+# (floorplan, place, cts or route) and FLOW_HOME set. Exits 1 on any failure.
 
 source [file dirname [info script]]/../flow/settings.tcl
 
@@ -274,7 +274,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
     if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
 }
-if {$stage eq "place" && ($scan_flops == 0 || $stitched != $scan_flops)} {
+if {$stage ne "floorplan" && ($scan_flops == 0 || $stitched != $scan_flops)} {
     fail "$stitched of $scan_flops scan flops are on a chain"
 }
 if {$stitched == 0} {
@@ -300,6 +300,8 @@ if {$stitched == 0} {
         set chain_domain($chain) [lindex [dict keys $domains] 0]
         puts "scan: chain $chain, $length flops on $chain_domain($chain)"
     }
+    set chained [tcl::mathop::+ {*}[lmap {chain length} [array get chain_length] { set length }]]
+    if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops are reached from the scan inputs" }
     foreach clock {core_clk pcie_clk} {
         set lengths {}
         foreach chain [array names chain_domain] {

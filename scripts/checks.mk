@@ -17,7 +17,7 @@ DESIGN_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
 .PHONY: checks check-xprop check-slvt check-gating-power check-scan-shift check-skew check-skew-bad-case \
-        check-floorplan-bad-case path-classes cell-classes routed-report
+        check-floorplan-bad-case check-chains-bad-case path-classes cell-classes routed-report scan-hold
 
 checks: check-xprop check-slvt check-gating-power check-scan-shift check-skew
 
@@ -82,7 +82,7 @@ check-gating-power-bad-case:
 # Scan shift
 # =============================================================================
 
-SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_NETLIST ?= $(firstword $(wildcard build/route/6_final.v) build/flow/3_place.v)
 SCAN_BUILD   ?= $(CHECKS)/scan
 
 check-scan-shift:
@@ -178,6 +178,29 @@ cell-classes:
 	@$(PYTHON) scripts/cell_classes.py --def $(CLASSES_DEF) --netlist build/flow/synth/rance_rwe.v
 
 # =============================================================================
+# Hold of the chain links
+# =============================================================================
+
+# Each link from a scan flop's output to the next scan input, with its hold
+# slack at the fast corner, the slack it would have without its buffers and
+# whether the two flops share a clock leaf net. Parasitics are those of the
+# sign-off run of the same DEF.
+SCAN_HOLD_DEF    ?= build/route/6_final.def
+SCAN_HOLD_SPEF   ?= build/signoff/rance_rwe/parasitics/FF.spef
+SCAN_HOLD_BUILD  ?= $(CHECKS)/scan_hold
+SCAN_HOLD_MARGIN ?= 10
+
+scan-hold:
+	@rm -rf $(SCAN_HOLD_BUILD) && mkdir -p $(SCAN_HOLD_BUILD)
+	@SCAN_HOLD_DEF=$(SCAN_HOLD_DEF) SCAN_HOLD_SPEF=$(SCAN_HOLD_SPEF) SCAN_HOLD_SDC=constraints/func.sdc \
+	    SCAN_HOLD_OUT=$(SCAN_HOLD_BUILD) FLOW_BUILD=$(SCAN_HOLD_BUILD) \
+	    openroad -no_splash -threads 4 -exit scripts/scan_hold.tcl > $(SCAN_HOLD_BUILD)/scan_hold.log 2>&1 || \
+	    { grep -E '^scan_hold|Error' $(SCAN_HOLD_BUILD)/scan_hold.log; exit 1; }
+	@grep '^scan_hold' $(SCAN_HOLD_BUILD)/scan_hold.log
+	@$(PYTHON) scripts/scan_hold.py $(SCAN_HOLD_BUILD)/links.csv --margin-ps $(SCAN_HOLD_MARGIN) \
+	    --nets $(SCAN_HOLD_BUILD)/link_nets.txt --def $(SCAN_HOLD_DEF)
+
+# =============================================================================
 # Floorplan rules
 # =============================================================================
 
@@ -191,5 +214,23 @@ check-floorplan-bad-case:
 	@grep -E '^FAIL (die|core)_' $(CHECKS)/floorplan_bad_case/check.log
 	@grep -q '^FAIL die_width' $(CHECKS)/floorplan_bad_case/check.log
 	@echo "check-floorplan-bad-case: pass, the check failed on the outline as expected"
+
+# Bad case: a copy of the clock tree stage's DEF with the first scan input
+# of the net list taken off its net, so that one chain stops there
+CHAINS_BAD_DEF ?= build/route/4_cts.def
+
+check-chains-bad-case:
+	@mkdir -p $(CHECKS)/chains_bad_case
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    match = re.compile(r"\( \S+ SI \)").search(text, text.index("\nNETS ")); \
+	    open(sys.argv[2], "w").write(text[:match.start()] + text[match.end():])' \
+	    $(CHAINS_BAD_DEF) $(CHECKS)/chains_bad_case/broken.def
+	@if CHECK_DEF=$(CHECKS)/chains_bad_case/broken.def CHECK_STAGE=cts FLOW_BUILD=$(CHECKS)/chains_bad_case \
+	        openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/chains_bad_case/check.log 2>&1; then \
+	    echo "check-chains-bad-case: FAIL, the check passed a broken chain"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CHECKS)/chains_bad_case/check.log
+	@grep -qE '^FAIL chain [0-9]+ does not end' $(CHECKS)/chains_bad_case/check.log
+	@echo "check-chains-bad-case: pass, the check failed on the broken chain as expected"
 
 .DEFAULT_GOAL := $(check_default_goal)

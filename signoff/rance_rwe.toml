@@ -59,7 +59,7 @@ model = ["tb/macros/fakeram7_256x32.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and stitched again by clock leaf net after the clock tree"
 
 # =============================================================================
 # Power
