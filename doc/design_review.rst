@@ -30,6 +30,13 @@ and the RTL. Findings 26 to 32 come from that review. The RTL was kept as it
 is for these, and each fix names the section of the specification or the
 interface that now holds it.
 
+The plan of release 1.1, which stitches the scan chains again by clock leaf
+net after the clock tree, was reviewed before its layout runs against the
+requirements, the clock structure, the shift mode and the kit-update ECO's
+frozen clock tree. Findings 33 to 36 come from that review. It found no
+fault in the chain order itself, the shift mode's clocking, the pcie_clk
+chains, the synchronisers, equivalence or the ECO.
+
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
 (``make`` target, Rance-RWE specification, section 14) or flow run that
@@ -448,3 +455,44 @@ passes is recorded with the runs, not here.
      - 354 bits, the cut flag included (specification, sections 3.3, Store
        path, and 4, Memories), as section 6.2, Resets, gives.
      - None needed beyond the documents.
+   * - 33
+     - The cleanup of buffers left without loads visited the old scan nets
+       sorted by their object handles, which follow memory addresses. When
+       it removed two or more, the hold and repair buffers made next took
+       object ids in an order that changed from run to run, so a clean
+       rebuild would no longer give the same DEF.
+     - medium
+     - The nets are visited in the order in which the stitching met them
+       (specification, section 6.3, Scan).
+     - Two clock tree runs from one placed database gave the same DEF
+       sha256 (run 44). The clean ``make signoff`` of release 1.1 compares
+       its DEFs with those of the release runs.
+   * - 34
+     - The clock tree stage's content stamp did not hold the new chain
+       script, so a change to that script alone left the old chains in the
+       routed block.
+     - medium
+     - The stamp holds the chain script.
+     - Checked by reading the stamp's file list. Not run as a test.
+   * - 35
+     - The continuous integration flow ends at placement, before the chains
+       are stitched again, so a broken or unbalanced chain of the shipped
+       layout would first be seen by ``make signoff``.
+     - low
+     - The clock tree and finish stages check the chains of their DEF (every
+       scan flop on a chain, each chain from its ``scan_in`` to its
+       ``scan_out`` in one clock, balance) and stop on a fault. The scan
+       shift check takes the routed netlist by default once it exists.
+     - ``make check-chains-bad-case`` (one scan input taken off its net
+       fails). Scan shift through every chain of the routed netlist,
+       ``make check-scan-shift``, in ``make signoff``.
+   * - 36
+     - The specification cited a run record that did not exist yet, the
+       link measurement skipped a link that it could not time without a
+       count, and both sign-off configurations still gave the scan ports as
+       stitched by location only.
+     - low
+     - Run record "Scan chain hold by clock leaf" (run 42). The measurement
+       stops on a link without a hold check. The configurations give both
+       stitching steps.
+     - ``make scan-hold`` on runs 42 and 44, which timed all 20,586 links.

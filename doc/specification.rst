@@ -686,8 +686,11 @@ the value that comes nearest. The cell ceiling is 100,000. The outline is
 fixed from the frozen netlist (section 9.1), and the pick must still close in one
 cycle at the NUM_QP chosen (section 7).
 
-The planned size is therefore about 88,000 placed cells at NUM_QP 48, without
-taps, end caps and fill, and about 94,000 with them. The synthesized netlist
+The planned size of release 1.0 was therefore about 88,000 placed cells at
+NUM_QP 48, without taps, end caps and fill, and about 94,000 with them.
+Release 1.1 stitches the scan chains by clock leaf (section 6.3), which
+removes most hold buffers, and its planned size is about 76,000 placed cells,
+or about 82,000 with taps and end caps. The synthesized netlist
 is flat, so its cells are given to units by name and connectivity: every
 register, macro and clock gate keeps its unit's instance name, and a logic
 cell belongs to the unit of the nearest named cell that it drives. Logic that
@@ -745,6 +748,12 @@ half of them are hold buffers, most of them on the scan chains. The plan's
 50,000 was an estimate made before any synthesis, with about 6,500 um2 of
 cells against the 9,572.6 um2 that synthesis gave, and it counted none of the
 cells that the layout adds.
+
+In release 1.1 the chains are stitched again by clock leaf after the clock
+tree. The routed base of run 44 has 75,995 placed cells, with 3,104 hold
+buffers in place of the 14,265 of run 36, and the runs of hold buffers end
+at 658 scan inputs in place of 10,074 (run record "Scan chains by clock
+leaf").
 
 6 Clocks, resets and modes
 ==========================

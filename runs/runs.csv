@@ -40,3 +40,6 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 42,rebuild-1.0-base-slack,signoff-slack,66.4,0.0,6.2,n/a,n/a,12908.7,87369
 43,scan-leaf-serpentine-slack,signoff-slack,66.5,0.0,6.5,n/a,n/a,12295.9,76321
 44,scan-leaf-short-path-slack,signoff-slack,64.5,0.0,7.1,n/a,n/a,12273.4,75995
+45,signoff-scan-leaf-base,signoff,64.5,0.0,7.1,0,0,12273,75995
+46,kit-eco-scan-leaf,eco,15.2,0.0,5.8,n/a,0,12886.5,79986
+47,signoff-kit-eco-scan-leaf,signoff,30.2,0.0,8.1,0,0,12887,79986

@@ -26,6 +26,7 @@ ADDED = [
     ("max_cap", "repair buffers"),
     ("max_length", "repair buffers"),
     ("clone", "repair buffers"),
+    ("kit_eco_part", "parts added by the kit-update ECO"),
 ]
 
 ORDER = [
@@ -40,6 +41,7 @@ ORDER = [
     "hold buffers",
     "clock tree",
     "tie cells added",
+    "parts added by the kit-update ECO",
 ]
 
 
