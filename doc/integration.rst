@@ -17,9 +17,11 @@ Rance-RWE interface, and the design in the Rance-RWE specification.
 
 Two databases are handed over. The base is the routed block, and the ECO is
 the same block after the kit update (Rance-RWE specification, section 12).
-Figures below name the run that made them. Run 36 is the routed base and
-run 37 its full sign-off, which passed. Run 38 is the kit-update ECO on
-that base and run 39 its full sign-off.
+Figures below name the run that made them, and are those of release 1.1.
+Run 44 is the routed base and run 45 its full sign-off, which passed. Run
+46 is the kit-update ECO on that base and run 47 its full sign-off. Release
+1.1 changed only the order of the scan chains, so the outline, the pins and
+the LEF view are those of release 1.0 (runs 36 to 39), file for file.
 
 2 Clocks
 ========
@@ -31,16 +33,16 @@ frequency and the insertion delay from the clock pin to the registers.
 
    ========== ========== ====================== ====================== ======================
    Port       Frequency  Insertion, slow (SS)   Insertion, fast (FF)   Mean at port registers
-                         run 37                 run 37                 run 37, SS / TT / FF
+                         run 45                 run 45                 run 45, SS / TT / FF
    ========== ========== ====================== ====================== ======================
-   core_clk   1.06 GHz   263.9 to 306.3 ps      158.1 to 185.9 ps      285.6 / 211.7 / 170.5 ps
-   pcie_clk   1.0 GHz    --                     --                     144.5 / 107.7 / 87.2 ps
+   core_clk   1.06 GHz   262.8 to 305.8 ps      157.4 to 184.8 ps      284.7 / 210.9 / 169.8 ps
+   pcie_clk   1.0 GHz    --                     --                     145.3 / 108.5 / 88.1 ps
    ========== ========== ====================== ====================== ======================
 
 The insertion ranges of core_clk are the earliest and latest arrival over
 every register and macro clock pin, without derates, from ``make
-check-skew`` on the sign-off parasitics of run 37. Their spread is 42.4 ps at
-the slow corner and 27.8 ps at the fast one (70.9 and 45.0 ps with the 5%
+check-skew`` on the sign-off parasitics of run 45. Their spread is 43.0 ps at
+the slow corner and 27.5 ps at the fast one (71.4 and 44.6 ps with the 5%
 derates). The means at the port registers are those of the sign-off
 command's port skew check. The Liberty views carry the insertion delay as
 clock tree path arcs on each clock pin.
@@ -89,19 +91,20 @@ the Rance-RWE specification, section 7.
 .. table:: Port budgets
 
    ================ ========= ============= ============= =================================
-   Interface        Clock     Input delay   Output delay  Worst setup slack inside, run 37
+   Interface        Clock     Input delay   Output delay  Worst setup slack inside, run 45
    ================ ========= ============= ============= =================================
-   ingress\_        pcie_clk  450 ps        450 ps        254.3 ps in, 364.1 ps out
-   read_desc\_      core_clk  470 ps        470 ps        108.6 ps in, 131.7 ps out
-   egress\_         core_clk  380 ps        380 ps        92.2 ps in, 97.7 ps out
-   ack\_            core_clk  380 ps        380 ps        195.6 ps in, 184.4 ps out
-   completion\_     core_clk  420 ps        420 ps        127.6 ps in, 160.2 ps out
-   scan\_           both      40% of period 40% of period 276.2 ps in, 211.8 ps out
+   ingress\_        pcie_clk  450 ps        450 ps        254.6 ps in, 362.8 ps out
+   read_desc\_      core_clk  470 ps        470 ps        97.3 ps in, 138.2 ps out
+   egress\_         core_clk  380 ps        380 ps        88.7 ps in, 113.2 ps out
+   ack\_            core_clk  380 ps        380 ps        180.1 ps in, 171.1 ps out
+   completion\_     core_clk  420 ps        420 ps        130.3 ps in, 159.0 ps out
+   scan\_           both      40% of period 40% of period 259.0 ps in, 189.8 ps out
    ================ ========= ============= ============= =================================
 
-The figures are those of ``make path-classes`` on run 36 with the slow SPEF
-of run 37 (run record "Worst setup path of each class"). The worst output
-hold slack was 55.9 ps at the fast corner (``completion_data[35]``). The
+The figures are those of ``make path-classes`` on run 44 with the slow SPEF
+of run 45 (the method is that of run record "Worst setup path of each
+class"). The worst output hold slack was 58.6 ps at the fast corner
+(``completion_data[35]``). The
 reset ports must reach the synchronisers within one core_clk period and have
 no hold relation to either clock. The SDC views of section 8 hold these
 budgets.
@@ -109,14 +112,18 @@ budgets.
 5 Hold margin at the top
 ========================
 
-The sign-off of the base (run 37) read a worst hold slack of +6.2 ps, at the
-fast corner, into the write data of a context macro. On other ASAP7 blocks,
-flat timing of the top read hold inside a block 4 to 6 ps worse than the
-block alone (sign-off tool notes, "closing", asap7 section). That leaves 0.2
-to 2.2 ps for the top. The top must therefore check hold by flat timing with
+The sign-off of the base (run 45) read a worst hold slack of +7.1 ps, at the
+fast corner, from ``scan_in[15]`` to the scan input of the first flop of
+chain 15, with the input delay of 0 ps that both modes give the scan ports.
+Inside the block the worst hold slack is that of the links and macro inputs,
+which the layout repairs to the same margin. On other ASAP7 blocks, flat
+timing of the top read hold inside a block 4 to 6 ps worse than the block
+alone (sign-off tool notes, "closing", asap7 section). That leaves 1.1 to
+3.1 ps for the top. The top must therefore check hold by flat timing with
 the block's netlist and SPEF (read_spef -path), and not with the Liberty view
-alone, which has no paths inside the block. The worst hold slack at a port
-was 20.0 ps at the slow corner (``ack_data[5]``).
+alone, which has no paths inside the block. The block meets hold at the scan
+ports with an input delay of 0 ps, so any delay of the top's scan wiring
+adds to that margin.
 
 6 Pins
 ======
@@ -130,7 +137,7 @@ runs from bit 0 upward.
 .. table:: Pin groups
 
    ====== ====== ======================================================= ======================
-   Edge   Layer  Order                                                   Span in run 36 (um)
+   Edge   Layer  Order                                                   Span in run 44 (um)
    ====== ====== ======================================================= ======================
    west   M6     ``ingress_valid``, ``ingress_ready``, ``ingress_last``, y = 1.040 to 91.664
                  ``ingress_hdr``, ``ingress_be``, ``ingress_data``
@@ -147,10 +154,11 @@ runs from bit 0 upward.
    ====== ====== ======================================================= ======================
 
 The outline is fixed, but the south group stood 5 um further west in run 25
-than in run 36, so the top must take every place from the pin order file of
-the database that it integrates. The exact place of every pin is given by the pin
-order file of each database's views (``rance_rwe_pins.txt``), which is
-written from the DEF by ``flow/pin_order.tcl``. After two comment lines (the
+than in run 36 and in run 44, which has the same pins, so the top must take
+every place from the pin order file of the database that it integrates. The
+exact place of every pin is given by the pin order file of each database's
+views (``rance_rwe_pins.txt``), which is written from the DEF by
+``flow/pin_order.tcl``. After two comment lines (the
 source and the die box in um) it holds one line per pin, with the fields given
 in the table below.
 
@@ -176,13 +184,13 @@ height, and each strap has a line of its own, numbered from west to east.
 
 The block's supply pins are VDD and VSS on M9, 10.8 um apart in each rail.
 The static drop limit of 3% per rail covers the block and the top together,
-since their drops add. Run 37 judged the block alone, with its M9 pins held
+since their drops add. Run 45 judged the block alone, with its M9 pins held
 ideal, and read the drops given in the table below.
 
 .. table:: Static IR drop
 
    ===== ===================== ===================== ====================
-   Rail  Block drop, run 37    Worst point           Left to the top
+   Rail  Block drop, run 45    Worst point           Left to the top
    ===== ===================== ===================== ====================
    VDD   1.57% (11.0 mV)       FIFO register file 5  1.43%
    VSS   1.38% (9.6 mV)        FIFO register file 2  1.62%
@@ -193,7 +201,7 @@ more than 1.43% on VDD and 1.62% on VSS at any strap of the block. The
 worst points lie under the FIFO column at the west edge, so the straps there
 are the ones to feed. The macros draw 61 mW at full rate, with the figures by
 macro given in the Rance-RWE specification, section 8. The sign-off IR
-analysis of run 37 took those figures for the macros.
+analysis of run 45 took those figures for the macros.
 
 8 Views
 =======
@@ -278,23 +286,23 @@ that fails stops the build.
 10 Status
 =========
 
-Both databases are signed off: the base by run 37 and the ECO by run 39,
-each with SIGNOFF PASS. Their views were built by ``make views`` from those
-databases, with the SPEF of those sign-off runs, and passed the read-back
-checks. The ECO's figures that differ from the base's are given in the
-table below. Every other figure of these notes holds for both.
+Both databases of release 1.1 are signed off: the base by run 45 and the ECO
+by run 47, each with SIGNOFF PASS. Their views were built by ``make views``
+from those databases, with the SPEF of those sign-off runs, and passed the
+read-back checks. The ECO's figures that differ from the base's are given in
+the table below. Every other figure of these notes holds for both.
 
 .. table:: ECO figures for the top
 
    =============================== ======================= =======================
-   Figure                          Base, run 37            ECO, run 39
+   Figure                          Base, run 45            ECO, run 47
    =============================== ======================= =======================
-   core_clk insertion, SS          263.9 to 306.3 ps       269.3 to 310.9 ps
-   core_clk insertion, FF          158.1 to 185.9 ps       160.4 to 188.8 ps
-   Worst hold slack (FF)           +6.2 ps                 +8.3 ps
-   Worst setup slack (SS)          +66.4 ps                +32.3 ps
-   Clock-to-output, core_clk, SS   677.2 ps                698.7 ps
-   Clock-to-output, core_clk, FF   385.8 ps (early 216.2)  400.4 ps (early 217.8)
+   core_clk insertion, SS          262.8 to 305.8 ps       268.1 to 312.5 ps
+   core_clk insertion, FF          157.4 to 184.8 ps       160.3 to 188.1 ps
+   Worst hold slack (FF)           +7.1 ps                 +8.1 ps
+   Worst setup slack (SS)          +64.5 ps                +30.2 ps
+   Clock-to-output, core_clk, SS   665.6 ps                679.9 ps
+   Clock-to-output, core_clk, FF   389.3 ps (early 217.8)  393.4 ps (early 218.9)
    Static IR drop, VDD / VSS       1.57% / 1.38%           1.57% / 1.38%
    Power, workload (TT)            168.8 mW                169.6 mW
    =============================== ======================= =======================

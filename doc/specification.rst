@@ -1519,7 +1519,10 @@ not sign-off figures, so they stay own checks. The trial of the stage on the
 signed-off block of run 28 is run 35. The ECO of the signed-off base of run
 37 is run 38, and its sign-off, run 39, passed with +32.3 ps of setup slack,
 0 banned instances and 0.34% of the other cells changed (run record "Runs 38
-and 39").
+and 39"). In release 1.1, with the chains stitched by clock leaf, the ECO of
+the base of run 44 is run 46, and its sign-off, run 47, passed with +30.2 ps
+of setup slack, 0 banned instances and 0.17% of the other cells changed (run
+record "Scan chains by clock leaf").
 
 13 Protocol models
 ==================
@@ -1689,11 +1692,21 @@ below.
                                 idle standard-cell power at most 15% of full
                                 load, on the workload run
    ``make check-scan-shift``    scan shift simulation through every chain
+   ``make check-skew``          core_clk skew at most 80 ps at the slow and
+                                fast corners (section 10.1)
    ``make ci-flow``             floorplan and placement rules (utilisation,
                                 macro orientation, halos, channel blockages,
                                 pin sides and layers, supply connections,
                                 routing layers, scan chains)
+   ``make cts``, ``finish``     the same rules on the DEF of the clock tree
+                                and finish stages, with every scan flop on a
+                                chain of its clock, balanced
+   ``make check-kit-*``         kit-update ECO: no banned instance, other
+                                changes under 5%, equivalence with the RTL
    ============================ ===============================================
 
-Skew within core_clk is reported after the clock tree, but no check holds it
-to its 80 ps limit yet.
+The targets ending in ``-bad-case`` run the gating, scan shift, skew,
+floorplan, chain, kit and view checks on a bad input, on which each must
+fail.
+``make scan-hold``, ``make cell-classes`` and ``make path-classes`` report
+figures and hold no limit.

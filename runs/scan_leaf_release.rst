@@ -154,3 +154,57 @@ stage as release 1.0.
 The remedy left setup at -22.8 ps on the layout tool's extraction and the
 repair brought it to +15.2 ps (+17.3 ps in run 38), with hold at +5.8 ps.
 The ECO block has 79,986 cells and 12,886.5 um2 of cell area.
+
+Run 47 is the full sign-off of the ECO with ``signoff/rance_rwe_eco.toml``
+and ``--record``, from commit 76c3efd. It passed, with the frozen ports, pins,
+pin order, outline and clock tree unchanged against the base of run 44.
+
+::
+
+   PASS  frozen       5 of 5 items passed   (ports, pins, pin_order, outline, clock_tree: 0 changes)
+   PASS  electrical   13 of 13 items passed (worst slew 307 ps against 320 ps, SS)
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        8 of 8 items passed   (cells_removed 0, router_violations 0)
+   figures: ... power_mw=169.55 ... setup_slack_ns=0.030169 hold_slack_ns=0.008084 ...
+   SIGNOFF PASS rance_rwe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+ECO setup lost 2.1 ps and hold 0.2 ps against runs 38 and 39, both within
+the 5 ps allowed, and the worst slew stays under its limit.
+
+6 Own checks
+============
+
+The own checks passed on both databases, with the figures below.
+
+.. table:: Own checks of runs 44 and 46
+
+   ====================== ======================================= =======================================
+   Check                  Base, run 44                            ECO, run 46
+   ====================== ======================================= =======================================
+   Scan shift             16 of 16 chains, 20,602 flops, lengths  the same
+                          1443-1444 and 196
+   Skew, SS / FF          43.0 / 27.5 ps nominal                  44.4 / 27.8 ps nominal
+   SLVT share             8.8% of 75,995 cells                    8.8% of 79,986 cells
+   Gating, idle power     99.5% gated, 2.8% idle (estimate)       99.5% gated, 2.8% idle (estimate)
+   Four-state reset       pass (RTL)                              --
+   Kit checks             --                                      0 banned, 0.17% other, equivalent
+   ====================== ======================================= =======================================
+
+The SLVT share rose from 7.9% (6,904 of 87,369 cells in run 42) to 8.8%
+(6,673 of 75,995), because the removed hold buffers were RVT cells while
+almost every SLVT cell stayed.
+
+7 Interface
+===========
+
+The views of both databases were built by ``make views`` and passed their
+read-back checks. The base views of release 1.0 were built again from run
+42 and compared with those of run 44: the pin order file (sha256
+1a6b8dd4...) and the LEF (d08bb57f...) are the same byte for byte, and so
+are the DEF's pins and die area (f8a7847e...). The top needs no change.
+
+8 Not run
+=========
+
+The top's flat timing with the new views was not run. The hold buffers of
+release 1.0's ECO were not counted by end.
