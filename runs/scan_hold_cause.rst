@@ -73,9 +73,10 @@ path down to the branch point:
 
 Clock-to-QN at the fast corner is about 31 ps, the SI hold time 5.8 ps and
 the hold uncertainty 8 ps. Below the branch point the 5% early and late
-derates act on about a third of the 190 ps latency, which costs a link across
-leaves about 11 ps against a link on one leaf, and takes the median from
-16.6 to 5.5 ps, under the 10 ps margin.
+derates act on about a third of the 190 ps latency, so the timer gives back
+about 9 ps less for a link across leaves than for one on a leaf. With the
+spread of the arrivals and the longer wires between leaves, the median
+direct slack falls from 16.6 to 5.5 ps, under the 10 ps margin.
 
 3 Derivation and rule
 =====================
