@@ -95,8 +95,46 @@ outline and clock tree against the base of run 44.
 1.4 Rebuild from a clean checkout
 ---------------------------------
 
-``make signoff`` from a clean checkout of commit 31d7cea, which holds the
-recorded figures of runs 45 and 47, has not finished yet.
+``make signoff`` ran from a clean checkout of commit 31d7cea, which holds the
+recorded figures of runs 45 and 47, in an empty build folder. It synthesized,
+laid out and signed off the base, ran the own checks, made the kit copy and
+the ECO with its checks, signed the ECO off, ran the own checks again and
+built the views of both. Its results are given in the table below beside the
+runs that the README quotes (runs 48 and 49 in the table of runs).
+
+.. table:: Clean rebuild of release 1.1 against the README's runs
+
+   =================================== ======================== ========================
+   Result                              README (runs 44 to 47)   Clean rebuild (48, 49)
+   =================================== ======================== ========================
+   Base DEF, sha256                    280e2502...              the same
+   Base sign-off                       PASS, 28 passed          PASS, 29 passed
+   Base setup / hold slack             +64.5 / +7.1 ps          the same
+   Base own checks                     all pass                 all pass, same figures
+   ECO DEF, sha256                     047bc67f...              the same
+   ECO own checks (banned, changes,    pass, 0 and 0.17%,       the same
+   equivalence)                        proved
+   ECO sign-off                        PASS, 29 passed          PASS, 30 passed
+   ECO setup / hold slack              +30.2 / +8.1 ps          the same
+   ECO own checks                      all pass                 all pass, same figures
+   =================================== ======================== ========================
+
+The run ended as below, after 190.5 minutes, with other runs sharing the machine.
+
+::
+
+   SIGNOFF PASS rance_rwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_banned: PASS 0 banned instances in build/kit_eco/6_final.def
+   check_kit_changes: PASS 131 of 75995 cells (0.17%) changed beyond the banned ones, limit 5%
+   check_kit_equiv: PASS
+   SIGNOFF PASS rance_rwe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   views_check: pass
+   signoff: pass
+
+As for release 1.0, the clean rebuild passed one check more at each level,
+``record``, which found every figure within its bound of the figures that
+runs 45 and 47 wrote. No figure of the README differs from the clean
+rebuild.
 
 
 2 Release 1.0

@@ -43,3 +43,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 45,signoff-scan-leaf-base,signoff,64.5,0.0,7.1,0,0,12273,75995
 46,kit-eco-scan-leaf,eco,15.2,0.0,5.8,n/a,0,12886.5,79986
 47,signoff-kit-eco-scan-leaf,signoff,30.2,0.0,8.1,0,0,12887,79986
+48,release-1.1-signoff-base,signoff,64.5,0.0,7.1,0,0,12273,75995
+49,release-1.1-signoff-kit-eco,signoff,30.2,0.0,8.1,0,0,12887,79986
