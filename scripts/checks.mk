@@ -16,10 +16,12 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 DESIGN_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
-.PHONY: checks check-xprop check-slvt check-gating-power check-scan-shift check-skew check-skew-bad-case \
-        check-floorplan-bad-case check-chains-bad-case path-classes cell-classes routed-report scan-hold
+.PHONY: checks check-xprop check-slvt check-clock-gating check-clock-gating-bad-case check-idle-power \
+        check-idle-power-bad-case check-idle-power-ratio-bad-case check-scan-shift check-skew \
+        check-skew-bad-case check-floorplan-bad-case check-chains-bad-case path-classes cell-classes \
+        routed-report scan-hold
 
-checks: check-xprop check-slvt check-gating-power check-scan-shift check-skew
+checks: check-xprop check-slvt check-clock-gating check-scan-shift check-skew
 
 # =============================================================================
 # Four-state reset check
@@ -47,36 +49,56 @@ check-slvt:
 	@$(PYTHON) scripts/slvt_share.py $(SLVT_INPUT) --limit-pct 35 $(foreach macro,$(DESIGN_MACROS),--macro $(macro))
 
 # =============================================================================
-# Clock-gated flops and idle power
+# Clock gating and idle power
 # =============================================================================
 
-# The workload runs on the layout's own netlist, and its activity is read
-# onto the DEF of the same stage at the typical corner.
-POWER_NETLIST ?= build/flow/3_place.v
-POWER_DESIGN  ?= build/flow/3_place.def
-POWER_TOP     ?= rance_rwe
-POWER_SDC     ?= constraints/func.sdc
-POWER_BENCH   ?= tb/rwe_bench_pkg.sv tb/rwe_ref_model.sv tb/rance_rwe_tb.sv
-POWER_TB_TOP  ?= rance_rwe_tb
-POWER_MACROS  ?= $(DESIGN_MACROS)
-POWER_MODELS  ?= $(MACRO_MODELS)
-POWER_BUILD   ?= $(CHECKS)/power
-POWER_CLOCK   ?= core_clk
+GATING_DESIGN ?= build/flow/3_place.def
+GATING_TOP    ?= rance_rwe
+GATING_SDC    ?= constraints/func.sdc
+GATING_MACROS ?= $(DESIGN_MACROS)
+GATING_BUILD  ?= $(CHECKS)/gating
 
-check-gating-power:
-	@$(PYTHON) scripts/gating_power.py --netlist $(POWER_NETLIST) --design $(POWER_DESIGN) \
-	    --top $(POWER_TOP) --sdc $(POWER_SDC) $(foreach macro,$(POWER_MACROS),--macro $(macro)) \
-	    --macro-models $(POWER_MODELS) --bench $(POWER_BENCH) --bench-top $(POWER_TB_TOP) \
-	    --plusargs '+test=workload' --simulate '$(SIMULATE_NETLIST)' --window-options '$(SIMULATE_WINDOW)' \
-	    --cell-models $(STDCELL_SIM) --build $(POWER_BUILD) --clock $(POWER_CLOCK) --clock-period-ps 943.396 \
-	    --min-gated-pct 85 --max-idle-pct 15
+check-clock-gating:
+	@$(PYTHON) scripts/clock_gating.py --design $(GATING_DESIGN) --top $(GATING_TOP) --sdc $(GATING_SDC) \
+	    $(foreach macro,$(GATING_MACROS),--macro $(macro)) --build $(GATING_BUILD) --min-gated-pct 85
 
 # Bad case: most flops on the free clock
-check-gating-power-bad-case:
-	@$(MAKE) -s -f scripts/checks.mk check-gating-power POWER_NETLIST=tests/cases/gating_bad_netlist.v \
-	    POWER_DESIGN=tests/cases/gating_bad_netlist.v POWER_TOP=gating_bad POWER_SDC=tests/cases/gating_bad.sdc POWER_CLOCK=clk \
-	    POWER_BENCH=tests/cases/gating_bad_tb.sv POWER_TB_TOP=gating_bad_tb POWER_MACROS= POWER_MODELS= \
-	    POWER_BUILD=$(CHECKS)/power_bad_case
+check-clock-gating-bad-case:
+	@$(MAKE) -s -f scripts/checks.mk check-clock-gating GATING_DESIGN=tests/cases/gating_bad_netlist.v \
+	    GATING_TOP=gating_bad GATING_SDC=tests/cases/gating_bad.sdc GATING_MACROS= \
+	    GATING_BUILD=$(CHECKS)/gating_bad_case
+
+# Standard-cell power is the sign-off's power less its macros, in the
+# workload's load window (the full run) and its idle window (the same
+# configuration run again with --only power and the idle window).
+IDLE_LOAD_RUN ?= build/signoff/$(DESIGN)
+IDLE_RUN      ?= build/signoff/$(DESIGN)_idle
+
+check-idle-power:
+	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_RUN) --max-idle-pct 15
+
+# Bad cases, each must fail: one clock gate enable that toggles in the idle
+# window, and an idle power of a fifth of the load
+IDLE_BAD := $(CHECKS)/idle_power_bad_case
+
+check-idle-power-bad-case:
+	@rm -rf $(IDLE_BAD)/toggle && mkdir -p $(IDLE_BAD)/toggle/activity $(IDLE_BAD)/toggle/power
+	@cp $(IDLE_RUN)/report.json $(IDLE_BAD)/toggle/
+	@cp $(IDLE_RUN)/power/instances.tsv $(IDLE_BAD)/toggle/power/
+	@sed -E '0,/\.ENA\)" \{0 /s//.ENA)" {2e+08 /' $(IDLE_RUN)/activity/activity.tcl > $(IDLE_BAD)/toggle/activity/activity.tcl
+	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_BAD)/toggle --max-idle-pct 15
+
+check-idle-power-ratio-bad-case:
+	@rm -rf $(IDLE_BAD)/high && mkdir -p $(IDLE_BAD)/high/activity $(IDLE_BAD)/high/power
+	@cp $(IDLE_RUN)/power/instances.tsv $(IDLE_BAD)/high/power/
+	@cp $(IDLE_RUN)/activity/activity.tcl $(IDLE_BAD)/high/activity/
+	@$(PYTHON) -c 'import json, sys; load = json.load(open(sys.argv[1])); idle = json.load(open(sys.argv[2])); \
+	    figures = idle["checks"]["power"]["figures"]; \
+	    cells = load["figures"]["power_mw"] - load["figures"]["macro_power_mw"]; \
+	    figures["power_mw"]["value"] = figures["macro_power_mw"]["value"] + 0.2 * cells; \
+	    json.dump(idle, open(sys.argv[3], "w"))' $(IDLE_LOAD_RUN)/report.json $(IDLE_RUN)/report.json \
+	    $(IDLE_BAD)/high/report.json
+	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_BAD)/high --max-idle-pct 15
 
 # =============================================================================
 # Scan shift

@@ -6,9 +6,13 @@ include = "signoff/rance_rwe.limits.toml"
 design  = "design.json"
 
 # The routed block. The optional electrical ECO writes build/eco, judged
-# with stage = "eco".
+# with stage = "eco". The power window is the workload's load window. The
+# idle window is judged by the same file with -D power_start=idle_start_ns
+# -D power_end=idle_end_ns, run with --only power into a folder of its own.
 [vars]
-stage = "route"
+stage       = "route"
+power_start = "load_start_ns"
+power_end   = "load_end_ns"
 
 [files]
 synth = "build/flow/synth/rance_rwe.v"
@@ -67,8 +71,8 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 
 [power]
 workload = "test=workload"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
+from_ns  = "$power_start"
+to_ns    = "$power_end"
 
 # =============================================================================
 # Structure

@@ -162,10 +162,16 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 # Power
 # =============================================================================
 
+# The idle window is judged by the same file with -D power_start=idle_start_ns
+# -D power_end=idle_end_ns, run with --only power into a folder of its own.
+[vars]
+power_start = "load_start_ns"
+power_end   = "load_end_ns"
+
 [power]
 workload = "test=workload"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
+from_ns  = "$power_start"
+to_ns    = "$power_end"
 
 # =============================================================================
 # Structure

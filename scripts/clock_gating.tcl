@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# gating_power.tcl    Gated flop share and power per activity window
+# clock_gating.tcl    Share of flops behind clock gates
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros   $::env(CHECK_MACROS)
 
 # =============================================================================
-# Design at the typical corner
+# Design
 # =============================================================================
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -31,8 +31,6 @@ foreach macro $macros {
 set design $::env(CHECK_DESIGN)
 if {[string match *.def $design]} {
     read_def $design
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
 } else {
     read_verilog $design
     link_design $::env(CHECK_TOP)
@@ -85,49 +83,3 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 puts "GATED_FLOPS $gated [expr {$gated + $ungated}] $gates $ungated_examples"
-
-# =============================================================================
-# Power per window
-# =============================================================================
-
-# Activity tables hold one net a line: name, duration in ps, time at 1 and
-# toggle count. Every pin on a net takes that net's activity.
-proc apply_activity {table_file} {
-    set activity [dict create]
-    set duration 0
-    set table [open $table_file]
-    while {[gets $table line] >= 0} {
-        lassign $line name duration high toggles
-        dict set activity $name [list [expr {$toggles / ($duration * 1e-12)}] [expr {double($high) / $duration}]]
-    }
-    close $table
-
-    set annotated 0
-    set missing   0
-    foreach net [get_nets *] {
-        set name [string map {\\ {}} [get_full_name $net]]
-        if {![dict exists $activity $name]} {
-            incr missing
-            continue
-        }
-        lassign [dict get $activity $name] density duty
-        foreach pin [get_pins -quiet -of_objects $net] {
-            sta::set_power_pin_activity $pin $density $duty
-        }
-        incr annotated
-    }
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {[dict exists $activity $name] && ![sta::is_clock_src [sta::get_port_pin $port]]} {
-            lassign [dict get $activity $name] density duty
-            sta::set_power_input_port_activity $port $density $duty
-        }
-    }
-    return [list $annotated $missing]
-}
-
-foreach window {load idle} {
-    set counts [apply_activity $::env(CHECK_[string toupper $window]_TABLE)]
-    report_power -format json > $::env(CHECK_REPORTS)/power_$window.json
-    puts "POWER_NETS $window $counts"
-}
