@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/back_end.mk
 -include flow/eco.mk
 -include flow/views.mk
+-include flow/views_timing.mk
 -include flow/kit_eco.mk
 -include scripts/checks.mk
 
@@ -150,9 +151,9 @@ ci:
 
 # Rebuilds the base block to GDS, runs the sign-off command and the own
 # checks on it, then the kit-update ECO on the routed base, its sign-off and
-# the same checks, and last the hand-off views of both. Any miss stops with a
-# failing status. The electrical ECO is not part of it, since the layout
-# stages repair the scan enable tree themselves.
+# the same checks, and last the hand-off views of both, timed against the
+# flat block. Any miss stops with a failing status. The electrical ECO is not
+# part of it, since the layout stages repair the scan enable tree themselves.
 # The sign-off's power check runs a second time on each database with the
 # workload's idle window, for the idle power target.
 IDLE_WINDOW := -D power_start=idle_start_ns -D power_end=idle_end_ns
@@ -179,6 +180,7 @@ signoff: place
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v
 	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
 	$(MAKE) views
+	$(MAKE) views-timing
 	@echo "signoff: pass"
 
 .PHONY: signoff

@@ -114,16 +114,45 @@ budgets.
 
 The sign-off of the base (run 45) read a worst hold slack of +7.1 ps, at the
 fast corner, from ``scan_in[15]`` to the scan input of the first flop of
-chain 15, with the input delay of 0 ps that both modes give the scan ports.
-Inside the block the worst hold slack is that of the links and macro inputs,
-which the layout repairs to the same margin. On other ASAP7 blocks, flat
-timing of the top read hold inside a block 4 to 6 ps worse than the block
-alone (sign-off tool notes, "closing", asap7 section). That leaves 1.1 to
-3.1 ps for the top. The top must therefore check hold by flat timing with
-the block's netlist and SPEF (read_spef -path), and not with the Liberty view
-alone, which has no paths inside the block. The block meets hold at the scan
-ports with an input delay of 0 ps, so any delay of the top's scan wiring
-adds to that margin.
+chain 15, with the input delay of 0 ps that both modes give the scan ports
+and the block's 5% derates. The top's margin at the scan ports is given
+below from timing at the top, and any delay of the top's scan wiring adds
+to it. Inside the block the worst hold slack is that of the links and macro
+inputs, which the layout repairs to the same margin. On other ASAP7 blocks,
+flat timing of the top read hold inside a block 4 to 6 ps worse than the
+block alone (sign-off tool notes, "closing", asap7 section). The Liberty view
+has no paths inside the block, so the top must check hold inside it by flat
+timing with the block's netlist and SPEF (read_spef -path).
+
+A top holding the block flat, with its netlist and SPEF and ideal top wires,
+was timed without derates in run record "Hand-off views against the flat
+block". The worst hold slack at the scan ports it read is given in the table
+below, in ps, with the Liberty view's figure beside it. The figures hold for
+both modes.
+
+.. table:: Hold slack at the scan ports, no derates
+
+   ======== ============ ============ ============ ============
+   Corner   Base, flat   Base, view   ECO, flat    ECO, view
+   ======== ============ ============ ============ ============
+   slow     43.8         34.5         46.5         37.0
+   typical  30.4         23.8         32.6         25.9
+   fast     20.0         14.9         21.6         16.4
+   ======== ============ ============ ============ ============
+
+The view's setup and hold checks keep the block's derates, which is most of
+the 5 to 10 ps by which the view is below the flat figure. The view is never
+more than 0.2 ps optimistic at a scan port, so the top can take its hold
+margin at the scan ports from the view: 14.9 ps for the base and 16.4 ps for
+the ECO at the fast corner, with no derate of its own on the view's checks.
+The sign-off's +7.1 ps at the same port is lower because it also derates the
+clock paths inside the block.
+
+The reset ports have no hold check. Their setup check in the view carries the
+bound of section 4 with the clock latency at the synchronisers added back,
+which the timing model would otherwise take off. The view is then 1.2 to
+10.1 ps pessimistic at the reset ports against flat timing, in both databases
+and at every corner.
 
 6 Pins
 ======
@@ -235,9 +264,12 @@ Each timing model is written in a layout session of its own with only that
 corner's libraries loaded, from the functional constraints without the
 ``set_driving_cell`` lines. A second corner in the session gives the fast
 model the slow corner's minimum period, and a driving cell on the clock pin
-is counted into every arc. The models hold library delays without the
-block's derates (a model written without them came out the same), so the top
-applies its own. The macro views are typical only, so
+is counted into every arc. The models' delay arcs (clock to output) hold
+library delays without derates, while their setup and hold checks keep the
+block's 5% derates, so a top that derates the view's checks counts them
+twice. The reset checks carry the clock latency at the synchronisers, which
+the timing model would otherwise take off (section 5). The macro views are
+typical only, so
 every arc through a macro is an estimate at each corner. The layout tool
 leaves out the exceptions that use ``-through`` or ``-to``, and the models
 are tighter than the block for those paths.
@@ -268,6 +300,9 @@ never rebuilds from here. The targets are given in the table below.
    ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/kit_eco``)
    ``make views-check-bad-case``     Liberty check on a fast view with slow figures, must fail
    ``make views-lef-check-bad-case`` LEF check on an abstract with a stale pin, must fail
+   ``make views-timing``             views of both databases timed against the flat block
+   ``make views-timing-*-bad-case``  the same on a view from the wrong corner or without SPEF,
+                                     must fail
    ================================= ==========================================================
 
 ``views-base`` and ``views-eco`` stop with an error when their database is

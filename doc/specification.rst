@@ -1080,6 +1080,15 @@ fixed as in the table below.
    Total                  21                  61 mW
    ====================== ====== ============ =========
 
+The sign-off's power check adds these figures to the power that the macros'
+Liberty views give, so its macro figure is the sum of both. The standard
+cells are the block's power less that macro figure. The idle target is
+measured with the sign-off's power check in two windows of the workload run:
+the load window, from the first to the last ingress beat of the sustained
+traffic, and the idle window of 3,000 core_clk cycles that starts 100 cycles
+after the last operation has retired, with both resets high and no valid on
+any port.
+
 The static drop limit is 3% per rail.
 
 9 Floorplan
@@ -1688,9 +1697,11 @@ below.
    ``make check-xprop``         four-state simulation in which no control
                                 output is unknown after reset
    ``make check-slvt``          SLVT share of the cells at most 35%
-   ``make check-gating-power``  at least 85% of flops behind clock gates, and
-                                idle standard-cell power at most 15% of full
-                                load, on the workload run
+   ``make check-clock-gating``  at least 85% of flops behind clock gates
+   ``make check-idle-power``    idle standard-cell power at most 15% of full
+                                load, from the sign-off's power check in the
+                                workload's load and idle windows, with the
+                                idle window link up and with no traffic
    ``make check-scan-shift``    scan shift simulation through every chain
    ``make check-skew``          core_clk skew at most 80 ps at the slow and
                                 fast corners (section 10.1)
@@ -1703,10 +1714,12 @@ below.
                                 chain of its clock, balanced
    ``make check-kit-*``         kit-update ECO: no banned instance, other
                                 changes under 5%, equivalence with the RTL
+   ``make views-timing``        hand-off views never more than 2 ps optimistic
+                                against the flat block at any port
    ============================ ===============================================
 
-The targets ending in ``-bad-case`` run the gating, scan shift, skew,
-floorplan, chain, kit and view checks on a bad input, on which each must
-fail.
+The targets ending in ``-bad-case`` run the gating, idle power, scan shift,
+skew, floorplan, chain, kit and view checks on a bad input, on which each
+must fail.
 ``make scan-hold``, ``make cell-classes`` and ``make path-classes`` report
 figures and hold no limit.
