@@ -8,7 +8,3 @@ SIMULATE_4STATE := poppy sim --threads 3 -nospecify
 # Netlists carry no time unit, and without the override the simulator counts
 # its time options in femtoseconds. Every time given to it is in picoseconds.
 SIMULATE_NETLIST := poppy sim --threads 3 -nospecify --timescale-override 1ns/1ps
-
-# Activity of one window as SAIF: recorded from the window's start, and the
-# run cut at its end. The checks fill in the fields in braces.
-SIMULATE_WINDOW := --activity {saif} --activity-scope {scope} --activity-from {start_ps} -timeout {end_ps}
