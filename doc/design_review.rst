@@ -473,7 +473,11 @@ passes is recorded with the runs, not here.
        routed block.
      - medium
      - The stamp holds the chain script.
-     - Checked by reading the stamp's file list. Not run as a test.
+     - Run record "Clock tree stage stamp and the stitching script": a
+       content change of the script starts the stage again, a new date
+       alone does not, and the fault copy without the script in the stamp
+       (``tests/cases/faults/cts_stamp_without_stitch.patch``) leaves the
+       stage as it was.
    * - 35
      - The continuous integration flow ends at placement, before the chains
        are stitched again, so a broken or unbalanced chain of the shipped
