@@ -163,22 +163,23 @@ signoff: place
 	signoff run signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS)
 	signoff run signoff/rance_rwe.toml -D stage=route $(IDLE_WINDOW) --only power \
 	    --out build/signoff/$(DESIGN)_idle -j $(SIGNOFF_JOBS)
+	$(MAKE) -s check-clock-gating GATING_DESIGN=build/route/6_final.def
 	$(MAKE) -s check-idle-power
 	$(MAKE) -s check-skew
 	$(MAKE) -s check-slvt SLVT_INPUT=build/route/6_final.def
 	$(MAKE) -s check-xprop
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
-	$(MAKE) -s check-clock-gating GATING_DESIGN=build/route/6_final.def
 	$(MAKE) kit-eco
 	signoff run signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rance_rwe_eco.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_eco_idle \
 	    -j $(SIGNOFF_JOBS)
-	$(MAKE) -s check-idle-power IDLE_LOAD_RUN=build/signoff/$(DESIGN)_eco IDLE_RUN=build/signoff/$(DESIGN)_eco_idle
+	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
+	$(MAKE) -s check-idle-power IDLE_LOAD_RUN=build/signoff/$(DESIGN)_eco IDLE_RUN=build/signoff/$(DESIGN)_eco_idle \
+	    IDLE_GATES=build/checks/gating_eco/gates.txt
 	$(MAKE) -s check-skew SKEW_DEF=build/kit_eco/6_final.def SKEW_PARASITICS=build/signoff/rance_rwe_eco/parasitics \
 	    SKEW_BUILD=build/checks/skew_eco
 	$(MAKE) -s check-slvt SLVT_INPUT=build/kit_eco/6_final.def
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v
-	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
 	$(MAKE) views
 	$(MAKE) views-timing
 	@echo "signoff: pass"

@@ -17,7 +17,7 @@ DESIGN_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
 .PHONY: checks check-xprop check-slvt check-clock-gating check-clock-gating-bad-case check-idle-power \
-        check-idle-power-bad-case check-idle-power-ratio-bad-case check-scan-shift check-skew \
+        check-idle-power-bad-case check-scan-shift check-skew \
         check-skew-bad-case check-floorplan-bad-case check-chains-bad-case path-classes cell-classes \
         routed-report scan-hold
 
@@ -62,43 +62,59 @@ check-clock-gating:
 	@$(PYTHON) scripts/clock_gating.py --design $(GATING_DESIGN) --top $(GATING_TOP) --sdc $(GATING_SDC) \
 	    $(foreach macro,$(GATING_MACROS),--macro $(macro)) --build $(GATING_BUILD) --min-gated-pct 85
 
-# Bad case: most flops on the free clock
+# Bad case: most flops on the free clock. The target passes when the check
+# fails on it for that reason.
 check-clock-gating-bad-case:
-	@$(MAKE) -s -f scripts/checks.mk check-clock-gating GATING_DESIGN=tests/cases/gating_bad_netlist.v \
-	    GATING_TOP=gating_bad GATING_SDC=tests/cases/gating_bad.sdc GATING_MACROS= \
-	    GATING_BUILD=$(CHECKS)/gating_bad_case
+	@if $(MAKE) -s -f scripts/checks.mk check-clock-gating GATING_DESIGN=tests/cases/gating_bad_netlist.v \
+	        GATING_TOP=gating_bad GATING_SDC=tests/cases/gating_bad.sdc GATING_MACROS= \
+	        GATING_BUILD=$(CHECKS)/gating_bad_case > $(CHECKS)/gating_bad_case.log; then \
+	    echo "check-clock-gating-bad-case: FAIL, the check passed 2 of 8 flops gated"; exit 1; \
+	fi
+	@cat $(CHECKS)/gating_bad_case.log
+	@grep -q 'FAIL gated 25.0% below 85%' $(CHECKS)/gating_bad_case.log
+	@echo "check-clock-gating-bad-case: pass, the check failed as expected"
 
 # Standard-cell power is the sign-off's power less its macros, in the
 # workload's load window (the full run) and its idle window (the same
-# configuration run again with --only power and the idle window).
+# configuration run again with --only power and the idle window). The gate
+# table comes from check-clock-gating on the same database.
 IDLE_LOAD_RUN ?= build/signoff/$(DESIGN)
 IDLE_RUN      ?= build/signoff/$(DESIGN)_idle
+IDLE_GATES    ?= $(CHECKS)/gating/gates.txt
 
 check-idle-power:
-	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_RUN) --max-idle-pct 15
+	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_RUN) --gates $(IDLE_GATES) \
+	    --max-idle-pct 15 --min-stopped-pct 85
 
-# Bad cases, each must fail: one clock gate enable that toggles in the idle
-# window, and an idle power of a fifth of the load
+# Bad cases: one clock gate enable that toggles in the idle window, every
+# gate held open through it, and an idle power of a fifth of the load. The
+# target passes when the check fails on each for its reason.
 IDLE_BAD := $(CHECKS)/idle_power_bad_case
 
 check-idle-power-bad-case:
-	@rm -rf $(IDLE_BAD)/toggle && mkdir -p $(IDLE_BAD)/toggle/activity $(IDLE_BAD)/toggle/power
-	@cp $(IDLE_RUN)/report.json $(IDLE_BAD)/toggle/
-	@cp $(IDLE_RUN)/power/instances.tsv $(IDLE_BAD)/toggle/power/
-	@sed -E '0,/\.ENA\)" \{0 /s//.ENA)" {2e+08 /' $(IDLE_RUN)/activity/activity.tcl > $(IDLE_BAD)/toggle/activity/activity.tcl
-	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_BAD)/toggle --max-idle-pct 15
-
-check-idle-power-ratio-bad-case:
-	@rm -rf $(IDLE_BAD)/high && mkdir -p $(IDLE_BAD)/high/activity $(IDLE_BAD)/high/power
-	@cp $(IDLE_RUN)/power/instances.tsv $(IDLE_BAD)/high/power/
-	@cp $(IDLE_RUN)/activity/activity.tcl $(IDLE_BAD)/high/activity/
+	@rm -rf $(IDLE_BAD) && for case in toggle open high; do \
+	    mkdir -p $(IDLE_BAD)/$$case/activity $(IDLE_BAD)/$$case/power; \
+	    cp $(IDLE_RUN)/report.json $(IDLE_BAD)/$$case/; \
+	    cp $(IDLE_RUN)/power/instances.tsv $(IDLE_BAD)/$$case/power/; \
+	    cp $(IDLE_RUN)/activity/activity.tcl $(IDLE_BAD)/$$case/activity/; \
+	done
+	@sed -E -i '0,/\.ENA\)" \{0 /s//.ENA)" {2e+08 /' $(IDLE_BAD)/toggle/activity/activity.tcl
+	@sed -E -i 's/(\.ENA\)" \{0) 0\}/\1 1}/' $(IDLE_BAD)/open/activity/activity.tcl
 	@$(PYTHON) -c 'import json, sys; load = json.load(open(sys.argv[1])); idle = json.load(open(sys.argv[2])); \
 	    figures = idle["checks"]["power"]["figures"]; \
 	    cells = load["figures"]["power_mw"] - load["figures"]["macro_power_mw"]; \
 	    figures["power_mw"]["value"] = figures["macro_power_mw"]["value"] + 0.2 * cells; \
-	    json.dump(idle, open(sys.argv[3], "w"))' $(IDLE_LOAD_RUN)/report.json $(IDLE_RUN)/report.json \
-	    $(IDLE_BAD)/high/report.json
-	@$(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_BAD)/high --max-idle-pct 15
+	    json.dump(idle, open(sys.argv[2], "w"))' $(IDLE_LOAD_RUN)/report.json $(IDLE_BAD)/high/report.json
+	@for case in toggle:'enables not steady' open:'gates held open' high:'above 15%'; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    if $(PYTHON) scripts/idle_power.py --load $(IDLE_LOAD_RUN) --idle $(IDLE_BAD)/$$name --gates $(IDLE_GATES) \
+	            --max-idle-pct 15 --min-stopped-pct 85 > $(IDLE_BAD)/$$name.log; then \
+	        echo "check-idle-power-bad-case: FAIL, the check passed the $$name case"; exit 1; fi; \
+	    grep -q "$$reason" $(IDLE_BAD)/$$name.log || { cat $(IDLE_BAD)/$$name.log; \
+	        echo "check-idle-power-bad-case: FAIL, the $$name case failed for another reason"; exit 1; }; \
+	    cat $(IDLE_BAD)/$$name.log; \
+	done
+	@echo "check-idle-power-bad-case: pass, the check failed on every case as expected"
 
 # =============================================================================
 # Scan shift

@@ -36,8 +36,10 @@ for path in (args.design, args.sdc):
     if not pathlib.Path(path).is_file():
         result(False, "-", f"{path} not found")
 
+gate_table = build / "gates.txt"
+gate_table.unlink(missing_ok=True)
 environment = dict(os.environ, CHECK_DESIGN=args.design, CHECK_TOP=args.top, CHECK_SDC=args.sdc,
-                   CHECK_MACROS=" ".join(args.macro))
+                   CHECK_MACROS=" ".join(args.macro), CHECK_GATE_TABLE=str(gate_table))
 log = build / "clock_gating.log"
 try:
     session = subprocess.run(shlex.split(args.openroad) + ["scripts/clock_gating.tcl"], stdout=subprocess.PIPE,
@@ -49,7 +51,7 @@ except subprocess.TimeoutExpired:
 log.write_text(session.stdout)
 
 gated_line = re.search(r"^GATED_FLOPS (\d+) (\d+) (\d+)(.*)$", session.stdout, re.M)
-if session.returncode != 0 or not gated_line:
+if session.returncode != 0 or not gated_line or not gate_table.is_file():
     result(False, "-", f"session failed, exit {session.returncode} (log {log})")
 gated, flops, gates = (int(value) for value in gated_line.groups()[:3])
 if flops == 0:
@@ -57,7 +59,7 @@ if flops == 0:
 
 gated_pct = 100.0 * gated / flops
 figure = f"gated {gated_pct:.1f}%"
-detail = f"({gated} of {flops} flops behind {gates} gates, {args.design})"
+detail = f"({gated} of {flops} flops behind {gates} gates, {args.design}; flops by gate in {gate_table})"
 if gated_pct < args.min_gated_pct:
     result(False, figure, f"below {args.min_gated_pct:g}%, ungated e.g.{gated_line.group(4)} {detail}")
 result(True, figure, detail)

@@ -41,40 +41,44 @@ read_sdc $::env(CHECK_SDC)
 # Gated flops
 # =============================================================================
 
-# The clock gate outputs are followed forward through buffers and inverters.
-# Every register clock pin reached is behind a gate.
+# Each clock gate's output is followed forward through buffers and
+# inverters. Every register clock pin reached is behind that gate.
 set pass_through {^(BUF|HB|INV|CKINV)}
 set behind_gate [dict create]
-set nets {}
-foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    lappend nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-}
-set gates [llength $nets]
-while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set load_cell [get_cells -of_objects $load]
-            if {[regexp $pass_through [get_property $load_cell ref_name]]} {
-                lappend next [get_nets -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
-            } else {
-                dict set behind_gate [get_full_name $load] 1
+set gate_cells [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set gates [llength $gate_cells]
+foreach gate $gate_cells {
+    set gate_name [get_full_name $gate]
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[regexp $pass_through [get_property $load_cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $load_cell -filter "direction == output"]]
+                } else {
+                    dict set behind_gate [get_full_name $load] $gate_name
+                }
             }
         }
+        set nets $next
     }
-    set nets $next
 }
 
 set gated   0
 set ungated 0
 set ungated_examples {}
+set flops_of_gate [dict create]
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $clock_pin]
     if {[regexp {^fake} [get_property $cell ref_name]]} {
         continue
     }
-    if {[dict exists $behind_gate [get_full_name $clock_pin]]} {
+    set pin_name [get_full_name $clock_pin]
+    if {[dict exists $behind_gate $pin_name]} {
         incr gated
+        dict incr flops_of_gate [dict get $behind_gate $pin_name]
     } else {
         incr ungated
         if {[llength $ungated_examples] < 5} {
@@ -82,4 +86,13 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
         }
     }
 }
+
+# Flops of each gate, for the idle check
+set table [open $::env(CHECK_GATE_TABLE) w]
+puts $table "flops [expr {$gated + $ungated}]"
+foreach gate $gate_cells {
+    set gate_name [get_full_name $gate]
+    puts $table "[string map {\\ {}} $gate_name] [expr {[dict exists $flops_of_gate $gate_name] ? [dict get $flops_of_gate $gate_name] : 0}]"
+}
+close $table
 puts "GATED_FLOPS $gated [expr {$gated + $ungated}] $gates $ungated_examples"

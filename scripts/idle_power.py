@@ -78,7 +78,9 @@ def clock_gates(folder):
 parser = argparse.ArgumentParser()
 parser.add_argument("--load", required=True, help="sign-off run whose power check took the load window")
 parser.add_argument("--idle", required=True, help="sign-off run whose power check took the idle window")
+parser.add_argument("--gates", required=True, help="flops of each clock gate, from the clock gating check")
 parser.add_argument("--max-idle-pct", type=float, default=15.0)
+parser.add_argument("--min-stopped-pct", type=float, default=85.0)
 args = parser.parse_args()
 
 load_folder = pathlib.Path(args.load)
@@ -126,9 +128,30 @@ gates = clock_gates(idle_folder)
 if not gates:
     faults.append("no clock gate found")
 toggling = [gate for gate in gates if activity.get(f"{gate}.ENA", (None, None))[0] != 0]
-open_gates = [gate for gate in gates if activity.get(f"{gate}.ENA", (0, 0))[1] == 1]
+open_gates = [gate for gate in gates if activity.get(f"{gate}.ENA", (0, 0))[1] > 0]
 if toggling:
     faults.append(f"{len(toggling)} of {len(gates)} clock gate enables not steady, e.g. {toggling[0]}")
+
+# Flops whose gate stays closed through the idle window
+gate_flops = {}
+total_flops = 0
+try:
+    with open(args.gates) as text:
+        for line in text:
+            name, count = line.split()
+            if name == "flops":
+                total_flops = int(count)
+            else:
+                gate_flops[name] = int(count)
+except (OSError, ValueError) as error:
+    result(False, "-", f"gate table {args.gates} not read: {error}")
+if total_flops == 0 or set(gate_flops) != set(gates):
+    result(False, "-", f"gate table {args.gates} does not match the clock gates of {idle_folder}")
+stopped = sum(gate_flops[gate] for gate in gates if gate not in open_gates and gate not in toggling)
+stopped_pct = 100.0 * stopped / total_flops
+if stopped_pct < args.min_stopped_pct:
+    faults.append(f"only {stopped_pct:.1f}% of flops behind gates closed through the window, "
+                  f"{len(open_gates)} gates held open")
 if faults:
     result(False, "-", "idle window is not link up with no traffic: " + "; ".join(faults[:6]))
 
@@ -141,7 +164,8 @@ idle_pct = 100.0 * idle_cells / load_cells
 figure = f"idle {idle_pct:.2f}% of load"
 detail = (f"(standard cells {idle_cells:.3f} mW idle, {load_cells:.3f} mW load; windows "
           f"{load_window[0]:.0f}-{load_window[1]:.0f} and {idle_window[0]:.0f}-{idle_window[1]:.0f} ns; "
-          f"{len(gates)} clock gate enables steady, {len(open_gates)} open; resets high, clocks running, "
+          f"{len(gates)} clock gate enables steady, {len(open_gates)} open, {stopped_pct:.1f}% of flops stopped; "
+          f"resets high, clocks running, "
           f"no valid; runs {load_folder} and {idle_folder})")
 if idle_pct > args.max_idle_pct:
     result(False, figure, f"above {args.max_idle_pct:g}% {detail}")
