@@ -364,11 +364,13 @@ passes is recorded with the runs, not here.
        with code 6 or 8. One longer than 128 beats is not faulted, and the
        length of a kind 3 record for it stops at 8191 (interface, sections
        3.2, Stores, 4.3, Faults, and 5, Configuration).
-     - No run yet. ``test=faults`` lacks the three-beat store above and a
-       129-beat configuration store, for which every command must act and
-       no kind 3 record leave. A four-state simulation of the first case
-       outside the testbench gave the kind 4 record with value 200 and no
-       kind 3 record.
+     - ``test=faults``, ``check_config_counts``: the three-beat store
+       above reads back 200, and a 129-beat configuration store declared
+       as 129 writes entries 129 to 255 and the register, whose read-back
+       in beat 129 shows 300. No kind 3 record leaves and ``faults`` is
+       unchanged. Fails on a copy of the RTL that applies the count and the
+       128-beat limit to configuration stores (run record "Runs for review
+       findings 26, 28 and 29").
    * - 27
      - A core reset while the PCIe controller is inside a store (beats 1
        and 2 of 4 taken). The port closes and reopens as it does for
@@ -401,9 +403,11 @@ passes is recorded with the runs, not here.
        edge with ``pcie_rst_n`` low and low after it, and the PCIe
        controller must hold ``ingress_valid`` low until then (interface,
        section 6, Resets).
-     - ``make check-xprop`` requires ``ingress_ready`` to be known from the
-       falling pcie_clk edge after the third rising edge with both resets
-       low. No run checks that it is 0 there.
+     - Every bench run, from its power-up: ``ingress_ready`` must be 0 at
+       each falling pcie_clk edge from the third rising edge on while both
+       resets are low. ``make check-xprop`` requires it to be known there.
+       Fails on a copy of the RTL whose port closes three edges late (run
+       record "Runs for review findings 26, 28 and 29").
    * - 29
      - The interface gave ``core_rst_n`` no minimum width. It is an
        asynchronous clear of the three ``reset_sync`` flops, and the kit's
@@ -420,9 +424,16 @@ passes is recorded with the runs, not here.
        ``pcie_rst_n`` keeps its two pcie_clk cycles, because it is sampled
        and clears no flop (interface, section 6, Resets, derived in the
        specification, section 6.2, Resets).
-     - No run yet. RTL simulation cannot show it, because its clears act at
-       any width, and no check of the project holds the pin's low time,
-       which is a rule for the top.
+     - ``test=core_reset``, ``check_minimum_core_resets``: pulses of
+       exactly two core_clk cycles at eight phases of the core_clk edge,
+       with every gate closed or with the units busy. Registers, table,
+       open write, queues, held records and read credits must be as after
+       power-on, and traffic must run. Fails on a copy of the RTL whose
+       check gate opens for a reset only from its fifth edge (run record
+       "Runs for review findings 26, 28 and 29"). The runt pulse itself,
+       shorter than the cell's figure, cannot be shown in RTL simulation,
+       and no check of the project holds the pin's low time, which is a
+       rule for the top.
    * - 30
      - The interface still said that a new store waits until 18 chunks are
        free, so a testbench built from it would hold a one-beat store with

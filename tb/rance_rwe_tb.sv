@@ -1936,6 +1936,7 @@ module rance_rwe_tb;
           if (cycles > limit)
             model.fail($sformatf("idle pair: write on QP %0d released %0d cycles after its store, above %0d with idle_timeout %0d",
                                  qp + i, cycles, limit, timeout));
+          void'(check_merge_to_egress("idle pair", qp + i, pair[i].last_time, timeout, timeout + NUM_QP + 1 + IDLE_QUEUE_EDGES));
         end
       end
       wait_drained("idle pair");
@@ -2248,6 +2249,7 @@ module rance_rwe_tb;
                              qp, watch_cycle - start, bound + reads, timeout, reads - 2));
       $display("idle_close: QP %0d released %0d cycles after its store, bound %0d, idle_timeout %0d, %0d stores and %0d reads taken meanwhile",
                qp, watch_cycle - start, bound + reads, timeout, model.stores_accepted - stores_before, reads - 2);
+      void'(check_merge_to_egress("idle close", qp, s.last_time, timeout, -1));
     end
     watch_qp = -1;
     wait_drained("idle close under load");
@@ -2387,6 +2389,364 @@ module rance_rwe_tb;
       send(traffic_store());
     wait_drained("traffic after core reset");
     check_quiet_registers("random_macros");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Review findings 26, 28 and 29, and idle closes counted from M
+  // -------------------------------------------------------------------------
+
+  // Core edges are numbered here with their times, so that the M edge of a
+  // store beat can be found once its write has left.
+  localparam int EDGE_HISTORY = 4096;
+
+  // MERGE_EDGES runs from the first core_clk edge after a beat's FIFO write
+  // to its M edge, as the specification's latency budget (section 3.6)
+  // counts it: two synchroniser edges, the FIFO read, S1, S2, S3, C1, C2 and
+  // M. IDLE_QUEUE_EDGES runs from that M edge to the first beat of the QP's
+  // idle write when the scan meets the QP as the timeout runs out: the close
+  // load, C1, C2, M, enqueue, eligibility, grant, egress slot, beat request,
+  // buffer read, egress register and port. The budget's steps add up to 12,
+  // but the RTL's earliest idle write leaves at 11, the low end of
+  // check_idle_close_edges, so the bound is set there and a close made one
+  // cycle early falls below it.
+  localparam int MERGE_EDGES      = 8;
+  localparam int IDLE_QUEUE_EDGES = 11;
+
+  longint       review_edge = 0;
+  realtime      review_edge_time [EDGE_HISTORY];
+  longint       write_egress_edge [NUM_QP];
+  longint       fault_records = 0;
+
+  always @(posedge core_clk) begin : review_monitor
+    review_edge++;
+    review_edge_time[review_edge % EDGE_HISTORY] = $realtime;
+    if (core_rst_n === 1'b1 && egress_valid === 1'b1 && egress_ready === 1'b1 && egress_first === 1'b1 &&
+        egress_desc[1:0] == TYPE_WRITE && int'(egress_desc[10:3]) < NUM_QP)
+      write_egress_edge[int'(egress_desc[10:3])] = review_edge;
+    if (core_rst_n === 1'b1 && completion_valid === 1'b1 && completion_ready === 1'b1 &&
+        completion_data[3:0] == KIND_FAULT)
+      fault_records++;
+  end
+
+  // Power-up with both resets low from time 0
+  int           power_up_edges = 0;
+  int           power_up_checks = 0;
+  bit           power_up_watch = 1'b1;
+
+  always @(posedge pcie_clk)
+    if (power_up_watch)
+      power_up_edges++;
+
+  always @(negedge pcie_clk) begin : power_up_ready
+    if (power_up_watch) begin
+      if (core_rst_n !== 1'b0 || pcie_rst_n !== 1'b0) begin
+        power_up_watch = 1'b0;
+        if (power_up_checks == 0)
+          model.fail("power-up: resets rose before pcie_clk edge 3, ingress_ready not checked");
+        else
+          $display("power-up: ingress_ready 0 after pcie_clk edges 3 to %0d with both resets low", power_up_edges);
+      end else if (power_up_edges >= 3) begin
+        power_up_checks++;
+        if (ingress_ready !== 1'b0)
+          model.fail($sformatf("power-up: ingress_ready %b after pcie_clk edge %0d with both resets low, 0 expected from edge 3",
+                               ingress_ready, power_up_edges));
+      end
+    end
+  end
+
+  // M edge of a beat taken at the given pcie_clk edge while nothing holds it
+  // up. The FIFO write is one pcie_clk cycle after the handshake.
+  function automatic longint merge_edge(realtime taken);
+    realtime written;
+    longint  first;
+    written = taken + pcie_period_ns;
+    first   = -1;
+    for (longint n = review_edge; n > 0 && n > review_edge - EDGE_HISTORY; n--) begin
+      if (review_edge_time[n % EDGE_HISTORY] <= written)
+        break;
+      first = n;
+    end
+    return (first < 0) ? -1 : first + MERGE_EDGES;
+  endfunction
+
+  // Cycles from the M edge of a QP's last store beat to the first beat of
+  // its idle write, which may not be fewer than the timeout and the pipeline
+  // above, nor more than the limit where one is given.
+  function automatic longint check_merge_to_egress(string what, int qp, realtime taken, int timeout, int limit);
+    longint merge;
+    longint cycles;
+    merge = merge_edge(taken);
+    if (merge < 0 || write_egress_edge[qp] <= merge) begin
+      model.fail($sformatf("%s: no M edge found before the idle write on QP %0d", what, qp));
+      return -1;
+    end
+    cycles = write_egress_edge[qp] - merge;
+    if (cycles < timeout + IDLE_QUEUE_EDGES)
+      model.fail($sformatf("%s: idle write on QP %0d left %0d cycles after the M edge of its store, below idle_timeout %0d + %0d",
+                           what, qp, cycles, timeout, IDLE_QUEUE_EDGES));
+    else if (limit >= 0 && cycles > limit)
+      model.fail($sformatf("%s: idle write on QP %0d left %0d cycles after the M edge of its store, above %0d with idle_timeout %0d",
+                           what, qp, cycles, limit, timeout));
+    return cycles;
+  endfunction
+
+  // One-beat stores go idle one QP at a time, each QP a step further on from
+  // the last than the one before, so that the idle scan meets the QP at
+  // every cycle of its turn after the timeout. The converter clock stops
+  // between trials, which holds the scan where the last close left it, and
+  // no command may pass in between, since it would wake the converter.
+  task automatic check_idle_close_edges();
+    int     timeout;
+    int     qp;
+    longint cycles;
+    longint low;
+    longint high;
+
+    timeout = 24;
+    write_register(REG_IDLE_TIMEOUT, 64'(timeout));
+    wait_drained("idle edges setup");
+    wait_core(60);
+
+    qp   = 0;
+    low  = 1 << 30;
+    high = -1;
+    for (int trial = 1; trial <= NUM_QP; trial++) begin
+      store_item s;
+      int        n;
+
+      qp = (qp + trial) % NUM_QP;
+      write_egress_edge[qp] = -1;
+      s = full_store(qp, 5000 + 4 * trial, 1, 1'b0, 1'b0);
+      s.after = BOUNDARY_MAY;
+      send(s);
+      wait_ingress_idle();
+
+      n = 0;
+      while (write_egress_edge[qp] < 0 && n < timeout + NUM_QP + 200) begin
+        wait_core(1);
+        n++;
+      end
+      if (write_egress_edge[qp] < 0) begin
+        model.fail($sformatf("idle edges: write on QP %0d not released within %0d cycles (idle_timeout %0d)",
+                             qp, timeout + NUM_QP + 200, timeout));
+      end else begin
+        cycles = check_merge_to_egress("idle edges", qp, s.last_time, timeout, timeout + NUM_QP - 1 + IDLE_QUEUE_EDGES);
+        if (cycles >= 0 && cycles < low)
+          low = cycles;
+        if (cycles > high)
+          high = cycles;
+      end
+      wait_drained("idle edges");
+      wait_core(60);
+    end
+
+    // Both ends of the scan turn must have been met, the last one being
+    // where a close made one cycle early would show.
+    if (low != timeout + IDLE_QUEUE_EDGES || high != timeout + NUM_QP - 1 + IDLE_QUEUE_EDGES)
+      model.fail($sformatf("idle edges: writes left %0d to %0d cycles after M, so the scan did not meet its QP at both ends of its turn (%0d and %0d expected)",
+                           low, high, timeout + IDLE_QUEUE_EDGES, timeout + NUM_QP - 1 + IDLE_QUEUE_EDGES));
+    else
+      $display("idle edges: %0d idle writes left %0d to %0d cycles after the M edge of their store (idle_timeout %0d)",
+               NUM_QP, low, high, timeout);
+    write_register(REG_IDLE_TIMEOUT, 64'(IDLE_TIMEOUT_RESET));
+    wait_drained("idle edges");
+  endtask
+
+  // Configuration stores are held neither to the declared count of their
+  // first beat nor to 128 beats. Every command acts, and no fault record
+  // leaves.
+  task automatic check_config_counts();
+    store_item    s;
+    logic [63:0]  headers[$];
+    logic [255:0] data[$];
+    longint       records;
+    int           faulted;
+
+    records = fault_records;
+    faulted = model.stores_faulted;
+
+    // Three beats under a declared count of 1
+    headers = '{config_header(FUNCTION_WRITE_REG, REG_IDLE_TIMEOUT),
+                config_header(FUNCTION_WRITE_REG, REG_IDLE_TIMEOUT),
+                config_header(FUNCTION_READ_REG, REG_IDLE_TIMEOUT)};
+    data    = '{256'd100, 256'd200, traffic.beat()};
+    s = config_store(headers, data);
+    s.beat_count = 1;
+    send(s);
+    wait_drained("configuration store over its count");
+
+    // 129 beats, declared as 129: writes of entries 129 to 255, then a
+    // register write and its read-back in beats 128 and 129. A read-back
+    // leaves as its beat passes, before the model has the store, so the
+    // other beats are read back by commands of their own.
+    headers.delete();
+    data.delete();
+    for (int page = 129; page < 256; page++) begin
+      regions[page] = random_region(24'hFF_FFFF, page % NUM_QP, 1'b1, 1'b1);
+      headers.push_back(config_header(FUNCTION_WRITE_ENTRY, page));
+      data.push_back({128'd0, regions[page]});
+    end
+    headers.push_back(config_header(FUNCTION_WRITE_REG, REG_IDLE_TIMEOUT));
+    data.push_back(256'd300);
+    headers.push_back(config_header(FUNCTION_READ_REG, REG_IDLE_TIMEOUT));
+    data.push_back(traffic.beat());
+    send(config_store(headers, data));
+    for (int page = 129; page < 256; page++)
+      send(command(FUNCTION_READ_ENTRY, page, 256'(page % 2)));
+    send(full_store(129, 10, 2, 1'b0, 1'b1));
+    send(full_store(255, 10, 1, 1'b0, 1'b1));
+    wait_drained("configuration store of 129 beats");
+
+    read_register(REG_FAULTS, 1'b1);
+    wait_drained("faults after long configuration stores");
+    if (fault_records != records || model.stores_faulted != faulted)
+      model.fail($sformatf("configuration stores over their count and over 128 beats: %0d fault records, none expected",
+                           fault_records - records));
+    write_register(REG_IDLE_TIMEOUT, 64'hFFFF);
+    check_quiet_registers("configuration counts");
+  endtask
+
+  // A core reset of the minimum width, two core_clk cycles, starting at a
+  // phase of the core_clk edge. Even phases find every unit idle and its
+  // gate closed. Odd phases find an open write, reads out, writes held at
+  // egress and a read-back held at the completion port. Afterwards the
+  // registers, the table, the open write, the credits and the queues must
+  // be as after power-on, and traffic must run.
+  task automatic minimum_core_reset(int phase);
+    store_item a;
+    bit        busy;
+    int        errors;
+    int        n;
+
+    busy   = phase % 2 == 1;
+    errors = model.errors;
+
+    // State that the reset must clear
+    write_register(REG_IDLE_TIMEOUT, 64'h3FF);
+    send(full_store(65, 10 + phase, 1, 1'b0, 1'b1));
+    forced_acks.push_back(ack_word(200, 0, '0));
+    wait_drained("minimum core reset setup");
+    if (busy) begin
+      ack_hold = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send_read(make_read(20 + i, 1'b0, 64));
+      n = 0;
+      while (model.reads_out < 3 && n < 2000) begin
+        wait_core(1);
+        n++;
+      end
+      egress_hold = 1'b1;
+      for (int q = 30; q < 34; q++)
+        send(full_store(q, 100 + 8 * phase, 2, 1'b0, 1'b1));
+      a = full_store(5, 1000 + 16 * phase, 2, 1'b0, 1'b0);
+      a.after = BOUNDARY_MAY;
+      send(a);
+      completion_hold = 1'b1;
+      send(command(FUNCTION_READ_ENTRY, 5, 256'd0));
+      wait_ingress_idle();
+      wait_core(100);
+    end else begin
+      wait_core(300);
+    end
+
+    // Two core_clk cycles low from the phase
+    at_phase(1'b0, phase);
+    core_rst_n = 1'b0;
+    model.reset_state();
+    ack_pending.delete();
+    forced_acks.delete();
+    read_queue.delete();
+    ingress_queue.delete();
+    ingress_enable = 1'b0;
+    #(2.0 * core_period_ns);
+    core_rst_n      = 1'b1;
+    egress_hold     = 1'b0;
+    completion_hold = 1'b0;
+    ack_hold        = 1'b0;
+
+    // The reset ends before ingress_ready falls, and beats taken until then
+    // are discarded, so stores wait for the port to close and open again.
+    n = 0;
+    while (ingress_ready !== 1'b0 && n < 40) begin
+      @(negedge pcie_clk);
+      n++;
+    end
+    while (ingress_ready !== 1'b1 && n < 40) begin
+      @(negedge pcie_clk);
+      n++;
+    end
+    if (ingress_ready !== 1'b1)
+      model.fail($sformatf("minimum core reset at phase %0d: ingress_ready not open again %0d pcie_clk cycles after the reset",
+                           phase, n));
+    ingress_enable = 1'b1;
+
+    // Registers, table marks and counters
+    read_register(REG_IDLE_TIMEOUT, 1'b1);
+    read_register(REG_FAULTS, 1'b1);
+    read_register(REG_STALE_ACKS, 1'b1);
+    read_register(REG_OUTSTANDING, 1'b1);
+    send(command(FUNCTION_READ_ENTRY, 5, 256'd0));
+    send(command(FUNCTION_READ_ENTRY, 5, 256'd1));
+    wait_ingress_idle();
+    wait_core(60);
+    reset_step(phase, errors, "registers or table entries not at their reset values");
+    send(full_store(5, 1000 + 16 * phase + 2, 1, 1'b0, 1'b1));
+    wait_drained("registers after a minimum core reset");
+
+    // A store contiguous to the open write starts a write of its own
+    send(command(FUNCTION_WRITE_ENTRY, 5, {128'd0, regions[5]}));
+    send(full_store(5, 1000 + 16 * phase + 2, 2, 1'b0, 1'b1));
+    wait_drained("store after a minimum core reset");
+
+    // Every read credit is free
+    ack_hold = 1'b1;
+    for (int i = 0; i < READ_CREDITS; i++)
+      send_read(make_read(20 + i % 8, 1'b0, 64));
+    n = 0;
+    while (model.reads_out < READ_CREDITS && n < 2000) begin
+      wait_core(1);
+      n++;
+    end
+    if (model.reads_out != READ_CREDITS)
+      model.fail($sformatf("minimum core reset at phase %0d: %0d reads out with acks held, %0d expected",
+                           phase, model.reads_out, READ_CREDITS));
+    ack_hold = 1'b0;
+    wait_drained("credits after a minimum core reset");
+
+    configure_regions();
+    for (int i = 0; i < 20; i++)
+      send(traffic_store());
+    wait_drained("traffic after a minimum core reset");
+
+    reset_step(phase, errors, "state or traffic wrong after it");
+    if (model.errors == errors)
+      $display("minimum core reset: %0d/16 of the core_clk cycle, %s, every unit back at its reset state",
+               2 * phase + 1, reset_setting(phase));
+  endtask
+
+  function automatic string reset_setting(int phase);
+    return (phase % 2 == 1) ? "units busy" : "every gate closed";
+  endfunction
+
+  function automatic void reset_step(int phase, int errors, string what);
+    if (model.errors > errors)
+      model.fail($sformatf("core reset of two core_clk cycles at %0d/16 of the core_clk cycle (%s): %s, %0d mismatches above",
+                           2 * phase + 1, reset_setting(phase), what, model.errors - errors));
+  endfunction
+
+  task automatic check_minimum_core_resets();
+    for (int phase = 0; phase < 8; phase++)
+      minimum_core_reset(phase);
+    check_quiet_registers("minimum core resets");
+  endtask
+
+  task automatic review_checks(string name);
+    case (name)
+      "faults":     check_config_counts();
+      "core_reset": check_minimum_core_resets();
+      "latency":    check_idle_close_edges();
+      default:      ;
+    endcase
   endtask
 
   // -------------------------------------------------------------------------
@@ -2744,6 +3104,7 @@ module rance_rwe_tb;
       "egress_rate":  check_skid_order();
       default:      ;
     endcase
+    review_checks(name);
   endtask
 
   initial begin : main
