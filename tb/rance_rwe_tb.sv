@@ -2190,6 +2190,117 @@ module rance_rwe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // FIFO flush and skid buffer checks
+  // -------------------------------------------------------------------------
+
+  // Holds one phase of pcie_clk for the given time. The clock process reads
+  // the period at each edge, so the phase after the next edge is stretched
+  // and the period is restored before the edge after it.
+  task automatic stretch_pcie_clock(real hold_ns);
+    real period;
+    period = pcie_period_ns;
+    pcie_period_ns = 2.0 * hold_ns;
+    @(pcie_clk);
+    #(DRIVE_DELAY);
+    pcie_period_ns = period;
+  endtask
+
+  // A core reset of the shortest width with the FIFO full behind a closed
+  // egress, and pcie_clk held just after core_rst_n rises, so the core logic
+  // is out of reset long before the write side can answer the flush. FIFO
+  // reads must stay stopped until the handshake completes, and no beat from
+  // before the reset may reach region_check.
+  task automatic check_flush_clock_pause();
+    longint accepted;
+    int     still;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      egress_hold = 1'b1;
+      for (int i = 0; i < 48; i++)
+        send(full_store(i, 40000 + 2000 * trial + 20 * i, (i % 8 == 7) ? 1 : 16, 1'b0, 1'b1));
+      still = 0;
+      accepted = ingress_accepted;
+      while (still < 400) begin
+        @(negedge pcie_clk);
+        if (ingress_accepted == accepted)
+          still++;
+        else
+          still = 0;
+        accepted = ingress_accepted;
+      end
+
+      ingress_enable = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      model.reset_state();
+      ack_pending.delete();
+      forced_acks.delete();
+      read_queue.delete();
+      ingress_queue.delete();
+      @(posedge core_clk);
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      core_rst_n = 1'b1;
+      egress_hold = 1'b0;
+      stretch_pcie_clock(30.0 + 20.0 * trial);
+
+      wait_core(200);
+      ingress_enable = 1'b1;
+      configure_regions();
+      for (int i = 0; i < 6; i++)
+        send(full_store(3 * i + trial, 900 + 20 * trial, 2 + i, 1'b0, 1'b1));
+      wait_drained("flush with pcie_clk held");
+    end
+    check_quiet_registers("flush with pcie_clk held");
+  endtask
+
+  // One-beat writes that are written while egress reads bank 0 take bank 1.
+  // Fences hold them until the acks ahead of them come one per cycle, so that
+  // egress then reads bank 1 back to back while two long writes stream in.
+  // Every odd beat of those writes meets the read, and four in a row fill the
+  // skid buffer with bank 1 beats, which must still drain oldest first.
+  task automatic check_second_bank_skid();
+    for (int round = 0; round < 4; round++) begin
+      int offset;
+      offset = 110000 + 1000 * round;
+
+      // Writes in bank 0, held behind egress
+      ack_hold    = 1'b1;
+      egress_hold = 1'b1;
+      for (int i = 0; i < 40; i++)
+        send(full_store(i, offset + 2 * i, 1, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(100);
+
+      // Fenced writes behind QPs 20 to 35 arrive while egress reads bank 0
+      egress_hold = 1'b0;
+      for (int i = 20; i < 36; i++)
+        send(full_store(i, offset + 2 * i + 1, 1, 1'b1, 1'b1));
+      wait_ingress_idle();
+      wait_core(100);
+
+      // Long writes in flight while the fenced writes are freed
+      send(full_store(40, offset + 100, 40, 1'b0, 1'b1));
+      send(full_store(41, offset + 200, 40, 1'b0, 1'b1));
+      wait_core(3 * round);
+
+      // Acks of the writes ahead of the fenced ones, in egress order
+      for (int i = ack_pending.size() - 1; i >= 0; i--) begin
+        int qp;
+        qp = model.outstanding.exists(ack_pending[i].tag) ? model.outstanding[ack_pending[i].tag].qp : -1;
+        if (qp >= 20 && qp < 36) begin
+          forced_acks.push_front(ack_word(ack_pending[i].tag, ack_pending[i].status, '0));
+          ack_pending.delete(i);
+        end
+      end
+      wait_core(300);
+
+      ack_hold = 1'b0;
+      wait_drained("second bank skid");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Runs of the design review cases
   // -------------------------------------------------------------------------
 
@@ -2742,6 +2853,8 @@ module rance_rwe_tb;
       end
       "reset_phases": check_short_core_resets();
       "egress_rate":  check_skid_order();
+      "core_reset":   check_flush_clock_pause();
+      "release_rate": check_second_bank_skid();
       default:      ;
     endcase
   endtask
