@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/views_timing.mk
 -include flow/kit_eco.mk
 -include scripts/checks.mk
+-include scripts/mutant_proofs.mk
 
 .PHONY: synth floorplan place ci-flow ir images clean-flow FORCE
 FORCE:
@@ -169,6 +170,7 @@ signoff: place
 	$(MAKE) -s check-slvt SLVT_INPUT=build/route/6_final.def
 	$(MAKE) -s check-xprop
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
+	$(MAKE) -s mutant-proofs
 	$(MAKE) kit-eco
 	signoff run signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rance_rwe_eco.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_eco_idle \
