@@ -75,6 +75,30 @@ from_ns  = "$power_start"
 to_ns    = "$power_end"
 
 # =============================================================================
+# Faults
+# =============================================================================
+
+# Copies of the RTL with a fault that a check of the bench must find: a
+# configuration store faulted over its count, ingress_ready high at power-up,
+# a gated unit that misses a core reset of the minimum width, and an idle
+# close one cycle early.
+[[fault]]
+patch = "tests/cases/faults/config_store_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/power_up_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/short_reset_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/idle_close_early.patch"
+fails = "bench"
+
+# =============================================================================
 # Structure
 # =============================================================================
 
