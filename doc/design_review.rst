@@ -37,6 +37,14 @@ frozen clock tree. Findings 33 to 36 come from that review. It found no
 fault in the chain order itself, the shift mode's clocking, the pcie_clk
 chains, the synchronisers, equivalence or the ECO.
 
+The two methods of release 1.2, the idle power by the sign-off's power check
+in two windows and the hand-off views timed against the flat block, were
+reviewed before their final runs against the requirements and the
+constraints. Findings 37 to 41 come from that review. It found no fault in
+the standard-cell figure (power less macro power), the idle window itself,
+the guards on windows and databases, the gated-flop count, the top's
+constraints or the SPEF of the flat top.
+
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
 (``make`` target, Rance-RWE specification, section 14) or flow run that
@@ -511,3 +519,64 @@ passes is recorded with the runs, not here.
        stops on a link without a hold check. The configurations give both
        stitching steps.
      - ``make scan-hold`` on runs 42 and 44, which timed all 20,586 links.
+   * - 37
+     - Both tops of the views comparison were timed without the
+       specification's 5% derates, which the model keeps in its checks.
+       With the derates in both tops the view was optimistic at 43
+       ``read_desc_data`` hold ports by up to 6.7 ps (base, typical), and
+       at ``scan_in[6]`` by 1.1 to 1.3 ps.
+     - high
+     - Both tops take the derate lines of the mode's SDC. The cause was the
+       model's lumped input load, into which the top's BUFx4 driver is
+       slower than into the routed net, so the view's data arrived late. The
+       views session measures that driver delay difference per input and
+       adds it to the input's hold checks. Worst view optimism is now
+       0.50 ps (ECO, ``read_desc_data[13]``).
+     - ``make views-timing`` on both databases, run record "Hand-off views
+       against the flat block".
+   * - 38
+     - ``core_rst_n`` falling takes ``read_desc_ready``, ``ack_ready``,
+       ``egress_valid`` and ``completion_valid`` low through the
+       synchroniser's asynchronous clear. Neither top timed that path,
+       because clear arcs are off by default, and the view had no such arc.
+     - medium
+     - The views carry the ``core_rst_n`` to output arcs of a second model
+       written with clear arcs on, and the comparison times each reset to
+       output pair with clear arcs on (class ``reset_output``). The view is
+       0.41 to 0.91 ps pessimistic there. In shift mode the pairs read about
+       -3.5 ns from the shift constraints' 4 ns output delay against the
+       943 ps reset bound, and are not judged.
+     - ``make views-timing``, class ``reset_output``.
+   * - 39
+     - ``scan_en`` has no arc in the view and was left out of the
+       comparison by name, though the limits give the scan ports a budget.
+     - low
+     - Both modes hold ``scan_en`` by case analysis, so the block's own
+       sign-off does not time it either. The comparison script and the
+       integration notes, section 5, give that reason, and the notes
+       require ``scan_en`` to be static through shift and settled before
+       any capture.
+     - None. No run times ``scan_en``.
+   * - 40
+     - Every clock gate held open through the idle window, with its enable
+       steady at 1. The idle check failed only an enable that toggled and
+       passed this case, and the gating check counts the flops of such a
+       gate as gated.
+     - medium
+     - The gating check writes the flops of each gate, and the idle check
+       needs 85% of the flops behind gates that stay closed in the idle
+       run's activity. Both databases have all 367 gates closed, 99.5% of
+       the flops stopped.
+     - ``make check-idle-power`` in ``make signoff``, and
+       ``make check-idle-power-bad-case`` with every gate held open.
+   * - 41
+     - The bad-case targets of the idle power, gating and views timing
+       checks failed when their check failed, for any reason, and so showed
+       neither that the check ran nor why it failed.
+     - low
+     - Each passes only when its check fails with the message of the fault
+       it holds (a toggling enable, gates held open, a high idle power, a
+       low gated share, an optimistic port).
+     - ``make check-idle-power-bad-case``, ``make check-clock-gating-bad-case``,
+       ``make views-timing-corner-bad-case`` and
+       ``make views-timing-spef-bad-case``.

@@ -104,10 +104,34 @@ the Rance-RWE specification, section 7.
 The figures are those of ``make path-classes`` on run 44 with the slow SPEF
 of run 45 (the method is that of run record "Worst setup path of each
 class"). The worst output hold slack was 58.6 ps at the fast corner
-(``completion_data[35]``). The
-reset ports must reach the synchronisers within one core_clk period and have
-no hold relation to either clock. The SDC views of section 8 hold these
-budgets.
+(``completion_data[35]``). The SDC views of section 8 hold these budgets.
+
+The reset ports must reach the synchronisers within one core_clk period and
+have no hold relation to either clock. The falling edge of ``core_rst_n``
+also reaches six outputs through the clear pins of the core reset
+synchroniser, within the same bound and the output budget of each port. The
+slack of these paths, timed with clear arcs enabled and the 5% derates in a
+top holding the block flat, is given in the table below (run record "Hand-off
+views against the flat block").
+
+.. table:: Reset assertion to outputs, worst setup slack
+
+   ======================================= ======== ======== ========
+   Outputs                                 Slow     Typical  Fast
+   ======================================= ======== ======== ========
+   base, worst of the six                  86.9 ps  202.1 ps 268.4 ps
+   ECO, worst of the six                   74.0 ps  193.4 ps 261.4 ps
+   ======================================= ======== ======== ========
+
+The six outputs are ``read_desc_ready``, ``ack_ready``, ``egress_valid``,
+``egress_first``, ``egress_last`` and ``completion_valid``. A timer skips
+clear arcs by default, so the top must enable them (in OpenSTA,
+``sta_preset_clear_arcs_enabled``) when it times the block flat. The Liberty
+views carry these paths as arcs of their own (section 8). In the scan shift
+mode the same paths read about -3.5 ns, because the shift constraints keep
+the reset bound of one core period while every output has 40% of the 10 ns
+shift period as its output delay. That figure comes from the two
+constraints and not from the interface, so it is listed here and not judged.
 
 5 Hold margin at the top
 ========================
@@ -125,34 +149,39 @@ has no paths inside the block, so the top must check hold inside it by flat
 timing with the block's netlist and SPEF (read_spef -path).
 
 A top holding the block flat, with its netlist and SPEF and ideal top wires,
-was timed without derates in run record "Hand-off views against the flat
-block". The worst hold slack at the scan ports it read is given in the table
-below, in ps, with the Liberty view's figure beside it. The figures hold for
-both modes.
+was timed with the block's derates (the four ``set_timing_derate`` lines of
+its constraints) in run record "Hand-off views against the flat block". The
+worst hold slack at the scan ports that it read, at ``scan_in[15]`` in every
+case, is given in the table below, in ps, with the Liberty view's figure
+beside it. The figures hold for both modes.
 
-.. table:: Hold slack at the scan ports, no derates
+.. table:: Hold slack at the scan ports, with derates
 
    ======== ============ ============ ============ ============
    Corner   Base, flat   Base, view   ECO, flat    ECO, view
    ======== ============ ============ ============ ============
-   slow     43.8         34.5         46.5         37.0
-   typical  30.4         23.8         32.6         25.9
-   fast     20.0         14.9         21.6         16.4
+   slow     33.4         33.5         35.8         35.9
+   typical  22.9         23.0         24.8         24.9
+   fast     14.1         14.2         15.5         15.6
    ======== ============ ============ ============ ============
 
-The view's setup and hold checks keep the block's derates, which is most of
-the 5 to 10 ps by which the view is below the flat figure. The view is never
-more than 0.2 ps optimistic at a scan port, so the top can take its hold
-margin at the scan ports from the view: 14.9 ps for the base and 16.4 ps for
-the ECO at the fast corner, with no derate of its own on the view's checks.
-The sign-off's +7.1 ps at the same port is lower because it also derates the
-clock paths inside the block.
+The view is at most 0.31 ps optimistic at a scan port and 0.50 ps at any
+port, so the top can take its hold margin at the scan ports from either. At
+the fast corner this is 14.1 ps for the base and 15.5 ps for the ECO, when
+the top derates the view's delays as the block does (section 8). The
+sign-off's +7.1 ps at the same port is 7.0 ps lower, and the cause of that
+difference has not been found.
 
 The reset ports have no hold check. Their setup check in the view carries the
 bound of section 4 with the clock latency at the synchronisers added back,
-which the timing model would otherwise take off. The view is then 1.2 to
-10.1 ps pessimistic at the reset ports against flat timing, in both databases
+which the timing model would otherwise take off. The view is then 0.03 to
+5.70 ps pessimistic at the reset ports against flat timing, in both databases
 and at every corner.
+
+``scan_en`` has no timing in the block. Both modes hold it by case analysis,
+so neither the block's sign-off nor the views time it. The top must hold
+``scan_en`` static through every shift and let it settle before any capture
+edge, and the block gives no budget for it.
 
 6 Pins
 ======
@@ -264,15 +293,43 @@ Each timing model is written in a layout session of its own with only that
 corner's libraries loaded, from the functional constraints without the
 ``set_driving_cell`` lines. A second corner in the session gives the fast
 model the slow corner's minimum period, and a driving cell on the clock pin
-is counted into every arc. The models' delay arcs (clock to output) hold
-library delays without derates, while their setup and hold checks keep the
-block's 5% derates, so a top that derates the view's checks counts them
-twice. The reset checks carry the clock latency at the synchronisers, which
-the timing model would otherwise take off (section 5). The macro views are
-typical only, so
-every arc through a macro is an estimate at each corner. The layout tool
-leaves out the exceptions that use ``-through`` or ``-to``, and the models
-are tighter than the block for those paths.
+is counted into every arc. The models hold the derates as given in the
+table below.
+
+.. table:: Derates in the timing models
+
+   ================================== ========================================
+   Arcs                               Derates held
+   ================================== ========================================
+   setup and hold checks at inputs    the block's 5% (10% on macro arcs)
+   clock to output                    none, library delays
+   ``core_rst_n`` to outputs          none, library delays
+   ================================== ========================================
+
+The top must apply the block's four ``set_timing_derate`` lines to the view,
+which derate cell and net delays. It must not derate the view's checks with
+``-cell_check``, since that counts the block's derates twice. This is how
+both tops of run record "Hand-off views against the flat block" were timed.
+
+Each input's pin capacitance is the whole of its net, but a driver sees less
+on a long routed wire, whose resistance shields the far end. Into the lumped
+pin the driver is slower, and the view's hold was optimistic by up to 6.55 ps
+(``read_desc_data[14]``, base, slow). Each input's hold tables are therefore
+raised by the difference in driver delay for BUFx4_ASAP7_75t_R, the port
+driver of the specification, by up to 7.75 ps. With a weaker driver at a long
+input the view is optimistic by the excess, and such a top must time the
+block flat. The setup tables keep the difference as pessimism.
+
+The model is written with the clear arcs off, as the sign-off times the
+block. A second model is written with them on, and only its arcs from
+``core_rst_n`` to the six outputs of section 4 are carried into the view, as
+falling combinational arcs. ``pcie_rst_n`` reaches no output. The reset
+checks carry the clock latency at the synchronisers, which the timing model
+would otherwise take off (section 5). ``scan_en`` has no arc (section 5). The
+macro views are typical only, so every arc through a macro is an estimate at
+each corner. The layout tool leaves out the exceptions that use
+``-through`` or ``-to``, and the models are tighter than the block for those
+paths.
 
 The SPEF is copied from the sign-off run of the same database when that run's
 report names the database's DEF with the same sha256. Otherwise each corner's
@@ -302,7 +359,7 @@ never rebuilds from here. The targets are given in the table below.
    ``make views-lef-check-bad-case`` LEF check on an abstract with a stale pin, must fail
    ``make views-timing``             views of both databases timed against the flat block
    ``make views-timing-*-bad-case``  the same on a view from the wrong corner or without SPEF,
-                                     must fail
+                                     passes when the comparison fails on an optimistic port
    ================================= ==========================================================
 
 ``views-base`` and ``views-eco`` stop with an error when their database is

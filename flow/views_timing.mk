@@ -72,7 +72,8 @@ $(eval $(call views_timing_rules,eco,$(VIEWS_ECO)))
 # =============================================================================
 
 # Each bad view is written from the base database as the views are, then timed
-# at the fast corner against the base's flat top. Both comparisons must fail.
+# at the fast corner against the base's flat top. A bad case passes only when
+# the comparison fails and names a port at which the view is optimistic.
 $(VIEWS_TIMING_BAD)/%: THREADS := $(VIEWS_TIMING_THREADS)
 
 $(VIEWS_TIMING_BAD)/views.sdc: constraints/func.sdc
@@ -103,4 +104,14 @@ $(VIEWS_TIMING_BAD)/%/view_func_fast.txt: $(VIEWS_TIMING_BAD)/%/$(DESIGN)_fast.l
 	$(call views_timing_session,view,$(VIEWS_BASE)/views,$@,$<,func_fast)
 
 views-timing-corner-bad-case views-timing-spef-bad-case: views-timing-%-bad-case: $(VIEWS_TIMING_BAD)/%/view_func_fast.txt
-	tclsh flow/views_timing_compare.tcl $(VIEWS_TIMING_LIMIT) $(VIEWS_TIMING_BAD)/$* func_fast
+	@if tclsh flow/views_timing_compare.tcl $(VIEWS_TIMING_LIMIT) $(VIEWS_TIMING_BAD)/$* func_fast \
+	        > $(VIEWS_TIMING_BAD)/$*/compare.log; then \
+	    echo "views-timing-$*-bad-case: FAIL, the comparison passed the bad view"; exit 1; \
+	fi
+	@grep -E '^views_timing: FAIL func_fast (setup|hold) [^ ]+: view .* optimistic by' \
+	    $(VIEWS_TIMING_BAD)/$*/compare.log > $(VIEWS_TIMING_BAD)/$*/optimistic.log || \
+	    { tail -5 $(VIEWS_TIMING_BAD)/$*/compare.log; \
+	      echo "views-timing-$*-bad-case: FAIL, the comparison failed without an optimistic port"; exit 1; }
+	@head -3 $(VIEWS_TIMING_BAD)/$*/optimistic.log
+	@tail -1 $(VIEWS_TIMING_BAD)/$*/compare.log
+	@echo "views-timing-$*-bad-case: pass, the comparison failed with $$(wc -l < $(VIEWS_TIMING_BAD)/$*/optimistic.log) optimistic port checks"

@@ -119,6 +119,25 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # =============================================================================
+# Derates
+# =============================================================================
+
+# The block's derate lines are taken from its constraints of this mode, so
+# both tops carry the sign-off's derates on every delay. Without -cell_check
+# they leave the view's setup and hold checks alone, which already hold them.
+set derates 0
+set channel [open $views_dir/${design}_$mode.sdc r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(set sram_cells |set_timing_derate )} $line]} {
+        eval $line
+        if {[string match set_timing_derate* $line]} { incr derates }
+    }
+}
+close $channel
+if {$derates != 4} { fail "$derates derate lines in the $mode constraints, not 4" }
+if {![llength $sram_cells]} { fail "the derate lines match no macro cell" }
+
+# =============================================================================
 # Mean clock arrival
 # =============================================================================
 
@@ -207,6 +226,13 @@ set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 # Slack by port
 # =============================================================================
 
+# The ports are timed as the sign-off times them, without clear arcs, so the
+# view's reset-to-output arcs are disabled here and timed on their own below.
+set reset_names {core_rst_n pcie_rst_n}
+if {$kind eq "view"} {
+    foreach port $reset_names { set_disable_timing -from $port [get_cells u_block] }
+}
+
 # A port's slack is the worst over every path through it, so an input gives
 # the worst path that it starts. A port without a path is written as none.
 set channel [open $out_file w]
@@ -220,7 +246,36 @@ foreach name [lsort [lmap port [get_ports *] { get_full_name $port }]] {
         set slack [get_property $port slack_$side]
         lappend figures [expr {$slack eq "" || abs($slack) > 1e20 ? "none" : [format %.2f $slack]}]
     }
-    puts $channel [format "%-24s %-6s %10s %10s" $name [get_property $port direction] {*}$figures]
+    puts $channel [format "%-28s %-6s %10s %10s" $name [get_property $port direction] {*}$figures]
+}
+
+# =============================================================================
+# Reset to outputs
+# =============================================================================
+
+# Reset assertion reaches outputs only through clear pins, which the flat top
+# times with the clear arcs enabled and the view through its own arcs. Each
+# pair of reset port and output is written as RESET>OUTPUT, setup only, since
+# the reset ports have no hold check.
+if {$kind eq "view"} {
+    foreach port $reset_names { unset_disable_timing -from $port [get_cells u_block] }
+} else {
+    set sta_preset_clear_arcs_enabled 1
+}
+set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
+set pairs 0
+foreach reset $reset_names {
+    set slack_of {}
+    foreach end [find_timing_paths -path_delay max -from [get_ports $reset] -to [all_outputs] \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        dict set slack_of [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+    foreach output $outputs {
+        set slack [expr {[dict exists $slack_of $output] ? [format %.2f [dict get $slack_of $output]] : "none"}]
+        if {$slack ne "none"} { incr pairs }
+        puts $channel [format "%-28s %-6s %10s %10s" $reset>$output path $slack none]
+    }
 }
 close $channel
+puts "views_timing: $pairs reset-to-output paths"
 puts "views_timing: $kind $mode $corner written to $out_file"

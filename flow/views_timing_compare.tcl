@@ -15,8 +15,8 @@ if {![string is double -strict $limit] || ![llength $cases]} {
     exit 2
 }
 
-# Port classes in report order. Reset ports keep no hold check, and scan_en
-# is held by case analysis in both modes, so neither is compared for hold.
+# Port classes in report order. Reset ports and their paths to outputs
+# (RESET>OUTPUT) keep no hold check, so only their setup is compared.
 set classes {
     ingress       {ingress_*}
     read_desc     {read_desc_*}
@@ -25,9 +25,14 @@ set classes {
     completion    {completion_*}
     scan          {scan_in* scan_out*}
     reset         {core_rst_n pcie_rst_n}
+    reset_output  {core_rst_n>* pcie_rst_n>*}
 }
 array set checks {ingress {setup hold} read_desc {setup hold} ack {setup hold} egress {setup hold}
-                  completion {setup hold} scan {setup hold} reset {setup}}
+                  completion {setup hold} scan {setup hold} reset {setup} reset_output {setup}}
+
+# Both modes hold scan_en by case analysis, so the block's own sign-off gives
+# it no timing and the view no arc. It must be static through shift and
+# settle before any capture, which the top ensures without a budget from here.
 set ignored {scan_en}
 
 proc class_of {port} {
@@ -72,7 +77,7 @@ proc read_slack {file} {
 # =============================================================================
 
 set faults 0
-puts [format "%-12s %-11s %-5s %6s %10s %10s %9s %9s  %s" case class check ports view_worst flat_worst least_pes most_pes port]
+puts [format "%-12s %-13s %-5s %6s %10s %10s %9s %9s  %s" case class check ports view_worst flat_worst least_pes most_pes port]
 foreach case $cases {
     set flat [read_slack $folder/flat_$case.txt]
     set view [read_slack $folder/view_$case.txt]
@@ -121,7 +126,7 @@ foreach case $cases {
                 incr faults
                 continue
             }
-            puts [format "%-12s %-11s %-5s %6d %10.2f %10.2f %9.2f %9.2f  %s" \
+            puts [format "%-12s %-13s %-5s %6d %10.2f %10.2f %9.2f %9.2f  %s" \
                 $case $class $check $count $view_worst $flat_worst [expr {-$worst_gap}] [expr {-$widest_gap}] $worst_port]
         }
     }

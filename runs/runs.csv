@@ -45,3 +45,6 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 47,signoff-kit-eco-scan-leaf,signoff,30.2,0.0,8.1,0,0,12887,79986
 48,release-1.1-signoff-base,signoff,64.5,0.0,7.1,0,0,12273,75995
 49,release-1.1-signoff-kit-eco,signoff,30.2,0.0,8.1,0,0,12887,79986
+50,idle-power-base,power,n/a,n/a,n/a,n/a,n/a,12273,75995
+51,idle-power-kit-eco,power,n/a,n/a,n/a,n/a,n/a,12887,79986
+52,views-timing-base-and-eco,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a

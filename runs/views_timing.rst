@@ -23,278 +23,306 @@ Both tops take the same clocks, uncertainties, driving cell (BUFx4_ASAP7_75t_R)
 and load (10 fF), and the port budgets of the Rance-RWE specification, section
 2, as external delays. The budgets count from the mean clock arrival at the
 block's registers, which the flat session measures and the view session takes
-over, so both tops see exactly the same external timing. The mean arrivals
-were 284.3 / 210.7 / 169.6 ps on core_clk and 145.1 / 108.4 / 87.9 ps on
-pcie_clk (base, slow / typical / fast). No derates were applied at the top,
-since the views' setup and hold checks already hold the block's derates
-(section 3). ``make views-timing`` runs the 24
-sessions of each database and compares the worst setup and hold slack of
-every port. A port whose view slack exceeds its flat slack by more than 2 ps
-fails, as does a port class with no port timed in both tops.
+over. The mean arrivals were 284.7 / 211.0 / 169.8 ps on core_clk and
+145.4 / 108.6 / 88.1 ps on pcie_clk (base, slow / typical / fast).
 
-There is no configuration port class: configuration packets arrive in-band on
-the ingress port. ``scan_en`` is held by case analysis in both modes, so it
-has no timing in either top. The reset ports keep no hold check in the
-block's constraints, so only their setup is compared.
+Both tops now carry the block's derates. Each session reads the
+``set_timing_derate`` lines (and the ``sram_cells`` line that they use) from
+the block's constraint file of its mode in the views, and stops unless it
+finds exactly four. These lines derate cell and net delays only. They leave
+the view's setup and hold checks alone, which already hold the block's
+derates (section 3.2), so no derate is counted twice.
+
+The ports are timed as the sign-off times them, without clear and preset
+arcs. The paths from the reset ports to the outputs are then timed apart
+(section 3.3). ``make views-timing`` runs the 24 sessions of each database and
+compares the worst setup and hold slack of every port. A port whose view
+slack exceeds its flat slack by more than 2 ps fails, as does a port class
+with no port timed in both tops. ``scan_en`` is left out of the comparison
+because both modes hold it by case analysis, so the block's own sign-off
+gives it no timing either. The reset ports keep no hold check in the block's
+constraints, so only their setup is compared.
 
 2 Results
 =========
 
 The worst slack of each port class in the functional mode is given in the
-table below, view against flat, in ps. The last column is the smallest
-pessimism of the view over every port of the class (negative where the view
-is optimistic).
+table below for the base, view against flat, in ps, with derates in both tops.
+The last column is the least pessimism of the view over every port of the
+class and the three corners (negative where the view is optimistic).
 
 .. table:: Worst slack by port class, func mode, base
 
-   ========== ===== ================= ================= ================= ==============
-   Class      Check Slow view / flat  Typical           Fast              Least pessimism
-   ========== ===== ================= ================= ================= ==============
-   ingress    setup 267.2 / 274.8     347.2 / 352.8     387.9 / 392.5     +0.3
-   ingress    hold  45.5 / 56.7       25.8 / 33.9       15.2 / 21.6       -0.2
-   read_desc  setup 120.9 / 137.9     210.8 / 224.6     262.1 / 273.6     +0.2
-   read_desc  hold  46.8 / 65.6       30.8 / 44.5       20.6 / 31.6       +0.1
-   ack        setup 179.1 / 179.7     289.6 / 290.0     350.4 / 350.6     +0.2
-   ack        hold  41.7 / 60.2       29.6 / 43.2       21.2 / 32.0       -0.1
-   egress     setup 112.5 / 124.7     223.4 / 243.0     282.4 / 301.1     +0.1
-   egress     hold  123.3 / 123.2     83.6 / 83.6       58.6 / 59.3       -0.2
-   completion setup 154.0 / 166.3     257.3 / 268.6     313.4 / 322.4     +0.2
-   completion hold  59.3 / 79.7       41.1 / 56.1       28.6 / 40.5       -0.2
-   scan       setup 197.1 / 197.8     306.8 / 307.3     370.3 / 370.6     +0.2
-   scan       hold  34.5 / 43.8       23.8 / 30.4       14.9 / 20.0       -0.2
-   reset      setup 577.8 / 587.9     679.4 / 686.9     734.2 / 739.8     +1.2
-   ========== ===== ================= ================= ================= ==============
+   ============ ===== ================= ================= ================= ==============
+   Class        Check Slow view / flat  Typical           Fast              Least pessimism
+   ============ ===== ================= ================= ================= ==============
+   ingress      setup 266.4 / 266.5     346.7 / 346.8     387.5 / 387.7     -0.16
+   ingress      hold  45.4 / 45.5       25.7 / 25.7       15.1 / 15.2       -0.20
+   read_desc    setup 115.1 / 115.6     209.4 / 209.7     261.3 / 263.3     -0.14
+   read_desc    hold  46.9 / 47.0       30.8 / 30.9       20.6 / 20.7       -0.38
+   ack          setup 147.5 / 148.2     267.1 / 267.5     332.9 / 333.1     -0.19
+   ack          hold  41.8 / 42.0       29.7 / 29.8       21.3 / 21.4       -0.06
+   egress       setup 90.0 / 90.4       217.6 / 218.1     281.9 / 281.9     +0.01
+   egress       hold  102.0 / 102.0     68.2 / 68.1       47.2 / 47.3       -0.17
+   completion   setup 135.4 / 136.1     247.8 / 248.2     311.0 / 311.2     -0.00
+   completion   hold  59.3 / 59.4       41.1 / 41.2       28.6 / 28.7       -0.17
+   scan         setup 166.2 / 167.0     284.9 / 285.5     353.7 / 353.9     -0.17
+   scan         hold  33.5 / 33.4       23.0 / 22.9       14.2 / 14.1       -0.31
+   reset        setup 577.1 / 582.8     679.0 / 683.5     733.8 / 737.2     +0.03
+   reset_output setup 86.2 / 86.9       201.4 / 202.1     268.0 / 268.4     +0.41
+   ============ ===== ================= ================= ================= ==============
 
 The same figures for the ECO are given in the table below.
 
 .. table:: Worst slack by port class, func mode, ECO
 
-   ========== ===== ================= ================= ==============
-   Class      Check Slow view / flat  Fast view / flat  Least pessimism
-   ========== ===== ================= ================= ==============
-   ingress    setup 261.5 / 269.3     385.3 / 390.0     +0.3
-   ingress    hold  47.8 / 59.2       16.3 / 22.8       -0.2
-   read_desc  setup 104.7 / 122.7     251.7 / 264.0     +0.2
-   read_desc  hold  53.4 / 69.9       23.2 / 32.0       -0.0
-   ack        setup 176.2 / 176.9     349.6 / 349.8     +0.2
-   ack        hold  52.4 / 71.8       26.8 / 37.7       +0.1
-   egress     setup 97.7 / 118.9      273.9 / 293.2     +0.1
-   egress     hold  124.3 / 124.2     60.3 / 60.3       -0.2
-   completion setup 136.5 / 152.9     302.4 / 311.9     +0.2
-   completion hold  60.5 / 81.2       30.4 / 42.5       -0.1
-   scan       setup 174.7 / 175.4     359.0 / 359.2     +0.2
-   scan       hold  37.0 / 46.5       16.4 / 21.6       -0.2
-   reset      setup 568.9 / 579.1     729.3 / 734.9     +1.3
-   ========== ===== ================= ================= ==============
+   ============ ===== ================= ================= ================= ==============
+   Class        Check Slow view / flat  Typical           Fast              Least pessimism
+   ============ ===== ================= ================= ================= ==============
+   ingress      setup 260.7 / 260.8     342.8 / 342.9     384.9 / 385.0     -0.16
+   ingress      hold  47.6 / 47.7       27.4 / 27.5       16.2 / 16.3       -0.20
+   read_desc    setup 97.6 / 98.1       196.6 / 196.9     250.9 / 253.2     -0.14
+   read_desc    hold  51.2 / 51.1       33.7 / 33.3       21.2 / 21.1       -0.50
+   ack          setup 144.2 / 144.9     265.2 / 265.7     331.8 / 332.0     -0.18
+   ack          hold  52.6 / 52.8       40.2 / 40.4       26.8 / 27.0       +0.10
+   egress       setup 83.1 / 84.0       212.3 / 212.3     273.4 / 273.4     -0.01
+   egress       hold  102.7 / 102.6     68.7 / 68.6       48.0 / 48.0       -0.17
+   completion   setup 125.3 / 125.9     237.7 / 238.1     301.9 / 302.0     -0.00
+   completion   hold  60.6 / 60.7       42.8 / 42.9       30.4 / 30.4       -0.14
+   scan         setup 142.5 / 143.2     267.1 / 267.6     341.6 / 341.9     -0.17
+   scan         hold  35.9 / 35.8       24.9 / 24.8       15.6 / 15.5       -0.31
+   reset        setup 568.2 / 573.9     673.0 / 677.5     729.0 / 732.3     +0.03
+   reset_output setup 73.3 / 74.0       192.7 / 193.4     260.9 / 261.4     +0.42
+   ============ ===== ================= ================= ================= ==============
 
-In the shift mode every hold figure and every least pessimism is the same as
-in the functional mode, and setup slack is larger by the longer period. The
-ECO's typical corner lies between its slow and fast figures and is in
+Both databases pass. The view is at most 0.50 ps optimistic at any port
+(ECO, slow, ``read_desc_data[13]`` hold). In the shift mode every hold figure
+is the same as in the functional mode, setup slack is larger by the longer
+period, and every least pessimism is within 0.01 ps of the functional one.
+The reset-to-output slack of the shift mode is discussed in section 3.3. The
+full tables are in ``build/checks/views_timing/base/compare.log`` and
 ``build/checks/views_timing/eco/compare.log``.
 
 3 Differences and causes
 ========================
 
-**Reset ports.** With the first views the reset ports were optimistic by 81
-to 270 ps, and ``make views-timing`` failed on them for both databases (12
-lines each, such as the one below).
+3.1 Input hold at read_desc_data
+--------------------------------
+
+With derates in both tops and the views as they were, the base at slow failed
+at 43 ``read_desc_data`` ports for hold and came close at ``scan_in[6]``:
 
 ::
 
-   views_timing: FAIL func_slow setup core_rst_n: view 853.50 ps, flat 587.85 ps, optimistic by 265.65 ps
+   func_slow    read_desc     hold     130      46.89      47.00     -6.55      0.21  read_desc_data[14]
+   func_slow    scan          hold      32      34.08      33.38     -1.14      0.25  scan_in[6]
 
-The block bounds each reset port by ``set_max_delay`` of one core period with
-``-ignore_clock_latency``. The timing model leaves that exception out
-altogether. Slow models of the base were written with the bound as it
-stands, at 500 ps with and without ``-ignore_clock_latency``, at 700 ps
-without it, and with no bound at all, and the five files were identical byte
-for byte. Each reset port gets one plain check against its clock pin, given in
-the table below.
-
-.. table:: Reset arcs written by the timing model (base, slow)
-
-   ========== ========= ============= ============ ======================== ==============================
-   Port       Clock pin Kind          Tables       Registers reached        First entry, before / after
-   ========== ========= ============= ============ ======================== ==============================
-   core_rst_n core_clk  setup_rising  rise only    3, RESETN of the core    -201.78 / 68.87 ps
-                                                   reset synchroniser
-   pcie_rst_n pcie_clk  setup_rising  rise, fall   1, D of the first stage  -64.72 / 59.40 ps (rise)
-                                                   of the pcie synchroniser
-   ========== ========= ============= ============ ======================== ==============================
-
-The core port's check is a recovery check in the block, but it is written as
-setup. Neither port has a hold or removal arc, as the block's false path
-intends. Each entry is the late data delay plus the register's check, less
-the early clock latency at that register (265.46 ps at chain[1] of the core
-synchroniser, slow), so the view gained the insertion delay. A bound that no
-longer ignores the latency, reduced by it, cannot help, because the model does
-not carry the bound.
-
-The views session therefore adds the latency back to the written model.
-``flow/views.tcl`` reads each reset check from the file, sets each clock slew
-of the table's rows on the clock port in turn, and adds to that row the
-largest early rising arrival over the clock pins of the registers that the
-port reaches. The largest is taken because the model's entry is the worst
-over those registers, each less its own latency, so a smaller figure would
-leave the later registers optimistic. After the change every row of each table
-holds the same values to within 0.01 ps. This shows that exactly the
-latency was taken off, and that the check itself does not depend on the clock
-slew at the port. The sessions report the latency added, as in the line
-below.
+The flat path and the view's path of ``read_desc_data[14]`` were read side by
+side. The flat path ends at ``u_converter.g_read_buffer[0].entry[14]``, a
+scan flop behind two clock gates, through one buffer (``rebuffer9492``) placed
+far from the pin. Its port net holds 16.4 fF. The view's hold check of 225.9
+ps was within 0.9 ps of the flat figure once the data arrival at the pin is
+taken out, and the clock latency and derates matched. The difference lies in
+the top's driver.
 
 ::
 
-   views: core_rst_n setup_rising on core_clk raised by 270.6 to 301.5 ps, 3 registers
+   flat    16.388   63.518   17.642  302.355 v read_desc_data[14] (in)
+                    78.888   15.299  317.654 v u_block/rebuffer9492/A (BUFx3_ASAP7_75t_R)
+   view    16.388   53.257   25.221  309.935 v read_desc_data[14] (in)
 
-The session stops with an error when a reset port has no check, a check of
-another kind, a table whose rows are not the clock slew, or no register to
-measure. The block's constraint files are unchanged. The reset slack of the
-view against the flat top, in ps, is given in the table below for the
-functional mode (the shift mode gives the same figures).
+The timing model gives each input its whole net as one pin capacitance, and
+its checks already hold the wire delay from the pin. The BUFx4 driver of the
+top sees that capacitance lumped, while in the flat top the wire's resistance
+shields the far part of it. The driver was 7.58 ps slower in the view, so the
+view's data arrived late, which is optimistic for hold and pessimistic for
+setup. Over every data input of the base at slow, the view's hold optimism
+followed the difference in driver delay with a correlation of 0.994. Only
+inputs with a long wire to their first cell show it, which is why
+``read_desc_data`` on the north edge and ``scan_in[6]`` stood out.
 
-.. table:: Reset setup slack, view / flat, before and after
+``flow/views.tcl`` therefore raises each input's hold tables by that
+difference, for the port driver of the specification. After the model is
+written, the session puts BUFx4_ASAP7_75t_R on every data input and reads
+each port's driver delay, rising and falling, on the routed nets. It then
+reads the input nets again from a SPEF written in the session with the wire
+capacitance at the pin and 1 mOhm to each load, reads the delays into that
+lumped load, and adds the difference to every row of the input's hold
+tables. The delay calculator of the layout tool has no lumped mode, which is
+why the nets are read again. Setup tables are left as they are and keep the
+difference as pessimism (up to 7.70 ps at ``read_desc_data[123]``, slow). The
+largest raise was as follows (518 inputs each, at ``read_desc_data[14]``):
 
-   ======== ========== ========================== ========================== ==========================
-   Database Port       Slow, before / after       Typical, before / after    Fast, before / after
-   ======== ========== ========================== ========================== ==========================
-   base     core_rst_n 853.50 / 577.80 (587.85)   882.92 / 679.42 (686.93)   895.78 / 734.17 (739.75)
-   base     pcie_rst_n 862.70 / 733.28 (735.51)   892.08 / 792.47 (794.04)   906.58 / 824.01 (825.21)
-   ECO      core_rst_n 849.50 / 568.93 (579.07)   880.41 / 673.45 (681.02)   893.63 / 729.30 (734.87)
-   ECO      pcie_rst_n 859.01 / 727.34 (729.70)   889.42 / 788.04 (789.70)   905.21 / 821.19 (822.45)
-   ======== ========== ========================== ========================== ==========================
+.. table:: Largest hold raise by corner
 
-The flat slack is given in parentheses. The view is now pessimistic at every
-reset port, by 1.2 to 2.4 ps at pcie_rst_n and 5.6 to 10.1 ps at core_rst_n.
-The remainder is the 5% derate on the data path, which the model keeps (see
-below), and at core_rst_n also the spread of 5.2 ps in clock latency across
-the three synchroniser flops.
+   ======== ======== ======== ========
+   Database Slow     Typical  Fast
+   ======== ======== ======== ========
+   base     7.75 ps  7.50 ps  6.54 ps
+   ECO      6.66 ps  6.48 ps  5.85 ps
+   ======== ======== ======== ========
 
-**Other ports, view pessimistic by up to 32 ps.** The largest pessimism is at
-inputs. Every port that is more than 1.0 ps pessimistic is an input, such as
-``egress_ready`` at setup (31.3 ps, base, slow) and ``scan_in[1]`` at hold
-(24.2 ps). Every output is within 1.0 ps of the flat top. The cause is the
-block's derates, which the model keeps in its setup and hold checks but not in
-its clock-to-output arcs, while both tops are timed without derates. This was
-shown by a run. Slow and fast models of the base were written from the
-functional constraints without the four ``set_timing_derate`` lines, and timed
-against the same flat tops. The largest pessimism then fell as given in the
-table below (base, ps).
+This is no margin. Each figure is computed from the port's own net and the
+driver's tables, and is near zero at inputs with a short wire. The least
+pessimism at hold, with derates in both tops, is given in the table below.
 
-.. table:: Largest pessimism with and without derates in the model
+.. table:: Least pessimism at hold, before and after the raise (ps)
 
-   ================ ===== ======================== ========================
-   Port             Check Slow, with / without     Fast, with / without
-   ================ ===== ======================== ========================
-   egress class     setup 31.33 / 1.00             18.72 / 0.48
-   scan class       hold  24.17 / 0.27             14.04 / 0.26
-   ingress class    setup 14.49 / 0.61             8.06 / 0.31
-   ================ ===== ======================== ========================
+   ======== ========== ================= ================= =================
+   Database Class      Slow              Typical           Fast
+   ======== ========== ================= ================= =================
+   base     read_desc  -6.55 / -0.38     not run / -0.37   not run / -0.22
+   base     scan       -1.14 / -0.31     not run / -0.31   not run / -0.12
+   ECO      read_desc  not run / -0.50   not run / -0.35   not run / -0.22
+   ECO      scan       not run / -0.31   not run / -0.31   not run / -0.12
+   ======== ========== ================= ================= =================
 
-Interpolation between the load points of the output tables is ruled out,
-since the outputs, whose arcs alone are indexed by load, are within 1.0 ps.
-The integration notes, section 8, now say the same.
+The raise holds for the BUFx4 driver that the specification gives every port.
+A top with a weaker driver on these inputs sees a larger difference, and the
+view is then optimistic by the excess.
 
-Without derates the model showed a second difference, which the derates now
-cover. At ``read_desc_data`` hold the view was optimistic at 43 ports in
-each corner, by up to 6.91 ps at slow (``read_desc_data[14]``) and 5.48 ps at
-fast, and at ``scan_in[6]`` hold by 1.2 ps. With the derates kept, as built,
-the least pessimism at ``read_desc_data`` hold is +0.09 ps (base) and
--0.03 ps (ECO) at slow. The cause of this difference was not found.
+3.2 Derates
+-----------
 
-**Port nets in the flat top.** A first flat top read only the block's SPEF
-with ``-path``. The layout tool then warned that the port nets were not
-joined to their drivers, and the port nets lost their wires.
+The earlier record timed both tops without derates and found the view
+pessimistic by up to 32 ps at inputs. With the derates in both tops that
+pessimism is gone. At the base's slow corner, before any change to the views,
+every hold class other than those of section 3.1 came within 0.24 ps of the
+flat top. The pessimism came from the flat top lacking the derates that the
+model's checks hold.
+
+3.3 Reset to outputs
+--------------------
+
+``core_rst_n`` clears the core reset synchroniser at once, and the Rance-RWE
+interface, section 6 (Resets), has ``read_desc_ready``, ``ack_ready``,
+``egress_valid`` and ``completion_valid`` fall before the next core_clk edge.
+These paths run through the clear pins of the synchroniser, which the timer
+skips by default, so neither top timed them and the model had no such arc.
+
+A first trial enabled the clear arcs for the whole session. The model then
+took every register behind the synchronised reset into the port's falling
+check (3054 registers), and the flat top read -115.15 ps at ``core_rst_n``,
+because the block's reset bound of one core period now covered those paths
+too. The block's constraints do not mean that bound for them, and the
+sign-off does not time them. The views session therefore writes the model
+without clear arcs as before, writes a second model with them, and carries
+over only its arcs from the reset ports to outputs, with their table
+templates renamed. The session reports them:
 
 ::
 
-   [WARNING STA-3192] build/route/views/rance_rwe_fast.spef: 1058 loads of 1058 nets are not joined to their drivers by resistors.
+   views: core_rst_n to outputs through clear arcs: ack_ready, completion_valid, egress_first, egress_last, egress_valid, read_desc_ready
+   views: pcie_rst_n to outputs through clear arcs: none
 
-This moved port slack by up to 15 ps (``read_desc_data[14]`` hold, fast).
-The flat top therefore also reads a top SPEF in which each top net is a
-1 mOhm resistor from the port to the instance pin. With it, every port slack
-equalled that of the block timed alone with its SPEF to within 0.01 ps.
+The arcs are combinational and falling only, one group for late and one with
+an ``sdf_cond`` for early figures. In the timing tops the ports are timed with
+the clear arcs off and the view's reset arcs disabled, and then each pair of
+reset port and output is timed with the clear arcs on in the flat top and the
+view's arcs enabled. The figures are in the class ``reset_output`` of
+section 2. The view is pessimistic by 0.41 to 0.91 ps at every pair and
+corner. The worst pair at slow is ``core_rst_n`` to ``read_desc_ready``, with
+86.88 ps in the flat base (73.99 ps in the ECO).
 
-4 Shift mode with today's views
-===============================
+In the shift mode both tops read about -3.5 ns on these pairs, because the
+shift constraints bound the reset ports to one core period while every
+output keeps an output delay of 40% of the 10 ns shift period. The two tops
+agree to within 0.91 ps, but the figure is an artefact of those two
+constraints and is not a requirement of the interface.
 
-The views carry one model per corner, written from the functional
-constraints with ``scan_en`` held at 0. The model still has setup and hold
-arcs on every ``scan_in`` and clock-to-output arcs on every ``scan_out``,
-because the functional constraints time the scan ports too. ASAP7's scan flops
-carry no condition on the scan enable in their checks, so the flat top in
-shift mode sees the same paths. The shift-mode comparison above uses the
-functional model and has the same least pessimism as the functional mode at
-every class and corner. The views therefore serve the shift mode, and no
-shift-mode model was added. ``scan_en`` has no arc in the model, and the flat
-top does not time it either, since both modes hold it.
+3.4 Reset ports
+---------------
 
-5 Bad cases
+The model leaves out the reset ports' ``set_max_delay`` with
+``-ignore_clock_latency`` and writes each port as a plain setup check, short
+by the early clock latency at the registers that it reaches. The views
+session adds the latency back to each row at that row's clock slew, taking
+the largest latency over the registers that the port's edge reaches, for
+example:
+
+::
+
+   views: core_rst_n rise setup_rising on core_clk raised by 270.6 to 301.5 ps, 3 registers
+
+The view is pessimistic at both reset ports by 0.03 to 5.70 ps.
+
+3.5 Port nets in the flat top
+-----------------------------
+
+The flat top reads a top SPEF in which each top net is a 1 mOhm resistor from
+the port to the instance pin. Without it the block's port nets are not joined
+to their drivers (STA-3192) and lose their wires, which moved port slack by up
+to 15 ps.
+
+4 Bad cases
 ===========
 
-Each bad view was written from the base database as the views are, reset
-checks included, and timed in the functional mode at the fast corner against
-the base's flat top. Both were run again after the reset change, and the
-results are given in the table below.
+Each bad view is written from the base database as the views are and timed
+in the functional mode at the fast corner against the base's flat top. A bad
+case passes only when the comparison fails and at least one line of it names
+a port at which the view is optimistic. The two were run one after the
+other, with the results given in the table below.
 
 .. table:: Bad cases
 
-   ================================= ======================================= ========== ===========
-   Target                            View                                    Result     Faults
-   ================================= ======================================= ========== ===========
-   ``views-timing-corner-bad-case``  fast model written with the slow        fails      644
-                                     libraries loaded
-   ``views-timing-spef-bad-case``    fast model written without parasitics   fails      1025
-   ================================= ======================================= ========== ===========
+   ================================ ====================================== ====== ===================
+   Target                           View                                   Result Optimistic checks
+   ================================ ====================================== ====== ===================
+   ``views-timing-corner-bad-case`` fast model written with the slow       pass   682
+                                    libraries loaded
+   ``views-timing-spef-bad-case``   fast model written without parasitics  pass   1082
+   ================================ ====================================== ====== ===================
 
-Lines of the wrong-corner case and of the case without parasitics, in that
-order:
+The first lines of each, in that order:
 
 ::
 
-   views_timing: FAIL func_fast hold ingress_ready: view 174.17 ps, flat 63.41 ps, optimistic by 110.76 ps
-   views_timing: FAIL func_fast setup read_desc_data[0]: view 392.73 ps, flat 366.55 ps, optimistic by 26.18 ps
-   views_timing: FAIL func_fast hold ingress_be[13]: view 59.06 ps, flat 30.59 ps, optimistic by 28.47 ps
-   views_timing: FAIL func_fast setup ack_ready: view 450.43 ps, flat 350.61 ps, optimistic by 99.82 ps
+   views_timing: FAIL func_fast hold ingress_ready: view 160.53 ps, flat 55.31 ps, optimistic by 105.22 ps
+   views-timing-corner-bad-case: pass, the comparison failed with 682 optimistic port checks
+   views_timing: FAIL func_fast setup ingress_ready: view 476.22 ps, flat 431.70 ps, optimistic by 44.52 ps
+   views-timing-spef-bad-case: pass, the comparison failed with 1082 optimistic port checks
 
-The wrong-corner case no longer fails at the reset ports, where its slow
-latency makes it 31.9 to 40.6 ps pessimistic, so its count fell from 646 to
-644. The case without parasitics still fails at both reset ports, by 12.0 ps
-(``core_rst_n``) and 14.0 ps (``pcie_rst_n``), because its data paths have no
-wires, and its count stayed at 1025.
+The target was also seen to fail on a comparison that passes. With the limit
+raised to 1000 ps, ``views-timing-corner-bad-case`` stopped with ``FAIL, the
+comparison passed the bad view``. The branch for a comparison that fails
+without an optimistic port was not run through make. The comparison itself
+was seen to fail without such a line on a view file cut to five ports
+(``the two tops have different ports``).
 
-Note that the two bad cases must not be started as two make commands at
-once. Both run the stamp rule of the base views, and one such pair emptied
-``build/route/views``, which ``make views-base`` then rebuilt unchanged.
+The two bad cases must not be started as two make commands at once. Both run
+the stamp rule of the base views, and one such pair emptied
+``build/route/views`` in an earlier run.
 
-6 Not run
+5 Not run
 =========
 
-- Derates. Both tops were timed without the 5% and 10% derates of sign-off.
-  A top that applies set_timing_derate to the view derates its delay arcs but
-  not its setup and hold arcs, which already hold the block's derates
-  (section 3).
-- Models without derates were written for the base at slow and fast only,
-  to find the cause of the pessimism. They are not part of the views.
-- The cause of the view's optimism at ``read_desc_data`` hold without
-  derates (up to 6.91 ps) was not found.
-- The typical corner and the ECO were not timed with models without
-  derates.
+- Before the raise of section 3.1, only the base at slow was timed with
+  derates in both tops. The other corners and the ECO were timed with
+  derates only after the views were rebuilt.
+- The raise was checked for the specification's driver only. No other
+  driver was timed.
+- The failing branch of the bad cases for a comparison without an optimistic
+  port was not run through make.
+- The reset-to-output paths of ``pcie_rst_n``: the model has none and the
+  flat top found none, so the class holds ``core_rst_n`` alone.
 
-7 Run times
+6 Run times
 ===========
 
-The run times are given in the table below.
+The run times are given in the table below. Each step was run twice, the
+second time after a change to ``flow/views.tcl`` that left its output alone
+but rebuilt the views. The second run gave the same comparison tables to
+the last digit.
 
 .. table:: Run times
 
-   ========================================== ==========
+   ========================================== ====================
    Step                                       Wall time
-   ========================================== ==========
-   ``make views``, both databases rebuilt      3 min 24 s
-   ``make views-base``, base rebuilt again     1 min 9 s
-   ``make views-timing``, both databases       1 min 59 s
-   ``make views-timing-corner-bad-case``       30 s
-   ``make views-timing-spef-bad-case``         23 s
-   one views session (model and reset checks)  19 s
-   one timing session                          3 to 9 s
-   ========================================== ==========
+   ========================================== ====================
+   ``make views``, both databases rebuilt      3 min 26 s, 4 min 3 s
+   ``make views-timing``, both databases       2 min 42 s, 2 min 21 s
+   ``make views-timing-corner-bad-case``       42 s, 37 s
+   ``make views-timing-spef-bad-case``         37 s, 39 s
+   one views session (two models and tables)  23 to 25 s
+   one timing session                          1 to 6 s
+   ========================================== ====================
