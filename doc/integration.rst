@@ -17,11 +17,15 @@ Rance-RWE interface, and the design in the Rance-RWE specification.
 
 Two databases are handed over. The base is the routed block, and the ECO is
 the same block after the kit update (Rance-RWE specification, section 12).
-Figures below name the run that made them, and are those of release 1.1.
-Run 44 is the routed base and run 45 its full sign-off, which passed. Run
-46 is the kit-update ECO on that base and run 47 its full sign-off. Release
-1.1 changed only the order of the scan chains, so the outline, the pins and
-the LEF view are those of release 1.0 (runs 36 to 39), file for file.
+Figures below name the run that made them. Run 44 is the routed base of
+release 1.1 and run 45 its full sign-off, which passed. Run 46 is the
+kit-update ECO on that base and run 47 its full sign-off. Release 1.2 rebuilt
+both from a clean checkout with the same DEFs (runs 55 and 56), so the
+figures of runs 44 to 47 hold for it. Release 1.1 changed only the order of
+the scan chains, so the outline, the pins and the LEF view are those of
+release 1.0 (runs 36 to 39), file for file. The views of release 1.2 differ
+from those of release 1.1 in the reset and input hold checks of their
+timing models (section 8).
 
 2 Clocks
 ========
@@ -378,16 +382,17 @@ that fails stops the build.
 10 Status
 =========
 
-Both databases of release 1.1 are signed off: the base by run 45 and the ECO
-by run 47, each with SIGNOFF PASS. Their views were built by ``make views``
-from those databases, with the SPEF of those sign-off runs, and passed the
-read-back checks. The ECO's figures that differ from the base's are given in
+Both databases of release 1.2 are signed off, with the layout of release 1.1:
+the base by run 55 and the ECO by run 56, each with SIGNOFF PASS. Their views
+were built by ``make views`` from those databases, with the SPEF of those
+sign-off runs, passed the read-back checks and were timed against the flat
+block by ``make views-timing`` (section 5). The ECO's figures that differ from the base's are given in
 the table below. Every other figure of these notes holds for both.
 
 .. table:: ECO figures for the top
 
    =============================== ======================= =======================
-   Figure                          Base, run 45            ECO, run 47
+   Figure                          Base, run 55            ECO, run 56
    =============================== ======================= =======================
    core_clk insertion, SS          262.8 to 305.8 ps       268.1 to 312.5 ps
    core_clk insertion, FF          157.4 to 184.8 ps       160.3 to 188.1 ps
@@ -400,5 +405,6 @@ the table below. Every other figure of these notes holds for both.
    =============================== ======================= =======================
 
 The clock-to-output figures are the latest over the block's outputs in each
-Liberty view, as the views' read-back check prints them. The top's flat
-timing with these views and netlists has not been run.
+Liberty view, as the views' read-back check prints them. A small top holding
+the block was timed with the views and flat, and the chip's own top has not
+been timed with them.

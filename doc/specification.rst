@@ -1659,18 +1659,22 @@ figure runs are those of section 11.
    ``workload``         sustained mixed traffic, the ingress figure and the activity
                         for power
    ``egress_rate``      egress figure
-   ``release_rate``     release figure
+   ``release_rate``     release figure, and bank 1 skid entries filled in order
    ``retire_rate``      retirement figure
-   ``latency``          store to egress bound from an idle, gated block, and each
-                        reset while idle
+   ``latency``          store to egress bound from an idle, gated block, each reset
+                        while idle, and idle closes counted from the merge of the
+                        QP's last store beat at every offset of the idle scan
    ``ordering``         merging, fences, grant mask, read credits, partial beats and
                         context forwarding
-   ``faults``           every fault code, trims, and declared counts of 0, short,
-                        long and above 128
+   ``faults``           every fault code, trims, declared counts of 0, short, long
+                        and above 128, and configuration stores longer than their
+                        count and than 128 beats
    ``pcie_reset``       ingress reset in mid-traffic and in mid-store, cut stores,
                         and an access in the first cycle after it
-   ``core_reset``       core reset in mid-traffic, stale acks, and a read, a command
-                        and a store in the first cycle after it
+   ``core_reset``       core reset in mid-traffic, stale acks, a read, a command and
+                        a store in the first cycle after it, core resets of the
+                        minimum width at eight phases, and a flush with pcie_clk
+                        held
    ``pool``             256 operations in flight on one QP, then a full pool
    ``long_store_reads`` reads offered on every beat of 128-beat stores
    ``random``           random stores, reads, faults and acks (``+seed``)
@@ -1683,6 +1687,9 @@ figure runs are those of section 11.
    ``reset_phases``     each reset at eight phases of the other clock, with the
                         port timing of the interface, section 6
    ==================== ==============================================================
+
+Every run also checks that ``ingress_ready`` is 0 from the third pcie_clk edge
+while both resets are low at power-up.
 
 Each failing case of the design review names its run or test, or states that
 it has none, in the Rance-RWE design review. The project's own checks cover

@@ -48,3 +48,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 50,idle-power-base,power,n/a,n/a,n/a,n/a,n/a,12273,75995
 51,idle-power-kit-eco,power,n/a,n/a,n/a,n/a,n/a,12887,79986
 52,views-timing-base-and-eco,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+53,bench-review-cases-faults,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+54,bench-mutants-release-1.2,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
