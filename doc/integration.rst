@@ -172,9 +172,14 @@ beside it. The figures hold for both modes.
 The view is at most 0.31 ps optimistic at a scan port and 0.50 ps at any
 port, so the top can take its hold margin at the scan ports from either. At
 the fast corner this is 14.1 ps for the base and 15.5 ps for the ECO, when
-the top derates the view's delays as the block does (section 8). The
-sign-off's +7.1 ps at the same port is 7.0 ps lower, and the cause of that
-difference has not been found.
+the top launches the port at the nominal mean arrival of the block's
+registers (88.1 ps on pcie_clk at the fast corner) and derates the view's
+delays as the block does (section 8). The block's sign-off launches the port
+from the clock pin of a register near that mean, with the early derate on
+its clock path, which arrives 7.0 ps sooner (81.0 ps). That gives its +7.1 ps.
+A top whose scan source is clocked as early as that derated arrival has
+7.1 ps, and the top must take the smaller figure unless its own launch clock
+is known to be later.
 
 The reset ports have no hold check. Their setup check in the view carries the
 bound of section 4 with the clock latency at the synchronisers added back,

@@ -254,6 +254,30 @@ the port to the instance pin. Without it the block's port nets are not joined
 to their drivers (STA-3192) and lose their wires, which moved port slack by up
 to 15 ps.
 
+3.6 Sign-off hold at the scan ports
+-----------------------------------
+
+Both tops read 14.1 ps of hold at ``scan_in[15]`` at the fast corner (base),
+while the block's sign-off reads +7.1 ps. Both tops launch the port at the
+nominal mean clock arrival as a number (88.1 ps on pcie_clk). The block's
+constraints launch it from the clock pin of a register near that mean
+(``-reference_pin``), so the early derate applies to that clock path. A
+timing of the base at the fast corner with its sign-off SPEF and the block's
+own constraints, run by hand in OpenROAD and not part of make, shows the
+launch at 81.0 ps:
+
+::
+
+   81.02 ^ u_ingress_fifo.port_word[223]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   81.02 v input external delay
+  113.16   data arrival time
+  106.10   data required time
+    7.06   slack (MET)
+
+The 7.0 ps between the two is the launch clock and nothing else, so it does
+not touch the comparison of view against flat, in which both tops launch
+alike. The integration notes give the top both figures.
+
 4 Bad cases
 ===========
 
