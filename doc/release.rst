@@ -6,10 +6,206 @@
 Rance-RWE release notes
 ========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Contents
+------------
+
+Release 1.2 hands over the same two databases as release 1.1, the routed base
+and its kit-update ECO. The RTL and the layout are those of release 1.1, and
+both DEFs came out of ``make signoff`` with release 1.1's sha256. The release
+measures the idle power by the sign-off's own power check, times the
+hand-off views against the flat block, and gives the testbench checks and
+proofs for the mutants and review findings that had none.
+
+.. table:: Databases of release 1.2
+
+   ======== =================== ================ ================ ==================
+   Database Build folder        Made by          Sign-off         Verdict
+   ======== =================== ================ ================ ==================
+   base     ``build/route``     run 55           run 55           SIGNOFF PASS
+   ECO      ``build/kit_eco``   run 56           run 56           SIGNOFF PASS
+   ======== =================== ================ ================ ==================
+
+The figures come from commit 8415f40, rebuilt from a clean checkout by
+``make signoff`` (runs 55 and 56). Release 1.1 is rebuilt from commit
+31d7cea and release 1.0 from commit d8ffdfc.
+
+1.2 Idle power
+--------------
+
+The sign-off's power check runs a second time on each database, with the
+same configuration and the workload's idle window in place of its load
+window. Standard-cell power is the block's power less the macro power of
+each run, which holds the macros' Liberty power and the stated figures (run
+record "Runs 50 and 51: idle power by the sign-off's method"). In the idle
+run's own activity both resets are high, both clocks run, no valid moves and
+all 367 clock gate enables stay closed. The results are given in the table below
+beside the own check that release 1.1 used, whose power part is now retired.
+
+.. table:: Idle against full-load standard-cell power
+
+   ============================== ============== ============== ==============
+   Figure                         Base           ECO            Limit
+   ============================== ============== ============== ==============
+   Load window, standard cells    27.963 mW      28.654 mW      --
+   Idle window, standard cells    0.866 mW       0.884 mW       --
+   Idle over load                 3.10%          3.09%          at most 15%
+   Flops behind clock gates       99.5%          99.5%          at least 85%
+   Flops stopped in idle          99.5%          99.5%          at least 85%
+   Own check of 1.1, printed      0.800 / 28.2   0.800 / 28.2   --
+   (idle / load, mW)              mW, 2.8%       mW, 2.8%
+   Own check of 1.1, its groups   0.882 / 28.02  0.893 / 28.42  --
+   summed (idle / load, mW)       mW, 3.15%      mW, 3.14%
+   ============================== ============== ============== ==============
+
+The base figures come from runs 45 and 50 and the ECO's from runs 47 and 51,
+on the same DEFs as runs 55 and 56. The own check agreed with the sign-off
+within 3.1% in every group and window on the same database. Its printed
+figure was low by 7.6% in the idle window, because it subtracted two totals
+that its report rounds to three digits.
+
+1.3 Views against the flat block
+--------------------------------
+
+``make views-timing`` times a small top that holds the block as its Liberty
+view, and the same top with the routed netlist and SPEF, at the slow,
+typical and fast corners in both modes. The top's external delays are the
+port budgets, and both tops take the block's derates. The worst slack of each
+port class and the least pessimism of the view over every port, mode and
+corner are given in the table below (run record "Hand-off views against the
+flat block").
+
+.. table:: View against flat, func mode, worst slack in ps
+
+   ================== ===== ============= ============= =========== ===========
+   Class              Check Base slow,    Base fast,    Least       Least
+                            view / flat   view / flat   pessimism,  pessimism,
+                                                        base        ECO
+   ================== ===== ============= ============= =========== ===========
+   ingress            setup 266.4 / 266.5 387.5 / 387.7 -0.16       -0.16
+   ingress            hold  45.4 / 45.5   15.1 / 15.2   -0.20       -0.20
+   read descriptors   setup 115.1 / 115.6 261.3 / 263.3 -0.14       -0.14
+   read descriptors   hold  46.9 / 47.0   20.6 / 20.7   -0.38       -0.50
+   acks               setup 147.5 / 148.2 332.9 / 333.1 -0.19       -0.18
+   acks               hold  41.8 / 42.0   21.3 / 21.4   -0.06       +0.10
+   egress             setup 90.0 / 90.4   281.9 / 281.9 +0.01       -0.01
+   egress             hold  102.0 / 102.0 47.2 / 47.3   -0.17       -0.17
+   completions        setup 135.4 / 136.1 311.0 / 311.2 -0.00       -0.00
+   completions        hold  59.3 / 59.4   28.6 / 28.7   -0.17       -0.14
+   scan               setup 166.2 / 167.0 353.7 / 353.9 -0.17       -0.17
+   scan               hold  33.5 / 33.4   14.2 / 14.1   -0.31       -0.31
+   resets             setup 577.1 / 582.8 733.8 / 737.2 +0.03       +0.03
+   reset to outputs   setup 86.2 / 86.9   268.0 / 268.4 +0.41       +0.42
+   ================== ===== ============= ============= =========== ===========
+
+No port is optimistic by more than 0.50 ps against the 2 ps allowed. The
+shift mode gives the same hold figures and the same least pessimism within
+0.01 ps. Configuration arrives in-band on the ingress port and has no class
+of its own. Before this release the views were 81 to 270 ps optimistic at the
+reset ports and, with derates, up to 6.7 ps at ``read_desc_data`` hold.
+Both causes were fixed in the views session (review findings 37 and 38).
+The check fails on a fast view written with the slow libraries loaded (682
+optimistic checks) and on a view written without SPEF (1,082).
+
+1.4 Testbench changes
+---------------------
+
+The testbench keeps its twelve runs and every check of release 1.1. The
+checks added, the case that each answers and the run that shows it failing
+without the change are given in the table below.
+
+.. table:: Testbench changes against release 1.1
+
+   ============================= ============== ========================== ==================================
+   Check                         Run            Answers                    Fails without the change
+   ============================= ============== ========================== ==================================
+   ``check_flush_clock_pause``   core_reset     mutant 8                   mutant 8 survived the full run 45
+   ``check_second_bank_skid``    release_rate   mutant 105                 mutant 105 survived run 45
+   ``check_config_counts``       faults         review finding 26          fault ``config_store_count``
+   power-up monitor              every run      review finding 28          fault ``power_up_ready``
+   ``check_minimum_core_resets`` core_reset     review finding 29          fault ``short_reset_gate``
+   ``check_idle_close_edges``,   latency        idle closes counted from   fault ``idle_close_early``, which
+   ``check_merge_to_egress``                    the merge of the last beat the 1.1 checks pass
+   ============================= ============== ========================== ==================================
+
+The faults are copies of the RTL in ``tests/cases/faults``. The sign-off
+plants each one and sees the bench fail on it (its ``faults`` check, four of
+four). The mutation check caught mutants 8 and 105 with these checks (run
+54, run record "Mutation survivors of the release draw"). Mutant 100 is
+proved equivalent at the converter's ports by ``make mutant-proofs``, under
+the store framing of the check stream, which is assumed. Mutants 10 and 95
+are not settled (Rance-RWE bench mutants, section 2.2). Review finding 34
+has a run of its own (run record "Clock tree stage stamp and the stitching
+script").
+
+.. table:: Mutation check
+
+   ============ ======================== ========================
+   Draw         Release 1.1 (run 45)     Release 1.2 (run 55)
+   ============ ======================== ========================
+   all          28 of 30                 29 of 30
+   control      17 of 20                 18 of 20
+   survivors    8, 10, 95, 100, 105      10, 95, 100
+   ============ ======================== ========================
+
+1.5 Rebuild from a clean checkout
+---------------------------------
+
+``make signoff`` ran from a clean checkout of commit 8415f40 in an empty
+build folder. It synthesized, laid out and signed off the base, ran the
+sign-off's power check again in the idle window and the own checks, ran the
+mutant proofs, made the kit copy and the ECO with its checks, signed the ECO
+off with its idle window and own checks, and built and timed the views of
+both. Its results are given in the table below beside the runs that this
+note and the README quote (runs 55 and 56 in the table of runs).
+
+.. table:: Clean rebuild of release 1.2 against release 1.1 and the runs quoted
+
+   =================================== ========================= ==========================
+   Result                              Release 1.1 (runs 48, 49) Clean rebuild (55, 56)
+   =================================== ========================= ==========================
+   Base DEF, sha256                    280e2502...               the same
+   Base sign-off                       PASS, 29 passed           PASS, 30 passed (faults
+                                                                 added)
+   Base setup / hold slack             +64.5 / +7.1 ps           the same
+   Base idle over load                 --                        3.10%, as runs 45 and 50
+   ECO DEF, sha256                     047bc67f...               the same
+   ECO own checks (banned, changes,    pass, 0 and 0.17%,        the same
+   equivalence)                        proved
+   ECO sign-off                        PASS, 30 passed           PASS, 30 passed
+   ECO setup / hold slack              +30.2 / +8.1 ps           the same
+   ECO idle over load                  --                        3.09%, as runs 47 and 51
+   Mutation check, all / control       28 of 30, 17 of 20        29 of 30, 18 of 20, both
+   Own checks of both databases        all pass                  all pass, same figures
+   Views against the flat block        not run                   pass, worst 0.38 ps (base)
+                                                                 and 0.50 ps (ECO)
+   =================================== ========================= ==========================
+
+The run took 165 minutes and ended as below.
+
+::
+
+   SIGNOFF PASS rance_rwe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   CHECK idle_power: PASS idle 3.10% of load (standard cells 0.866 mW idle, 27.963 mW load; ...)
+   check_banned: PASS 0 banned instances in build/kit_eco/6_final.def
+   check_kit_changes: PASS 131 of 75995 cells (0.17%) changed beyond the banned ones, limit 5%
+   check_kit_equiv: PASS
+   SIGNOFF PASS rance_rwe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   CHECK idle_power: PASS idle 3.09% of load (standard cells 0.884 mW idle, 28.654 mW load; ...)
+   views_timing: pass, no port optimistic by more than 2 ps
+   signoff: pass
+
+Both sign-offs passed their record check, which found every figure within
+its bound of those that runs 45 and 47 wrote, so no figure of the README
+differs from the clean rebuild. The locked limits now hold one file, and the
+lock check passed on it at both levels.
+
+2 Release 1.1
+=============
+
+2.1 Contents
 ------------
 
 Release 1.1 hands over the same two databases as release 1.0, the routed
@@ -33,7 +229,7 @@ The figures come from commit 76c3efd. Release 1.0 is rebuilt by ``make
 signoff`` from commit d8ffdfc, which gave the same base DEF as run 36 again
 in run 42.
 
-1.2 Before and after
+2.2 Before and after
 --------------------
 
 The table below sets the figures of release 1.0 beside those of release
@@ -69,7 +265,7 @@ scan-input net length was not measured, and the worst slew of release 1.0's
 base was not recorded. Each setup and hold slack lies within 5 ps of release
 1.0's, and the ECO's worst slew stays under the Liberty limit of 320 ps.
 
-1.3 Unchanged interface
+2.3 Unchanged interface
 -----------------------
 
 Only the scan connections and the cells that serve them changed, so the top
@@ -92,7 +288,7 @@ the table below.
 The ECO's sign-off (run 47) found 0 changes in ports, pins, pin order,
 outline and clock tree against the base of run 44.
 
-1.4 Rebuild from a clean checkout
+2.4 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit 31d7cea, which holds the
@@ -137,10 +333,10 @@ runs 45 and 47 wrote. No figure of the README differs from the clean
 rebuild.
 
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 hands over two databases of the block ``rance_rwe``: the base,
@@ -158,7 +354,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
    ECO      ``build/kit_eco``   run 38            run 39           SIGNOFF PASS
    ======== =================== ================= ================ ==================
 
-2.2 Changes since the first routed block
+3.2 Changes since the first routed block
 ----------------------------------------
 
 - Store admission by the declared beat count and closes beside middle
@@ -171,7 +367,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
 - Own checks of core_clk skew, the path classes and the cell classes, and
   read-back checks of the views.
 
-2.3 Rebuild from a clean checkout
+3.3 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit d3a36fa, in an empty

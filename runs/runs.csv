@@ -50,3 +50,5 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 52,views-timing-base-and-eco,views,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 53,bench-review-cases-faults,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 54,bench-mutants-release-1.2,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+55,release-1.2-signoff-base,signoff,64.5,0.0,7.1,0,0,12273,75995
+56,release-1.2-signoff-kit-eco,signoff,30.2,0.0,8.1,0,0,12887,79986
