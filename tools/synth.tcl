@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
-# synth.tcl    Synthesis of rance_rwe to ASAP7 cells
+# synth.tcl    Synthesis of a Rance-RWE level to ASAP7 cells
 # -----------------------------------------------------------------------------
-# gatesyn tools/synth.tcl SOURCES.f SDC NETLIST STAGES_DIR REPORT_DIR THREADS
+# gatesyn tools/synth.tcl SOURCES.f SDC NETLIST STAGES_DIR REPORT_DIR THREADS TOP
 
-lassign $argv source_list sdc_file netlist stages_dir report_dir threads
+lassign $argv source_list sdc_file netlist stages_dir report_dir threads top
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm     $platform/lib/NLDM
@@ -54,7 +54,7 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
-read_rtl -top rance_rwe {*}$sources
+read_rtl -top $top {*}$sources
 
 # Registers stay one for one with the source, in their own polarity, so that
 # the register-level sign-off check and the scan swap both find them.

@@ -6,8 +6,8 @@
 # Commands
 # =============================================================================
 
-# $(call synthesize,SOURCES,SDC,NETLIST,STAGES,REPORTS,LOG)
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) > $(6) 2>&1
+# $(call synthesize,SOURCES,SDC,NETLIST,STAGES,REPORTS,LOG,TOP)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) $(or $(7),$(DESIGN)) > $(6) 2>&1
 
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_splash -log $(2) -exit $(1) > /dev/null
