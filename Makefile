@@ -12,8 +12,9 @@ LAYOUT_SDC := constraints/flow.sdc
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Packages first, then every other source in name order
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Packages first, then every other source in name order. The derivative's
+# top is left out of the base.
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv rtl/rance_rwe_qp96.sv,$(sort $(wildcard rtl/*.sv)))
 
 comma := ,
 empty :=
