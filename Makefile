@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/views_timing.mk
 -include flow/kit_eco.mk
+-include flow/qp96.mk
 -include scripts/checks.mk
 -include scripts/mutant_proofs.mk
 

@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/qp96/settings.tcl",
+    "config": "flow/settings_qp96.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -113,16 +113,27 @@ if {$beat_west < $protection_east + 20.0} {
 set tags_x [expr {$east - 2 * $macro_width(tags) - $pin_channel}]
 place_pair {*}$macros(tags) $tags_x [expr {$north - $macro_height(tags)}] $pin_channel tags
 
-# QP context in the north band centre
-set context_span [expr {2 * $macro_width(context) + $pin_channel}]
-set context_x    [snap [expr {$west + ($core_width - $context_span) / 2}] 0.054]
-place_pair {*}$macros(context) $context_x [expr {$north - $macro_height(context)}] $pin_channel context
+# QP context in the north band centre, one mirrored pair for each depth of
+# 64 QPs. The backs of two pairs face each other across two halos.
+set context_pairs [expr {[llength $macros(context)] / 2}]
+set context_pair  [expr {2 * $macro_width(context) + $pin_channel}]
+set context_gap   [expr {2 * $macro_halo}]
+set context_span  [expr {$context_pairs * $context_pair + ($context_pairs - 1) * $context_gap}]
+set context_x     [snap [expr {$west + ($core_width - $context_span) / 2}] 0.054]
+for {set pair 0} {$pair < $context_pairs} {incr pair} {
+    place_pair {*}[lrange $macros(context) [expr {2 * $pair}] [expr {2 * $pair + 1}]] \
+        [expr {$context_x + $pair * ($context_pair + $context_gap)}] [expr {$north - $macro_height(context)}] \
+        $pin_channel context
+}
 set context_east [expr {$context_x + $context_span}]
 
 # Pending queue centred between the context and the tags
 set pending_span [expr {2 * $macro_width(pending) + $pin_channel}]
 set pending_x    [snap [expr {($context_east + $tags_x - $pending_span) / 2}] 0.054]
 place_pair {*}$macros(pending) $pending_x [expr {$north - $macro_height(pending)}] $pin_channel pending
+if {$pending_x < $context_east + 2 * $macro_halo || $pending_x + $pending_span > $tags_x - 2 * $macro_halo} {
+    error "floorplan: pending queue at [format %.1f $pending_x] um does not fit between the context and the tags"
+}
 
 foreach group [array names macros] {
     foreach name $macros($group) { [$block findInst $name] setPlacementStatus FIRM }

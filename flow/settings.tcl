@@ -16,6 +16,7 @@ set cell_lefs   [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                       $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                       $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_names {fakeregfile_64x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
+set macro_counts {fakeregfile_64x64 6 fakeram_256x128 1 fakeram_256x64 10 fakeram7_64x256 2 fakeram7_256x32 2}
 
 # Slow corner. Flops and clock gates are LVT. RVT sequential cells are read
 # only for the clock gates that the netlist names until they are swapped.
@@ -133,3 +134,12 @@ set scan_swap    {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
                   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_leaf_fanout 24
 set scan_mid_fanout  8
+
+# =============================================================================
+# Derivative levels
+# =============================================================================
+
+# A derivative's own file overrides the settings above that differ.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}

@@ -65,8 +65,7 @@ foreach {name value figure} $outline {
 # Macros
 # =============================================================================
 
-set expected {fakeregfile_64x64 6 fakeram_256x128 1 fakeram_256x64 10 fakeram7_64x256 2 fakeram7_256x32 2}
-foreach {master count} $expected {
+foreach {master count} $macro_counts {
     set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
     if {$found != $count} { fail "$found instances of $master, not $count" }
 }
