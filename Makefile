@@ -138,12 +138,18 @@ SIGNOFF_JOBS ?= 8
 
 # The test command of the README: the function checks on the RTL, the flow
 # through placement with its checks, equivalence of the placed netlist, and
-# the early sign-off of the placed block.
+# the early sign-off of the placed block. The derivative adds its lock,
+# design and bench checks, its flow through placement with the same rules,
+# and the early sign-off of its placed block.
 ci:
 	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/rance_rwe_qp96.toml --only lock,design,bench --out build/signoff/ci-qp96-function -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	$(MAKE) qp96-ci-flow
+	signoff run signoff/rance_rwe_qp96.toml --early $(QP96_BUILD)/3_place.def --out build/signoff/ci-qp96-early \
+	    -j $(SIGNOFF_JOBS)
 	@echo "ci: pass"
 
 .PHONY: ci

@@ -152,7 +152,7 @@ def read_netlist(path):
 
 
 def unit_of(name):
-    match = re.match(r"(u_[a-z_]+)\.", name)
+    match = re.match(r"(?:u_block\.)?(u_[a-z_]+)\.", name)
     return match.group(1) if match else None
 
 
