@@ -161,13 +161,20 @@ ci:
 # Rebuilds the base block to GDS, runs the sign-off command and the own
 # checks on it, then the kit-update ECO on the routed base, its sign-off and
 # the same checks, and last the hand-off views of both, timed against the
-# flat block. Any miss stops with a failing status. The electrical ECO is not
-# part of it, since the layout stages repair the scan enable tree themselves.
-# The sign-off's power check runs a second time on each database with the
-# workload's idle window, for the idle power target.
-IDLE_WINDOW := -D power_start=idle_start_ns -D power_end=idle_end_ns
+# flat block. Beside it, in a second lane, the NUM_QP 96 derivative is built
+# to GDS on the updated kit and signed off with its own checks. Any miss
+# stops with a failing status. The electrical ECO is not part of it, since
+# the layout stages repair the scan enable tree themselves. The sign-off's
+# power check runs a second time on each database with the workload's idle
+# window, for the idle power target.
+IDLE_WINDOW       := -D power_start=idle_start_ns -D power_end=idle_end_ns
+QP96_SIGNOFF_JOBS := 6
 
-signoff: place
+signoff: place qp96-place
+	$(MAKE) -j 2 --output-sync=recurse signoff-base signoff-qp96
+	@echo "signoff: pass"
+
+signoff-base:
 	$(MAKE) finish gds
 	signoff run signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS)
 	signoff run signoff/rance_rwe.toml -D stage=route $(IDLE_WINDOW) --only power \
@@ -192,6 +199,14 @@ signoff: place
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v
 	$(MAKE) views
 	$(MAKE) views-timing
-	@echo "signoff: pass"
+	@echo "signoff-base: pass"
 
-.PHONY: signoff
+signoff-qp96:
+	$(MAKE) qp96-finish qp96-gds
+	signoff run signoff/rance_rwe_qp96.toml -j $(QP96_SIGNOFF_JOBS)
+	signoff run signoff/rance_rwe_qp96.toml $(IDLE_WINDOW) --only power --out build/signoff/$(QP96_DESIGN)_idle \
+	    -j $(QP96_SIGNOFF_JOBS)
+	$(MAKE) -s qp96-checks
+	@echo "signoff-qp96: pass"
+
+.PHONY: signoff signoff-base signoff-qp96

@@ -162,3 +162,40 @@ qp96-images: $(QP96_BUILD)/3_place.odb
 	FLOW_BUILD=$(QP96_BUILD) FLOW_DEF=$(QP96_BUILD)/3_place.def FLOW_IMAGE=$(QP96_BUILD)/place.png \
 	    FLOW_IMAGE_LAYERS="M9" FLOW_HOME=$(abspath $(KIT_UPDATE)) FLOW_LEVEL_SETTINGS=flow/settings_qp96.tcl \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl >> $(QP96_BUILD)/logs/image.log 2>&1
+
+# =============================================================================
+# Own checks on the routed derivative
+# =============================================================================
+
+QP96_SIGNOFF := build/signoff/$(QP96_DESIGN)
+QP96_CHECKS  := build/checks/qp96
+
+.PHONY: qp96-checks qp96-check-banned qp96-check-banned-bad-case
+
+# SLVT share, clock gating, idle power from the sign-off's power check in the
+# load and idle windows, skew on the sign-off's parasitics, scan shift through
+# every chain and no banned cell. Floorplan and chains are checked by each
+# layout stage.
+qp96-checks: qp96-check-banned
+	$(MAKE) -s check-slvt SLVT_INPUT=$(QP96_ROUTE)/6_final.def
+	$(MAKE) -s check-clock-gating GATING_DESIGN=$(QP96_ROUTE)/6_final.def GATING_TOP=$(QP96_DESIGN) \
+	    GATING_BUILD=$(QP96_CHECKS)/gating
+	$(MAKE) -s check-idle-power IDLE_LOAD_RUN=$(QP96_SIGNOFF) IDLE_RUN=$(QP96_SIGNOFF)_idle \
+	    IDLE_GATES=$(QP96_CHECKS)/gating/gates.txt
+	FLOW_LEVEL_SETTINGS=flow/settings_qp96.tcl $(MAKE) -s check-skew FLOW_HOME=$(abspath $(KIT_UPDATE)) \
+	    SKEW_DEF=$(QP96_ROUTE)/6_final.def SKEW_PARASITICS=$(QP96_SIGNOFF)/parasitics SKEW_BUILD=$(QP96_CHECKS)/skew
+	$(MAKE) -s check-scan-shift SCAN_NETLIST=$(QP96_ROUTE)/6_final.v SCAN_TOP=$(QP96_DESIGN) \
+	    SCAN_BUILD=$(QP96_CHECKS)/scan
+
+QP96_BANNED_INPUT ?= $(QP96_ROUTE)/6_final.def
+
+qp96-check-banned:
+	@mkdir -p $(QP96_CHECKS)
+	@$(PYTHON) scripts/count_banned.py --none $(QP96_BANNED_INPUT) > $(QP96_CHECKS)/banned.txt; \
+	    status=$$?; tail -2 $(QP96_CHECKS)/banned.txt; exit $$status
+
+# Bad case: the base's routed block, built on the kit as installed
+qp96-check-banned-bad-case:
+	@if $(MAKE) -s qp96-check-banned QP96_BANNED_INPUT=$(ROUTE_BUILD)/6_final.def; then \
+	    echo "qp96-check-banned-bad-case: FAIL, the check passed a block with banned cells"; exit 1; fi
+	@echo "qp96-check-banned-bad-case: pass, the check failed as expected"

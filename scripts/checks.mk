@@ -122,11 +122,12 @@ check-idle-power-bad-case:
 
 SCAN_NETLIST ?= $(firstword $(wildcard build/route/6_final.v) build/flow/3_place.v)
 SCAN_BUILD   ?= $(CHECKS)/scan
+SCAN_TOP     ?= rance_rwe
 
 check-scan-shift:
 	@$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --bench tests/cases/scan_shift_tb.sv \
 	    --macro-models $(MACRO_MODELS) --cell-models $(STDCELL_SIM) --simulate '$(SIMULATE_NETLIST)' \
-	    --chains core_clk:14,pcie_clk:2 --build $(SCAN_BUILD) $(SCAN_OPTIONS)
+	    --chains core_clk:14,pcie_clk:2 --design-top $(SCAN_TOP) --build $(SCAN_BUILD) $(SCAN_OPTIONS)
 
 # Bad case: a copy of the netlist with one scan input of chain 3 rewired
 check-scan-shift-bad-case:

@@ -148,6 +148,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--bench", required=True)
 parser.add_argument("--bench-top", default="scan_shift_tb")
+parser.add_argument("--design-top", default="rance_rwe", help="module of the netlist that the bench instantiates")
 parser.add_argument("--macro-models", nargs="*", default=[])
 parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
 parser.add_argument("--simulate", required=True, help="simulator command")
@@ -164,6 +165,15 @@ for path in [args.netlist, args.bench, *args.macro_models]:
         result(False, "-", f"{path} not found")
 plan = {clock: int(count) for clock, count in (item.split(":") for item in args.chains.split(","))}
 chains = sum(plan.values())
+
+# The bench instantiates the base's top; a derivative's copy names its own.
+bench = pathlib.Path(args.bench)
+if args.design_top != "rance_rwe":
+    bench_text = bench.read_text()
+    if "rance_rwe dut (" not in bench_text:
+        result(False, "-", f"{bench} has no instance of rance_rwe to rename")
+    bench = build / bench.name
+    bench.write_text(bench_text.replace("rance_rwe dut (", f"{args.design_top} dut ("))
 
 # Structure
 netlist = pathlib.Path(args.netlist)
@@ -214,7 +224,7 @@ for source in list(models):
 longest = max(length for length, _, _ in traced)
 cycles  = longest + 400
 command = (shlex.split(args.simulate) + ["--top", args.bench_top, str(netlist), *args.macro_models,
-           *map(str, models), args.bench, f"+cycles={cycles}"])
+           *map(str, models), str(bench), f"+cycles={cycles}"])
 log = build / "shift.log"
 try:
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
