@@ -34,33 +34,106 @@ module release_pick #(
   // --------------------------------------------------------------------------
 
   logic [NUM_QP-1:0] request;
-  logic [NUM_QP-1:0] request_above;
-  logic [NUM_QP-1:0] lower_all;
-  logic [NUM_QP-1:0] lower_above;
-  logic [NUM_QP-1:0] pick_all;
-  logic [NUM_QP-1:0] pick_above;
   logic [NUM_QP-1:0] pick;
   logic              pick_valid;
 
   // The QP granted last cycle still shows its granted entry, so it sits out
   // this pick.
-  assign request       = eligible & ~grant;
-  assign request_above = request & priority_above;
-
-  // Lowest request by a log-depth prefix OR of the requests below each bit
-  always_comb begin
-    lower_all   = request << 1;
-    lower_above = request_above << 1;
-    for (int span = 1; span < NUM_QP; span = span * 2) begin
-      lower_all   = lower_all | lower_all << span;
-      lower_above = lower_above | lower_above << span;
-    end
-  end
-
-  assign pick_all   = request & ~lower_all;
-  assign pick_above = request_above & ~lower_above;
-  assign pick       = |request_above ? pick_above : pick_all;
+  assign request    = eligible & ~grant;
   assign pick_valid = |request;
+
+  if (NUM_QP <= 64) begin : g_flat
+
+    logic [NUM_QP-1:0] request_above;
+    logic [NUM_QP-1:0] lower_all;
+    logic [NUM_QP-1:0] lower_above;
+    logic [NUM_QP-1:0] pick_all;
+    logic [NUM_QP-1:0] pick_above;
+
+    assign request_above = request & priority_above;
+
+    // Lowest request by a log-depth prefix OR of the requests below each bit
+    always_comb begin
+      lower_all   = request << 1;
+      lower_above = request_above << 1;
+      for (int span = 1; span < NUM_QP; span = span * 2) begin
+        lower_all   = lower_all | lower_all << span;
+        lower_above = lower_above | lower_above << span;
+      end
+    end
+
+    assign pick_all   = request & ~lower_all;
+    assign pick_above = request_above & ~lower_above;
+    assign pick       = |request_above ? pick_above : pick_all;
+
+  end else begin : g_grouped
+
+    // Above 64 QPs the flat prefix and its select leave too little margin
+    // for the clock tree, so the pick is split into groups of 32. Each group
+    // finds its lowest requests while the group ORs form, and a short
+    // priority over the groups then chooses one.
+    localparam int GROUP  = 32;
+    localparam int GROUPS = (NUM_QP + GROUP - 1) / GROUP;
+
+    logic [GROUPS*GROUP-1:0] request_padded;
+    logic [GROUPS*GROUP-1:0] above_padded;
+    logic [GROUPS*GROUP-1:0] pick_padded;
+    logic [GROUPS-1:0]       group_all;
+    logic [GROUPS-1:0]       group_above;
+    logic [GROUPS-1:0]       lower_group_all;
+    logic [GROUPS-1:0]       lower_group_above;
+    logic [GROUPS-1:0]       select_all;
+    logic [GROUPS-1:0]       select_above;
+
+    assign request_padded = (GROUPS*GROUP)'(request);
+    assign above_padded   = (GROUPS*GROUP)'(priority_above);
+
+    // Lowest request within each group
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+
+      logic [GROUP-1:0] request_all;
+      logic [GROUP-1:0] request_above;
+      logic [GROUP-1:0] lower_all;
+      logic [GROUP-1:0] lower_above;
+      logic [GROUP-1:0] pick_all;
+      logic [GROUP-1:0] pick_above;
+
+      assign request_all   = request_padded[g*GROUP +: GROUP];
+      assign request_above = request_all & above_padded[g*GROUP +: GROUP];
+
+      always_comb begin
+        lower_all   = request_all << 1;
+        lower_above = request_above << 1;
+        for (int span = 1; span < GROUP; span = span * 2) begin
+          lower_all   = lower_all | lower_all << span;
+          lower_above = lower_above | lower_above << span;
+        end
+      end
+
+      assign pick_all       = request_all & ~lower_all;
+      assign pick_above     = request_above & ~lower_above;
+      assign group_all[g]   = |request_all;
+      assign group_above[g] = |request_above;
+
+      assign pick_padded[g*GROUP +: GROUP] = pick_above & {GROUP{select_above[g]}} | pick_all & {GROUP{select_all[g]}};
+
+    end
+
+    // First group with a request above the pointer, else first with any
+    always_comb begin
+      lower_group_all   = group_all << 1;
+      lower_group_above = group_above << 1;
+      for (int span = 1; span < GROUPS; span = span * 2) begin
+        lower_group_all   = lower_group_all | lower_group_all << span;
+        lower_group_above = lower_group_above | lower_group_above << span;
+      end
+    end
+
+    assign select_above = group_above & ~lower_group_above;
+    assign select_all   = group_all & ~lower_group_all & {GROUPS{~|group_above}};
+    assign pick         = pick_padded[NUM_QP-1:0];
+
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
