@@ -1002,7 +1002,8 @@ A register-to-register path therefore has about 650 ps of logic and wire, and
 a path after a macro read about 505 ps. The one-cycle pick over 48 to 96 QPs
 is a rotating priority tree of about 14 gate levels, and the credit term ahead
 of it (section 3.5) adds about two more. That reaches the limit of 16 levels,
-so the pick is the first path to check after each synthesis. The check at S3
+so the pick is the first path to check after each synthesis. Above 64 QPs the
+pick is built in groups (section 7.1). The check at S3
 (an add and a bounds compare) starts from the S2 register, not from the macro.
 The FIFO's read data goes straight to the protection table's address. That
 path runs from macro to macro, and with the table's 50 ps address setup
@@ -1054,6 +1055,53 @@ leave from registers through at most a small select (egress picks its
 descriptor slot and beat entry), and the ready signals in both directions
 carry logic. Both must fit the internal share. The FIFO and beat buffer 256-bit
 buses are the longest nets, and the floorplan keeps them straight and short.
+
+7.1 Release pick
+----------------
+
+Up to 64 QPs the pick is flat. The masked requests (``request``) and the
+requests at or above the pointer (``request_above``) each pass through a
+log-depth prefix OR across every QP, and the OR of ``request_above`` selects
+which of the two lowest requests is granted. At 96 QPs this would put a 96-bit
+prefix and a select that drives 96 multiplexers between two grant registers.
+
+Above 64 QPs the requests are split into groups of 32 QPs, three at 96. Each
+group finds its lowest request and its lowest request at or above the pointer
+by a 5-level prefix, and the group's two ORs are formed in parallel. A
+priority over the groups then takes the first group with a request at or above
+the pointer, or else the first group with any request, and passes that group's
+pick to the grant register. The function is the same at every size. The mask,
+the pointer, the credits and the slots are not changed, and the base at 48 QPs
+synthesizes to the same netlist as before the grouped pick was added.
+
+``make pick-proof`` proves the grouped pick equal to the flat pick at 96 QPs.
+It is a SAT miter of the two in which every register is a free input, so it
+holds for any register contents. ``make pick-proof-bad`` swaps the two group
+priorities and passes only when the miter finds a counterexample.
+
+The table below gives the worst path into the grant registers of the
+derivative, synthesized on the updated kit and placed with ideal clocks by the
+derivative's floorplan and placement settings of commit a9e3921. The synthesis
+slack is timed without wires.
+
+.. table:: Release pick path class at NUM_QP 96
+
+   ================================== ============ ============
+   Item                               Flat         Grouped
+   ================================== ============ ============
+   Slack after synthesis              165.4 ps     133.6 ps
+   Gates after synthesis              15           15
+   Slack after placement              49.7 ps      86.6 ps
+   Cells after placement (buffers)    15 (3)       15 (3)
+   ================================== ============ ============
+
+Synthesis trades the depth of this path for area until it reaches the miss
+that it estimates elsewhere in the block, so the written depth of about 10
+gates does not reach the netlist. For the same reason the placed slack of
+either structure moves by more than 130 ps between synthesis runs with other
+seeds (49.7 to 182.7 ps flat, 86.6 to 204.1 ps grouped, three runs each). The
+base lost about 160 ps on this class from placement to the clock tree, so at
+96 QPs the class must be checked again after the clock tree.
 
 8 Power
 =======
