@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/qp96.mk
 -include scripts/checks.mk
 -include scripts/mutant_proofs.mk
+-include scripts/pick_proof.mk
 
 .PHONY: synth floorplan place ci-flow ir images clean-flow FORCE
 FORCE:
@@ -207,6 +208,7 @@ signoff-qp96:
 	signoff run signoff/rance_rwe_qp96.toml $(IDLE_WINDOW) --only power --out build/signoff/$(QP96_DESIGN)_idle \
 	    -j $(QP96_SIGNOFF_JOBS)
 	$(MAKE) -s qp96-checks
+	$(MAKE) -s pick-proof
 	@echo "signoff-qp96: pass"
 
 .PHONY: signoff signoff-base signoff-qp96

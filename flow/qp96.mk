@@ -116,7 +116,7 @@ $(QP96_ROUTE)/5_route.odb: $(QP96_ROUTE)/stamps/route
 	grep -E '^route:' $(QP96_ROUTE)/logs/route.log
 	cat $(QP96_ROUTE)/reports/route/summary.txt
 
-qp96-finish: $(QP96_ROUTE)/6_final.odb $(QP96_ROUTE)/route.png
+qp96-finish: $(QP96_ROUTE)/6_final.odb $(QP96_ROUTE)/route.png $(QP96_ROUTE)/$(QP96_DESIGN)_pins.txt
 
 $(QP96_ROUTE)/6_final.odb $(QP96_ROUTE)/6_final.def $(QP96_ROUTE)/6_final.v &: $(QP96_ROUTE)/stamps/finish
 	@mkdir -p $(QP96_ROUTE)/logs
@@ -130,6 +130,10 @@ $(QP96_ROUTE)/route.png: $(QP96_ROUTE)/stamps/image
 	FLOW_BUILD=$(QP96_ROUTE) FLOW_DEF=$(QP96_ROUTE)/6_final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    FLOW_HOME=$(abspath $(KIT_UPDATE)) FLOW_LEVEL_SETTINGS=flow/settings_qp96.tcl \
 	    openroad -no_splash -threads $(QP96_THREADS) -exit flow/route_image.tcl > $(QP96_ROUTE)/logs/image.log 2>&1
+
+# The derivative's own pin order, from its routed DEF
+$(QP96_ROUTE)/$(QP96_DESIGN)_pins.txt: $(QP96_ROUTE)/6_final.def
+	tclsh flow/pin_order.tcl $< $@
 
 qp96-gds: $(QP96_ROUTE)/6_final.gds
 
