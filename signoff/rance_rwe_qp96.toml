@@ -5,6 +5,10 @@
 include = "signoff/rance_rwe_qp96.limits.toml"
 design  = "designs/rance_rwe_qp96.json"
 
+# The timing audit of about 103,000 cells ran past its 60-minute time-out in
+# the first full pass, so every time-out is doubled.
+patience = 2
+
 # The routed derivative. The power window is the workload's load window. The
 # idle window is judged by the same file with -D power_start=idle_start_ns
 # -D power_end=idle_end_ns, run with --only power into a folder of its own.
