@@ -61,7 +61,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,spread",
       "+test=egress_rate",
       "+test=release_rate,retire_rate",
       "+test=latency",

@@ -56,7 +56,11 @@ module rance_rwe_tb;
   logic         completion_ready = 1'b0;
   wire  [127:0] completion_data;
 
+`ifdef RWE_QP96
+  rance_rwe_qp96 dut (
+`else
   rance_rwe dut (
+`endif
     .core_clk         (core_clk),
     .pcie_clk         (pcie_clk),
     .core_rst_n       (core_rst_n),
@@ -721,21 +725,22 @@ module rance_rwe_tb;
     pcie_rst_n = 1'b1;
   endtask
 
-  // Pages 0 to 63 belong to QPs 0 to 63, pages 68 to 71 are second regions
-  // of QPs 1 to 4, and pages 64 to 67 fault by construction.
+  // Pages below NUM_QP belong to their QPs. The first four special pages
+  // fault by construction, the next four are second regions of QPs 1 to 4,
+  // and every page up to PAGE_LAST_SET except the invalid one is written.
   task automatic configure_regions();
     for (int p = 0; p < 256; p++)
       regions[p] = '0;
     for (int p = 0; p < NUM_QP; p++)
       regions[p] = random_region(24'hFF_FFFF, p, 1'b1, 1'b1);
-    regions[64] = random_region(24'hFF_FFFF, 70, 1'b1, 1'b1);
-    regions[66] = random_region(24'hFF_FFFF, 5, 1'b1, 1'b0);
-    regions[67] = random_region(4096, 3, 1'b1, 1'b1);
-    for (int p = 68; p < 72; p++)
-      regions[p] = random_region(24'hFF_FFFF, p - 67, 1'b1, 1'b1);
-    regions[72] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
-    for (int p = 0; p < 73; p++)
-      if (p != 65)
+    regions[PAGE_WRONG_QP]  = random_region(24'hFF_FFFF, FOREIGN_QP, 1'b1, 1'b1);
+    regions[PAGE_READ_ONLY] = random_region(24'hFF_FFFF, 5, 1'b1, 1'b0);
+    regions[PAGE_SHORT]     = random_region(4096, 3, 1'b1, 1'b1);
+    for (int i = 0; i < 4; i++)
+      regions[PAGE_SECOND + i] = random_region(24'hFF_FFFF, 1 + i, 1'b1, 1'b1);
+    regions[PAGE_REWRITE] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
+    for (int p = 0; p <= PAGE_LAST_SET; p++)
+      if (p != PAGE_INVALID)
         send(command(FUNCTION_WRITE_ENTRY, p, {128'd0, regions[p]}));
     for (int q = 0; q < NUM_QP; q++)
       cursor[q] = -1;
@@ -826,10 +831,10 @@ module rance_rwe_tb;
     offset = traffic.range(0, 400000);
     beats  = traffic.range(1, 4);
     case (pick)
-      FAULT_INVALID:  s = full_store(65, offset % 1000, beats, 1'b0, 1'b0);
-      FAULT_NO_WRITE: s = full_store(66, offset % 1000, beats, 1'b0, 1'b0);
-      FAULT_BOUNDS:   s = full_store(67, 120 + offset % 8, 8 + beats, 1'b0, 1'b0);
-      FAULT_QP:       s = full_store(64, offset % 1000, beats, 1'b0, 1'b0);
+      FAULT_INVALID:  s = full_store(PAGE_INVALID, offset % 1000, beats, 1'b0, 1'b0);
+      FAULT_NO_WRITE: s = full_store(PAGE_READ_ONLY, offset % 1000, beats, 1'b0, 1'b0);
+      FAULT_BOUNDS:   s = full_store(PAGE_SHORT, 120 + offset % 8, 8 + beats, 1'b0, 1'b0);
+      FAULT_QP:       s = full_store(PAGE_WRONG_QP, offset % 1000, beats, 1'b0, 1'b0);
       FAULT_ENABLES: begin
         beats = traffic.range(3, 10);
         k     = traffic.range(1, beats - 2);
@@ -1215,7 +1220,7 @@ module rance_rwe_tb;
     send(make_store(10, 106, 0, 32, 1'b0, 1'b0));
     send(make_store(10, 108, 0, 32, 1'b0, 1'b1));
     send(make_store(10, 109, 0, 32, 1'b0, 1'b1));
-    send(full_store(69, 110, 1, 1'b0, 1'b0));
+    send(full_store(PAGE_SECOND + 1, 110, 1, 1'b0, 1'b0));
     send(full_store(2, 111, 1, 1'b0, 1'b1));
     wait_drained("back-to-back stores");
 
@@ -1363,6 +1368,8 @@ module rance_rwe_tb;
     store_item s;
     logic [127:0] entry;
 
+    foreach (fault_codes_seen[code])
+      fault_codes_seen[code] = 0;
     begin_run(1'b1, 16'hFFFF);
     ack_error_percent = 30;
 
@@ -1377,11 +1384,11 @@ module rance_rwe_tb;
     wait_drained("trimmed fault");
 
     // Each fault code
-    send(full_store(65, 10, 2, 1'b0, 1'b1));
-    send(full_store(66, 10, 2, 1'b0, 1'b1));
-    send(full_store(67, 126, 3, 1'b0, 1'b1));
-    send(full_store(67, 127, 1, 1'b0, 1'b1));
-    send(full_store(64, 10, 2, 1'b0, 1'b1));
+    send(full_store(PAGE_INVALID, 10, 2, 1'b0, 1'b1));
+    send(full_store(PAGE_READ_ONLY, 10, 2, 1'b0, 1'b1));
+    send(full_store(PAGE_SHORT, 126, 3, 1'b0, 1'b1));
+    send(full_store(PAGE_SHORT, 127, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_WRONG_QP, 10, 2, 1'b0, 1'b1));
     f = full_store(20, 10, 4, 1'b0, 1'b1);
     f.beats[2].be = 32'h0;
     send(f);
@@ -1408,50 +1415,50 @@ module rance_rwe_tb;
     wait_drained("128-beat close inside a faulted store");
 
     // Configuration write between stores that check against the region
-    send(full_store(72, 10, 1, 1'b0, 1'b1));
-    regions[72] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
-    send(command(FUNCTION_WRITE_ENTRY, 72, {128'd0, regions[72]}));
-    send(full_store(72, 12, 1, 1'b0, 1'b1));
-    send(full_store(73, 10, 1, 1'b0, 1'b1));
-    regions[73] = random_region(24'hFF_FFFF, 7, 1'b1, 1'b1);
-    send(command(FUNCTION_WRITE_ENTRY, 73, {128'd0, regions[73]}));
-    send(full_store(73, 12, 1, 1'b0, 1'b1));
-    send(command(FUNCTION_READ_ENTRY, 73, 256'd0));
+    send(full_store(PAGE_REWRITE, 10, 1, 1'b0, 1'b1));
+    regions[PAGE_REWRITE] = random_region(24'hFF_FFFF, 6, 1'b1, 1'b1);
+    send(command(FUNCTION_WRITE_ENTRY, PAGE_REWRITE, {128'd0, regions[PAGE_REWRITE]}));
+    send(full_store(PAGE_REWRITE, 12, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_LATE, 10, 1, 1'b0, 1'b1));
+    regions[PAGE_LATE] = random_region(24'hFF_FFFF, 7, 1'b1, 1'b1);
+    send(command(FUNCTION_WRITE_ENTRY, PAGE_LATE, {128'd0, regions[PAGE_LATE]}));
+    send(full_store(PAGE_LATE, 12, 1, 1'b0, 1'b1));
+    send(command(FUNCTION_READ_ENTRY, PAGE_LATE, 256'd0));
     wait_drained("configuration between stores");
 
     // Read-back of entries
     entry = random_region(traffic.range(0, 24'hFF_FFFF), 200, 1'b1, 1'b0);
     entry[63:0] = traffic.wide();
-    send(command(FUNCTION_WRITE_ENTRY, 80, {64'hFFFF_FFFF_0000_0000, traffic.wide(), entry}));
-    send(command(FUNCTION_READ_ENTRY, 80, 256'd0));
-    send(command(FUNCTION_READ_ENTRY, 80, 256'd1));
+    send(command(FUNCTION_WRITE_ENTRY, PAGE_READBACK, {64'hFFFF_FFFF_0000_0000, traffic.wide(), entry}));
+    send(command(FUNCTION_READ_ENTRY, PAGE_READBACK, 256'd0));
+    send(command(FUNCTION_READ_ENTRY, PAGE_READBACK, 256'd1));
     send(command(FUNCTION_READ_ENTRY, 200, 256'd1));
-    s = command(FUNCTION_WRITE_ENTRY, 81, {128'd0, regions[10]});
+    s = command(FUNCTION_WRITE_ENTRY, PAGE_READBACK + 1, {128'd0, regions[10]});
     for (int k = 1; k < 3; k++) begin
       ingress_beat_t beat;
       beat      = s.beats[0];
-      beat.hdr  = config_header(FUNCTION_WRITE_ENTRY, 81 + k);
+      beat.hdr  = config_header(FUNCTION_WRITE_ENTRY, PAGE_READBACK + 1 + k);
       beat.data = {128'd0, random_region(24'hFF_FFFF, 10 + k, 1'b1, 1'b1)};
       s.beats[k - 1].last = 1'b0;
       beat.last = 1'b1;
       s.beats.push_back(beat);
     end
     send(s);
-    for (int i = 81; i < 84; i++) begin
-      send(command(FUNCTION_READ_ENTRY, i, 256'd0));
-      send(command(FUNCTION_READ_ENTRY, i, 256'd1));
+    for (int i = 1; i < 4; i++) begin
+      send(command(FUNCTION_READ_ENTRY, PAGE_READBACK + i, 256'd0));
+      send(command(FUNCTION_READ_ENTRY, PAGE_READBACK + i, 256'd1));
     end
-    send(full_store(81, 30, 1, 1'b0, 1'b1));
-    send(full_store(83, 30, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_READBACK + 1, 30, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_READBACK + 3, 30, 1, 1'b0, 1'b1));
     wait_drained("entry read-back");
 
     // Retirements, faults and read-backs all waiting for the completion port
     completion_hold = 1'b1;
     send(full_store(25, 10, 1, 1'b0, 1'b1));
-    send(full_store(65, 20, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_INVALID, 20, 1, 1'b0, 1'b1));
     send(command(FUNCTION_READ_ENTRY, 25, 256'd0));
     send(full_store(25, 11, 1, 1'b0, 1'b1));
-    send(full_store(66, 20, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_READ_ONLY, 20, 1, 1'b0, 1'b1));
     send(command(FUNCTION_READ_ENTRY, 25, 256'd1));
     send_read(make_read(NUM_QP + 1, 1'b0, 64));
     wait_ingress_idle();
@@ -1463,7 +1470,7 @@ module rance_rwe_tb;
     for (int hold = 0; hold < 4; hold++) begin
       completion_hold = 1'b1;
       for (int k = 0; k < 4; k++)
-        send(command(FUNCTION_READ_ENTRY, 81 + k % 3, 256'(k % 2)));
+        send(command(FUNCTION_READ_ENTRY, PAGE_READBACK + 1 + k % 3, 256'(k % 2)));
       wait_ingress_idle();
       wait_core(100 + hold);
       completion_hold = 1'b0;
@@ -1505,6 +1512,12 @@ module rance_rwe_tb;
     read_register(REG_NUM_QP, 1'b1);
     read_register(9, 1'b1);
     read_register(255, 1'b1);
+    wait_drained("register read-back");
+
+    // Every fault code has left by now
+    for (int code = FAULT_INVALID; code <= FAULT_FUNCTION; code++)
+      if (fault_codes_seen[code] == 0)
+        model.fail($sformatf("faults: no fault record with code %0d", code));
 
     check_beat_counts();
     check_quiet_registers("faults");
@@ -1663,7 +1676,7 @@ module rance_rwe_tb;
     wait_core(400);
     wait_drained("queued operations before the gated reset");
     configure_regions();
-    send(command(FUNCTION_WRITE_ENTRY, 100, {128'd0, regions[9]}));
+    send(command(FUNCTION_WRITE_ENTRY, PAGE_SCRATCH, {128'd0, regions[9]}));
     ack_delay_min        = 5;
     ack_delay_max        = 80;
     egress_ready_percent = 80;
@@ -1706,7 +1719,7 @@ module rance_rwe_tb;
     core_rst_n = 1'b1;
     forced_acks.push_back(ack_word(stale_tag, 0, '0));
     send_read(make_read(5, 1'b0, 32));
-    send(command(FUNCTION_READ_ENTRY, 100, 256'd0));
+    send(command(FUNCTION_READ_ENTRY, PAGE_SCRATCH, 256'd0));
     send(command(FUNCTION_WRITE_ENTRY, 5, {128'd0, regions[5]}));
     send(full_store(5, 50, 3, 1'b0, 1'b1));
     wait_drained("first cycle after core reset");
@@ -1870,6 +1883,66 @@ module rance_rwe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Spread case
+  // -------------------------------------------------------------------------
+
+  int           spread_qp = 0;
+  int           spread_offset [NUM_QP];
+
+  // Each store goes to the next QP in turn and starts one beat past the end
+  // of its QP's last store, so it is never appended to an open write.
+  function automatic store_item spread_store();
+    store_item s;
+    int        beats;
+    beats = traffic.range(1, 4);
+    s = full_store(spread_qp, spread_offset[spread_qp], beats, 1'b0, 1'b0);
+    spread_offset[spread_qp] += beats + 1;
+    spread_qp = (spread_qp + 1) % NUM_QP;
+    return s;
+  endfunction
+
+  task automatic run_spread();
+    longint beats_target;
+    longint first_cycle;
+    longint first_beats;
+    real    rate;
+
+    // The idle timeout is set beyond the window, so that writes close on
+    // their QP's next store or for a chunk shortage.
+    begin_run(1'b0, 16'hFFFF);
+    for (int q = 0; q < NUM_QP; q++) begin
+      spread_offset[q]  = 10000;
+      writes_retired[q] = 0;
+    end
+    spread_qp = 0;
+
+    beats_target = 4000;
+    first_beats  = ingress_accepted;
+    send(spread_store());
+    send(spread_store());
+    while (ingress_accepted == first_beats)
+      @(negedge pcie_clk);
+    first_beats = ingress_accepted - 1;
+    first_cycle = ingress_last_cycle;
+    while (ingress_accepted - first_beats < beats_target) begin
+      while (ingress_queue.size() < 4)
+        send(spread_store());
+      @(negedge pcie_clk);
+    end
+    wait_ingress_idle();
+    rate = real'(ingress_accepted - first_beats) / real'(ingress_last_cycle - first_cycle + 1);
+
+    // Writes still open close on the idle timeout
+    write_register(REG_IDLE_TIMEOUT, 64'(IDLE_TIMEOUT_RESET));
+    wait_drained("spread");
+    for (int q = 0; q < NUM_QP; q++)
+      if (writes_retired[q] == 0)
+        model.fail($sformatf("spread: no write retired on QP %0d", q));
+    check_quiet_registers("spread");
+    $display("FIGURE spread_ingress_beats_per_cycle %0.3f", rate);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Checks added to runs
   // -------------------------------------------------------------------------
 
@@ -1971,7 +2044,7 @@ module rance_rwe_tb;
     for (int round = 0; round < 4; round++) begin
       int beats;
       int offset;
-      beats  = 8 * (round % 3 + 1);
+      beats  = CHUNK_BEATS * (round % 3 + 1);
       offset = 6000 + 200 * round;
       a = full_store(18, offset, beats, 1'b0, 1'b0);
       a.after = BOUNDARY_MUST_NOT;
@@ -2527,6 +2600,8 @@ module rance_rwe_tb;
   realtime      review_edge_time [EDGE_HISTORY];
   longint       write_egress_edge [NUM_QP];
   longint       fault_records = 0;
+  int           fault_codes_seen [16];
+  longint       writes_retired [NUM_QP];
 
   always @(posedge core_clk) begin : review_monitor
     review_edge++;
@@ -2534,9 +2609,15 @@ module rance_rwe_tb;
     if (core_rst_n === 1'b1 && egress_valid === 1'b1 && egress_ready === 1'b1 && egress_first === 1'b1 &&
         egress_desc[1:0] == TYPE_WRITE && int'(egress_desc[10:3]) < NUM_QP)
       write_egress_edge[int'(egress_desc[10:3])] = review_edge;
-    if (core_rst_n === 1'b1 && completion_valid === 1'b1 && completion_ready === 1'b1 &&
-        completion_data[3:0] == KIND_FAULT)
-      fault_records++;
+    if (core_rst_n === 1'b1 && completion_valid === 1'b1 && completion_ready === 1'b1) begin
+      if (completion_data[3:0] == KIND_FAULT) begin
+        fault_records++;
+        if (completion_data[27:20] < 16)
+          fault_codes_seen[int'(completion_data[27:20])]++;
+      end
+      if (completion_data[3:0] == KIND_WRITE && int'(completion_data[11:4]) < NUM_QP)
+        writes_retired[int'(completion_data[11:4])]++;
+    end
   end
 
   // Power-up with both resets low from time 0
@@ -2734,7 +2815,7 @@ module rance_rwe_tb;
 
     // State that the reset must clear
     write_register(REG_IDLE_TIMEOUT, 64'h3FF);
-    send(full_store(65, 10 + phase, 1, 1'b0, 1'b1));
+    send(full_store(PAGE_INVALID, 10 + phase, 1, 1'b0, 1'b1));
     forced_acks.push_back(ack_word(200, 0, '0));
     wait_drained("minimum core reset setup");
     if (busy) begin
@@ -3199,6 +3280,7 @@ module rance_rwe_tb;
       "config_bit32":     run_config_bit32();
       "random_macros":    run_random_macros();
       "reset_phases":     run_reset_phases();
+      "spread":           run_spread();
       default:            model.fail($sformatf("unknown run %s", name));
     endcase
 

@@ -11,7 +11,11 @@ package rwe_bench_pkg;
   // Sizes
   // -------------------------------------------------------------------------
 
+`ifdef RWE_QP96
+  localparam int NUM_QP       = 96;
+`else
   localparam int NUM_QP       = 48;
+`endif
   localparam int NUM_TAGS     = 256;
   localparam int READ_CREDITS = 16;
   localparam int MAX_BEATS    = 128;
@@ -47,6 +51,29 @@ package rwe_bench_pkg;
   localparam int REG_OUTSTANDING  = 4;
 
   localparam int IDLE_TIMEOUT_RESET = 64;
+
+  // Beats of a beat buffer chunk
+  localparam int CHUNK_BEATS = 8;
+
+  // -------------------------------------------------------------------------
+  // Page map
+  // -------------------------------------------------------------------------
+
+  // Page p holds the region of QP p below NUM_QP. The special pages start at
+  // page 64, or at NUM_QP above 64, and the wrong-QP region names a QP at or
+  // above NUM_QP (QP 70 at NUM_QP 48).
+  localparam int PAGE_SPECIAL   = (NUM_QP > 64) ? NUM_QP : 64;
+  localparam int PAGE_WRONG_QP  = PAGE_SPECIAL;
+  localparam int PAGE_INVALID   = PAGE_SPECIAL + 1;
+  localparam int PAGE_READ_ONLY = PAGE_SPECIAL + 2;
+  localparam int PAGE_SHORT     = PAGE_SPECIAL + 3;
+  localparam int PAGE_SECOND    = PAGE_SPECIAL + 4;
+  localparam int PAGE_REWRITE   = PAGE_SPECIAL + 8;
+  localparam int PAGE_LATE      = PAGE_SPECIAL + 9;
+  localparam int PAGE_READBACK  = PAGE_SPECIAL + 16;
+  localparam int PAGE_SCRATCH   = PAGE_SPECIAL + 36;
+  localparam int PAGE_LAST_SET  = PAGE_REWRITE;
+  localparam int FOREIGN_QP     = NUM_QP + 22;
 
   // -------------------------------------------------------------------------
   // Ingress beat
