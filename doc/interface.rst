@@ -18,8 +18,20 @@ operations retire in order per QP as completion records. Configuration is
 written in band, by stores to a reserved page.
 
 This document states what is seen at the ports. A testbench built from it
-alone can check the block. The sizing parameter ``NUM_QP`` is 48 in the
-delivered configuration.
+alone can check the block. The block is built as two levels, which differ
+only in the figures given in the table below. Every other rule holds for
+both.
+
+.. table:: Figures of each level
+
+   ======================================== ============= ================
+   Figure                                   rance_rwe     rance_rwe_qp96
+   ======================================== ============= ================
+   Queue pairs, ``NUM_QP``                  48            96
+   Beats of a beat buffer chunk, ``B``      8             4
+   Beat buffer chunks, ``C``                64            128
+   Shortage watermark, ``W`` free chunks    28            44
+   ======================================== ============= ================
 
 Every interface uses valid/ready. A transfer happens on a rising edge of the
 interface clock where valid and ready are both high. A source holds valid and
@@ -252,14 +264,14 @@ An open write closes:
   the read (below) has been merged;
 - when its QP has seen no store for ``idle_timeout`` core cycles (an idle
   close);
-- when fewer than 28 of the 64 beat buffer chunks are free (a shortage
-  close).
+- when fewer than ``W`` of the ``C`` beat buffer chunks are free (a
+  shortage close).
 
 Idle and shortage closes are made one at a time, at a store boundary or
 during a store of another QP, and a waiting close goes ahead of the next
 store. A close is never made inside a store of its own QP. Shortage closes
 come at most one every two cycles, and a waiting store can be admitted in
-the cycle between two of them. They go on as long as fewer than 28 chunks
+the cycle between two of them. They go on as long as fewer than ``W`` chunks
 are free, while a new store still waits for the chunks of its declared count
 (section 3.2). A shortage close can take the place of a waiting idle close,
 which is then made later.
@@ -308,10 +320,10 @@ store can then wait longer.
   store never lowers it;
 - while a store that lowered it, as above, cannot bring in its last beat
   because its first beat waits to be admitted for want of free beat buffer
-  chunks (``ceil(n / 8) + 2`` for a declared count ``n``, 18 without one) or
-  2 free tags. The later beats then back up behind the first, and
-  the wait lasts as long as egress back-pressure, held acks or a held
-  completion port keep chunks and tags from returning;
+  chunks (``ceil(n / B) + 2`` for a declared count ``n``, and
+  ``128 / B + 2`` without one) or 2 free tags. The later beats then back up
+  behind the first, and the wait lasts as long as egress back-pressure, held
+  acks or a held completion port keep chunks and tags from returning;
 - while the core domain is in reset (section 6);
 - while the two-entry read buffer is full;
 - in the first cycle in which ``read_desc_valid`` is high, when the core
@@ -547,12 +559,12 @@ is given in the table below.
    ack for a tag whose operation is done  the operation is not outstanding any
    or retiring in that cycle              more, so the ack is dropped and counted
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
-   beat buffer short of chunks            below 28 free chunks, open writes close
-                                          at most one every two cycles, and a
-                                          new store waits until
-                                          ``ceil(n / 8) + 2`` chunks are free
-                                          for its declared count ``n`` (18
-                                          without one)
+   beat buffer short of chunks            below ``W`` free chunks, open writes
+                                          close at most one every two cycles,
+                                          and a new store waits until
+                                          ``ceil(n / B) + 2`` chunks are free
+                                          for its declared count ``n``
+                                          (``128 / B + 2`` without one)
    retirement, fault and read-back all    one record per cycle; the order between
    waiting for the completion port        the three sources is free, each source
                                           keeps its own order

@@ -215,9 +215,10 @@ buffer and the pool, and each answers a failing case of the design review.
   store boundary, where it closes its QP's open write, which is queued ahead
   of it. The read admission rules are given below.
 - A store starts (its first beat is taken into C1) only with at least
-  ``ceil(n / 8) + 2`` free chunks and 2 free pool entries, where ``n`` is the
-  beat count declared in its first beat's header (128 when the field is 0 or
-  above 128). The beats still in C2 and M, the chunk taken at the last edge
+  ``ceil(n / CHUNK_BEATS) + 2`` free chunks and 2 free pool entries, where
+  ``n`` is the beat count declared in its first beat's header (128 when the
+  field is 0 or above 128) and ``CHUNK_BEATS`` is the chunk size (section 4).
+  The beats still in C2 and M, the chunk taken at the last edge
   and the descriptors still in the output FIFO are counted as taken. Only
   the store in flight allocates chunks, so a started store never waits for
   one. A close that finds the pool empty waits for a retirement, which never
@@ -225,8 +226,8 @@ buffer and the pool, and each answers a failing case of the design review.
 - Region_check faults a data store with code 7 at its first beat beyond the
   declared count, or beyond 128 beats, so that such a beat and every later
   one reaches the converter faulted and takes no chunk.
-- While fewer than 28 chunks are free (``SHORTAGE_MARK``, derived below),
-  open writes close at store boundaries or beside middle beats, at most one
+- While fewer than ``SHORTAGE_MARK`` chunks are free (derived below), open
+  writes close at store boundaries or beside middle beats, at most one
   every two cycles. The admission rule above is unchanged by a shortage.
 - An idle write closes no earlier than ``idle_timeout`` core cycles after its
   QP's last store beat reached M. The converter keeps a 17-bit time stamp per
@@ -242,18 +243,21 @@ buffer and the pool, and each answers a failing case of the design review.
 - A store cut off by a pcie_clk reset arrives at the converter as a cut token
   and is trimmed in the same way, without a completion.
 
-A write starts in a fresh chunk, and beat k of a write lies at beat k mod 8 of
-chunk k / 8 of its chain. A store of ``n`` beats therefore takes at most
-``ceil(n / 8)`` new chunks. When it starts a write, that is its own count. When
-it is appended, the first beats fill the open write's current chunk. When the
-write closes at 128 beats after ``a`` of the store's beats, those beats take
-``floor(a / 8)`` new chunks (128 is a multiple of 8, so the current chunk has
-room for ``a mod 8``), and the rest of the store starts a new write, which
-takes ``ceil((n - a) / 8)``. Two more chunks are kept free, because M
-completes a beat only while ``chunk_alloc_ok`` is high, and the beat buffer
-offers its last free chunk only in every other cycle (the offer register
-leaves out the chunk it offered in the cycle before). A 128-beat store, or
-one without a count, needs 18.
+A write starts in a fresh chunk, and beat k of a write lies at beat
+k mod ``CHUNK_BEATS`` of chunk k / ``CHUNK_BEATS`` of its chain. A store of
+``n`` beats therefore takes at most ``ceil(n / CHUNK_BEATS)`` new chunks. When
+it starts a write, that is its own count. When it is appended, the first
+beats fill the open write's current chunk. When the write closes at 128 beats
+after ``a`` of the store's beats, those beats take ``floor(a / CHUNK_BEATS)``
+new chunks (128 is a multiple of the chunk size, so the current chunk has room
+for ``a mod CHUNK_BEATS``), and the rest of the store starts a new write,
+which takes ``ceil((n - a) / CHUNK_BEATS)``. Two more chunks are kept free
+(``CHUNK_SPARE``), because M completes a beat only while ``chunk_alloc_ok``
+is high, and the beat buffer offers its last free chunk only in every other
+cycle (the offer register leaves out the chunk it offered in the cycle
+before). The spare comes from the offer register alone, so it is 2 for every
+chunk size. A 128-beat store, or one without a count, needs
+``128 / CHUNK_BEATS + 2`` chunks.
 
 M can push two descriptors in one cycle (a closing write and a read, for
 example) into the four-entry output FIFO, which passes one per cycle to the
@@ -315,29 +319,52 @@ free list. Those cycles are counted in the table below.
 
 .. table:: Cycles from a shortage close to its first freed chunk
 
-   ====================================================== =========
+   ====================================================== ==========================
    Step                                                   Cycles
-   ====================================================== =========
+   ====================================================== ==========================
    Registered pick of the QP to close                     1
    Close loaded into the converter                        1
    C1, C2 and M                                           3
    Output FIFO and pending queue                          2
    Eligibility, pick and grant                            2
    Issue, beat buffer read and egress entry register      5
-   Beats read out of the first chunk                      up to 8
-   Total                                                  14 to 22
-   ====================================================== =========
+   Beats read out of the first chunk                      up to ``CHUNK_BEATS``
+   Total                                                  14 to 14 + ``CHUNK_BEATS``
+   ====================================================== ==========================
 
-In about 20 core_clk cycles ingress brings at most 0.943 beats per cycle,
-about 19 beats. Beats that extend open writes fill about 3 chunks of them,
-and every store that starts a new write on another QP takes a fresh chunk.
-If about one store in three starts a new write, about 10 chunks are used
-before the first close pays back, so the watermark is 18 (the admission
-figure of a 128-beat store) + 10 = 28. The mix
-of one store in three is an estimate of the workload, not a measurement, and
-the watermark was not swept. Only one-beat stores that each start a new
-write could use 19 chunks in that time, and the admission rule still holds
-those back.
+The window is counted at its longest, 22 cycles with 8-beat chunks and 18
+with 4-beat chunks. Ingress brings at most 0.943 beats per cycle, so 21 or
+17 beats arrive in it. If they come as one-beat stores of which about one in
+three starts a new write on another QP, those writes take a fresh chunk
+each (7 or 6). The other beats extend open writes on several QPs and fill
+about ``ceil(b / CHUNK_BEATS) + 1`` chunks for ``b`` such beats (3 or 4). At
+either chunk size about 10 chunks (``SHORTAGE_MARGIN``) are used before the
+first close pays back, and the watermark is the admission figure of a
+128-beat store plus that margin. The watermark must not fall below that
+admission figure, because a store waiting for its chunks would then see no
+shortage close and wait for idle closes. The mix of one store in three is an
+estimate of the workload, not a measurement, and the watermark was not
+swept. Only one-beat stores that each start a new write could use one chunk
+per beat in that time, and the admission rule still holds those back.
+
+The chunk size gives the figures in the table below, for the base block and
+for the NUM_QP 96 derivative.
+
+.. table:: Figures derived from the chunk size
+
+   ========================================== =============== ===============
+   Figure                                     rance_rwe       rance_rwe_qp96
+   ========================================== =============== ===============
+   ``CHUNK_BEATS``                            8               4
+   Chunks                                     64              128
+   Chunks of a 128-beat write                 16              32
+   ``CHUNK_SPARE``                            2               2
+   Admission of a store without a count       18              34
+   Shortage close window, cycles              14 to 22        14 to 18
+   ``SHORTAGE_MARGIN``                        10              10
+   ``SHORTAGE_MARK``                          28              44
+   Most open writes of one chunk              62              126
+   ========================================== =============== ===============
 
 Shortage and idle closes share one close slot ahead of C1. The QP to close
 for a shortage is picked by a registered find-first over the open-write
@@ -437,7 +464,8 @@ The scanner compares that QP at most NUM_QP - 1 cycles later and loads the
 close at the end of that cycle. At a store boundary with no read to take, C1
 takes it at the next edge, and M pushes the write into the output FIFO two
 edges after that. The write is therefore queued at most NUM_QP + 2 cycles
-after the timeout, 6 cycles inside the interface's NUM_QP + 8. Every other
+after the timeout, 6 cycles inside the interface's NUM_QP + 8. None of these
+steps depends on the chunk size, so only NUM_QP moves the bound. Every other
 idle close loaded first holds the scanner until the slot is free again, which
 takes 2 cycles when every cycle is a store boundary, and at most NUM_QP - 1
 of them are met before the scanner reaches the QP. A close beside a middle
@@ -624,8 +652,9 @@ port per cycle.
                                             macro, a location flop   the other
                                             per QP
    Beat buffer        8 x fakeram_256x64    two banks of 256 x 256   one read, known a cycle ahead and with
-                                            bits, 64 chunks of 8     priority, and one write into the other bank
-                                            beats
+                                            bits, 512 beats in       priority, and one write into the other bank
+                                            chunks of
+                                            ``CHUNK_BEATS``
    Pending queue      2 x fakeram_256x64    256 x 128 bits, entry    written only when staging is full and the
                                             number equals tag        port is free, and read with priority for
                                                                      the release of a spilled entry
@@ -633,15 +662,30 @@ port per cycle.
                                             a slot in each bank      bank that the retirement read leaves free
    ================== ===================== ======================== ==============================================
 
-In the beat buffer, beats 2j and 2j+1 of chunk c share row 4c + j, one in each
+The beat buffer holds 512 beats in chunks of ``CHUNK_BEATS`` beats, a
+parameter of ``rance_rwe`` that is 8 by default. The NUM_QP 96 derivative,
+``rance_rwe_qp96``, sets it to 4 and has 128 chunks. Every open write holds
+at least one chunk, and a one-beat store starts a write only with three free
+chunks and leaves two. With 64 chunks at most 62 writes could be open for
+its 96 QPs, so stores spread over every QP would need a close of their own
+for about one store in three. The rows, banks,
+bank bits and macros are the same at both sizes. The chunk count, the widths
+of chunk and beat numbers, the chunk count that region_check gives a store
+and the figures of section 3.4 follow from ``CHUNK_BEATS``. The tag field of
+an internal write descriptor carries the write's first chunk (7 bits at 128
+chunks), and the converter's output FIFO stores only the tag bits that a
+chunk number uses.
+
+In the beat buffer, beats 2j and 2j+1 of chunk c share row
+c * ``CHUNK_BEATS`` / 2 + j (4c + j with 8-beat chunks), one in each
 bank. The first beat of a pair goes to the bank that the read in that cycle
 leaves free, the second to the other bank, and a flop per pair (256 flops)
 records the bank of the first. A four-beat skid buffer holds a beat that
 collides with a read. It drains in the core cycles that the slower ingress
 leaves free, which are at least 1 - 1000/1060 = 5.7% of them. A read of a beat
 still in the skid buffer raises ``rd_stall`` for that cycle, and egress
-retries. The chunk free list and the next-chunk chains (64 x 6 bits) are
-flops.
+retries. The chunk free list and the next-chunk chains (64 x 6 bits, or
+128 x 7 bits with 4-beat chunks) are flops.
 
 The fakeram views are typical only, so every path into or out of a macro
 carries a 10% derate, and every figure that rests on them is an estimate.

@@ -1,46 +1,52 @@
 // ----------------------------------------------------------------------------
-// beat_buffer.sv    Write data store of 64 chunks in two banks
+// beat_buffer.sv    Write data store of chunks in two banks
 // ----------------------------------------------------------------------------
 
 module beat_buffer
   import rwe_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               scan_en,
-  input  logic               clock_on,
+#(
+  parameter  int CHUNK_BEATS   = 8,
+  localparam int CHUNKS        = BUFFER_BEATS / CHUNK_BEATS,
+  localparam int CHUNK_W       = $clog2(CHUNKS),
+  localparam int BEAT_W        = $clog2(CHUNK_BEATS),
+  localparam int CHUNK_COUNT_W = $clog2(CHUNKS + 1)
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     clock_on,
 
   // Writes from the converter
-  input  logic               bb_wr_valid,
-  output logic               bb_wr_ready,
-  input  logic [CHUNK_W-1:0] bb_wr_chunk,
-  input  logic [BEAT_W-1:0]  bb_wr_beat,
-  input  logic [DATA_W-1:0]  bb_wr_data,
+  input  logic                     bb_wr_valid,
+  output logic                     bb_wr_ready,
+  input  logic [CHUNK_W-1:0]       bb_wr_chunk,
+  input  logic [BEAT_W-1:0]        bb_wr_beat,
+  input  logic [DATA_W-1:0]        bb_wr_data,
 
   // Chunk allocation and chains
-  input  logic               chunk_alloc,
-  output logic [CHUNK_W-1:0] chunk_alloc_id,
-  output logic               chunk_alloc_ok,
-  output logic [6:0]         chunk_free_count,
-  input  logic               chunk_link_valid,
-  input  logic [CHUNK_W-1:0] chunk_link_from,
-  input  logic [CHUNK_W-1:0] chunk_link_to,
-  input  logic               conv_free_valid,
-  input  logic [CHUNKS-1:0]  conv_free_mask,
+  input  logic                     chunk_alloc,
+  output logic [CHUNK_W-1:0]       chunk_alloc_id,
+  output logic                     chunk_alloc_ok,
+  output logic [CHUNK_COUNT_W-1:0] chunk_free_count,
+  input  logic                     chunk_link_valid,
+  input  logic [CHUNK_W-1:0]       chunk_link_from,
+  input  logic [CHUNK_W-1:0]       chunk_link_to,
+  input  logic                     conv_free_valid,
+  input  logic [CHUNKS-1:0]        conv_free_mask,
 
   // Reads from egress
-  input  logic               rd_next_valid,
-  input  logic [CHUNK_W-1:0] rd_next_chunk,
-  input  logic [BEAT_W-1:0]  rd_next_beat,
-  output logic               rd_stall,
-  output logic [DATA_W-1:0]  rd_data,
-  output logic               rd_data_valid,
-  input  logic [CHUNK_W-1:0] chain_query_chunk,
-  output logic [CHUNK_W-1:0] chain_next_chunk,
-  input  logic               eg_free_valid,
-  input  logic [CHUNK_W-1:0] eg_free_chunk,
+  input  logic                     rd_next_valid,
+  input  logic [CHUNK_W-1:0]       rd_next_chunk,
+  input  logic [BEAT_W-1:0]        rd_next_beat,
+  output logic                     rd_stall,
+  output logic [DATA_W-1:0]        rd_data,
+  output logic                     rd_data_valid,
+  input  logic [CHUNK_W-1:0]       chain_query_chunk,
+  output logic [CHUNK_W-1:0]       chain_next_chunk,
+  input  logic                     eg_free_valid,
+  input  logic [CHUNK_W-1:0]       eg_free_chunk,
 
-  output logic               active
+  output logic                     active
 );
 
   localparam int SKID   = 4;
@@ -52,12 +58,12 @@ module beat_buffer
   // Chunk free list and chains
   // ---------------------------------------------------------------------------
 
-  logic [CHUNKS-1:0]  free_map;
-  logic [CHUNKS-1:0]  candidates;
-  logic [CHUNK_W-1:0] next_id;
-  logic               next_ok;
-  logic [6:0]         free_total;
-  logic [CHUNK_W-1:0] chain [CHUNKS];
+  logic [CHUNKS-1:0]        free_map;
+  logic [CHUNKS-1:0]        candidates;
+  logic [CHUNK_W-1:0]       next_id;
+  logic                     next_ok;
+  logic [CHUNK_COUNT_W-1:0] free_total;
+  logic [CHUNK_W-1:0]       chain [CHUNKS];
 
   // The candidate never repeats the current one, so an allocation at this
   // edge cannot be offered again in the next cycle.
@@ -77,7 +83,7 @@ module beat_buffer
   always_comb begin
     free_total = '0;
     for (int i = 0; i < CHUNKS; i++) begin
-      free_total = free_total + {6'b0, free_map[i]};
+      free_total = free_total + CHUNK_COUNT_W'(free_map[i]);
     end
   end
 
@@ -85,7 +91,7 @@ module beat_buffer
     if (rst) begin
       free_map         <= '1;
       chunk_alloc_ok   <= 1'b0;
-      chunk_free_count <= 7'(CHUNKS);
+      chunk_free_count <= CHUNK_COUNT_W'(CHUNKS);
     end else begin
       free_map <= (free_map & ~(chunk_alloc ? (CHUNKS'(1) << chunk_alloc_id) : '0))
                 | (eg_free_valid ? (CHUNKS'(1) << eg_free_chunk) : '0)

@@ -5,71 +5,76 @@
 module converter
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP        = 64,
-  parameter int SHORTAGE_MARK = 28
+  parameter  int NUM_QP        = 64,
+  parameter  int CHUNK_BEATS   = 8,
+  localparam int CHUNKS        = BUFFER_BEATS / CHUNK_BEATS,
+  localparam int CHUNK_W       = $clog2(CHUNKS),
+  localparam int BEAT_W        = $clog2(CHUNK_BEATS),
+  localparam int CHUNK_COUNT_W = $clog2(CHUNKS + 1),
+  localparam int STORE_CHUNK_W = $clog2(MAX_BEATS / CHUNK_BEATS + 1)
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
-  input  logic                clock_on,
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     clock_on,
 
   // Checked beats
-  input  logic                chk_valid,
-  output logic                chk_ready,
-  input  logic                chk_cut,
-  input  logic                chk_first,
-  input  logic                chk_last,
-  input  logic [DATA_W-1:0]   chk_data,
-  input  logic [LANE_W-1:0]   chk_lane_start,
-  input  logic [LANE_W-1:0]   chk_lane_end,
-  input  logic [5:0]          chk_bytes,
-  input  logic [QP_W-1:0]     chk_qp,
-  input  logic [RADDR_W-1:0]  chk_raddr,
-  input  logic [RKEY_W-1:0]   chk_rkey,
-  input  logic [PAGE_W-1:0]   chk_page,
-  input  logic [OFFSET_W-1:0] chk_offset,
-  input  logic                chk_close,
-  input  logic                chk_fence,
-  input  logic [3:0]          chk_fault,
-  input  logic [4:0]          chk_chunks,
-  input  logic [2:0]          rc_stores,
-  input  logic                rc_open,
+  input  logic                     chk_valid,
+  output logic                     chk_ready,
+  input  logic                     chk_cut,
+  input  logic                     chk_first,
+  input  logic                     chk_last,
+  input  logic [DATA_W-1:0]        chk_data,
+  input  logic [LANE_W-1:0]        chk_lane_start,
+  input  logic [LANE_W-1:0]        chk_lane_end,
+  input  logic [5:0]               chk_bytes,
+  input  logic [QP_W-1:0]          chk_qp,
+  input  logic [RADDR_W-1:0]       chk_raddr,
+  input  logic [RKEY_W-1:0]        chk_rkey,
+  input  logic [PAGE_W-1:0]        chk_page,
+  input  logic [OFFSET_W-1:0]      chk_offset,
+  input  logic                     chk_close,
+  input  logic                     chk_fence,
+  input  logic [3:0]               chk_fault,
+  input  logic [STORE_CHUNK_W-1:0] chk_chunks,
+  input  logic [2:0]               rc_stores,
+  input  logic                     rc_open,
 
   // Read descriptors
-  input  logic                read_desc_valid,
-  output logic                read_desc_ready,
-  input  logic [DESC_W-1:0]   read_desc_data,
+  input  logic                     read_desc_valid,
+  output logic                     read_desc_ready,
+  input  logic [DESC_W-1:0]        read_desc_data,
 
   // Pending queue
-  output logic                enq_valid,
-  input  logic                enq_ready,
-  output logic [DESC_W-1:0]   enq_desc,
-  input  logic [8:0]          pool_free,
+  output logic                     enq_valid,
+  input  logic                     enq_ready,
+  output logic [DESC_W-1:0]        enq_desc,
+  input  logic [8:0]               pool_free,
 
   // Rejected reads
-  output logic                reject_valid,
-  input  logic                reject_ready,
-  output logic [RECORD_W-1:0] reject_record,
+  output logic                     reject_valid,
+  input  logic                     reject_ready,
+  output logic [RECORD_W-1:0]      reject_record,
 
   // Beat buffer
-  output logic                bb_wr_valid,
-  input  logic                bb_wr_ready,
-  output logic [CHUNK_W-1:0]  bb_wr_chunk,
-  output logic [BEAT_W-1:0]   bb_wr_beat,
-  output logic [DATA_W-1:0]   bb_wr_data,
-  output logic                chunk_alloc,
-  input  logic [CHUNK_W-1:0]  chunk_alloc_id,
-  input  logic                chunk_alloc_ok,
-  input  logic [6:0]          chunk_free_count,
-  output logic                chunk_link_valid,
-  output logic [CHUNK_W-1:0]  chunk_link_from,
-  output logic [CHUNK_W-1:0]  chunk_link_to,
-  output logic                conv_free_valid,
-  output logic [CHUNKS-1:0]   conv_free_mask,
+  output logic                     bb_wr_valid,
+  input  logic                     bb_wr_ready,
+  output logic [CHUNK_W-1:0]       bb_wr_chunk,
+  output logic [BEAT_W-1:0]        bb_wr_beat,
+  output logic [DATA_W-1:0]        bb_wr_data,
+  output logic                     chunk_alloc,
+  input  logic [CHUNK_W-1:0]       chunk_alloc_id,
+  input  logic                     chunk_alloc_ok,
+  input  logic [CHUNK_COUNT_W-1:0] chunk_free_count,
+  output logic                     chunk_link_valid,
+  output logic [CHUNK_W-1:0]       chunk_link_from,
+  output logic [CHUNK_W-1:0]       chunk_link_to,
+  output logic                     conv_free_valid,
+  output logic [CHUNKS-1:0]        conv_free_mask,
 
-  input  logic [15:0]         idle_timeout,
-  output logic                active,
-  output logic                beat_active
+  input  logic [15:0]              idle_timeout,
+  output logic                     active,
+  output logic                     beat_active
 );
 
   localparam int GROUPS   = (NUM_QP + 63) / 64;
@@ -277,48 +282,48 @@ module converter
   // Op selection (C1) and context read
   // ---------------------------------------------------------------------------
 
-  logic               advance;
-  logic               m_valid;
-  logic               m_complete;
-  logic               c2_valid;
-  op_t                c2_op;
-  op_t                m_op;
-  logic [QP_W-1:0]    adm_qp;
-  logic               close_valid;
-  logic               close_urgent;
-  logic [QP_IDX_W-1:0] close_qp;
-  logic [2:0]         enq_count;
-  logic               alloc_last;
+  logic                     advance;
+  logic                     m_valid;
+  logic                     m_complete;
+  logic                     c2_valid;
+  op_t                      c2_op;
+  op_t                      m_op;
+  logic [QP_W-1:0]          adm_qp;
+  logic                     close_valid;
+  logic                     close_urgent;
+  logic [QP_IDX_W-1:0]      close_qp;
+  logic [2:0]               enq_count;
+  logic                     alloc_last;
 
-  logic               chk_faulted;
-  logic               chk_trim;
-  logic               chk_skip;
-  logic               chk_trim_op;
-  logic               chk_next_op;
-  logic               chk_first_op;
-  logic               boundary;
-  logic               read_op;
-  logic               close_op;
-  logic               close_drop;
-  logic               start_ok;
-  logic               first_ok;
-  logic [6:0]         chunks_needed;
-  logic               sel_chk;
-  logic               sel_read;
-  logic               sel_close;
-  logic               load;
-  op_t                c1_op;
-  logic [DATA_W-1:0]  c1_payload;
-  logic               c1_loc;
-  logic               c1_open;
-  logic               side_ok;
-  logic               side_take;
-  logic               side_loc;
-  logic               c2_side_valid;
-  logic [QP_W-1:0]    c2_side_qp;
-  logic               m_side_valid;
-  logic [QP_W-1:0]    m_side_qp;
-  logic               m_fire;
+  logic                     chk_faulted;
+  logic                     chk_trim;
+  logic                     chk_skip;
+  logic                     chk_trim_op;
+  logic                     chk_next_op;
+  logic                     chk_first_op;
+  logic                     boundary;
+  logic                     read_op;
+  logic                     close_op;
+  logic                     close_drop;
+  logic                     start_ok;
+  logic                     first_ok;
+  logic [CHUNK_COUNT_W-1:0] chunks_needed;
+  logic                     sel_chk;
+  logic                     sel_read;
+  logic                     sel_close;
+  logic                     load;
+  op_t                      c1_op;
+  logic [DATA_W-1:0]        c1_payload;
+  logic                     c1_loc;
+  logic                     c1_open;
+  logic                     side_ok;
+  logic                     side_take;
+  logic                     side_loc;
+  logic                     c2_side_valid;
+  logic [QP_W-1:0]          c2_side_qp;
+  logic                     m_side_valid;
+  logic [QP_W-1:0]          m_side_qp;
+  logic                     m_fire;
 
   assign advance = ~m_valid | m_complete;
   assign boundary = ~adm_active;
@@ -335,7 +340,7 @@ module converter
 
   // The free chunk count is one edge old, and each beat still in C2 or M may
   // take a chunk, so those are counted as taken.
-  assign chunks_needed = {2'b0, chk_chunks} + 7'(CHUNK_SPARE) + {6'b0, c2_valid & c2_op.kind == OP_BEAT} + {6'b0, m_valid & m_op.kind == OP_BEAT} + {6'b0, alloc_last};
+  assign chunks_needed = CHUNK_COUNT_W'(chk_chunks) + CHUNK_COUNT_W'(CHUNK_SPARE) + CHUNK_COUNT_W'(c2_valid & c2_op.kind == OP_BEAT) + CHUNK_COUNT_W'(m_valid & m_op.kind == OP_BEAT) + CHUNK_COUNT_W'(alloc_last);
   assign start_ok      = chunk_free_count >= chunks_needed && pool_free >= 9'd2 + {6'b0, enq_count};
 
   // A store starts ahead of the oldest buffered read only when it is one of
@@ -660,7 +665,7 @@ module converter
   assign start_new  = m_op.first ? ~appendable : ~ctx.open;
   assign close_old  = m_op.first & ctx.open & ~appendable;
   assign beat_index = start_new ? 8'd0 : ctx.beats;
-  assign need_chunk = beat_index[2:0] == 3'd0;
+  assign need_chunk = beat_index[BEAT_W-1:0] == '0;
   assign beat_chunk = need_chunk ? chunk_alloc_id : ctx.cur_chunk;
   assign close_new  = m_op.last & (beat_index == 8'(MAX_BEATS - 1) | m_op.close);
   assign hold_new   = ~m_op.last & (beat_index == 8'(MAX_BEATS - 1));
@@ -885,7 +890,7 @@ module converter
   always_ff @(posedge clk) begin
     if (m_fire && m_beat) begin
       bb_wr_chunk <= beat_chunk;
-      bb_wr_beat  <= beat_index[2:0];
+      bb_wr_beat  <= beat_index[BEAT_W-1:0];
     end
     if (m_fire && m_op.kind == OP_TRIM) begin
       conv_free_mask <= st_alloc_mask;
@@ -911,6 +916,8 @@ module converter
   // ---------------------------------------------------------------------------
   // Descriptor FIFO to the pending queue
   // ---------------------------------------------------------------------------
+
+  localparam int ENTRY_W = DESC_W - 3 - (TAG_W - CHUNK_W);
 
   logic [DESC_W-1:0] enq_entry [4];
   logic [1:0]        enq_wr_ptr;
@@ -940,17 +947,18 @@ module converter
       .gated_clk   (entry_clk)
     );
 
-    logic [DESC_W-6:0] entry;
-    logic [DESC_W-1:0] desc;
+    logic [ENTRY_W-1:0] entry;
+    logic [DESC_W-1:0]  desc;
 
-    // Bits 127:125 and 18:17 are 0 in every descriptor and are not stored
+    // Bits 127:125 and the tag bits above the chunk number are 0 in every
+    // descriptor and are not stored
     assign desc = write_first ? slot0_desc : push1_desc;
 
     always_ff @(posedge entry_clk) begin
-      entry <= {desc[DESC_W-4:DESC_TAG_LSB+8], desc[DESC_TAG_LSB+5:0]};
+      entry <= {desc[DESC_W-4:DESC_TAG_LSB+TAG_W], desc[DESC_TAG_LSB+CHUNK_W-1:0]};
     end
 
-    assign enq_entry[i] = {3'b000, entry[DESC_W-6:DESC_TAG_LSB+6], 2'b00, entry[DESC_TAG_LSB+5:0]};
+    assign enq_entry[i] = {3'b000, entry[ENTRY_W-1:DESC_TAG_LSB+CHUNK_W], {(TAG_W-CHUNK_W){1'b0}}, entry[DESC_TAG_LSB+CHUNK_W-1:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -1124,14 +1132,16 @@ module converter
     end
   end
 
-  // Closes start at a watermark above the admission reserve, so that
-  // chunks come back before a store has to wait for them.
+  // Closes start at a watermark above the admission reserve of a full
+  // write, so that chunks come back before a store has to wait for them.
+  localparam int SHORTAGE_MARK = MAX_BEATS / CHUNK_BEATS + CHUNK_SPARE + SHORTAGE_MARGIN;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       shortage <= 1'b0;
       any_open <= 1'b0;
     end else begin
-      shortage <= chunk_free_count < 7'(SHORTAGE_MARK);
+      shortage <= chunk_free_count < CHUNK_COUNT_W'(SHORTAGE_MARK);
       any_open <= |open_flags;
     end
   end

@@ -5,43 +5,46 @@
 module egress
   import rwe_pkg::*;
 #(
-  parameter int READ_LATENCY = 2,
-  parameter int OP_SLOTS     = 7
+  parameter  int READ_LATENCY = 2,
+  parameter  int OP_SLOTS     = 7,
+  parameter  int CHUNK_BEATS  = 8,
+  localparam int CHUNK_W      = $clog2(BUFFER_BEATS / CHUNK_BEATS),
+  localparam int BEAT_W       = $clog2(CHUNK_BEATS)
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
 
   // Released operations
-  input  logic         issue_valid,
-  input  logic [7:0]   issue_tag,
-  input  logic [127:0] issue_desc,
-  output logic         op_done,
-  output logic         active,
+  input  logic               issue_valid,
+  input  logic [7:0]         issue_tag,
+  input  logic [127:0]       issue_desc,
+  output logic               op_done,
+  output logic               active,
 
   // Beat buffer
-  output logic         rd_next_valid,
-  output logic [5:0]   rd_next_chunk,
-  output logic [2:0]   rd_next_beat,
-  input  logic         rd_stall,
-  input  logic         rd_data_valid,
-  input  logic [255:0] rd_data,
-  output logic [5:0]   chain_query_chunk,
-  input  logic [5:0]   chain_next_chunk,
-  output logic         eg_free_valid,
-  output logic [5:0]   eg_free_chunk,
+  output logic               rd_next_valid,
+  output logic [CHUNK_W-1:0] rd_next_chunk,
+  output logic [BEAT_W-1:0]  rd_next_beat,
+  input  logic               rd_stall,
+  input  logic               rd_data_valid,
+  input  logic [255:0]       rd_data,
+  output logic [CHUNK_W-1:0] chain_query_chunk,
+  input  logic [CHUNK_W-1:0] chain_next_chunk,
+  output logic               eg_free_valid,
+  output logic [CHUNK_W-1:0] eg_free_chunk,
 
   // First beat taken, for the scoreboard
-  output logic         sent_valid,
-  output logic [7:0]   sent_tag,
+  output logic               sent_valid,
+  output logic [7:0]         sent_tag,
 
   // Transport port
-  output logic         egress_valid,
-  input  logic         egress_ready,
-  output logic         egress_first,
-  output logic         egress_last,
-  output logic [127:0] egress_desc,
-  output logic [255:0] egress_data
+  output logic               egress_valid,
+  input  logic               egress_ready,
+  output logic               egress_first,
+  output logic               egress_last,
+  output logic [127:0]       egress_desc,
+  output logic [255:0]       egress_data
 );
 
   localparam int SLOT_BITS    = $clog2(OP_SLOTS);
@@ -52,7 +55,7 @@ module egress
   // --------------------------------------------------------------------------
 
   logic [124:0]         op_desc       [OP_SLOTS];
-  logic [5:0]           op_chunk      [OP_SLOTS];
+  logic [CHUNK_W-1:0]   op_chunk      [OP_SLOTS];
   logic                 op_single     [OP_SLOTS];
   logic                 op_read       [OP_SLOTS];
   logic [OP_SLOTS-1:0]  write_slot;
@@ -78,11 +81,11 @@ module egress
   assign issue_single    = issue_read | issue_desc[31:25] == '0 & issue_first_end <= 7'd32;
 
   for (genvar slot = 0; slot < OP_SLOTS; slot++) begin : g_op
-    logic         slot_clk;
-    logic [124:0] slot_desc;
-    logic [5:0]   slot_chunk;
-    logic         slot_single;
-    logic         slot_read;
+    logic               slot_clk;
+    logic [124:0]       slot_desc;
+    logic [CHUNK_W-1:0] slot_chunk;
+    logic               slot_single;
+    logic               slot_read;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -93,7 +96,7 @@ module egress
 
     always_ff @(posedge slot_clk) begin
       slot_desc   <= issue_port_desc;
-      slot_chunk  <= issue_desc[16:11];
+      slot_chunk  <= issue_desc[DESC_TAG_LSB +: CHUNK_W];
       slot_single <= issue_single;
       slot_read   <= issue_read;
     end
@@ -132,35 +135,35 @@ module egress
   // Beat request register
   // --------------------------------------------------------------------------
 
-  logic        request_valid;
-  logic        request_read;
-  logic        request_first;
-  logic        request_single;
-  logic        request_last;
-  logic [5:0]  request_chunk;
-  logic [2:0]  request_beat;
-  logic [6:0]  request_index;
-  logic [4:0]  request_lane;
-  logic [12:0] request_length;
-  logic [12:0] request_end;
-  logic [6:0]  request_last_index;
-  logic        request_taken;
-  logic        continue_op;
-  logic        queued_op;
-  logic        load_request;
-  logic [3:0]  held;
-  logic        room;
-  logic        port_pop;
-  logic        queued_read;
-  logic        queued_single;
-  logic [5:0]  queued_chunk;
-  logic [4:0]  queued_lane;
-  logic [12:0] queued_length;
-  logic        start_read;
-  logic        start_single;
-  logic [5:0]  start_chunk;
-  logic [4:0]  start_lane;
-  logic [12:0] start_length;
+  logic               request_valid;
+  logic               request_read;
+  logic               request_first;
+  logic               request_single;
+  logic               request_last;
+  logic [CHUNK_W-1:0] request_chunk;
+  logic [BEAT_W-1:0]  request_beat;
+  logic [6:0]         request_index;
+  logic [4:0]         request_lane;
+  logic [12:0]        request_length;
+  logic [12:0]        request_end;
+  logic [6:0]         request_last_index;
+  logic               request_taken;
+  logic               continue_op;
+  logic               queued_op;
+  logic               load_request;
+  logic [3:0]         held;
+  logic               room;
+  logic               port_pop;
+  logic               queued_read;
+  logic               queued_single;
+  logic [CHUNK_W-1:0] queued_chunk;
+  logic [4:0]         queued_lane;
+  logic [12:0]        queued_length;
+  logic               start_read;
+  logic               start_single;
+  logic [CHUNK_W-1:0] start_chunk;
+  logic [4:0]         start_lane;
+  logic [12:0]        start_length;
 
   always_comb begin
     queued_read   = 1'b0;
@@ -172,7 +175,7 @@ module egress
     for (int slot = 0; slot < OP_SLOTS; slot++) begin
       queued_read   = queued_read | sequence_slot[slot] & op_read[slot];
       queued_single = queued_single | sequence_slot[slot] & op_single[slot];
-      queued_chunk  = queued_chunk | {6{sequence_slot[slot]}} & op_chunk[slot];
+      queued_chunk  = queued_chunk | {CHUNK_W{sequence_slot[slot]}} & op_chunk[slot];
       queued_lane   = queued_lane | {5{sequence_slot[slot]}} & op_desc[slot][DESC_LANE_LSB +: LANE_W];
       queued_length = queued_length | {13{sequence_slot[slot]}} & op_desc[slot][DESC_LEN_LSB +: LEN_W];
       output_desc   = output_desc | {125{output_slot[slot]}} & op_desc[slot];
@@ -183,7 +186,7 @@ module egress
   assign queued_op    = waiting != '0;
   assign start_read   = queued_op ? queued_read : issue_read;
   assign start_single = queued_op ? queued_single : issue_single;
-  assign start_chunk  = queued_op ? queued_chunk : issue_desc[16:11];
+  assign start_chunk  = queued_op ? queued_chunk : issue_desc[DESC_TAG_LSB +: CHUNK_W];
   assign start_lane   = queued_op ? queued_lane : issue_desc[DESC_LANE_LSB +: LANE_W];
   assign start_length = queued_op ? queued_length : issue_desc[DESC_LEN_LSB +: LEN_W];
 
@@ -225,9 +228,9 @@ module egress
   always_ff @(posedge clk) begin
     if (load_request) begin
       if (continue_op) begin
-        request_beat  <= request_beat + 3'd1;
+        request_beat  <= request_beat + BEAT_W'(1);
         request_index <= request_index + 7'd1;
-        if (request_beat == 3'd7) begin
+        if (request_beat == BEAT_W'(CHUNK_BEATS - 1)) begin
           request_chunk <= chain_next_chunk;
         end
       end else begin
@@ -235,7 +238,7 @@ module egress
         request_chunk  <= start_chunk;
         request_lane   <= start_lane;
         request_length <= start_length;
-        request_beat   <= 3'd0;
+        request_beat   <= '0;
         request_index  <= 7'd0;
       end
     end
@@ -250,12 +253,12 @@ module egress
   // Read pipeline
   // --------------------------------------------------------------------------
 
-  logic       stage_valid     [READ_LATENCY];
-  logic       stage_first     [READ_LATENCY];
-  logic       stage_last      [READ_LATENCY];
-  logic       stage_chunk_end [READ_LATENCY];
-  logic       stage_read      [READ_LATENCY];
-  logic [5:0] stage_chunk     [READ_LATENCY];
+  logic               stage_valid     [READ_LATENCY];
+  logic               stage_first     [READ_LATENCY];
+  logic               stage_last      [READ_LATENCY];
+  logic               stage_chunk_end [READ_LATENCY];
+  logic               stage_read      [READ_LATENCY];
+  logic [CHUNK_W-1:0] stage_chunk     [READ_LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,7 +277,7 @@ module egress
     stage_first[0]     <= request_first;
     stage_last[0]      <= request_last;
     stage_read[0]      <= request_read;
-    stage_chunk_end[0] <= ~request_read & (request_beat == 3'd7 | request_last);
+    stage_chunk_end[0] <= ~request_read & (request_beat == BEAT_W'(CHUNK_BEATS - 1) | request_last);
     stage_chunk[0]     <= request_chunk;
     for (int i = 1; i < READ_LATENCY; i++) begin
       stage_first[i]     <= stage_first[i-1];

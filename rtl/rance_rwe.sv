@@ -5,7 +5,8 @@
 module rance_rwe
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP = 48
+  parameter int NUM_QP      = 48,
+  parameter int CHUNK_BEATS = 8
 ) (
   input  logic         core_clk,
   input  logic         pcie_clk,
@@ -46,6 +47,13 @@ module rance_rwe
   // flight towards egress, from the pick to the last beat at the port.
   localparam int READ_LATENCY = 2;
   localparam int OP_SLOTS     = READ_LATENCY + 5;
+
+  // Beat buffer chunks
+  localparam int CHUNKS        = BUFFER_BEATS / CHUNK_BEATS;
+  localparam int CHUNK_W       = $clog2(CHUNKS);
+  localparam int BEAT_W        = $clog2(CHUNK_BEATS);
+  localparam int CHUNK_COUNT_W = $clog2(CHUNKS + 1);
+  localparam int STORE_CHUNK_W = $clog2(MAX_BEATS / CHUNK_BEATS + 1);
 
   // Coarse clock gates
   localparam int GATE_CHECK    = 0;
@@ -136,46 +144,47 @@ module rance_rwe
   // Region check and configuration
   // --------------------------------------------------------------------------
 
-  logic                chk_valid;
-  logic                chk_ready;
-  logic                chk_cut;
-  logic                chk_first;
-  logic                chk_last;
-  logic [DATA_W-1:0]   chk_data;
-  logic [LANE_W-1:0]   chk_lane_start;
-  logic [LANE_W-1:0]   chk_lane_end;
-  logic [5:0]          chk_bytes;
-  logic [QP_W-1:0]     chk_qp;
-  logic [RADDR_W-1:0]  chk_raddr;
-  logic [RKEY_W-1:0]   chk_rkey;
-  logic [PAGE_W-1:0]   chk_page;
-  logic [OFFSET_W-1:0] chk_offset;
-  logic                chk_close;
-  logic                chk_fence;
-  logic [3:0]          chk_fault;
-  logic [4:0]          chk_chunks;
-  logic [2:0]          rc_stores;
-  logic                rc_open;
-  logic                cfg_valid;
-  logic                cfg_ready;
-  logic [2:0]          cfg_function;
-  logic [7:0]          cfg_index;
-  logic [63:0]         cfg_value;
-  logic                fault_valid;
-  logic                fault_ready;
-  logic [RECORD_W-1:0] fault_record;
-  logic                fault_event;
-  logic                check_active;
-  logic                readback_valid;
-  logic                readback_ready;
-  logic [RECORD_W-1:0] readback_record;
-  logic [15:0]         idle_timeout;
-  logic [15:0]         stale_acks;
-  logic [8:0]          outstanding;
-  logic                config_active;
+  logic                     chk_valid;
+  logic                     chk_ready;
+  logic                     chk_cut;
+  logic                     chk_first;
+  logic                     chk_last;
+  logic [DATA_W-1:0]        chk_data;
+  logic [LANE_W-1:0]        chk_lane_start;
+  logic [LANE_W-1:0]        chk_lane_end;
+  logic [5:0]               chk_bytes;
+  logic [QP_W-1:0]          chk_qp;
+  logic [RADDR_W-1:0]       chk_raddr;
+  logic [RKEY_W-1:0]        chk_rkey;
+  logic [PAGE_W-1:0]        chk_page;
+  logic [OFFSET_W-1:0]      chk_offset;
+  logic                     chk_close;
+  logic                     chk_fence;
+  logic [3:0]               chk_fault;
+  logic [STORE_CHUNK_W-1:0] chk_chunks;
+  logic [2:0]               rc_stores;
+  logic                     rc_open;
+  logic                     cfg_valid;
+  logic                     cfg_ready;
+  logic [2:0]               cfg_function;
+  logic [7:0]               cfg_index;
+  logic [63:0]              cfg_value;
+  logic                     fault_valid;
+  logic                     fault_ready;
+  logic [RECORD_W-1:0]      fault_record;
+  logic                     fault_event;
+  logic                     check_active;
+  logic                     readback_valid;
+  logic                     readback_ready;
+  logic [RECORD_W-1:0]      readback_record;
+  logic [15:0]              idle_timeout;
+  logic [15:0]              stale_acks;
+  logic [8:0]               outstanding;
+  logic                     config_active;
 
   region_check #(
-    .NUM_QP (NUM_QP)
+    .NUM_QP      (NUM_QP),
+    .CHUNK_BEATS (CHUNK_BEATS)
   ) u_region_check (
     .clk            (gated_clk[GATE_CHECK]),
     .rst            (core_rst),
@@ -244,32 +253,33 @@ module rance_rwe
   // Converter and beat buffer
   // --------------------------------------------------------------------------
 
-  logic                enq_valid;
-  logic                enq_ready;
-  logic [DESC_W-1:0]   enq_desc;
-  logic [8:0]          pool_free;
-  logic                reject_valid;
-  logic                reject_ready;
-  logic [RECORD_W-1:0] reject_record;
-  logic                bb_wr_valid;
-  logic                bb_wr_ready;
-  logic [CHUNK_W-1:0]  bb_wr_chunk;
-  logic [BEAT_W-1:0]   bb_wr_beat;
-  logic [DATA_W-1:0]   bb_wr_data;
-  logic                chunk_alloc;
-  logic [CHUNK_W-1:0]  chunk_alloc_id;
-  logic                chunk_alloc_ok;
-  logic [6:0]          chunk_free_count;
-  logic                chunk_link_valid;
-  logic [CHUNK_W-1:0]  chunk_link_from;
-  logic [CHUNK_W-1:0]  chunk_link_to;
-  logic                conv_free_valid;
-  logic [CHUNKS-1:0]   conv_free_mask;
-  logic                convert_active;
-  logic                convert_beat_active;
+  logic                     enq_valid;
+  logic                     enq_ready;
+  logic [DESC_W-1:0]        enq_desc;
+  logic [8:0]               pool_free;
+  logic                     reject_valid;
+  logic                     reject_ready;
+  logic [RECORD_W-1:0]      reject_record;
+  logic                     bb_wr_valid;
+  logic                     bb_wr_ready;
+  logic [CHUNK_W-1:0]       bb_wr_chunk;
+  logic [BEAT_W-1:0]        bb_wr_beat;
+  logic [DATA_W-1:0]        bb_wr_data;
+  logic                     chunk_alloc;
+  logic [CHUNK_W-1:0]       chunk_alloc_id;
+  logic                     chunk_alloc_ok;
+  logic [CHUNK_COUNT_W-1:0] chunk_free_count;
+  logic                     chunk_link_valid;
+  logic [CHUNK_W-1:0]       chunk_link_from;
+  logic [CHUNK_W-1:0]       chunk_link_to;
+  logic                     conv_free_valid;
+  logic [CHUNKS-1:0]        conv_free_mask;
+  logic                     convert_active;
+  logic                     convert_beat_active;
 
   converter #(
-    .NUM_QP (NUM_QP)
+    .NUM_QP      (NUM_QP),
+    .CHUNK_BEATS (CHUNK_BEATS)
   ) u_converter (
     .clk              (gated_clk[GATE_CONVERT]),
     .rst              (core_rst),
@@ -336,7 +346,9 @@ module rance_rwe
   logic [CHUNK_W-1:0] eg_free_chunk;
   logic               buffer_active;
 
-  beat_buffer u_beat_buffer (
+  beat_buffer #(
+    .CHUNK_BEATS (CHUNK_BEATS)
+  ) u_beat_buffer (
     .clk               (gated_clk[GATE_BUFFER]),
     .rst               (core_rst),
     .scan_en           (scan_en),
@@ -480,7 +492,8 @@ module rance_rwe
 
   egress #(
     .READ_LATENCY (READ_LATENCY),
-    .OP_SLOTS     (OP_SLOTS)
+    .OP_SLOTS     (OP_SLOTS),
+    .CHUNK_BEATS  (CHUNK_BEATS)
   ) u_egress (
     .clk               (gated_clk[GATE_EGRESS]),
     .rst               (core_rst),

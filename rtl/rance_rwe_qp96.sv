@@ -39,7 +39,8 @@ module rance_rwe_qp96 (
 );
 
   rance_rwe #(
-    .NUM_QP (96)
+    .NUM_QP      (96),
+    .CHUNK_BEATS (4)
   ) u_block (
     .core_clk         (core_clk),
     .pcie_clk         (pcie_clk),

@@ -5,58 +5,61 @@
 module region_check
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP = 64
+  parameter  int NUM_QP        = 64,
+  parameter  int CHUNK_BEATS   = 8,
+  localparam int BEAT_W        = $clog2(CHUNK_BEATS),
+  localparam int STORE_CHUNK_W = $clog2(MAX_BEATS / CHUNK_BEATS + 1)
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
-  input  logic                clock_on,
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     clock_on,
 
   // From the ingress FIFO
-  input  logic                in_valid,
-  output logic                in_ready,
-  input  logic                in_cut,
-  input  logic [DATA_W-1:0]   in_data,
-  input  logic [BE_W-1:0]     in_be,
-  input  logic [HDR_W-1:0]    in_hdr,
-  input  logic                in_last,
+  input  logic                     in_valid,
+  output logic                     in_ready,
+  input  logic                     in_cut,
+  input  logic [DATA_W-1:0]        in_data,
+  input  logic [BE_W-1:0]          in_be,
+  input  logic [HDR_W-1:0]         in_hdr,
+  input  logic                     in_last,
 
   // To the converter
-  output logic                chk_valid,
-  input  logic                chk_ready,
-  output logic                chk_cut,
-  output logic                chk_first,
-  output logic                chk_last,
-  output logic [DATA_W-1:0]   chk_data,
-  output logic [LANE_W-1:0]   chk_lane_start,
-  output logic [LANE_W-1:0]   chk_lane_end,
-  output logic [5:0]          chk_bytes,
-  output logic [QP_W-1:0]     chk_qp,
-  output logic [RADDR_W-1:0]  chk_raddr,
-  output logic [RKEY_W-1:0]   chk_rkey,
-  output logic [PAGE_W-1:0]   chk_page,
-  output logic [OFFSET_W-1:0] chk_offset,
-  output logic                chk_close,
-  output logic                chk_fence,
-  output logic [3:0]          chk_fault,
-  output logic [4:0]          chk_chunks,
-  output logic [2:0]          rc_stores,
-  output logic                rc_open,
+  output logic                     chk_valid,
+  input  logic                     chk_ready,
+  output logic                     chk_cut,
+  output logic                     chk_first,
+  output logic                     chk_last,
+  output logic [DATA_W-1:0]        chk_data,
+  output logic [LANE_W-1:0]        chk_lane_start,
+  output logic [LANE_W-1:0]        chk_lane_end,
+  output logic [5:0]               chk_bytes,
+  output logic [QP_W-1:0]          chk_qp,
+  output logic [RADDR_W-1:0]       chk_raddr,
+  output logic [RKEY_W-1:0]        chk_rkey,
+  output logic [PAGE_W-1:0]        chk_page,
+  output logic [OFFSET_W-1:0]      chk_offset,
+  output logic                     chk_close,
+  output logic                     chk_fence,
+  output logic [3:0]               chk_fault,
+  output logic [STORE_CHUNK_W-1:0] chk_chunks,
+  output logic [2:0]               rc_stores,
+  output logic                     rc_open,
 
   // To config_regs
-  output logic                cfg_valid,
-  input  logic                cfg_ready,
-  output logic [2:0]          cfg_function,
-  output logic [7:0]          cfg_index,
-  output logic [63:0]         cfg_value,
+  output logic                     cfg_valid,
+  input  logic                     cfg_ready,
+  output logic [2:0]               cfg_function,
+  output logic [7:0]               cfg_index,
+  output logic [63:0]              cfg_value,
 
   // Fault completions
-  output logic                fault_valid,
-  input  logic                fault_ready,
-  output logic [RECORD_W-1:0] fault_record,
-  output logic                fault_event,
+  output logic                     fault_valid,
+  input  logic                     fault_ready,
+  output logic [RECORD_W-1:0]      fault_record,
+  output logic                     fault_event,
 
-  output logic                active
+  output logic                     active
 );
 
   // ---------------------------------------------------------------------------
@@ -300,41 +303,41 @@ module region_check
   // Checks
   // ---------------------------------------------------------------------------
 
-  logic                    st_in_store;
-  logic [3:0]              st_fault;
-  logic [7:0]              st_beats;
-  logic [7:0]              st_limit;
-  logic [LEN_W-1:0]        st_bytes;
-  logic [PAGE_W-1:0]       st_next_page;
-  logic [OFFSET_W:0]       st_next_offset;
-  logic                    st_region_valid;
-  logic [QP_W-1:0]         st_qp;
-  logic [RKEY_W-1:0]       st_rkey;
-  logic                    st_close;
-  logic                    st_fence;
-  logic [32:0]             st_start;
+  logic                     st_in_store;
+  logic [3:0]               st_fault;
+  logic [7:0]               st_beats;
+  logic [7:0]               st_limit;
+  logic [LEN_W-1:0]         st_bytes;
+  logic [PAGE_W-1:0]        st_next_page;
+  logic [OFFSET_W:0]        st_next_offset;
+  logic                     st_region_valid;
+  logic [QP_W-1:0]          st_qp;
+  logic [RKEY_W-1:0]        st_rkey;
+  logic                     st_close;
+  logic                     st_fence;
+  logic [32:0]              st_start;
 
-  logic                    s2_command;
-  logic [2:0]              s2_function;
-  logic [PAGE_W-1:0]       s2_page;
-  logic [OFFSET_W-1:0]     s2_offset;
-  logic                    first;
-  logic [RADDR_W-1:0]      entry_base;
-  logic [REGION_LEN_W-1:0] entry_length;
-  logic [RKEY_W-1:0]       entry_rkey;
-  logic [QP_W-1:0]         entry_qp;
-  logic                    entry_valid;
-  logic                    entry_write;
-  logic [3:0]              beat_code;
-  logic [3:0]              store_code;
-  logic [5:0]              len_bytes;
-  logic [LEN_W:0]          bytes_sum;
-  logic [LEN_W-1:0]        store_bytes;
-  logic [RADDR_W-1:0]      raddr;
-  logic                    region_valid;
-  logic [QP_W-1:0]         record_qp;
-  logic [32:0]             start_addr;
-  logic [4:0]              store_chunks;
+  logic                     s2_command;
+  logic [2:0]               s2_function;
+  logic [PAGE_W-1:0]        s2_page;
+  logic [OFFSET_W-1:0]      s2_offset;
+  logic                     first;
+  logic [RADDR_W-1:0]       entry_base;
+  logic [REGION_LEN_W-1:0]  entry_length;
+  logic [RKEY_W-1:0]        entry_rkey;
+  logic [QP_W-1:0]          entry_qp;
+  logic                     entry_valid;
+  logic                     entry_write;
+  logic [3:0]               beat_code;
+  logic [3:0]               store_code;
+  logic [5:0]               len_bytes;
+  logic [LEN_W:0]           bytes_sum;
+  logic [LEN_W-1:0]         store_bytes;
+  logic [RADDR_W-1:0]       raddr;
+  logic                     region_valid;
+  logic [QP_W-1:0]          record_qp;
+  logic [32:0]              start_addr;
+  logic [STORE_CHUNK_W-1:0] store_chunks;
 
   assign s2_command  = s2_config & s2_addr[27];
   assign s2_function = s2_addr[10:8];
@@ -388,8 +391,8 @@ module region_check
   assign record_qp    = !region_valid ? '0 : (first ? entry_qp : st_qp);
   assign start_addr   = first ? {s2_addr, s2_config ? 5'd0 : s2_lane_start} : st_start;
 
-  // Chunks that the store's declared beats can take, ceil(limit / 8)
-  assign store_chunks = 5'((9'(s2_limit) + 9'd7) >> 3);
+  // Chunks that the store's declared beats can take, ceil(limit / CHUNK_BEATS)
+  assign store_chunks = STORE_CHUNK_W'((9'(s2_limit) + 9'(CHUNK_BEATS - 1)) >> BEAT_W);
 
   // ---------------------------------------------------------------------------
   // S2 to S3 transfer
@@ -450,26 +453,26 @@ module region_check
 
   // Beat to the converter, with a skid register so that the converter's
   // ready does not reach back into S2, S1 and the FIFO in the same cycle.
-  logic              skid_cut;
-  logic              skid_first;
-  logic              skid_last;
-  logic [LANE_W-1:0] skid_lane_start;
-  logic [LANE_W-1:0] skid_lane_end;
-  logic [5:0]        skid_bytes;
-  logic [QP_W-1:0]   skid_qp;
-  logic [RADDR_W-1:0] skid_raddr;
-  logic [RKEY_W-1:0] skid_rkey;
-  logic [PAGE_W-1:0] skid_page;
-  logic [OFFSET_W-1:0] skid_offset;
-  logic              skid_close;
-  logic              skid_fence;
-  logic [3:0]        skid_fault;
-  logic [4:0]        skid_chunks;
-  logic [DATA_W-1:0] skid_data;
-  logic              skid_clk;
-  logic              main_free;
-  logic              main_load;
-  logic              skid_load;
+  logic                     skid_cut;
+  logic                     skid_first;
+  logic                     skid_last;
+  logic [LANE_W-1:0]        skid_lane_start;
+  logic [LANE_W-1:0]        skid_lane_end;
+  logic [5:0]               skid_bytes;
+  logic [QP_W-1:0]          skid_qp;
+  logic [RADDR_W-1:0]       skid_raddr;
+  logic [RKEY_W-1:0]        skid_rkey;
+  logic [PAGE_W-1:0]        skid_page;
+  logic [OFFSET_W-1:0]      skid_offset;
+  logic                     skid_close;
+  logic                     skid_fence;
+  logic [3:0]               skid_fault;
+  logic [STORE_CHUNK_W-1:0] skid_chunks;
+  logic [DATA_W-1:0]        skid_data;
+  logic                     skid_clk;
+  logic                     main_free;
+  logic                     main_load;
+  logic                     skid_load;
 
   assign main_free = ~chk_valid | chk_ready;
   assign main_load = main_free & (skid_valid | chk_load);

@@ -22,12 +22,11 @@ package rwe_pkg;
   localparam int ADDR_W      = 28;
   localparam int REGION_LEN_W = 24;
 
-  // Beat buffer
-  localparam int CHUNKS      = 64;
-  localparam int CHUNK_W     = 6;
-  localparam int BEAT_W      = 3;
-  localparam int MAX_BEATS   = 128;
-  localparam int CHUNK_SPARE = 2;
+  // Beat buffer and write size
+  localparam int BUFFER_BEATS    = 512;
+  localparam int MAX_BEATS       = 128;
+  localparam int CHUNK_SPARE     = 2;
+  localparam int SHORTAGE_MARGIN = 10;
 
   // Ingress FIFO word: {last, hdr, be, data}
   localparam int FIFO_WORD_W = DATA_W + BE_W + HDR_W + 1;
