@@ -687,6 +687,25 @@ still in the skid buffer raises ``rd_stall`` for that cycle, and egress
 retries. The chunk free list and the next-chunk chains (64 x 6 bits, or
 128 x 7 bits with 4-beat chunks) are flops.
 
+Egress follows a write's chain from chunk to chunk and returns each chunk to
+the free list two edges after the read of its last beat is taken. The next
+chunk must be read from the chain before that return, because a returned
+chunk can go to another write, which rewrites the chunk's chain entry once
+it has filled the chunk. The derivative reads the entry in the cycle in
+which the chunk's last beat is taken (``CHAIN_AT_TAKE`` set). The base, whose
+netlist is frozen at release 1.2, reads it when the next beat's request is
+loaded, and egress back-pressure can hold that load past the return. The
+base therefore sends wrong data in the following case: ``egress_ready`` is
+held low so that the request after the last beat of a chunk that is not the
+write's last cannot be loaded, and meanwhile a new write takes the returned
+chunk and continues past it into another chunk. The first write then goes on
+in the new write's chunks. The case was seen in the derivative's testbench
+run ``egress_rate`` before ``CHAIN_AT_TAKE`` was added. At NUM_QP 48 with
+8-beat chunks it was reproduced by a testbench case that the testbench does
+not yet hold: a 16-beat write whose egress is held after 0 to 15 of its
+beats, with a 40-beat write sent during the hold, gave 8 wrong beats. The
+same case passes with ``CHAIN_AT_TAKE`` set.
+
 The fakeram views are typical only, so every path into or out of a macro
 carries a 10% derate, and every figure that rests on them is an estimate.
 Every macro input needs 50 ps of hold at every corner, so about five hold
@@ -798,6 +817,14 @@ tree. The routed base of run 44 has 75,995 placed cells, with 3,104 hold
 buffers in place of the 14,265 of run 36, and the runs of hold buffers end
 at 658 scan inputs in place of 10,074 (run record "Scan chains by clock
 leaf").
+
+The chunk size ``CHUNK_BEATS`` (section 4) is 8 in the base and 4 in the
+NUM_QP 96 derivative. On the updated kit the derivative synthesizes to 87,691
+cells, 25,119 of them flops, against 87,470 cells and 24,371 flops with
+8-beat chunks at commit 5f89926. The added flops are mainly the second half
+of the chunk free list, the wider chains and the converter's trim masks.
+Small RTL changes move this count by about 1,200 cells, because synthesis
+aims at a clock that its own estimate puts out of reach.
 
 6 Clocks, resets and modes
 ==========================

@@ -5,11 +5,12 @@
 module egress
   import rwe_pkg::*;
 #(
-  parameter  int READ_LATENCY = 2,
-  parameter  int OP_SLOTS     = 7,
-  parameter  int CHUNK_BEATS  = 8,
-  localparam int CHUNK_W      = $clog2(BUFFER_BEATS / CHUNK_BEATS),
-  localparam int BEAT_W       = $clog2(CHUNK_BEATS)
+  parameter  int READ_LATENCY  = 2,
+  parameter  int OP_SLOTS      = 7,
+  parameter  int CHUNK_BEATS   = 8,
+  parameter  bit CHAIN_AT_TAKE = 1'b0,
+  localparam int CHUNK_W       = $clog2(BUFFER_BEATS / CHUNK_BEATS),
+  localparam int BEAT_W        = $clog2(CHUNK_BEATS)
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -225,12 +226,19 @@ module egress
     end
   end
 
+  // With CHAIN_AT_TAKE the next chunk is read from the chain as the last
+  // beat of a chunk is taken, ahead of that chunk's free two edges later.
+  // Read at the next load instead, it can come after a long egress stall in
+  // which the freed chunk went to another write and its entry was rewritten.
   always_ff @(posedge clk) begin
+    if (CHAIN_AT_TAKE && request_taken && request_beat == BEAT_W'(CHUNK_BEATS - 1)) begin
+      request_chunk <= chain_next_chunk;
+    end
     if (load_request) begin
       if (continue_op) begin
         request_beat  <= request_beat + BEAT_W'(1);
         request_index <= request_index + 7'd1;
-        if (request_beat == BEAT_W'(CHUNK_BEATS - 1)) begin
+        if (!CHAIN_AT_TAKE && request_beat == BEAT_W'(CHUNK_BEATS - 1)) begin
           request_chunk <= chain_next_chunk;
         end
       end else begin

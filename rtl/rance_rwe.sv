@@ -5,8 +5,9 @@
 module rance_rwe
   import rwe_pkg::*;
 #(
-  parameter int NUM_QP      = 48,
-  parameter int CHUNK_BEATS = 8
+  parameter int NUM_QP        = 48,
+  parameter int CHUNK_BEATS   = 8,
+  parameter bit CHAIN_AT_TAKE = 1'b0
 ) (
   input  logic         core_clk,
   input  logic         pcie_clk,
@@ -491,9 +492,10 @@ module rance_rwe
   // --------------------------------------------------------------------------
 
   egress #(
-    .READ_LATENCY (READ_LATENCY),
-    .OP_SLOTS     (OP_SLOTS),
-    .CHUNK_BEATS  (CHUNK_BEATS)
+    .READ_LATENCY  (READ_LATENCY),
+    .OP_SLOTS      (OP_SLOTS),
+    .CHUNK_BEATS   (CHUNK_BEATS),
+    .CHAIN_AT_TAKE (CHAIN_AT_TAKE)
   ) u_egress (
     .clk               (gated_clk[GATE_EGRESS]),
     .rst               (core_rst),
