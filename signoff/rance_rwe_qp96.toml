@@ -12,14 +12,16 @@ patience = 2
 # The routed derivative. The power window is the workload's load window. The
 # idle window is judged by the same file with -D power_start=idle_start_ns
 # -D power_end=idle_end_ns, run with --only power into a folder of its own.
+# A trial build in another folder is judged with -D build=FOLDER.
 [vars]
 power_start = "load_start_ns"
 power_end   = "load_end_ns"
+build       = "build/qp96"
 
 [files]
-synth = "build/qp96/flow/synth/rance_rwe_qp96.v"
-def   = "build/qp96/route/6_final.def"
-gds   = "build/qp96/route/6_final.gds"
+synth = "$build/flow/synth/rance_rwe_qp96.v"
+def   = "$build/route/6_final.def"
+gds   = "$build/route/6_final.gds"
 
 # =============================================================================
 # Updated kit
