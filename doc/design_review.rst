@@ -45,6 +45,13 @@ the standard-cell figure (power less macro power), the idle window itself,
 the guards on windows and databases, the gated-flop count, the top's
 constraints or the SPEF of the flat top.
 
+The plan of the NUM_QP 96 derivative (a second level with 96 queue pairs, 23
+macros and the updated kit from synthesis on) was reviewed by reading the
+requirements, the plan and the released block's specification, interface and
+RTL. Findings 42 to 46 come from that review. Finding 47 was found while the
+derivative's chunk geometry was written, by the derivative's testbench run
+``egress_rate``, and holds for the released base too.
+
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
 (``make`` target, Rance-RWE specification, section 14) or flow run that
@@ -580,3 +587,71 @@ passes is recorded with the runs, not here.
      - ``make check-idle-power-bad-case``, ``make check-clock-gating-bad-case``,
        ``make views-timing-corner-bad-case`` and
        ``make views-timing-spef-bad-case``.
+   * - 42
+     - The testbench's page map breaks at 96 QPs. It overwrites pages 64 to
+       72 with fault and alias regions and writes only pages 0 to 72, so
+       stores to pages 73 to 95 fault, only one QP above 63 carries traffic,
+       and code 4 is never produced.
+     - high
+     - The page map is derived from NUM_QP. Special pages start at the
+       larger of 64 and NUM_QP, so the base's stimulus is unchanged, the
+       code-4 region names a QP at or above NUM_QP, and every page that a
+       store uses is written. The workload spreads over every QP.
+     - ``test=faults`` needs every fault code at the completion port, and
+       ``test=spread`` a retired write on every QP, QPs 64 and 95 included
+       (run 62).
+   * - 43
+     - Short stores cycling over 96 QPs, none contiguous with its QP's open
+       write. With 64 chunks at most 62 writes are open, so about a third of
+       the stores need a shortage close, each in a close cycle of its own,
+       and ingress falls under one beat per cycle (0.879 measured).
+     - high
+     - The derivative divides the 16 KB into 128 chunks of 4 beats
+       (``CHUNK_BEATS`` 4 in the wrapper), with admission at 34 chunks and
+       the watermark at 44 (specification, sections 3.4 and 4). The rate
+       rose to 0.959, still under 1.0, and the goal stays open.
+     - ``bench_spread_ingress_beats_per_cycle`` from run
+       ``test=long_store_reads,spread`` (runs 59, 61 and 62).
+   * - 44
+     - The plan's rule of 16 gate levels rejects a 96-way pick whose select
+       fans out to 96 registers, and gives no measured figure.
+     - medium
+     - The release_pick class is measured on the placed derivative. Above
+       64 QPs the pick works in three groups of 32, proved equal to the flat
+       pick (specification, section 7.1).
+     - ``make pick-proof`` and its bad case, and the class at placement,
+       clock tree and routing of runs 58, 60 and 62.
+   * - 45
+     - The plan's 96,000 placed cells rest on an early netlist on the
+       installed kit, and the ceiling of 192,000 allows 3.4 times the
+       expected synthesized count.
+     - medium
+     - The planned size is taken from the first synthesis on the updated
+       kit (87,470 cells) and corrected to about 101,500 placed cells
+       (specification, section 15.3). The ceiling stays at twice the plan's
+       figure.
+     - Run 57 (synthesis) and run 62 (102,772 placed cells).
+   * - 46
+     - Lesser points: the context row is about 157 um with its channels,
+       at most 61 writes can be open with 64 chunks, a third flow makes a
+       serial ``make signoff`` about 4.5 hours, and the fan-out of
+       ``egress_ready`` into the eligibility bits doubles.
+     - low
+     - The row is 157.2 um (section 15.5). The admission rule of the RTL
+       leaves 62 open writes. ``make signoff`` runs the derivative in a
+       lane of its own beside the base. The ``egress_ready`` path is the
+       thinnest input after the clock tree (+1.0 ps in run 62) and is
+       timed by the sign-off.
+     - Run 62 and its sign-off.
+   * - 47
+     - Egress reads a write's next chunk from the chain only when it loads
+       the next beat's request. ``egress_ready`` held low after the last
+       beat of a chunk that is not the write's last lets the chunk return
+       to the free list, a new write take it and rewrite its chain entry,
+       and the first write then goes on in the new write's chunks.
+     - high
+     - The derivative reads the chain entry as the chunk's last beat is
+       taken (``CHAIN_AT_TAKE``, specification, section 4). The released
+       base keeps its frozen netlist and is not fixed.
+     - ``test=egress_hold`` in run ``test=egress_rate,egress_hold``, which
+       fails on the base and passes on the derivative.

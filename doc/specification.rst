@@ -1849,3 +1849,184 @@ skew, floorplan, chain, kit and view checks on a bad input, on which each
 must fail.
 ``make scan-hold``, ``make cell-classes`` and ``make path-classes`` report
 figures and hold no limit.
+
+15 Derivative at NUM_QP 96
+==========================
+
+15.1 Level
+----------
+
+The derivative serves a larger cluster with 96 queue pairs, the top of the
+accepted range. It is a second level of the same RTL, hardened on its own,
+and the released NUM_QP 48 block and its kit-update ECO stay as they are.
+The table below sets the two levels side by side.
+
+.. table:: Levels
+
+   ======================= ================================ ==========================================
+   Item                    Base                             Derivative
+   ======================= ================================ ==========================================
+   Top module              ``rance_rwe``                    ``rance_rwe_qp96``, a wrapper with the
+                                                            same ports around ``rance_rwe``
+   Parameters              NUM_QP 48, CHUNK_BEATS 8,        NUM_QP 96, CHUNK_BEATS 4,
+                           CHAIN_AT_TAKE off                CHAIN_AT_TAKE on
+   Design file             ``design.json``                  ``designs/rance_rwe_qp96.json``
+   Sign-off configuration  ``signoff/rance_rwe.toml``,      ``signoff/rance_rwe_qp96.toml``
+                           ``signoff/rance_rwe_eco.toml``
+   Kit                     installed, then the kit-update   updated kit from synthesis on, no ECO level
+                           ECO
+   Macros                  21                               23
+   Beat buffer             16 KB, 64 chunks of 8 beats      16 KB, 128 chunks of 4 beats
+   Release pick            flat prefix over 48 QPs          three groups of 32 QPs (section 7.1)
+   Layout settings         ``flow/settings.tcl``            ``flow/settings_qp96.tcl`` over the base's
+   Build folder            ``build/flow``, ``build/route``  ``build/qp96/flow``, ``build/qp96/route``
+   ======================= ================================ ==========================================
+
+The derivative meets every target of the base unchanged (clocks, modes,
+uncertainties, derates, port budgets, skew, SLVT share, idle power, IR drop,
+layers, the four rates, the latency and the one-cycle pick), and one goal is
+added: the ingress rate of the spread case (section 11), at least 1.0 beat
+per pcie_clk cycle. The updated kit is the run-time copy that ``make
+kit-update`` lays out (section 12.1). Its Liberty and LEF lack the banned
+cells, so synthesis never instantiates one, and its wire values and
+extraction rules carry the raised capacitance through placement, the clock
+tree, routing and the sign-off's extraction.
+
+15.2 Memories
+-------------
+
+At NUM_QP above 64 the QP context takes four fakeram7_64x256 macros, two deep
+and two copies wide. Depth 0 holds QPs 0 to 63 and depth 1 QPs 64 to 95, and
+each depth has the two copies of section 4, so a switch between QPs of one
+depth reads one copy and writes the other. The other memories are those of
+the base, as the table below gives.
+
+.. table:: Macros of the derivative
+
+   ====================== ====== ======================================== ============
+   Macro                  Count  Use                                      Area (um2)
+   ====================== ====== ======================================== ============
+   fakeram_256x64         10     beat buffer (8), pending queue (2)       7,022.4
+   fakeram_256x128        1      protection table                         1,404.5
+   fakeram7_64x256        4      QP context, two depths of two copies     6,224.4
+   fakeregfile_64x64      6      ingress FIFO                             1,404.5
+   fakeram7_256x32        2      completion tags                          702.2
+   Total                  23                                              16,758.0
+   ====================== ====== ======================================== ============
+
+The macro power for IR is that of section 8 with two more 64x256 macros, 71
+mW in all.
+
+15.3 Sizing
+-----------
+
+The first synthesis of the derivative on the updated kit (run 57, the RTL of
+commit 5f89926, before the chunk and pick changes) gave 87,470 cells, 24,371
+of them registers. The netlist of the first full pass (run 62, commit
+0723d90) gives the count by unit in the table below, with the method of
+section 5.
+
+.. table:: Synthesized cells by unit, NUM_QP 96
+
+   ==================== ======== ======== ==========================================
+   Unit                 Cells    Flops    Change from NUM_QP 48
+   ==================== ======== ======== ==========================================
+   pending_queue        36,277   10,197   96 per-QP lists and their head state
+   converter            16,204   4,940    96 open writes, 7-bit chunk numbers
+   scoreboard           8,563    1,894    96 retire pointers and head-done bits
+   beat_buffer          7,324    2,392    128 chunks, free list and chains
+   region_check         5,568    2,153    chunk count of a store in 4-beat chunks
+   egress               4,149    2,342    chain read as the last beat is taken
+   release_pick         3,250    394      96-way pick in three groups
+   completion_mux       716      260
+   ingress_fifo         589      422
+   config_regs          398      105
+   clock_reset          128      20
+   output ports only    4,394    0        logic that drives only output ports
+   Total                87,560   25,119
+   ==================== ======== ======== ==========================================
+
+The plan's size of about 96,000 placed cells came from 80,428 cells
+synthesized at NUM_QP 96 on the installed kit by an early commit. With the
+cells that replace banned ones and the later RTL, the planned size is
+corrected to about 101,500 placed cells (design review, finding 45). The
+routed block of run 62 has 102,772 placed cells, without 7,255 taps and end
+caps, and its classes are those of the table below. The ceiling of the
+limits stays at 192,000 cells.
+
+.. table:: Placed cells by class, run 62
+
+   ============================================ ======== ==========================================
+   Class                                        Cells    Cause
+   ============================================ ======== ==========================================
+   Synthesized cells placed                     85,563   87,560 less 1,997 that repair and
+                                                         stitching took out, 25,098 flops swapped
+                                                         to scan flops and 16,480 resized
+   Repair buffers                               9,869    slew, load and setup repair
+   Hold buffers                                 2,960    at 1,002 flop data inputs, 924 macro
+                                                         inputs and 647 scan inputs
+   Clock tree                                   1,490    both trees
+   Scan enable tree                             1,128
+   Port buffers                                 901
+   Tie cells                                    861
+   Placed cells                                 102,772
+   ============================================ ======== ==========================================
+
+15.4 Outline
+------------
+
+The outline follows the rule of section 9.1 and was derived once, from the
+first netlist on the updated kit (run 57). Its standard cells take 12,276.3
+um2 at the floorplan and its macros 16,758.0 um2, so the core at 54% takes
+53,767 um2. The height, the square root of half the area rounded up to 2.16
+um, is 164.16 um, and the width, the area over the height rounded up to
+0.432 um, is 327.888 um. The table below gives the outline that the
+derivative's layout settings hold as fixed figures and that the floorplan
+check compares to the database unit.
+
+.. table:: Fixed outline of the derivative
+
+   ====================== ============ ============ ============
+   Item                   Width (um)   Height (um)  Area (um2)
+   ====================== ============ ============ ============
+   Core                   327.888      164.160      53,826.1
+   Die                    332.208      168.480      55,970.4
+   ====================== ============ ============ ============
+
+The netlist of run 62 takes 12,493.5 um2 of cells, 54.3% of this core at the
+floorplan, under the ceiling of 56%. Its die-area goal joins the limits after
+this first full pass.
+
+15.5 Floorplan
+--------------
+
+The floorplan keeps the data flow of section 9.2 and is built by the same
+script from the derivative's macro groups. The table below gives its regions.
+
+.. table:: Regions of the derivative
+
+   ========================= ===========================================================
+   Region                    Content
+   ========================= ===========================================================
+   West band                 ingress FIFO, two columns of three register files facing a
+                             20 um channel, flush west and south
+   South-west                protection table east of the FIFO, pins facing east
+   South band                beat buffer, four mirrored pairs flush with the south and
+                             east edges, from x = 149 um to the east edge
+   North band, centre        QP context, two mirrored pairs (depth 0, then depth 1, each
+                             copy 0 and copy 1 facing an 11 um channel), backs 2.16 um
+                             apart, 157.2 um in all, centred over the converter
+   North band, east          pending queue pair between the context and the tags, under
+                             the read descriptor pins
+   North-east corner         completion tag pair beside the completion pins
+   ========================= ===========================================================
+
+Pins keep their sides and their order by interface (section 9.3), spread
+over the longer edges. The read descriptor pins lie above the pending-queue
+pair and the completion pins from there to the east corner. The pin order is
+written from the routed DEF into the derivative's own file,
+``build/qp96/route/rance_rwe_qp96_pins.txt``. The power grid is that of the
+base over the larger core. Every macro, the four context macros included,
+gets the macro grid's M5 straps at 2.16 um, which join its M4 supply stripes
+to the block's M6 straps, and the sign-off's grid check finds every macro
+supply pin connected (run 62).
