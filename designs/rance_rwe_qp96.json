@@ -65,7 +65,7 @@
       "+test=egress_rate",
       "+test=release_rate,retire_rate",
       "+test=latency",
-      "+test=ordering",
+      "+test=ordering,egress_hold",
       "+test=faults",
       "+test=pcie_reset,core_reset",
       "+test=pool",

@@ -1785,6 +1785,8 @@ figure runs are those of section 11.
                         QP's last store beat at every offset of the idle scan
    ``ordering``         merging, fences, grant mask, read credits, partial beats and
                         context forwarding
+   ``egress_hold``      a three-chunk write held at egress after each of its beats,
+                        with a five-chunk write sent during the hold
    ``faults``           every fault code, trims, declared counts of 0, short, long
                         and above 128, and configuration stores longer than their
                         count and than 128 beats
@@ -1809,6 +1811,15 @@ figure runs are those of section 11.
 
 Every run also checks that ``ingress_ready`` is 0 from the third pcie_clk edge
 while both resets are low at power-up.
+
+The ``egress_hold`` run is made after ``ordering`` in the same simulation
+and checks every egress beat against the reference model. It fails on the
+base (NUM_QP 48, released RTL) because of the chain hazard of section 4, and
+passes on the NUM_QP 96 derivative. In the base's sign-off bench run
+``test=ordering,egress_hold`` the write gave 16 wrong beats (beats 8 to 23)
+when egress was held after 3 of its 24 beats. The run stops at the first
+hold point that gives wrong data, because the chunk state is then unknown,
+so the later hold points are run only on the derivative.
 
 Each failing case of the design review names its run or test, or states that
 it has none, in the Rance-RWE design review. The project's own checks cover

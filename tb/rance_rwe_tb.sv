@@ -2264,6 +2264,72 @@ module rance_rwe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Chain reads under egress back-pressure
+  // -------------------------------------------------------------------------
+
+  // A three-chunk write is held at the port after each of its beats in
+  // turn, and a five-chunk write on another QP is sent during the hold.
+  // With the block otherwise empty, the new write can take a chunk that the
+  // held write has returned, fill it and link it to another chunk.
+  task automatic run_egress_chain_hold();
+    int     first_beats;
+    int     second_beats;
+    int     errors;
+    int     cycles;
+    longint base;
+
+    begin_run(1'b0, 16'hFFFF);
+    first_beats  = 3 * CHUNK_BEATS;
+    second_beats = 5 * CHUNK_BEATS;
+
+    for (int hold = 0; hold < first_beats; hold++) begin
+      errors = model.errors;
+
+      egress_hold = 1'b1;
+      base = egress_beats;
+      send(full_store(20, 40000 + 400 * hold, first_beats, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(60);
+
+      // Let hold beats through. egress_ready for the next edge is already
+      // driven, so the hold is raised as the last of them is about to be
+      // taken.
+      egress_hold = 1'b0;
+      cycles = 0;
+      while (egress_beats - base + longint'(egress_valid === 1'b1 && egress_ready === 1'b1) < hold) begin
+        @(negedge core_clk);
+        cycles++;
+        if (cycles > 200) begin
+          model.fail($sformatf("egress_hold: %0d of %0d beats out after %0d cycles with egress_ready high",
+                               egress_beats - base, hold, cycles));
+          end_run();
+        end
+      end
+      egress_hold = 1'b1;
+      wait_core(4);
+      if (egress_beats - base != hold)
+        model.fail($sformatf("egress_hold: %0d beats taken, the hold was set after %0d", egress_beats - base, hold));
+
+      // New write during the hold
+      send(full_store(21, 40000 + 400 * hold, second_beats, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(60);
+      egress_hold = 1'b0;
+      wait_drained("egress chain hold", 5000);
+
+      // The block's chunk state is no longer known after a wrong chain read
+      if (model.errors != errors) begin
+        model.fail($sformatf("egress_hold: %0d wrong beats with egress held after %0d of %0d beats, %0d-beat chunks",
+                             model.errors - errors, hold, first_beats, CHUNK_BEATS));
+        end_run();
+      end
+    end
+    $display("egress_hold: %0d-beat write held after each of its beats, %0d-beat write sent during the hold, %0d-beat chunks",
+             first_beats, second_beats, CHUNK_BEATS);
+    check_quiet_registers("egress_hold");
+  endtask
+
+  // -------------------------------------------------------------------------
   // FIFO flush and skid buffer checks
   // -------------------------------------------------------------------------
 
@@ -3266,6 +3332,7 @@ module rance_rwe_tb;
     case (name)
       "workload":         run_workload();
       "egress_rate":      run_egress_rate();
+      "egress_hold":      run_egress_chain_hold();
       "release_rate":     run_release_rate();
       "retire_rate":      run_retire_rate();
       "latency":          run_latency();
