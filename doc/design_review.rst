@@ -653,5 +653,5 @@ passes is recorded with the runs, not here.
      - The derivative reads the chain entry as the chunk's last beat is
        taken (``CHAIN_AT_TAKE``, specification, section 4). The released
        base keeps its frozen netlist and is not fixed.
-     - ``test=egress_hold`` in run ``test=egress_rate,egress_hold``, which
+     - ``test=egress_hold`` in run ``test=ordering,egress_hold``, which
        fails on the base and passes on the derivative.

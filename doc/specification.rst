@@ -701,10 +701,10 @@ write's last cannot be loaded, and meanwhile a new write takes the returned
 chunk and continues past it into another chunk. The first write then goes on
 in the new write's chunks. The case was seen in the derivative's testbench
 run ``egress_rate`` before ``CHAIN_AT_TAKE`` was added. At NUM_QP 48 with
-8-beat chunks it was reproduced by a testbench case that the testbench does
-not yet hold: a 16-beat write whose egress is held after 0 to 15 of its
-beats, with a 40-beat write sent during the hold, gave 8 wrong beats. The
-same case passes with ``CHAIN_AT_TAKE`` set.
+8-beat chunks the testbench case ``egress_hold`` (section 14) shows it: a
+24-beat write held after 3 of its beats, with a 40-beat write sent during the
+hold, gives 16 wrong beats. The same case passes with ``CHAIN_AT_TAKE`` set,
+at every hold point of the derivative.
 
 The fakeram views are typical only, so every path into or out of a macro
 carries a 10% derate, and every figure that rests on them is an estimate.
