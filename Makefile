@@ -144,6 +144,7 @@ SIGNOFF_JOBS ?= 8
 # and the early sign-off of its placed block.
 ci:
 	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	$(MAKE) kit-update
 	signoff run signoff/rance_rwe_qp96.toml --only lock,design,bench --out build/signoff/ci-qp96-function -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv

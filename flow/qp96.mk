@@ -203,3 +203,8 @@ qp96-check-banned-bad-case:
 	@if $(MAKE) -s qp96-check-banned QP96_BANNED_INPUT=$(ROUTE_BUILD)/6_final.def; then \
 	    echo "qp96-check-banned-bad-case: FAIL, the check passed a block with banned cells"; exit 1; fi
 	@echo "qp96-check-banned-bad-case: pass, the check failed as expected"
+
+# A smaller copy of the derivative's routed picture, committed with the README
+.PHONY: qp96-picture
+qp96-picture: $(QP96_ROUTE)/route.png
+	convert $< -resize 1000x doc/layout_qp96.png
