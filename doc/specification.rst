@@ -1423,34 +1423,50 @@ the table below.
 
 .. table:: Bench figures
 
-   ========================== ====== ========= =======================================================
-   Figure                     Goal   Clock     Run and window
-   ========================== ====== ========= =======================================================
-   ingress_beats_per_cycle    >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
-                                               QPs, each declaring its beat count, with
-                                               ingress_valid held high, reads mixed in, and
-                                               acks returned after 4 to 60 cycles. Ingress beats
-                                               from the first handshake to the last of 6,000.
-   egress_beats_per_cycle     >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
-                                               egress_ready is low, until ingress stops, then
-                                               egress_ready is held high. Egress beats from the
-                                               first handshake over a window 80 beats shorter than
-                                               the backlog.
-   releases_per_cycle         >= 1.0 core_clk  ``test=release_rate``. One-beat writes and reads are
-                                               queued on many QPs while egress_ready is low, and
-                                               acks return after 1 to 3 cycles so that credits stay
-                                               free. Handshakes with egress_first, from the first
-                                               over all but 8 of the queued operations.
-   retirements_per_cycle      >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
-                                               released while acks are held, then acks return in
-                                               order, one per cycle, while new writes go on being
-                                               released. Kind 1 records from the first to the 240th.
-   close_to_egress_cycles     <= 20  core_clk  ``test=latency``. One-beat stores with the close
-                                               flag, each sent to an idle block with every gate
-                                               closed, and egress_ready high. The largest count of
-                                               core_clk cycles from a store's last ingress
-                                               handshake to its write's first egress handshake.
-   ========================== ====== ========= =======================================================
+   ============================== ====== ========= =======================================================
+   Figure                         Goal   Clock     Run and window
+   ============================== ====== ========= =======================================================
+   ingress_beats_per_cycle        >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
+                                                   QPs, each declaring its beat count, with
+                                                   ingress_valid held high, reads mixed in, and
+                                                   acks returned after 4 to 60 cycles. Ingress beats
+                                                   from the first handshake to the last of 6,000.
+   egress_beats_per_cycle         >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
+                                                   egress_ready is low, until ingress stops, then
+                                                   egress_ready is held high. Egress beats from the
+                                                   first handshake over a window 80 beats shorter than
+                                                   the backlog.
+   releases_per_cycle             >= 1.0 core_clk  ``test=release_rate``. One-beat writes and reads are
+                                                   queued on many QPs while egress_ready is low, and
+                                                   acks return after 1 to 3 cycles so that credits stay
+                                                   free. Handshakes with egress_first, from the first
+                                                   over all but 8 of the queued operations.
+   retirements_per_cycle          >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
+                                                   released while acks are held, then acks return in
+                                                   order, one per cycle, while new writes go on being
+                                                   released. Kind 1 records from the first to the 240th.
+   close_to_egress_cycles         <= 20  core_clk  ``test=latency``. One-beat stores with the close
+                                                   flag, each sent to an idle block with every gate
+                                                   closed, and egress_ready high. The largest count of
+                                                   core_clk cycles from a store's last ingress
+                                                   handshake to its write's first egress handshake.
+   spread_ingress_beats_per_cycle >= 1.0 pcie_clk  ``test=spread``, in the run
+                                  (96)             ``test=long_store_reads,spread``. Stores of 1 to 4
+                                                   full beats to QP 0, 1, ..., NUM_QP - 1 in turn, each
+                                                   one beat past the end of its QP's last store, with
+                                                   no fence or close flag, the idle timeout at 0xFFFF,
+                                                   acks after 2 to 20 cycles, no reads, ingress_valid
+                                                   held and egress_ready high. Ingress beats over
+                                                   4,000 from the first handshake to the last.
+   ============================== ====== ========= =======================================================
+
+The spread goal holds for the NUM_QP 96 derivative alone, and the base
+prints the figure with no goal. In the spread case every store closes its
+QP's open write or forces a shortage close, and the idle timeout is set
+above the time between two stores of one QP, because the case needs an open
+write on every QP. At the reset value of 64 cycles every write takes an
+idle close instead, and the figure is 0.850 whatever the chunk count (run
+59).
 
 The ingress port carries at most 256 bits at 1.0 GHz, 256 Gb/s, so it cannot
 reach the 271 Gb/s of one beat per core_clk cycle. Egress fed only by ingress
@@ -1476,6 +1492,20 @@ Verilator.
    retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
    close_to_egress_cycles     <= 20  ``latency``       19
    ========================== ====== ================= =========
+
+At NUM_QP 96 the derivative's testbench runs (runs 61 and 63, RTL of commit
+0723d90) measured the same five figures as the base, and the spread figure
+as given in the table below.
+
+.. table:: Spread figure by level and chunk size
+
+   ========= ================== ========== ================
+   NUM_QP    Chunks             Measured   Run
+   ========= ================== ========== ================
+   48        64 of 8 beats      0.919      65
+   96        64 of 8 beats      0.879      59
+   96        128 of 4 beats     0.959      61, 63
+   ========= ================== ========== ================
 
 The ingress figure reached its goal only with the admission change. In the
 full sign-off run 28 (RTL of commit edb5892) it was 0.959, and the latency

@@ -52,3 +52,9 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 54,bench-mutants-release-1.2,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 55,release-1.2-signoff-base,signoff,64.5,0.0,7.1,0,0,12273,75995
 56,release-1.2-signoff-kit-eco,signoff,30.2,0.0,8.1,0,0,12887,79986
+57,qp96-synth-first,synth,n/a,n/a,n/a,n/a,n/a,12276.3,87470
+58,qp96-trial-layout,route,43.2,0.0,2.6,1,0,15529.1,103026
+59,qp96-spread-64-chunks,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+60,qp96-grouped-pick-layout,route,53.3,0.0,3.9,3,0,15523.9,103701
+61,qp96-spread-128-chunks,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+62,qp96-first-pass-layout,route,30.5,0.0,5.4,23,0,15745.2,102772

@@ -43,3 +43,26 @@ rance_rwe_eco,setup_slack_ns,0.030169
 rance_rwe_eco,synth_cells,63399
 rance_rwe_eco,timed_endpoints,87606
 rance_rwe_eco,wire_length_um,665992
+rance_rwe_qp96,bench_close_to_egress_cycles,19
+rance_rwe_qp96,bench_egress_beats_per_cycle,1
+rance_rwe_qp96,bench_idle_end_ns,9325
+rance_rwe_qp96,bench_idle_start_ns,6494
+rance_rwe_qp96,bench_ingress_beats_per_cycle,1
+rance_rwe_qp96,bench_load_end_ns,6154
+rance_rwe_qp96,bench_load_start_ns,126
+rance_rwe_qp96,bench_releases_per_cycle,1
+rance_rwe_qp96,bench_retirements_per_cycle,1
+rance_rwe_qp96,bench_spread_ingress_beats_per_cycle,0.963
+rance_rwe_qp96,cell_area_um2,15745.2
+rance_rwe_qp96,core_area_um2,53826.1
+rance_rwe_qp96,die_area_um2,55970.4
+rance_rwe_qp96,excepted_endpoints,84
+rance_rwe_qp96,exceptions,14
+rance_rwe_qp96,hold_slack_ns,0.007152
+rance_rwe_qp96,max_delays_ns,0.943396
+rance_rwe_qp96,period_ns,0.943396
+rance_rwe_qp96,power_mw,191.25
+rance_rwe_qp96,setup_slack_ns,0.046681
+rance_rwe_qp96,synth_cells,87560
+rance_rwe_qp96,timed_endpoints,106364
+rance_rwe_qp96,wire_length_um,872689
