@@ -2057,6 +2057,49 @@ module rance_rwe_tb;
     end
   endtask
 
+  // Each QP in turn gets a write, two reads and a write behind a closed
+  // egress, so that it is granted with a follow entry and a link behind it,
+  // and the last append meets a follow entry of the other type. Acks are
+  // held when egress opens, so exactly 16 reads may leave.
+  task automatic check_deep_lists();
+    for (int first = 0; first < NUM_QP; first += 16) begin
+      int last;
+      int n;
+      last = (first + 16 < NUM_QP) ? first + 16 : NUM_QP;
+
+      egress_hold = 1'b1;
+      for (int q = first; q < last; q++)
+        send(full_store(q, 7000 + 4 * first, 1, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(50);
+      for (int q = first; q < last; q++) begin
+        send_read(make_read(q, 1'b0, 64));
+        send_read(make_read(q, 1'b0, 128));
+      end
+      while (read_queue.size() > 0)
+        wait_core(1);
+      wait_core(50);
+      for (int q = first; q < last; q++)
+        send(full_store(q, 7002 + 4 * first, 1, 1'b0, 1'b1));
+      wait_ingress_idle();
+      wait_core(100);
+
+      ack_hold    = 1'b1;
+      egress_hold = 1'b0;
+      n = 0;
+      while (model.reads_out < READ_CREDITS && n < 2000) begin
+        wait_core(1);
+        n++;
+      end
+      wait_core(200);
+      if (model.reads_out != READ_CREDITS)
+        model.fail($sformatf("deep lists on QPs %0d to %0d: %0d reads out with acks held, %0d expected",
+                             first, last - 1, model.reads_out, READ_CREDITS));
+      ack_hold = 1'b0;
+      wait_drained("deep lists");
+    end
+  endtask
+
   // With every tag held, read descriptors still pass the store boundary
   // and queue up inside the block. Tags are then freed one at a time, so
   // that each waiting read moves up by one place, and every read must still
@@ -2744,6 +2787,62 @@ module rance_rwe_tb;
     wait_drained("idle edges");
   endtask
 
+  // Two QPs some way apart in the scan go idle together. The scan visits one
+  // QP a cycle and moves on from a QP whose close it loads, so the second
+  // write leaves as many cycles after the first as the scan takes from the
+  // first QP to the second.
+  task automatic check_idle_close_spacing();
+    int timeout;
+    int steps [4] = '{3, 5, 9, 20};
+
+    timeout = 24;
+    write_register(REG_IDLE_TIMEOUT, 64'(timeout));
+    wait_drained("idle spacing setup");
+    wait_core(60);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      store_item s [2];
+      int        qp [2];
+      int        first;
+      int        expected;
+      longint    spacing;
+      int        n;
+
+      qp[0] = (NUM_QP - 2 + 29 * trial) % NUM_QP;
+      qp[1] = (qp[0] + steps[trial % 4]) % NUM_QP;
+      for (int i = 0; i < 2; i++) begin
+        write_egress_edge[qp[i]] = -1;
+        s[i] = full_store(qp[i], 6000 + 4 * trial, 1, 1'b0, 1'b0);
+        s[i].after = BOUNDARY_MAY;
+        send(s[i]);
+      end
+      wait_ingress_idle();
+
+      n = 0;
+      while ((write_egress_edge[qp[0]] < 0 || write_egress_edge[qp[1]] < 0) && n < timeout + 2 * NUM_QP + 200) begin
+        wait_core(1);
+        n++;
+      end
+      if (write_egress_edge[qp[0]] < 0 || write_egress_edge[qp[1]] < 0) begin
+        model.fail($sformatf("idle spacing: writes on QPs %0d and %0d not both released within %0d cycles",
+                             qp[0], qp[1], timeout + 2 * NUM_QP + 200));
+      end else begin
+        first    = (write_egress_edge[qp[0]] <= write_egress_edge[qp[1]]) ? 0 : 1;
+        expected = (qp[1 - first] - qp[first] + NUM_QP) % NUM_QP;
+        spacing  = write_egress_edge[qp[1 - first]] - write_egress_edge[qp[first]];
+        $display("idle spacing: QP %0d, then QP %0d %0d cycles later (%0d expected)",
+                 qp[first], qp[1 - first], spacing, expected);
+        if (spacing != expected)
+          model.fail($sformatf("idle spacing: write on QP %0d left %0d cycles after the one on QP %0d, %0d expected",
+                               qp[1 - first], spacing, qp[first], expected));
+      end
+      wait_drained("idle spacing");
+      wait_core(60);
+    end
+    write_register(REG_IDLE_TIMEOUT, 64'(IDLE_TIMEOUT_RESET));
+    wait_drained("idle spacing");
+  endtask
+
   // Configuration stores are held neither to the declared count of their
   // first beat nor to 128 beats. Every command acts, and no fault record
   // leaves.
@@ -2936,7 +3035,10 @@ module rance_rwe_tb;
     case (name)
       "faults":     check_config_counts();
       "core_reset": check_minimum_core_resets();
-      "latency":    check_idle_close_edges();
+      "latency": begin
+        check_idle_close_edges();
+        check_idle_close_spacing();
+      end
       default:      ;
     endcase
   endtask
@@ -3287,7 +3389,10 @@ module rance_rwe_tb;
     // Checks that share a run with the runs above
     case (name)
       "latency":    check_idle_close_pairs();
-      "ordering":   check_chunk_chains();
+      "ordering": begin
+        check_chunk_chains();
+        check_deep_lists();
+      end
       "pool":       check_pool_refill();
       "pcie_reset": begin
         check_held_cut_tokens();
