@@ -1304,34 +1304,53 @@ the table below.
 
 .. table:: Bench figures
 
-   ========================== ====== ========= =======================================================
-   Figure                     Goal   Clock     Run and window
-   ========================== ====== ========= =======================================================
-   ingress_beats_per_cycle    >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
-                                               QPs, each declaring its beat count, with
-                                               ingress_valid held high, reads mixed in, and
-                                               acks returned after 4 to 60 cycles. Ingress beats
-                                               from the first handshake to the last of 6,000.
-   egress_beats_per_cycle     >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
-                                               egress_ready is low, until ingress stops, then
-                                               egress_ready is held high. Egress beats from the
-                                               first handshake over a window 80 beats shorter than
-                                               the backlog.
-   releases_per_cycle         >= 1.0 core_clk  ``test=release_rate``. One-beat writes and reads are
-                                               queued on many QPs while egress_ready is low, and
-                                               acks return after 1 to 3 cycles so that credits stay
-                                               free. Handshakes with egress_first, from the first
-                                               over all but 8 of the queued operations.
-   retirements_per_cycle      >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
-                                               released while acks are held, then acks return in
-                                               order, one per cycle, while new writes go on being
-                                               released. Kind 1 records from the first to the 240th.
-   close_to_egress_cycles     <= 20  core_clk  ``test=latency``. One-beat stores with the close
-                                               flag, each sent to an idle block with every gate
-                                               closed, and egress_ready high. The largest count of
-                                               core_clk cycles from a store's last ingress
-                                               handshake to its write's first egress handshake.
-   ========================== ====== ========= =======================================================
+   ============================== ====== ========= =======================================================
+   Figure                         Goal   Clock     Run and window
+   ============================== ====== ========= =======================================================
+   ingress_beats_per_cycle        >= 1.0 pcie_clk  ``test=workload``. Stores of 1 to 128 beats on many
+                                                   QPs, each declaring its beat count, with
+                                                   ingress_valid held high, reads mixed in, and
+                                                   acks returned after 4 to 60 cycles. Ingress beats
+                                                   from the first handshake to the last of 6,000.
+   egress_beats_per_cycle         >= 1.0 core_clk  ``test=egress_rate``. Closed writes are queued while
+                                                   egress_ready is low, until ingress stops, then
+                                                   egress_ready is held high. Egress beats from the
+                                                   first handshake over a window 80 beats shorter than
+                                                   the backlog.
+   releases_per_cycle             >= 1.0 core_clk  ``test=release_rate``. One-beat writes and reads are
+                                                   queued on many QPs while egress_ready is low, and
+                                                   acks return after 1 to 3 cycles so that credits stay
+                                                   free. Handshakes with egress_first, from the first
+                                                   over all but 8 of the queued operations.
+   retirements_per_cycle          >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
+                                                   released while acks are held, then acks return in
+                                                   order, one per cycle, while new writes go on being
+                                                   released. Kind 1 records from the first to the 240th.
+   close_to_egress_cycles         <= 20  core_clk  ``test=latency``. One-beat stores with the close
+                                                   flag, each sent to an idle block with every gate
+                                                   closed, and egress_ready high. The largest count of
+                                                   core_clk cycles from a store's last ingress
+                                                   handshake to its write's first egress handshake.
+   spread_ingress_beats_per_cycle >= 1.0 pcie_clk  ``test=spread``, goal at NUM_QP 96 only. Stores of 1
+                                                   to 4 full beats, the number drawn at random, on QPs
+                                                   0, 1 and so on to NUM_QP - 1 in turn, each starting
+                                                   one beat past the end of its QP's last store, so that
+                                                   none is appended. ingress_valid held high,
+                                                   egress_ready high, acks after 2 to 20 cycles, no
+                                                   reads, and ``idle_timeout`` at 0xFFFF. Ingress beats
+                                                   from the first handshake to the last of 4,000.
+   ============================== ====== ========= =======================================================
+
+The spread case holds a write open on nearly every QP at once. Each store
+closes its QP's earlier write without a cycle of its own, so the case
+measures how often the beat buffer's chunks run short and a shortage close
+must take a C1 cycle, which a one- or two-beat store has no middle beat to
+carry. The idle timeout is set above the window, because a QP's next store
+comes about 240 core_clk cycles after its last at NUM_QP 96, and at the
+reset value of 64 nearly every write would take an idle close of its own
+whatever the chunk count. The spread run shares the workload's run line
+(``test=workload,spread``) and starts after the workload's idle window, so
+it moves no power window.
 
 The ingress port carries at most 256 bits at 1.0 GHz, 256 Gb/s, so it cannot
 reach the 271 Gb/s of one beat per core_clk cycle. Egress fed only by ingress
@@ -1357,6 +1376,29 @@ Verilator.
    retirements_per_cycle      >= 1.0 ``retire_rate``   1.0
    close_to_egress_cycles     <= 20  ``latency``       19
    ========================== ====== ================= =========
+
+The figures of both levels with the spread run are given in the table
+below. They come from the bench check of ``signoff run --only design,bench``
+on each level's sign-off configuration, with the RTL of commit 5f89926 (64
+chunks of 8 beats at both levels) and the testbench of commit 25c6f54. The
+figures at NUM_QP 48 are those of run 37, and the workload's load and idle
+windows there are unchanged (94 to 6,116 ns and 6,489 to 9,319 ns).
+
+.. table:: Figures at both levels
+
+   ============================== ====== ========= =========
+   Figure                         Goal   NUM_QP 48 NUM_QP 96
+   ============================== ====== ========= =========
+   ingress_beats_per_cycle        >= 1.0 1.000     1.000
+   egress_beats_per_cycle         >= 1.0 1.000     1.000
+   releases_per_cycle             >= 1.0 1.000     1.000
+   retirements_per_cycle          >= 1.0 1.000     1.000
+   close_to_egress_cycles         <= 20  19        19
+   spread_ingress_beats_per_cycle >= 1.0 0.916     0.892
+   ============================== ====== ========= =========
+
+The spread figure does not meet its goal at NUM_QP 96 on 64 chunks. The
+goal holds at NUM_QP 96 only, and the figure at 48 is given for comparison.
 
 The ingress figure reached its goal only with the admission change. In the
 full sign-off run 28 (RTL of commit edb5892) it was 0.959, and the latency
@@ -1648,8 +1690,44 @@ The self-checking testbench is written from this specification and the
 Rance-RWE interface by someone other than the RTL's author, against a
 reference model. It stamps the beat count on the first beat of every store
 and puts random values in the header bits that the block ignores. Its runs,
-each chosen with ``+test=NAME``, are given in the table below. The five
+each chosen with ``+test=NAME``, are given in the table below. The six
 figure runs are those of section 11.
+
+The same testbench serves both levels. Without a define it instantiates
+``rance_rwe`` (NUM_QP 48). The NUM_QP 96 derivative's design file sets the
+bench define ``RWE_QP96``, under which it instantiates ``rance_rwe_qp96`` and
+sizes the reference model at 96. Parameters are never overridden. Every
+figure of section 11 is measured at both levels by the same runs.
+
+The testbench writes the protection table at the start of every run as the
+table below gives. Special pages start at page ``S`` = 64, or at NUM_QP
+when that is above 64, so that the map at NUM_QP 48 is the one every
+earlier figure was measured with.
+
+.. table:: Testbench page map
+
+   ================ ========================== ========================================
+   Page             Region                     Use
+   ================ ========================== ========================================
+   0 to NUM_QP - 1  QP equal to the page       every data store of the workloads
+   S                QP NUM_QP + 22, writable   fault code 4
+   S + 1            never written              fault code 1
+   S + 2            QP 5, read only            fault code 2
+   S + 3            QP 3, 4,096 bytes          fault code 3
+   S + 4 to S + 7   QPs 1 to 4, second region  a store of one QP in another page
+   S + 8            QP 6                       region rewritten between two stores
+   S + 9            written in the faults run  store before and after its entry write
+   S + 16 to S + 19 written in the faults run  entry read-back, multi-beat commands
+   129 to 255       written in the faults run  configuration store of 129 beats
+   ================ ========================== ========================================
+
+Pages 0 to ``S + 8`` are written, except ``S + 1``, and pages NUM_QP to
+``S - 1`` (48 to 63 at NUM_QP 48) are written as invalid entries. At NUM_QP
+96, S is 96, the fault pages lie above every QP page, and the wrong-QP
+region names QP 118. The faults run fails unless a fault record of every
+code from 1 to 8 reaches the completion port, and the spread run fails
+unless every QP from 0 to NUM_QP - 1 retires a write, which at NUM_QP 96
+includes QPs 64 to 95 in the context's second depth.
 
 .. table:: Testbench runs
 
@@ -1662,13 +1740,17 @@ figure runs are those of section 11.
    ``release_rate``     release figure, and bank 1 skid entries filled in order
    ``retire_rate``      retirement figure
    ``latency``          store to egress bound from an idle, gated block, each reset
-                        while idle, and idle closes counted from the merge of the
-                        QP's last store beat at every offset of the idle scan
-   ``ordering``         merging, fences, grant mask, read credits, partial beats and
-                        context forwarding
-   ``faults``           every fault code, trims, declared counts of 0, short, long
-                        and above 128, and configuration stores longer than their
-                        count and than 128 beats
+                        while idle, idle closes counted from the merge of the
+                        QP's last store beat at every offset of the idle scan, and
+                        two idle closes as many cycles apart as the scan takes
+                        from one QP to the other
+   ``ordering``         merging, fences, grant mask, read credits, partial beats,
+                        context forwarding, and a write, two reads and a write on
+                        every QP behind a closed egress, with 16 reads out
+   ``faults``           every fault code, each of which must reach the completion
+                        port, trims, declared counts of 0, short, long and above
+                        128, and configuration stores longer than their count and
+                        than 128 beats
    ``pcie_reset``       ingress reset in mid-traffic and in mid-store, cut stores,
                         and an access in the first cycle after it
    ``core_reset``       core reset in mid-traffic, stale acks, a read, a command and
@@ -1686,6 +1768,8 @@ figure runs are those of section 11.
                         (``+macro_seed``)
    ``reset_phases``     each reset at eight phases of the other clock, with the
                         port timing of the interface, section 6
+   ``spread``           spread figure (section 11), and a retired write on every QP
+                        from 0 to NUM_QP - 1
    ==================== ==============================================================
 
 Every run also checks that ``ingress_ready`` is 0 from the third pcie_clk edge
