@@ -38,7 +38,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,spread",
+      "+test=workload",
       "+test=egress_rate",
       "+test=release_rate,retire_rate",
       "+test=latency",
@@ -46,7 +46,7 @@
       "+test=faults",
       "+test=pcie_reset,core_reset",
       "+test=pool",
-      "+test=long_store_reads",
+      "+test=long_store_reads,spread",
       "+test=random +seed=7",
       "+test=idle_close,config_bit32,random_macros +macro_seed=11",
       "+test=reset_phases"

@@ -1419,9 +1419,9 @@ must take a C1 cycle, which a one- or two-beat store has no middle beat to
 carry. The idle timeout is set above the window, because a QP's next store
 comes about 240 core_clk cycles after its last at NUM_QP 96, and at the
 reset value of 64 nearly every write would take an idle close of its own
-whatever the chunk count. The spread run shares the workload's run line
-(``test=workload,spread``) and starts after the workload's idle window, so
-it moves no power window.
+whatever the chunk count. The spread run shares a run line with
+``long_store_reads`` (``test=long_store_reads,spread``), so that the
+workload's run keeps the name by which the power check selects it.
 
 The ingress port carries at most 256 bits at 1.0 GHz, 256 Gb/s, so it cannot
 reach the 271 Gb/s of one beat per core_clk cycle. Egress fed only by ingress

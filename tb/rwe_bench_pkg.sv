@@ -53,7 +53,11 @@ package rwe_bench_pkg;
   localparam int IDLE_TIMEOUT_RESET = 64;
 
   // Beats of a beat buffer chunk
+`ifdef RWE_QP96
+  localparam int CHUNK_BEATS = 4;
+`else
   localparam int CHUNK_BEATS = 8;
+`endif
 
   // -------------------------------------------------------------------------
   // Page map
