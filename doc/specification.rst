@@ -1450,26 +1450,35 @@ Verilator.
 
 The figures of both levels with the spread run are given in the table
 below. They come from the bench check of ``signoff run --only design,bench``
-on each level's sign-off configuration, with the RTL of commit 5f89926 (64
-chunks of 8 beats at both levels) and the testbench of commit 25c6f54. The
+on each level's sign-off configuration. The columns with 8-beat chunks are
+from the RTL of commit 5f89926 and the testbench of commit 25c6f54, whose
+spread run followed the workload on its run line. The last column is from
+commit 0a998ef, with 128 chunks of 4 beats at NUM_QP 96 and the spread run
+after ``long_store_reads``. At NUM_QP 48 that commit gives the same figures
+and windows as the first column, and a spread figure of 0.919. The
 figures at NUM_QP 48 are those of run 37, and the workload's load and idle
 windows there are unchanged (94 to 6,116 ns and 6,489 to 9,319 ns).
 
 .. table:: Figures at both levels
 
-   ============================== ====== ========= =========
-   Figure                         Goal   NUM_QP 48 NUM_QP 96
-   ============================== ====== ========= =========
-   ingress_beats_per_cycle        >= 1.0 1.000     1.000
-   egress_beats_per_cycle         >= 1.0 1.000     1.000
-   releases_per_cycle             >= 1.0 1.000     1.000
-   retirements_per_cycle          >= 1.0 1.000     1.000
-   close_to_egress_cycles         <= 20  19        19
-   spread_ingress_beats_per_cycle >= 1.0 0.916     0.892
-   ============================== ====== ========= =========
+   ============================== ====== ========= ============ ============
+   Figure                         Goal   NUM_QP 48 NUM_QP 96,   NUM_QP 96,
+                                                   8-beat       4-beat
+                                                   chunks       chunks
+   ============================== ====== ========= ============ ============
+   ingress_beats_per_cycle        >= 1.0 1.000     1.000        1.000
+   egress_beats_per_cycle         >= 1.0 1.000     1.000        1.000
+   releases_per_cycle             >= 1.0 1.000     1.000        1.000
+   retirements_per_cycle          >= 1.0 1.000     1.000        1.000
+   close_to_egress_cycles         <= 20  19        19           19
+   spread_ingress_beats_per_cycle >= 1.0 0.916     0.892        0.963
+   ============================== ====== ========= ============ ============
 
-The spread figure does not meet its goal at NUM_QP 96 on 64 chunks. The
-goal holds at NUM_QP 96 only, and the figure at 48 is given for comparison.
+The spread figure does not meet its goal at NUM_QP 96 with either chunk
+size. The goal holds at NUM_QP 96 only, and the figure at 48 is given for
+comparison. On the run line of the last column the RTL with 8-beat chunks
+gives 0.882 at NUM_QP 96, in a Verilator run of the testbench of commit
+25c6f54 built with the sign-off's options outside the sign-off command.
 
 The ingress figure reached its goal only with the admission change. In the
 full sign-off run 28 (RTL of commit edb5892) it was 0.959, and the latency
@@ -1816,8 +1825,9 @@ includes QPs 64 to 95 in the context's second depth.
                         two idle closes as many cycles apart as the scan takes
                         from one QP to the other
    ``ordering``         merging, fences, grant mask, read credits, partial beats,
-                        context forwarding, and a write, two reads and a write on
-                        every QP behind a closed egress, with 16 reads out
+                        context forwarding, a write, two reads and a write on
+                        every QP behind a closed egress, with 16 reads out, and a
+                        write appended behind a waiting fenced write on every QP
    ``faults``           every fault code, each of which must reach the completion
                         port, trims, declared counts of 0, short, long and above
                         128, and configuration stores longer than their count and

@@ -2100,6 +2100,29 @@ module rance_rwe_tb;
     end
   endtask
 
+  // Each QP in turn gets a write, a fenced write and a write, with slow
+  // acks, so that the last write is appended while the fenced one waits as
+  // the QP's next release for the first to retire.
+  task automatic check_fenced_appends();
+    int delay_min;
+    int delay_max;
+
+    delay_min     = ack_delay_min;
+    delay_max     = ack_delay_max;
+    ack_delay_min = 100;
+    ack_delay_max = 120;
+    for (int first = 0; first < NUM_QP; first += 16) begin
+      for (int q = first; q < first + 16 && q < NUM_QP; q++) begin
+        send(full_store(q, 8000, 1, 1'b0, 1'b1));
+        send(full_store(q, 8002, 1, 1'b1, 1'b1));
+        send(full_store(q, 8004, 1, 1'b0, 1'b1));
+      end
+      wait_drained("fenced appends");
+    end
+    ack_delay_min = delay_min;
+    ack_delay_max = delay_max;
+  endtask
+
   // With every tag held, read descriptors still pass the store boundary
   // and queue up inside the block. Tags are then freed one at a time, so
   // that each waiting read moves up by one place, and every read must still
@@ -3392,6 +3415,7 @@ module rance_rwe_tb;
       "ordering": begin
         check_chunk_chains();
         check_deep_lists();
+        check_fenced_appends();
       end
       "pool":       check_pool_refill();
       "pcie_reset": begin
