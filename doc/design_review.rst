@@ -609,9 +609,13 @@ passes is recorded with the runs, not here.
      - The derivative divides the 16 KB into 128 chunks of 4 beats
        (``CHUNK_BEATS`` 4 in the wrapper), with admission at 34 chunks and
        the watermark at 44 (specification, sections 3.4 and 4). The rate
-       rose to 0.959, still under 1.0, and the goal stays open.
+       rose to 0.963, still under 1.0: 96 one-chunk open writes hold the
+       free count under the watermark, and its closes take C1 cycles. The
+       derivative then raises a shortage only while a first beat waits for
+       chunks as well (``SHORTAGE_WAIT``, specification, section 3.4), which
+       gave 1.000.
      - ``bench_spread_ingress_beats_per_cycle`` from run
-       ``test=long_store_reads,spread`` (runs 59, 61 and 62).
+       ``test=long_store_reads,spread`` (runs 59, 61, 62 and 67).
    * - 44
      - The plan's rule of 16 gate levels rejects a 96-way pick whose select
        fans out to 96 registers, and gives no measured figure.

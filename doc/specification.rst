@@ -229,6 +229,9 @@ buffer and the pool, and each answers a failing case of the design review.
 - While fewer than ``SHORTAGE_MARK`` chunks are free (derived below), open
   writes close at store boundaries or beside middle beats, at most one
   every two cycles. The admission rule above is unchanged by a shortage.
+  The NUM_QP 96 derivative (``SHORTAGE_WAIT`` set) raises a shortage only
+  while, as well, a store's first beat waits at C1 for its chunks (see
+  below).
 - An idle write closes no earlier than ``idle_timeout`` core cycles after its
   QP's last store beat reached M. The converter keeps a 17-bit time stamp per
   QP and visits one QP per cycle. The bound on the close is derived at the
@@ -347,6 +350,27 @@ estimate of the workload, not a measurement, and the watermark was not
 swept. Only one-beat stores that each start a new write could use one chunk
 per beat in that time, and the admission rule still holds those back.
 
+At NUM_QP 96 every open write holds at least one chunk, so with a write
+open on each QP, 96 one-chunk writes leave 32 of the 128 chunks free, under
+the watermark of 44, for as long as stores keep every QP open. The
+watermark rule then closes a write in every other cycle at store
+boundaries, although each store needs only three free chunks, and a store
+of one or two beats has no middle beat to carry the close, so the closes
+take C1 cycles from first beats (0.963 beats per cycle in the spread case
+of section 11, run 63). The derivative therefore sets the parameter
+``SHORTAGE_WAIT`` of ``rance_rwe``: the shortage flop is set only while
+fewer than ``SHORTAGE_MARK`` chunks are free and a first beat at C1 waits
+because the free chunks are fewer than its admission figure. A first beat
+that waits for the pool alone raises no shortage, since a close does not
+free pool entries. The rule above still holds: a store waiting for its
+chunks always raises the shortage, so it never waits for idle closes alone.
+What is given up is the lead: closes start only once a store waits, so that
+store waits at least the close window of the table above, plus two cycles
+per further close needed. A 128-beat store needs 34 chunks, two more than
+96 one-chunk writes leave free, so it may wait for one or two closes. In the
+workload run no figure moved (section 11). The base keeps the watermark
+rule alone (``SHORTAGE_WAIT`` off), and its netlist is unchanged.
+
 The chunk size gives the figures in the table below, for the base block and
 for the NUM_QP 96 derivative.
 
@@ -363,6 +387,9 @@ for the NUM_QP 96 derivative.
    Shortage close window, cycles              14 to 22        14 to 18
    ``SHORTAGE_MARGIN``                        10              10
    ``SHORTAGE_MARK``                          28              44
+   Shortage raised by a waiting first beat    no              yes
+                                              (watermark      (watermark and
+                                              alone)          waiting store)
    Most open writes of one chunk              62              126
    ========================================== =============== ===============
 
@@ -1523,8 +1550,16 @@ windows there are unchanged (94 to 6,116 ns and 6,489 to 9,319 ns).
    ============================== ====== ========= ============ ============
 
 The spread figure does not meet its goal at NUM_QP 96 with either chunk
-size. The goal holds at NUM_QP 96 only, and the figure at 48 is given for
-comparison. On the run line of the last column the RTL with 8-beat chunks
+size alone. The goal holds at NUM_QP 96 only, and the figure at 48 is given
+for comparison. The cause that remained with 4-beat chunks is the
+watermark: 96 open one-chunk writes hold the free count under it, so
+shortage closes take C1 cycles that short stores cannot spare (section
+3.4). With ``SHORTAGE_WAIT``, which raises the
+shortage only while a first beat waits for chunks, the bench check of
+``signoff run --only bench`` on the derivative gives 1.000 for the spread
+case, and 1.000, 1.000, 1.000, 1.000 and 19 for the other five figures, with
+the workload's load and idle windows at 126 to 6,154 ns and 6,494 to
+9,325 ns (run 67). On the run line of the last column the RTL with 8-beat chunks
 gives 0.882 at NUM_QP 96, in a Verilator run of the testbench of commit
 25c6f54 built with the sign-off's options outside the sign-off command.
 
@@ -1974,7 +2009,8 @@ The table below sets the two levels side by side.
    Top module              ``rance_rwe``                    ``rance_rwe_qp96``, a wrapper with the
                                                             same ports around ``rance_rwe``
    Parameters              NUM_QP 48, CHUNK_BEATS 8,        NUM_QP 96, CHUNK_BEATS 4,
-                           CHAIN_AT_TAKE off                CHAIN_AT_TAKE on
+                           CHAIN_AT_TAKE off,               CHAIN_AT_TAKE on,
+                           SHORTAGE_WAIT off                SHORTAGE_WAIT on
    Design file             ``design.json``                  ``designs/rance_rwe_qp96.json``
    Sign-off configuration  ``signoff/rance_rwe.toml``,      ``signoff/rance_rwe_qp96.toml``
                            ``signoff/rance_rwe_eco.toml``

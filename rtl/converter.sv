@@ -7,6 +7,7 @@ module converter
 #(
   parameter  int NUM_QP        = 64,
   parameter  int CHUNK_BEATS   = 8,
+  parameter  bit SHORTAGE_WAIT = 1'b0,
   localparam int CHUNKS        = BUFFER_BEATS / CHUNK_BEATS,
   localparam int CHUNK_W       = $clog2(CHUNKS),
   localparam int BEAT_W        = $clog2(CHUNK_BEATS),
@@ -1134,14 +1135,21 @@ module converter
 
   // Closes start at a watermark above the admission reserve of a full
   // write, so that chunks come back before a store has to wait for them.
+  // With SHORTAGE_WAIT (the NUM_QP 96 derivative, whose one-chunk open
+  // writes can hold the free count under the watermark for good) a shortage
+  // also needs a first beat at C1 that waits for its chunks.
   localparam int SHORTAGE_MARK = MAX_BEATS / CHUNK_BEATS + CHUNK_SPARE + SHORTAGE_MARGIN;
+
+  logic chunk_wait;
+
+  assign chunk_wait = chk_first_op & chunk_free_count < chunks_needed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       shortage <= 1'b0;
       any_open <= 1'b0;
     end else begin
-      shortage <= chunk_free_count < CHUNK_COUNT_W'(SHORTAGE_MARK);
+      shortage <= chunk_free_count < CHUNK_COUNT_W'(SHORTAGE_MARK) & (SHORTAGE_WAIT ? chunk_wait : 1'b1);
       any_open <= |open_flags;
     end
   end

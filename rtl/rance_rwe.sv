@@ -7,7 +7,8 @@ module rance_rwe
 #(
   parameter int NUM_QP        = 48,
   parameter int CHUNK_BEATS   = 8,
-  parameter bit CHAIN_AT_TAKE = 1'b0
+  parameter bit CHAIN_AT_TAKE = 1'b0,
+  parameter bit SHORTAGE_WAIT = 1'b0
 ) (
   input  logic         core_clk,
   input  logic         pcie_clk,
@@ -279,8 +280,9 @@ module rance_rwe
   logic                     convert_beat_active;
 
   converter #(
-    .NUM_QP      (NUM_QP),
-    .CHUNK_BEATS (CHUNK_BEATS)
+    .NUM_QP        (NUM_QP),
+    .CHUNK_BEATS   (CHUNK_BEATS),
+    .SHORTAGE_WAIT (SHORTAGE_WAIT)
   ) u_converter (
     .clk              (gated_clk[GATE_CONVERT]),
     .rst              (core_rst),

@@ -41,7 +41,8 @@ module rance_rwe_qp96 (
   rance_rwe #(
     .NUM_QP        (96),
     .CHUNK_BEATS   (4),
-    .CHAIN_AT_TAKE (1'b1)
+    .CHAIN_AT_TAKE (1'b1),
+    .SHORTAGE_WAIT (1'b1)
   ) u_block (
     .core_clk         (core_clk),
     .pcie_clk         (pcie_clk),

@@ -213,10 +213,16 @@ power``). The own checks on the same database gave the lines below.
          chain lengths core_clk 1764-1765, pcie_clk 196-196
    CHECK clock_skew: PASS, core_clk spread slow 46.7 ps (77.1 ps with derates),
          fast 27.4 ps (45.3 ps with derates) against 80 ps
-@IDLE_LINE@
+   CHECK idle_power: FAIL the two runs read different tb/rance_rwe_tb.sv
+
+The idle run read the testbench after the merge of its survivor checks and
+the load run the one before, so the check refused to compare them and the
+idle target was not judged on run 62. The sign-off's power check gave
+108.2 mW for the block in the idle window. The idle target is judged on the
+layout of the next pass, with both windows run on one testbench.
 
 ``make qp96-finish qp96-gds`` from the same commit in the main build folder
-gave a DEF with the sha256 of run 62 (@FLOWC@).
+gave a DEF with the sha256 of run 62 (d833dd33...).
 
 9 Run 65: the chain hazard on the base
 ======================================

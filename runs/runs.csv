@@ -58,3 +58,8 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 60,qp96-grouped-pick-layout,route,53.3,0.0,3.9,3,0,15523.9,103701
 61,qp96-spread-128-chunks,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 62,qp96-first-pass-layout,route,30.5,0.0,5.4,23,0,15745.2,102772
+63,qp96-first-pass-signoff,signoff,46.7,0.0,7.2,n/a,0,15745.2,102772
+64,qp96-first-pass-idle-power,power,n/a,n/a,n/a,n/a,n/a,15745.2,102772
+65,base-egress-hold,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+66,base-rebuild-check,route,n/a,n/a,n/a,n/a,n/a,12273,75995
+67,qp96-spread-shortage-wait,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
