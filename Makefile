@@ -164,21 +164,32 @@ ci:
 # checks on it, then the kit-update ECO on the routed base, its sign-off and
 # the same checks, and last the hand-off views of both, timed against the
 # flat block. Beside it, in a second lane, the NUM_QP 96 derivative is built
-# to GDS on the updated kit and signed off with its own checks. Any miss
-# stops with a failing status. The electrical ECO is not part of it, since
+# to GDS on the updated kit and signed off with its own checks. A failing
+# sign-off run is written to the lane's miss file and the lane goes on, so
+# that its idle power run and own checks still report; the lane then ends
+# with a failing status. Any other miss stops its lane at once, and the other
+# lane runs to its end (make -k). The electrical ECO is not part of it, since
 # the layout stages repair the scan enable tree themselves. The sign-off's
 # power check runs a second time on each database with the workload's idle
 # window, for the idle power target.
 IDLE_WINDOW       := -D power_start=idle_start_ns -D power_end=idle_end_ns
 QP96_SIGNOFF_JOBS := 6
 
+LANE_MISSES = build/signoff/$(1)_misses.txt
+# $(call lane_signoff,LANE,ARGUMENTS)
+lane_signoff = signoff run $(2) || echo "sign-off exited $$? for: $(2)" >> $(call LANE_MISSES,$(1))
+# $(call lane_end,LANE)
+lane_end = @if [ -s $(call LANE_MISSES,$(1)) ]; then cat $(call LANE_MISSES,$(1)); echo "$(1): FAIL"; exit 1; fi; \
+           echo "$(1): pass"
+
 signoff: place qp96-place
-	$(MAKE) -j 2 --output-sync=recurse signoff-base signoff-qp96
+	$(MAKE) -k -j 2 --output-sync=recurse signoff-base signoff-qp96
 	@echo "signoff: pass"
 
 signoff-base:
+	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-base)
 	$(MAKE) finish gds
-	signoff run signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS)
+	$(call lane_signoff,signoff-base,signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe.toml -D stage=route $(IDLE_WINDOW) --only power \
 	    --out build/signoff/$(DESIGN)_idle -j $(SIGNOFF_JOBS)
 	$(MAKE) -s check-clock-gating GATING_DESIGN=build/route/6_final.def
@@ -189,7 +200,7 @@ signoff-base:
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
 	$(MAKE) -s mutant-proofs
 	$(MAKE) kit-eco
-	signoff run signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS)
+	$(call lane_signoff,signoff-base,signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe_eco.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_eco_idle \
 	    -j $(SIGNOFF_JOBS)
 	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
@@ -201,15 +212,16 @@ signoff-base:
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v
 	$(MAKE) views
 	$(MAKE) views-timing
-	@echo "signoff-base: pass"
+	$(call lane_end,signoff-base)
 
 signoff-qp96:
+	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-qp96)
 	$(MAKE) qp96-finish qp96-gds
-	signoff run signoff/rance_rwe_qp96.toml -j $(QP96_SIGNOFF_JOBS)
+	$(call lane_signoff,signoff-qp96,signoff/rance_rwe_qp96.toml -j $(QP96_SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe_qp96.toml $(IDLE_WINDOW) --only power --out build/signoff/$(QP96_DESIGN)_idle \
 	    -j $(QP96_SIGNOFF_JOBS)
 	$(MAKE) -s qp96-checks
 	$(MAKE) -s pick-proof
-	@echo "signoff-qp96: pass"
+	$(call lane_end,signoff-qp96)
 
 .PHONY: signoff signoff-base signoff-qp96

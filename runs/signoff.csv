@@ -52,7 +52,7 @@ rance_rwe_qp96,bench_load_end_ns,6154
 rance_rwe_qp96,bench_load_start_ns,126
 rance_rwe_qp96,bench_releases_per_cycle,1
 rance_rwe_qp96,bench_retirements_per_cycle,1
-rance_rwe_qp96,bench_spread_ingress_beats_per_cycle,0.963
+rance_rwe_qp96,bench_spread_ingress_beats_per_cycle,1
 rance_rwe_qp96,cell_area_um2,15745.2
 rance_rwe_qp96,core_area_um2,53826.1
 rance_rwe_qp96,die_area_um2,55970.4
