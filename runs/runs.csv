@@ -63,3 +63,6 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 65,base-egress-hold,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 66,base-rebuild-check,route,n/a,n/a,n/a,n/a,n/a,12273,75995
 67,qp96-spread-shortage-wait,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+68,clean-make-signoff-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
+69,qp96-second-pass-layout,route,29.4,0.0,4.5,25,0,15749.5,103444
+70,qp96-second-pass-signoff,signoff,39.6,0.0,4.6,25,0,15749.5,103444

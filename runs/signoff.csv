@@ -8,6 +8,7 @@ rance_rwe,bench_load_end_ns,6116
 rance_rwe,bench_load_start_ns,94
 rance_rwe,bench_releases_per_cycle,1
 rance_rwe,bench_retirements_per_cycle,1
+rance_rwe,bench_spread_ingress_beats_per_cycle,0.919
 rance_rwe,cell_area_um2,12273.4
 rance_rwe,core_area_um2,43020.6
 rance_rwe,die_area_um2,44939.1
@@ -30,6 +31,7 @@ rance_rwe_eco,bench_load_end_ns,6116
 rance_rwe_eco,bench_load_start_ns,94
 rance_rwe_eco,bench_releases_per_cycle,1
 rance_rwe_eco,bench_retirements_per_cycle,1
+rance_rwe_eco,bench_spread_ingress_beats_per_cycle,0.919
 rance_rwe_eco,cell_area_um2,12886.5
 rance_rwe_eco,core_area_um2,43020.6
 rance_rwe_eco,die_area_um2,44939.1
