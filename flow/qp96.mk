@@ -190,6 +190,8 @@ qp96-checks: qp96-check-banned
 	    SKEW_DEF=$(QP96_ROUTE)/6_final.def SKEW_PARASITICS=$(QP96_SIGNOFF)/parasitics SKEW_BUILD=$(QP96_CHECKS)/skew
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=$(QP96_ROUTE)/6_final.v SCAN_TOP=$(QP96_DESIGN) \
 	    SCAN_BUILD=$(QP96_CHECKS)/scan
+	$(MAKE) -s check-xprop XPROP_DESIGN=designs/$(QP96_DESIGN).json XPROP_DEFINES=XPROP_QP96 \
+	    XPROP_BUILD=$(QP96_CHECKS)/xprop
 
 QP96_BANNED_INPUT ?= $(QP96_ROUTE)/6_final.def
 

@@ -17,7 +17,7 @@ DESIGN_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
 .PHONY: checks check-xprop check-slvt check-clock-gating check-clock-gating-bad-case check-idle-power \
-        check-idle-power-bad-case check-scan-shift check-skew \
+        check-idle-power-bad-case check-xprop-bad-case check-scan-shift check-skew \
         check-skew-bad-case check-floorplan-bad-case check-chains-bad-case path-classes cell-classes \
         routed-report scan-hold
 
@@ -28,15 +28,29 @@ checks: check-xprop check-slvt check-clock-gating check-scan-shift check-skew
 # =============================================================================
 
 # XPROP_REPLACE takes pairs OLD=NEW that swap an RTL file for a test case.
+# XPROP_DESIGN names the level's design file and XPROP_DEFINES the bench's
+# defines (XPROP_QP96 for the derivative); XPROP_BUILD is the log folder.
 XPROP_REPLACE ?=
-XPROP_FILES    = $(foreach file,$(DESIGN_FILES),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(XPROP_REPLACE))),$(file)))
+XPROP_DESIGN  ?= design.json
+XPROP_DEFINES ?=
+XPROP_BUILD   ?= $(CHECKS)/xprop
+XPROP_SOURCES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(XPROP_DESIGN)"))["files"]))')
+XPROP_FILES    = $(foreach file,$(XPROP_SOURCES),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(XPROP_REPLACE))),$(file)))
 
 # The kit model of the clock gate cell runs as it is in the simulator.
 check-xprop:
-	@mkdir -p $(CHECKS)/xprop
-	@$(PYTHON) scripts/xprop.py --log $(CHECKS)/xprop/sim.log -- \
-	    $(SIMULATE_4STATE) --top xprop_tb $(XPROP_FILES) $(MACRO_MODELS) \
+	@mkdir -p $(XPROP_BUILD)
+	@$(PYTHON) scripts/xprop.py --log $(XPROP_BUILD)/sim.log -- \
+	    $(SIMULATE_4STATE) --top xprop_tb $(foreach define,$(XPROP_DEFINES),$(SIMULATE_DEFINE) $(define)) $(XPROP_FILES) $(MACRO_MODELS) \
 	    $(STDCELL_SIM)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/cases/xprop_tb.sv
+
+# Bad case: a completion mux whose valid is unknown after reset. Takes the
+# same XPROP_DESIGN and XPROP_DEFINES, so it serves both levels.
+check-xprop-bad-case:
+	@if $(MAKE) -s check-xprop XPROP_REPLACE=rtl/completion_mux.sv=tests/cases/xprop_bad_completion_mux.sv \
+	    XPROP_BUILD=$(XPROP_BUILD)_bad; then \
+	    echo "check-xprop-bad-case: FAIL, the check passed a block with an unknown control output"; exit 1; fi
+	@echo "check-xprop-bad-case: pass, the check failed as expected"
 
 # =============================================================================
 # SLVT share

@@ -52,7 +52,15 @@ module xprop_tb;
   always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
   always #(PCIE_PERIOD_NS / 2.0) pcie_clk = ~pcie_clk;
 
+  // XPROP_QP96 selects the NUM_QP 96 derivative's wrapper in place of the
+  // base block; its core instance then holds the clock gates.
+`ifdef XPROP_QP96
+  `define XPROP_CORE dut.u_block
+  rance_rwe_qp96 dut (
+`else
+  `define XPROP_CORE dut
   rance_rwe dut (
+`endif
     .core_clk         (core_clk),
     .pcie_clk         (pcie_clk),
     .core_rst_n       (core_rst_n),
@@ -240,12 +248,12 @@ module xprop_tb;
   task automatic wait_gates_closed();
     int n;
     n = 0;
-    while (dut.u_clock_reset.clock_on !== '0) begin
+    while (`XPROP_CORE.u_clock_reset.clock_on !== '0) begin
       @(posedge core_clk);
       n++;
       if (n > GATE_WAIT) begin
         $display("unit clock gates still open after %0d cycles of idle (clock_on %b)",
-                 GATE_WAIT, dut.u_clock_reset.clock_on);
+                 GATE_WAIT, `XPROP_CORE.u_clock_reset.clock_on);
         unknowns++;
         return;
       end
@@ -293,6 +301,10 @@ module xprop_tb;
     repeat (3) @(posedge core_clk);
     traffic(1);
     traffic(2);
+`ifdef XPROP_QP96
+    // The derivative's highest queue pair, above the base's range
+    traffic(95);
+`endif
 
     phase = "core reset while gated";
     wait_gates_closed();
