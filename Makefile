@@ -137,24 +137,38 @@ clean-flow:
 
 SIGNOFF_JOBS ?= 8
 
-# The test command of the README: the function checks on the RTL, the flow
-# through placement with its checks, equivalence of the placed netlist, and
-# the early sign-off of the placed block. The derivative adds its lock,
-# design and bench checks, its flow through placement with the same rules,
-# and the early sign-off of its placed block.
+# The test command of the README, in two lanes side by side. The base's lane:
+# the function checks on the RTL, the flow through placement with its checks,
+# equivalence of the placed netlist, and the early sign-off of the placed
+# block. The derivative's lane: the updated kit, its lock, design and bench
+# checks, its flow through placement with the same rules, and the early
+# sign-off of its placed block. The lanes share no build folder; each
+# sign-off run takes CI_JOBS threads, and each layout step the flow's pinned
+# THREADS. With -k a miss in one lane lets the other finish and report.
+CI_JOBS ?= 7
+
 ci:
-	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	$(MAKE) kit-update
-	signoff run signoff/rance_rwe_qp96.toml --only lock,design,bench --out build/signoff/ci-qp96-function -j $(SIGNOFF_JOBS)
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
-	$(MAKE) qp96-ci-flow
-	signoff run signoff/rance_rwe_qp96.toml --early $(QP96_BUILD)/3_place.def --out build/signoff/ci-qp96-early \
-	    -j $(SIGNOFF_JOBS)
+	$(MAKE) -k -j 2 --output-sync=line ci-base ci-qp96
 	@echo "ci: pass"
 
-.PHONY: ci
+ci-base:
+	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+	    -j $(CI_JOBS)
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(CI_JOBS)
+	@echo "ci-base: pass"
+
+ci-qp96:
+	$(MAKE) kit-update
+	signoff run signoff/rance_rwe_qp96.toml --only lock,design,bench --out build/signoff/ci-qp96-function \
+	    -j $(CI_JOBS)
+	$(MAKE) qp96-ci-flow
+	signoff run signoff/rance_rwe_qp96.toml --early $(QP96_BUILD)/3_place.def --out build/signoff/ci-qp96-early \
+	    -j $(CI_JOBS)
+	@echo "ci-qp96: pass"
+
+.PHONY: ci ci-base ci-qp96
 
 # =============================================================================
 # Sign-off
