@@ -1961,7 +1961,9 @@ below.
    Target                       Check
    ============================ ===============================================
    ``make check-xprop``         four-state simulation in which no control
-                                output is unknown after reset
+                                output is unknown after reset; at NUM_QP 96
+                                the same bench runs the derivative's wrapper
+                                with traffic on QP 95 (``make qp96-checks``)
    ``make check-slvt``          SLVT share of the cells at most 35%
    ``make check-clock-gating``  at least 85% of flops behind clock gates
    ``make check-idle-power``    idle standard-cell power at most 15% of full
@@ -1984,9 +1986,9 @@ below.
                                 against the flat block at any port
    ============================ ===============================================
 
-The targets ending in ``-bad-case`` run the gating, idle power, scan shift,
-skew, floorplan, chain, kit and view checks on a bad input, on which each
-must fail.
+The targets ending in ``-bad-case`` run the four-state, gating, idle power,
+scan shift, skew, floorplan, chain, kit and view checks on a bad input, on
+which each must fail.
 ``make scan-hold``, ``make cell-classes`` and ``make path-classes`` report
 figures and hold no limit.
 
