@@ -66,3 +66,8 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 68,clean-make-signoff-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
 69,qp96-second-pass-layout,route,29.4,0.0,4.5,25,0,15749.5,103444
 70,qp96-second-pass-signoff,signoff,39.6,0.0,4.6,25,0,15749.5,103444
+71,qp96-layout-new-machine,route,29.4,0.0,4.5,25,0,15749.5,103444
+72,qp96-signoff-record,signoff,39.6,0.0,4.6,25,0,15749.5,103444
+73,clean-make-signoff-b80e439-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
+74,clean-make-signoff-b80e439-qp96-layout,route,29.4,0.0,4.5,25,0,15749.5,103444
+75,clean-make-signoff-b80e439-qp96-signoff,signoff,39.6,0.0,4.6,25,0,15749.5,103444
