@@ -115,3 +115,5 @@ A fresh clone of the working tree after commit 99848df, with the two-lane
 Makefile and an empty HOME, passed ``.ci/run`` in 468 s at nice 10 and 4
 threads a sign-off run, beside run 72. The serial CI passed in 1,611 s at the
 last landing.
+A fresh clone of commit 00d990c passed ``.ci/run`` with an empty HOME in
+382 s, with nothing else running.
