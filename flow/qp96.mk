@@ -15,7 +15,7 @@ QP96_ENV = FLOW_HOME=$(abspath $(KIT_UPDATE)) FLOW_LEVEL_SETTINGS=flow/settings_
            FLOW_SDC=$(LAYOUT_SDC) FLOW_THREADS=$(QP96_THREADS)
 QP96_COMMON  = $(FLOW_COMMON) flow/settings_qp96.tcl $(KIT_PLATFORM)/setRC.tcl
 
-.PHONY: qp96-synth qp96-floorplan qp96-place qp96-cts qp96-route qp96-finish qp96-gds qp96-ci-flow qp96-images
+.PHONY: qp96-synth qp96-floorplan qp96-place qp96-cts qp96-route qp96-route-hold qp96-finish qp96-gds qp96-ci-flow qp96-images
 
 qp96-% $(QP96_BUILD)/% $(QP96_ROUTE)/%: THREADS := $(QP96_THREADS)
 
@@ -44,7 +44,10 @@ $(QP96_ROUTE)/stamps/cts: $(QP96_BUILD)/3_place.odb FORCE
 $(QP96_ROUTE)/stamps/route: $(QP96_ROUTE)/4_cts.odb FORCE
 	$(call qp96_stamp,$< $(QP96_COMMON) flow/back_end.tcl flow/route.tcl)
 
-$(QP96_ROUTE)/stamps/finish: $(QP96_ROUTE)/5_route.odb FORCE
+$(QP96_ROUTE)/stamps/route_hold: $(QP96_ROUTE)/5_route.odb FORCE
+	$(call qp96_stamp,$< $(QP96_COMMON) flow/back_end.tcl flow/route_hold.tcl)
+
+$(QP96_ROUTE)/stamps/finish: $(QP96_ROUTE)/5_2_hold.odb FORCE
 	$(call qp96_stamp,$< $(QP96_COMMON) flow/back_end.tcl flow/finish.tcl flow/report.tcl)
 
 $(QP96_ROUTE)/stamps/gds: $(QP96_ROUTE)/6_final.def FORCE
@@ -116,11 +119,21 @@ $(QP96_ROUTE)/5_route.odb: $(QP96_ROUTE)/stamps/route
 	grep -E '^route:' $(QP96_ROUTE)/logs/route.log
 	cat $(QP96_ROUTE)/reports/route/summary.txt
 
+# Hold margin set again on the extracted routes
+qp96-route-hold: $(QP96_ROUTE)/5_2_hold.odb
+
+$(QP96_ROUTE)/5_2_hold.odb: $(QP96_ROUTE)/stamps/route_hold
+	@mkdir -p $(QP96_ROUTE)/logs
+	$(QP96_ENV) FLOW_BUILD=$(QP96_ROUTE) FLOW_INPUT_DB=$(QP96_ROUTE)/5_route.odb \
+	    $(call layout,flow/route_hold.tcl,$(QP96_ROUTE)/logs/route_hold.log)
+	grep -E '^route_hold:' $(QP96_ROUTE)/logs/route_hold.log
+	cat $(QP96_ROUTE)/reports/route_hold/after/summary.txt
+
 qp96-finish: $(QP96_ROUTE)/6_final.odb $(QP96_ROUTE)/route.png $(QP96_ROUTE)/$(QP96_DESIGN)_pins.txt
 
 $(QP96_ROUTE)/6_final.odb $(QP96_ROUTE)/6_final.def $(QP96_ROUTE)/6_final.v &: $(QP96_ROUTE)/stamps/finish
 	@mkdir -p $(QP96_ROUTE)/logs
-	$(QP96_ENV) FLOW_BUILD=$(QP96_ROUTE) FLOW_INPUT_DB=$(QP96_ROUTE)/5_route.odb \
+	$(QP96_ENV) FLOW_BUILD=$(QP96_ROUTE) FLOW_INPUT_DB=$(QP96_ROUTE)/5_2_hold.odb \
 	    $(call layout,flow/finish.tcl,$(QP96_ROUTE)/logs/finish.log)
 	grep -E '^finish:|check_drc' $(QP96_ROUTE)/logs/finish.log
 	cat $(QP96_ROUTE)/reports/final/summary.txt
