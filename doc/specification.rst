@@ -2173,3 +2173,22 @@ base over the larger core. Every macro, the four context macros included,
 gets the macro grid's M5 straps at 2.16 um, which join its M4 supply stripes
 to the block's M6 straps, and the sign-off's grid check finds every macro
 supply pin connected (run 62).
+
+15.6 Hold margin
+----------------
+
+The layout stages repair hold with a margin of 10 ps, on the estimated wires
+of the clock tree stage and again on the global routes. Once the routes are
+extracted, the ends nearest to hold lose about 5 ps, most of them at the
+input ports. A top's flat timing takes another 4 to 6 ps from a block's hold
+on this kit, so the derivative has a stage of its own after detailed routing
+(``make qp96-route-hold``). It extracts the routes and puts one HB1xp67 hold
+buffer ahead of the pin of every end that is under its margin at the fast
+corner and has at least 40 ps of setup slack. The margin is 10 ps, and 14 ps
+for ends launched from an input port, because these read up to 4 ps better
+in the layout tool than at sign-off (2.3 ps from the extraction and 1.5 ps
+from the launch at the reference pin, on ``ingress_hdr[23]``). Only the new
+cells are legalized, and only their nets are routed again. The repair
+command is not used at this stage, because it also pads ends that already
+meet the margin, and it placed 554 buffers for 10 ends in a trial. The base
+keeps its release 1.2 flow and has no such stage.

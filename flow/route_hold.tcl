@@ -29,32 +29,37 @@ foreach inst [$block getInsts] {
 # The global-route repair leaves 10 ps of hold, of which about 5 ps at the
 # input ports is lost once the routes are extracted. A top's flat timing
 # takes another 4 to 6 ps from a block on this kit, so every end under 10 ps
-# on the extracted routes gets a hold buffer ahead of its pin. The repair
-# command is not used here, since it also pads ends that already meet the
-# margin.
+# on the extracted routes gets a hold buffer ahead of its pin. Ends launched
+# from an input port read up to 4 ps better here than at sign-off, from the
+# extraction and from the launch at the reference pin, so they are held to
+# 14 ps. The repair command is not used here, since it also pads ends that
+# already meet the margin.
 set hold_margin 10
+set port_margin 14
 set hold_cell   HB1xp67_ASAP7_75t_R
 set setup_floor 40
 set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route_hold: hold slack %.1f ps on the extracted routes" $before]
 
-proc short_ends {margin} {
+proc short_ends {margin args} {
     sta::with_output_to_variable text {
-        report_checks -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+        report_checks -path_delay min -scenes fast {*}$args -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max $margin -format end
     }
     set ends {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
-            lappend ends $pin $slack
+            dict set ends $pin $slack
         }
     }
     return $ends
 }
 
+set ends [dict merge [short_ends $hold_margin] [short_ends $port_margin -from [all_inputs]]]
+
 global_route -start_incremental
 set buffered 0
-foreach {name slack} [short_ends $hold_margin] {
+foreach {name slack} $ends {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     if {$setup < $setup_floor} {
