@@ -71,3 +71,10 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 73,clean-make-signoff-b80e439-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
 74,clean-make-signoff-b80e439-qp96-layout,route,29.4,0.0,4.5,25,0,15749.5,103444
 75,clean-make-signoff-b80e439-qp96-signoff,signoff,39.6,0.0,4.6,25,0,15749.5,103444
+76,qp96-route-hold-repair-trial,route,29.4,0.0,13.1,25,0,15781.6,103998
+77,qp96-route-hold-ten-ends,route,29.4,0.0,10.0,25,0,15750.1,103454
+78,qp96-route-hold-port-margin,route,29.4,0.0,10.1,25,0,15754.8,103535
+79,qp96-hold-signoff-record,signoff,39.6,0.0,9.5,25,0,15754.8,103535
+80,clean-make-signoff-fd8b56a-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
+81,clean-make-signoff-fd8b56a-qp96-layout,route,29.4,0.0,10.1,25,0,15754.8,103535
+82,clean-make-signoff-fd8b56a-qp96-signoff,signoff,39.6,0.0,9.5,25,0,15754.8,103535
