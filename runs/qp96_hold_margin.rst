@@ -30,11 +30,11 @@ against 94.1 ps). Internal ends differed by about 1 ps.
 
 A new derivative stage after detailed routing extracted the routes and ran
 the repair command for hold with a 10 ps margin. Ten ends were under 10 ps,
-and the repair put in 554 hold buffers and resized 8 cells, the buffers
-mostly on scan links of the
-pending queue and the converter that already met the margin, since the
-command also pads ends that meet the margin narrowly. The routed hold slack
-went from +4.5 to +13.1 ps. The repair command was dropped from the stage.
+and the repair put in 554 hold buffers and resized 8 cells. The buffers
+went mostly on scan links of the pending queue and the converter that
+already met the margin, since the command also pads ends that meet the
+margin narrowly. The routed hold slack went from +4.5 to +13.1 ps. The
+repair command was dropped from the stage.
 
 ::
 
