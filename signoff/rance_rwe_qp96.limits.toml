@@ -127,3 +127,11 @@ max    = 20
 [[goal]]
 figure = "bench_spread_ingress_beats_per_cycle"
 min    = 1.0
+
+# -----------------------------------------------------------------------------
+# Outline after the first full pass, 2:1 at 54% starting utilization
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 56000
