@@ -52,6 +52,10 @@ RTL. Findings 42 to 46 come from that review. Finding 47 was found while the
 derivative's chunk geometry was written, by the derivative's testbench run
 ``egress_rate``, and holds for the released base too.
 
+The plan of release 1.3, which fixes finding 47 in both delivered databases
+of the base by a functional ECO, was reviewed from the requirements and the
+plan. Findings 48 to 51 come from that review.
+
 Each finding is listed in the table below with its failing case, its
 severity, its fix, and the testbench run (``+test=NAME``), project check
 (``make`` target, Rance-RWE specification, section 14) or flow run that
@@ -655,7 +659,59 @@ passes is recorded with the runs, not here.
        and the first write then goes on in the new write's chunks.
      - high
      - The derivative reads the chain entry as the chunk's last beat is
-       taken (``CHAIN_AT_TAKE``, specification, section 4). The released
-       base keeps its frozen netlist and is not fixed.
+       taken (``CHAIN_AT_TAKE``, specification, section 4). Release 1.3
+       sets it in both delivered databases of the base by a functional ECO
+       (findings 48 to 51, specification, section 16).
      - ``test=egress_hold`` in run ``test=ordering,egress_hold``, which
-       fails on the base and passes on the derivative.
+       fails on release 1.2's base and passes on the derivative and on the
+       patched RTL and netlists of release 1.3.
+   * - 48
+     - The full fan-in cone of ``request_chunk``, cut only at registers,
+       ports and macro pins, holds the 64-way chain select over the 384
+       chain flops, the ``rd_stall`` compares and the ``start_chunk``
+       select. Copied whole, several hundred cells are removed and placed
+       again, the chain flop outputs are routed again, and load lands on
+       the pending-queue read path, the base's worst macro-to-register end.
+     - medium
+     - The cone is counted first: 530 cells in the synthesized netlist,
+       586 and 599 in the routed databases. No net carries the chain
+       select output or ``start_chunk``, so the patch drives the old
+       enable and ``continue_op`` pins of the logic that only
+       ``request_chunk`` reads, from nets that the equivalence tool proves
+       (specification, section 16.2). It adds five cells and removes none.
+     - ``make chain-fix-changes``, ``make chain-fix-match-base`` and
+       ``chain-fix-match-kit``, ``make chain-fix-equiv-base`` and
+       ``chain-fix-equiv-kit``, the equiv and rtl checks and setup at
+       sign-off of both levels.
+   * - 49
+     - A frozen ``layers`` entry naming the lower grid layers fails on the
+       first net that the ECO routes again, since signals share M1, M2 and
+       M5 to M7 with the grid.
+     - medium
+     - The frozen tables keep M8, M9 and V8 only. The lower grid is left to
+       LVS, the grid check and IR drop.
+     - The frozen check of ``rance_rwe`` and ``rance_rwe_eco``.
+   * - 50
+     - A bound on added cells equal to the bare patch fails a correct ECO
+       whose hold, slew or antenna repair adds cells, and a bound on removed
+       cells from the synthesized cone misses the repair buffers of the
+       routed cone.
+     - medium
+     - Both goals come from the trials on each database: no cell removed,
+       and at most the five patch cells plus one hold buffer for each of
+       the six data pins of ``request_chunk`` added. The stage fails on any
+       added slew or capacitance miss.
+     - Trial runs 85 and 86, and the goals check of both levels.
+   * - 51
+     - Lesser points: the frozen clock tree compares clock cells and sinks,
+       not scan pins, so a patch that loses a scan path passes it; the
+       frozen check compares with whatever make rebuilt; release 1.2's
+       configurations kept as levels would never pass again.
+     - low
+     - The scan shift simulation runs through every chain of both patched
+       netlists. ``make chain-fix-starts`` compares both start DEFs with
+       release 1.2's sha256 before any use. The levels keep their names and
+       judge the delivered databases; release 1.2's configurations stay in
+       its tag.
+     - ``make check-scan-shift`` on both patched netlists,
+       ``make chain-fix-starts`` in ``make signoff``.

@@ -718,11 +718,12 @@ Egress follows a write's chain from chunk to chunk and returns each chunk to
 the free list two edges after the read of its last beat is taken. The next
 chunk must be read from the chain before that return, because a returned
 chunk can go to another write, which rewrites the chunk's chain entry once
-it has filled the chunk. The derivative reads the entry in the cycle in
-which the chunk's last beat is taken (``CHAIN_AT_TAKE`` set). The base, whose
-netlist is frozen at release 1.2, reads it when the next beat's request is
-loaded, and egress back-pressure can hold that load past the return. The
-base therefore sends wrong data in the following case: ``egress_ready`` is
+it has filled the chunk. Egress reads the entry in the cycle in which the
+chunk's last beat is taken (``CHAIN_AT_TAKE`` set). The derivative has done
+so from its first release, and the base from release 1.3, by the functional
+ECO of section 16. The base of release 1.2 read it when the next beat's
+request was loaded, and egress back-pressure can hold that load past the
+return. That base therefore sends wrong data in the following case: ``egress_ready`` is
 held low so that the request after the last beat of a chunk that is not the
 write's last cannot be loaded, and meanwhile a new write takes the returned
 chunk and continues past it into another chunk. The first write then goes on
@@ -731,7 +732,8 @@ run ``egress_rate`` before ``CHAIN_AT_TAKE`` was added. At NUM_QP 48 with
 8-beat chunks the testbench case ``egress_hold`` (section 14) shows it: a
 24-beat write held after 3 of its beats, with a 40-beat write sent during the
 hold, gives 16 wrong beats. The same case passes with ``CHAIN_AT_TAKE`` set,
-at every hold point of the derivative.
+at each of the 24 hold points, which include a chunk's last beat, the
+write's last beat and the middle of a chunk.
 
 The fakeram views are typical only, so every path into or out of a macro
 carries a 10% derate, and every figure that rests on them is an estimate.
@@ -2192,3 +2194,159 @@ cells are legalized, and only their nets are routed again. The repair
 command is not used at this stage, because it also pads ends that already
 meet the margin, and it placed 554 buffers for 10 ends in a trial. The base
 keeps its release 1.2 flow and has no such stage.
+
+16 Chain fix (release 1.3)
+==========================
+
+Release 1.3 fixes the chain hazard of section 4 in both delivered databases
+of release 1.2, the base and its kit-update ECO. Chip integration holds
+their views, so the fix is a functional ECO on each routed database. Pins,
+pin order, outline, clock tree and every placed cell stay where they are.
+The RTL of release 1.2 and its scripts stay as they are, so make rebuilds
+both databases as the starts of the fix, and ``make chain-fix-starts``
+compares their DEFs with release 1.2's before any use (sha256 280e2502...
+for the base and 047bc67f... for the kit-update ECO).
+
+16.1 Patch
+----------
+
+The only RTL change is ``eco/chain_at_take.patch``, which sets
+``CHAIN_AT_TAKE`` for the base. make applies it to a copy of ``rtl/`` in
+``build/chain_fix/rtl``, and ``designs/rance_rwe_fix.json`` names that copy
+as the design of both sign-off levels. The next state of ``request_chunk``
+becomes the one below, where take is the read of a chunk's last beat being
+taken.
+
+.. table:: Next state of request_chunk
+
+   ============================================== =====================================
+   Condition                                      Next state
+   ============================================== =====================================
+   start_op (load_request and not continue_op)    start_chunk
+   otherwise, request_taken and request_beat = 7  chain_next_chunk
+   otherwise                                      request_chunk
+   ============================================== =====================================
+
+The equivalence tool, run on the release 1.2 synthesized netlist against
+the patched RTL, finds six register points that differ, and every flop that
+it suspects is one of ``u_egress.request_chunk`` (``make chain-fix-changes``).
+The job cannot pass, and it ends without a distinguishing trace, so the
+target passes only on a diagnosis that names six points and suspects no
+other flop.
+
+16.2 Cut points
+---------------
+
+The full fan-in cone of ``request_chunk``, cut at registers, macros and
+ports, holds 530 cells in the release 1.2 synthesized netlist, and 586 in
+the routed base (79 of them repair buffers) and 599 in the kit-update ECO.
+Of these, the cells that only ``request_chunk`` reads (399 in the base, 409
+in the kit-update ECO) form the old next-state logic. It computes the
+release 1.2 function below.
+
+   next = enable ? (continue_op ? chain_next_chunk : start_chunk) : request_chunk
+
+   enable = load_request & (~continue_op | request_beat == 7)
+
+Synthesis has merged the 64-way chain select and the start select into
+this logic, so no net of either database carries ``start_chunk`` or
+``chain_next_chunk``, in either polarity. The nets that carry the old
+enable and ``continue_op`` into it, in either polarity, are found instead,
+together with nets that carry ``start_op`` and ``rd_stall``. The patch
+drives the old enable pins with start_op | take and the ``continue_op``
+pins with the complement of start_op. The old logic then computes the new
+next state, since start_op implies that continue_op is low and take with
+start_op low needs the chain. The combinations of enable, continue_op and
+start_op that it then sees are ones that release 1.2 already produced.
+
+Each cut point is found in two steps. The release 1.2 RTL and the
+database's netlist run the testbench cases ``workload`` and
+``pcie_reset,core_reset`` from registers at 0, and a net is a candidate
+for a signal when its value at every rising core_clk edge after the first
+1,000 equals the signal's or its complement. The second case rejects nets
+that the core reset also clears. The equivalence tool then proves every
+chosen net equal to its signal in the release 1.2 RTL, which defines these
+signals as the patched RTL does, against the database's netlist with a
+probe output for each (``make chain-fix-match-base`` and
+``chain-fix-match-kit``). Only a proof passes.
+
+16.3 ECO stage
+--------------
+
+``make chain-fix`` runs ``flow/chain_fix.tcl`` on the copy of each start,
+with the installed kit for the base and with FLOW_HOME on the kit copy for
+the kit-update ECO. The patch uses LVT cells that the kit update keeps, the
+same on both databases.
+
+.. table:: Cells of the patch
+
+   ============== ===================== ================================================
+   Cell           Function              Inputs
+   ============== ===================== ================================================
+   NOR4xp75       request_valid and     QN of request_valid and the three request_beat
+                  request_beat = 7      flops
+   NAND2x1        request_read or not   QN of request_read, the rd_stall net
+                  rd_stall
+   INVx3          start_op              the net that carries the complement of start_op
+   INVx2          not start_op          the INVx3
+   AOI21x1        not (start_op or      the NOR4, the NAND2 and the INVx3
+                  take)
+   ============== ===================== ================================================
+
+The read stall is the latest of these inputs, so it enters the last gate.
+start_op is also late, after the read stall, and its own net already drives
+20 loads, so the patch takes a copy of it through the two inverters beside
+the old logic. The stage writes a database after each step below.
+
+.. table:: Steps of the chain fix
+
+   ============ ================ =====================================================
+   Step         Database         Work
+   ============ ================ =====================================================
+   patch        ``1_patch.odb``  the five cells are built on the database's own nets;
+                                 the re-driven pins leave their nets, and cells left
+                                 without load are removed
+   place        ``2_place.odb``  fill is removed, each new cell starts at the centre
+                                 of its neighbours, and only new cells are legalized
+   route        ``3_route.odb``  the nets that gained or lost a pin lose their wires
+                                 and are routed again, globally and in detail
+   repair       ``4_repair.odb`` a hold buffer ahead of each data pin of
+                                 request_chunk under 10 ps at the fast corner; no
+                                 slew or capacitance miss may be added; antennas
+   final        ``6_final.odb``  fill, supplies, DEF, netlist and SDC
+   ============ ================ =====================================================
+
+The re-driven pins lie inside the old logic, and the flops' data and scan
+inputs are not touched, so the chains stay as stitched. The old enable net
+keeps a load outside the old logic, so no cell is left without load and the
+patch removes none.
+
+16.4 Sign-off of the delivered databases
+----------------------------------------
+
+``signoff/rance_rwe.toml`` and ``signoff/rance_rwe_eco.toml`` keep their
+names and limits and now judge the patched databases. The design is the
+patched RTL, and the reference netlist is the patched RTL's synthesis on the
+installed kit. The frozen table of each starts from that level's release
+1.2 DEF and keeps ports, pins, pin order, outline, clock tree and placement,
+and the layers that carry no signal (M8, M9 and V8). The lower grid shares
+M1, M2 and M5 to M7 with the re-routed nets and is left to LVS, the grid
+check and IR drop. The goals are those of the ECO, set from the trials on
+both databases, in which the patch added five cells and needed no repair.
+
+.. table:: Goals of the chain fix
+
+   ====================== ====== ==============================================
+   Figure                 Limit  Reason
+   ====================== ====== ==============================================
+   ``cells_removed``      0      the patch removes no cell
+   ``cells_added``        11     five patch cells and one hold buffer for each of
+                                 the six data pins of request_chunk
+   ``router_violations``  0      as for every layout of the project
+   ====================== ====== ==============================================
+
+On the kit side the own checks still hold the kit update's exit rules: no
+banned instance, and instances changed beyond the banned ones under 5% of
+the total, counted from the release 1.2 base to the patched kit-update ECO.
+Release 1.2's configurations and sign-off runs stay in its tag and run
+records.
