@@ -109,17 +109,24 @@ define fix_match
 	    $(foreach port,$(SCAN_OUT_PORTS),--remove-port '$(port)') \
 	    --findings $(FIX_BUILD)/match/$(1)/findings.txt -o $(FIX_BUILD)/match/$(1)/ref.v $(RTL_FILES) \
 	    > $(FIX_BUILD)/match/$(1)/ref.log 2>&1
-	cp $(FIX_BUILD)/match/$(1)/ref.v.boxes $(FIX_BUILD)/match/$(1)/in/ref.v.boxes
-	$(PYTHON) scripts/chain_fix_probes.py --probes $(FIX_BUILD)/match/$(1)/probes.tsv \
-	    --ref $(FIX_BUILD)/match/$(1)/ref.v --net $(FIX_BUILD)/match/$(1)/net.v \
-	    --ref-out $(FIX_BUILD)/match/$(1)/in/ref.v --net-out $(FIX_BUILD)/match/$(1)/in/net.v
-	cp -r $(BUILD)/synth/stages $(FIX_BUILD)/match/$(1)/in/stages
-	$(call fix_job,$(FIX_BUILD)/match/$(1),$(4),16)
-	cd "$$(realpath $(FIX_BUILD)/match/$(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; tail -2 eqcheck.log; \
-	    if [ $$status -ne 0 ]; then echo "chain-fix-match: FAIL, cut points not proved, exit $$status"; exit 1; fi
+	$(call fix_match_proof,$(FIX_BUILD)/match/$(1),$(FIX_BUILD)/match/$(1),$(4))
+	@tail -2 $(FIX_BUILD)/match/$(1)/eqcheck.log
+	@status=$$(cat $(FIX_BUILD)/match/$(1)/exit.txt); if [ "$$status" != 0 ]; then \
+	    echo "chain-fix-match: FAIL, cut points not proved, exit $$status"; exit 1; fi
 	mv $(FIX_BUILD)/match/$(1)/cuts.next $(FIX_BUILD)/match/$(1)/cuts.tsv
 	@echo "chain-fix-match: pass, every cut point of $(1) proved"
+endef
+
+# $(call fix_match_proof,SOURCE,FOLDER,LIBRARIES) proves the probes of
+# FOLDER/probes.tsv on the reference and netlist of SOURCE and writes the
+# checker's exit status to FOLDER/exit.txt
+define fix_match_proof
+	mkdir -p $(2)/in && cp $(1)/ref.v.boxes $(2)/in/ref.v.boxes
+	$(PYTHON) scripts/chain_fix_probes.py --probes $(2)/probes.tsv --ref $(1)/ref.v --net $(1)/net.v \
+	    --ref-out $(2)/in/ref.v --net-out $(2)/in/net.v
+	rm -rf $(2)/in/stages && cp -r $(BUILD)/synth/stages $(2)/in/stages
+	$(call fix_job,$(2),$(3),16)
+	cd "$$(realpath $(2))" && eqcheck --config job.yaml > eqcheck.log 2>&1; echo "$$?" > exit.txt
 endef
 
 # =============================================================================
@@ -131,7 +138,7 @@ define fix_equiv
 	@rm -rf $(1) && mkdir -p $(1)/in
 	$(3) FLOW_INPUT_DB=$(2) FLOW_NETLIST_OUT=$(1)/in/net.v \
 	    $(call layout,flow/kit_eco_netlist.tcl,$(1)/netlist.log)
-	$(if $(FIX_EQUIV_BREAK),sed -i '$(FIX_EQUIV_BREAK_SED)' $(1)/in/net.v)
+	$(if $(FIX_EQUIV_BREAK),sed -i '$(FIX_EQUIV_BREAK_SED)' $(1)/in/net.v && grep -q '$(FIX_EQUIV_BROKEN)' $(1)/in/net.v)
 	$(call fix_reference,$(1),$(SCAN_OUT_PORTS))
 	cp -r $(FIX_BUILD)/synth/stages $(1)/in/stages
 	$(call fix_job,$(1),$(4),16)
@@ -141,5 +148,6 @@ define fix_equiv
 	@echo "chain-fix-equiv: pass, $(2) equals the patched RTL"
 endef
 
-# Bad case: the patch's new enable gate turned from a NOR2 into an OR2
-FIX_EQUIV_BREAK_SED := s/NOR2xp67_ASAP7_75t_R chain_fix_2 /OR2x2_ASAP7_75t_R chain_fix_2 /
+# Bad case: the patch's enable gate turned from an AOI21 into an OAI21
+FIX_EQUIV_BREAK_SED := s/AOI21x1_ASAP7_75t_L chain_fix_4 /OAI21x1_ASAP7_75t_L chain_fix_4 /
+FIX_EQUIV_BROKEN    := OAI21x1_ASAP7_75t_L chain_fix_4 
