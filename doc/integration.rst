@@ -17,6 +17,9 @@ Rance-RWE interface, and the design in the Rance-RWE specification.
 
 Two databases are handed over. The base is the routed block, and the ECO is
 the same block after the kit update (Rance-RWE specification, section 12).
+In release 1.3 both carry the chain fix, a functional ECO of five cells on
+the routed databases of release 1.2 (specification, section 16). What it
+changes for the top is given in section 11.
 Figures below name the run that made them. Run 44 is the routed base of
 release 1.1 and run 45 its full sign-off, which passed. Run 46 is the
 kit-update ECO on that base and run 47 its full sign-off. Release 1.2 rebuilt
@@ -274,7 +277,8 @@ analysis of run 45 took those figures for the macros.
 =======
 
 Each database's views are written into its own build folder, ``views/`` below
-the database (``build/route/views`` for the base as it stands). The files are
+the database (``build/chain_fix/base/views`` for the base and
+``build/chain_fix/kit/views`` for the ECO of release 1.3). The files are
 given in the table below.
 
 .. table:: View files
@@ -362,8 +366,9 @@ never rebuilds from here. The targets are given in the table below.
    Target                            Action
    ================================= ==========================================================
    ``make views``                    views of the base, and of the ECO once its database exists
-   ``make views-base``               views of ``VIEWS_BASE`` (default ``build/route``)
-   ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/kit_eco``)
+   ``make views-base``               views of ``VIEWS_BASE`` (default ``build/chain_fix/base``)
+   ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/chain_fix/kit``)
+   ``make chain-fix-views-check``    LEF and pin order of both against release 1.2's
    ``make views-check-bad-case``     Liberty check on a fast view with slow figures, must fail
    ``make views-lef-check-bad-case`` LEF check on an abstract with a stale pin, must fail
    ``make views-timing``             views of both databases timed against the flat block
@@ -413,3 +418,26 @@ The clock-to-output figures are the latest over the block's outputs in each
 Liberty view, as the views' read-back check prints them. A small top holding
 the block was timed with the views and flat, and the chip's own top has not
 been timed with them.
+
+11 Changes in release 1.3
+=========================
+
+Release 1.3 fixes a data hazard of release 1.2 at egress. With
+``egress_ready`` held low after the last beat of a chunk that is not the
+write's last, the chunk could return to the free list and be taken and
+relinked by another write before egress read the chain, and the held write
+then went on with the other write's data. Egress now reads the chain as the
+chunk's last beat is taken (Rance-RWE specification, sections 4 and 16).
+The ports, their timing budgets, the formats and the ordering rules of the
+interface are unchanged, and every other testbench run passes as it did on
+release 1.2.
+
+The fix is a functional ECO on each routed database of release 1.2: five
+cells added, none removed or moved, and 15 nets routed again. The clock
+tree, the scan chains and their order, the pins, the outline and the power
+grid are those of release 1.2. The LEF view and the pin order file are
+unchanged file for file (``make chain-fix-views-check``), so the top's
+floorplan, pin planning and routing around the block stand. The timing
+models, the netlist, the SPEF, the GDS and the SDC headers must be taken
+again, because the netlist and its parasitics changed. The figures that
+moved are in section 10.

@@ -6,10 +6,83 @@
 Rance-RWE release notes
 ========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Contents
+------------
+
+Release 1.3 hands over the two databases of release 1.2, the base and its
+kit-update ECO, each with the chain fix: a functional ECO of five cells on
+the routed database that makes egress read a write's next chunk as the
+chunk's last beat is taken (review finding 47, Rance-RWE specification,
+section 16). Pins, pin order, outline, clock tree, scan chains, power grid
+and every placed cell of release 1.2 stay as they were, and the LEF view
+and the pin order file are unchanged. The RTL of release 1.2 and its
+scripts are unchanged too. The fix is one patch in ``eco/``, applied to a
+copy of ``rtl/``.
+
+.. table:: Databases of release 1.3
+
+   ======== ========================== ================ ================ ==================
+   Database Build folder               Start            Sign-off         Verdict
+   ======== ========================== ================ ================ ==================
+   base     ``build/chain_fix/base``   280e2502...      run 88           SIGNOFF_BASE
+   ECO      ``build/chain_fix/kit``    047bc67f...      run 89           SIGNOFF_ECO
+   ======== ========================== ================ ================ ==================
+
+The figures come from commit COMMIT, rebuilt from a clean checkout by
+``make signoff`` (runs 87 to 91). Release 1.2 is rebuilt from commit
+8415f40 (tag ``release-1.2``), release 1.1 from 31d7cea and release 1.0 from
+d8ffdfc, each under a tag of its name.
+
+1.2 The fix
+-----------
+
+The patch sets ``CHAIN_AT_TAKE`` for the base. On the release 1.2
+synthesized netlist the equivalence tool finds six register points that
+differ and suspects only the ``request_chunk`` flops (run 84). No net of the
+routed databases carries the chain select output or ``start_chunk``, since
+synthesis merged both into the next-state logic, so the patch drives that
+logic's enable and ``continue_op`` pins from nets that simulation found and
+the equivalence tool proved. It adds one NOR4, one NAND2, one AOI21 and two
+inverters, removes no cell and routes 15 nets again on each database (runs
+85 and 86, run record "Runs 83 to 86").
+
+.. table:: The chain fix on each database
+
+   =============================== ================ ================
+   Figure                          Base             ECO
+   =============================== ================ ================
+   Cone of request_chunk, routed   586 cells        599 cells
+   Pins driven again               17               18
+   Cells added / removed           5 / 0            5 / 0
+   Nets routed again               15               15
+   Router violations               0                0
+   request_chunk setup, 1.2 / 1.3  +175.0 / +81.5   +120.3 / +34.3
+   (sign-off, SS, ps)
+   request_chunk hold, 1.2 / 1.3   +52.3 / +51.7    +44.2 / +43.0
+   (sign-off, FF, ps)
+   Block setup / hold at sign-off  SETUP_BASE       SETUP_ECO
+   =============================== ================ ================
+
+1.3 For the top
+---------------
+
+The top takes the views again: the Liberty models, the netlist, the SPEF,
+the GDS and the SDC headers of both databases. The LEF and the pin order
+are those of release 1.2 file for file (``make chain-fix-views-check``).
+The integration notes, section 11, say what changed.
+
+1.4 Rebuild from a clean checkout
+---------------------------------
+
+REBUILD
+
+2 Release 1.2
+=============
+
+2.1 Contents
 ------------
 
 Release 1.2 hands over the same two databases as release 1.1, the routed base
@@ -32,7 +105,7 @@ The figures come from commit 8415f40, rebuilt from a clean checkout by
 ``make signoff`` (runs 55 and 56). Release 1.1 is rebuilt from commit
 31d7cea and release 1.0 from commit d8ffdfc.
 
-1.2 Idle power
+2.2 Idle power
 --------------
 
 The sign-off's power check runs a second time on each database, with the
@@ -66,7 +139,7 @@ within 3.1% in every group and window on the same database. Its printed
 figure was low by 7.6% in the idle window, because it subtracted two totals
 that its report rounds to three digits.
 
-1.3 Views against the flat block
+2.3 Views against the flat block
 --------------------------------
 
 ``make views-timing`` times a small top that holds the block as its Liberty
@@ -109,7 +182,7 @@ Both causes were fixed in the views session (review findings 37 and 38).
 The check fails on a fast view written with the slow libraries loaded (682
 optimistic checks) and on a view written without SPEF (1,082).
 
-1.4 Testbench changes
+2.4 Testbench changes
 ---------------------
 
 The testbench keeps its twelve runs and every check of release 1.1. The
@@ -150,7 +223,7 @@ script").
    survivors    8, 10, 95, 100, 105      10, 95, 100
    ============ ======================== ========================
 
-1.5 Rebuild from a clean checkout
+2.5 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit 8415f40 in an empty
@@ -202,10 +275,10 @@ its bound of those that runs 45 and 47 wrote, so no figure of the README
 differs from the clean rebuild. The locked limits now hold one file, and the
 lock check passed on it at both levels.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 hands over the same two databases as release 1.0, the routed
@@ -229,7 +302,7 @@ The figures come from commit 76c3efd. Release 1.0 is rebuilt by ``make
 signoff`` from commit d8ffdfc, which gave the same base DEF as run 36 again
 in run 42.
 
-2.2 Before and after
+3.2 Before and after
 --------------------
 
 The table below sets the figures of release 1.0 beside those of release
@@ -265,7 +338,7 @@ scan-input net length was not measured, and the worst slew of release 1.0's
 base was not recorded. Each setup and hold slack lies within 5 ps of release
 1.0's, and the ECO's worst slew stays under the Liberty limit of 320 ps.
 
-2.3 Unchanged interface
+3.3 Unchanged interface
 -----------------------
 
 Only the scan connections and the cells that serve them changed, so the top
@@ -288,7 +361,7 @@ the table below.
 The ECO's sign-off (run 47) found 0 changes in ports, pins, pin order,
 outline and clock tree against the base of run 44.
 
-2.4 Rebuild from a clean checkout
+3.4 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit 31d7cea, which holds the
@@ -333,10 +406,10 @@ runs 45 and 47 wrote. No figure of the README differs from the clean
 rebuild.
 
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 hands over two databases of the block ``rance_rwe``: the base,
@@ -354,7 +427,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
    ECO      ``build/kit_eco``   run 38            run 39           SIGNOFF PASS
    ======== =================== ================= ================ ==================
 
-3.2 Changes since the first routed block
+4.2 Changes since the first routed block
 ----------------------------------------
 
 - Store admission by the declared beat count and closes beside middle
@@ -367,7 +440,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
 - Own checks of core_clk skew, the path classes and the cell classes, and
   read-back checks of the views.
 
-3.3 Rebuild from a clean checkout
+4.3 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit d3a36fa, in an empty

@@ -1738,7 +1738,10 @@ signed-off block of run 28 is run 35. The ECO of the signed-off base of run
 and 39"). In release 1.1, with the chains stitched by clock leaf, the ECO of
 the base of run 44 is run 46, and its sign-off, run 47, passed with +30.2 ps
 of setup slack, 0 banned instances and 0.17% of the other cells changed (run
-record "Scan chains by clock leaf").
+record "Scan chains by clock leaf"). The configuration described here is
+that of releases 1.0 to 1.2. From release 1.3 it judges the kit-update ECO
+with the chain fix, against the patched RTL and its synthesis, from the
+release 1.2 DEF of the kit-update ECO (section 16.4).
 
 13 Protocol models
 ==================

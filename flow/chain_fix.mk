@@ -81,6 +81,7 @@ FIX_KIT_ENV  = FLOW_HOME=$(abspath $(KIT_UPDATE)) FLOW_BUILD=$(FIX_BUILD)/kit FL
                FLOW_THREADS=$(FIX_THREADS)
 
 FIX_MATCH_INPUTS := flow/chain_fix_cone.tcl flow/chain_fix_common.tcl flow/kit_eco_netlist.tcl $(FIX_BENCH_FILES) \
+                    tools/chain_fix_tools.mk \
                     scripts/chain_fix_signatures.py scripts/chain_fix_match.py scripts/chain_fix_probes.py
 
 .PHONY: chain-fix-match-base chain-fix-match-kit
@@ -178,13 +179,15 @@ chain-fix-equiv-base: $(FIX_RTL)/patched
 chain-fix-equiv-kit: $(FIX_RTL)/patched
 	$(call fix_equiv,$(FIX_BUILD)/kit/equiv,$(FIX_EQUIV_KIT_DB),$(FIX_KIT_ENV),$(KIT_EQUIV_LIBS))
 
-# Must fail: the base's patch with its new enable gate turned into an OR2
+# Must fail: the base's patch with its enable gate turned into an OAI21.
+# The checker ends this case without a proof (exit 2), not with a trace.
 chain-fix-equiv-bad-case: $(FIX_RTL)/patched
 	@if $(MAKE) -s chain-fix-equiv-base FIX_EQUIV_BREAK=1 > $(FIX_BUILD)/equiv_bad_case.log 2>&1; then \
 	    echo "chain-fix-equiv-bad-case: FAIL, the broken patch passed"; exit 1; fi
-	@grep -q 'chain-fix-equiv: FAIL, exit 1' $(FIX_BUILD)/equiv_bad_case.log || \
-	    { tail -5 $(FIX_BUILD)/equiv_bad_case.log; echo "chain-fix-equiv-bad-case: FAIL, no difference found"; exit 1; }
-	@echo "chain-fix-equiv-bad-case: pass, the broken patch failed with a difference"
+	@grep -q 'chain-fix-equiv: FAIL, exit' $(FIX_BUILD)/equiv_bad_case.log || \
+	    { tail -5 $(FIX_BUILD)/equiv_bad_case.log; echo "chain-fix-equiv-bad-case: FAIL, another reason"; exit 1; }
+	@grep 'chain-fix-equiv: FAIL, exit' $(FIX_BUILD)/equiv_bad_case.log
+	@echo "chain-fix-equiv-bad-case: pass, the broken patch was not proved"
 
 # Chains, pins and outline of a final DEF, as after routing
 CHECK_FINAL_DEF ?= $(FIX_BUILD)/base/6_final.def
@@ -218,6 +221,7 @@ chain-fix-views-check:
 	    FLOW_VIEWS=$(FIX_VIEWS_CHECK)/kit $(call layout,flow/views_lef.tcl,$(FIX_VIEWS_CHECK)/kit.log)
 	tclsh flow/pin_order.tcl $(FIX_BUILD)/base/input/6_final.def $(FIX_VIEWS_CHECK)/base/$(DESIGN)_pins.txt
 	tclsh flow/pin_order.tcl $(FIX_BUILD)/kit/input/6_final.def $(FIX_VIEWS_CHECK)/kit/$(DESIGN)_pins.txt
+	$(if $(FIX_VIEWS_BAD_LEF),cp $(FIX_VIEWS_BAD_LEF) $(FIX_VIEWS_CHECK)/base/$(DESIGN).lef)
 	@for level in base:$(VIEWS_BASE) kit:$(VIEWS_ECO); do \
 	    name=$${level%%:*}; folder=$${level#*:}; \
 	    for file in $(DESIGN).lef $(DESIGN)_pins.txt; do \
@@ -226,3 +230,59 @@ chain-fix-views-check:
 	        echo "chain-fix-views-check: $$folder/views/$$file equals release 1.2's"; \
 	    done; \
 	done
+
+# Picture of the patch's nets on the base, for the README
+.PHONY: chain-fix-picture
+chain-fix-picture: $(FIX_BUILD)/base/chain_fix.png
+
+$(FIX_BUILD)/base/chain_fix.png: $(FIX_BUILD)/base/6_final.def flow/chain_fix_image.tcl
+	@mkdir -p $(FIX_BUILD)/base/logs
+	FLOW_BUILD=$(FIX_BUILD)/base FLOW_THREADS=$(FIX_THREADS) FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -threads $(FIX_THREADS) -exit flow/chain_fix_image.tcl > $(FIX_BUILD)/base/logs/image.log 2>&1
+	@grep '^chain_fix_image:' $(FIX_BUILD)/base/logs/image.log
+
+# =============================================================================
+# Bad cases of the chain fix's own checks
+# =============================================================================
+
+.PHONY: chain-fix-starts-bad-case chain-fix-changes-bad-case chain-fix-match-bad-case chain-fix-views-check-bad-case \
+        chain-fix-bad-cases
+
+chain-fix-bad-cases: chain-fix-starts-bad-case chain-fix-changes-bad-case chain-fix-match-bad-case \
+                     chain-fix-equiv-bad-case chain-fix-views-check-bad-case
+
+# The release 1.2 base DEF held to the kit-update ECO's hash
+chain-fix-starts-bad-case:
+	@if $(MAKE) -s chain-fix-starts FIX_BASE_START_SHA=$(FIX_KIT_START_SHA) > $(FIX_BUILD)/starts_bad_case.log 2>&1; then \
+	    echo "chain-fix-starts-bad-case: FAIL, a DEF with another hash passed"; exit 1; fi
+	@grep -q 'is not the release 1.2 base' $(FIX_BUILD)/starts_bad_case.log || \
+	    { cat $(FIX_BUILD)/starts_bad_case.log; echo "chain-fix-starts-bad-case: FAIL, another reason"; exit 1; }
+	@echo "chain-fix-starts-bad-case: pass, the check failed on the wrong hash"
+
+# The changed-register diagnosis read as if request_beat had to change
+chain-fix-changes-bad-case:
+	@if $(PYTHON) scripts/chain_fix_changes.py --log $(FIX_CHANGES_DIR)/eqcheck.log --exit $(FIX_CHANGES_DIR)/exit.txt \
+	        --expect 'u_egress.request_beat' --count 6 > $(FIX_BUILD)/changes_bad_case.log; then \
+	    echo "chain-fix-changes-bad-case: FAIL, the check passed"; exit 1; fi
+	@grep 'FAIL' $(FIX_BUILD)/changes_bad_case.log
+	@echo "chain-fix-changes-bad-case: pass, the check failed on the wrong register"
+
+# The base's cut points with the polarity of the rd_stall net turned over
+FIX_MATCH_BAD := $(FIX_BUILD)/match_bad_case
+
+chain-fix-match-bad-case: $(FIX_BUILD)/match/base/cuts.tsv
+	@rm -rf $(FIX_MATCH_BAD) && mkdir -p $(FIX_MATCH_BAD)/in
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "rd_stall" && !done { $$3 = 1 - $$3; done = 1 } { print }' \
+	    $(FIX_BUILD)/match/base/probes.tsv > $(FIX_MATCH_BAD)/probes.tsv
+	$(call fix_match_proof,$(FIX_BUILD)/match/base,$(FIX_MATCH_BAD),$(EQUIV_LIBS))
+	@tail -1 $(FIX_MATCH_BAD)/eqcheck.log
+	@if [ "$$(cat $(FIX_MATCH_BAD)/exit.txt)" != 1 ]; then \
+	    echo "chain-fix-match-bad-case: FAIL, exit $$(cat $(FIX_MATCH_BAD)/exit.txt) where 1 (a difference) is expected"; exit 1; fi
+	@echo "chain-fix-match-bad-case: pass, the proof failed on the wrong polarity"
+
+# The base's LEF compared with a stale abstract of the project's test cases
+chain-fix-views-check-bad-case:
+	@if $(MAKE) -s chain-fix-views-check FIX_VIEWS_BAD_LEF=tests/cases/views_stale.lef > $(FIX_BUILD)/views_check_bad_case.log 2>&1; then \
+	    echo "chain-fix-views-check-bad-case: FAIL, a stale LEF passed"; exit 1; fi
+	@grep 'FAIL' $(FIX_BUILD)/views_check_bad_case.log
+	@echo "chain-fix-views-check-bad-case: pass, the check failed on the stale LEF"

@@ -78,3 +78,7 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 80,clean-make-signoff-fd8b56a-base-and-eco,signoff,64.5,0.0,7.1,0,0,12273,75995
 81,clean-make-signoff-fd8b56a-qp96-layout,route,29.4,0.0,10.1,25,0,15754.8,103535
 82,clean-make-signoff-fd8b56a-qp96-signoff,signoff,39.6,0.0,9.5,25,0,15754.8,103535
+83,chain-fix-patched-rtl-function,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+84,chain-fix-changed-registers-and-cone,equiv,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+85,chain-fix-trial-base,eco,55.8,0.0,4.7,0,0,n/a,76000
+86,chain-fix-trial-kit-eco,eco,15.2,0.0,5.8,0,0,n/a,79991

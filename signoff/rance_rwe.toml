@@ -114,21 +114,26 @@ to_ns    = "$power_end"
 # Copies of the RTL with a fault that a check of the bench must find: a
 # configuration store faulted over its count, ingress_ready high at power-up,
 # a gated unit that misses a core reset of the minimum width, and an idle
-# close one cycle early.
+# close one cycle early. The design reads the patched copy of rtl/, so each
+# faulted rtl/ is copied and patched again.
 [[fault]]
 patch = "tests/cases/faults/config_store_count.patch"
+build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/power_up_ready.patch"
+build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/short_reset_gate.patch"
+build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/idle_close_early.patch"
+build = "make chain-fix-rtl"
 fails = "bench"
 
 # =============================================================================
