@@ -210,7 +210,10 @@ chain-fix-checks: chain-fix chain-fix-synth
 	$(MAKE) -s check-kit-changes KIT_CHANGES_START=$(KIT_ECO_BUILD)/input/6_final.def \
 	    KIT_CHANGES_END=$(FIX_BUILD)/kit/6_final.def
 
-# The views' LEF and pin order against those of the release 1.2 databases
+# The views' LEF and pin order against those of the release 1.2 databases.
+# The LEF is compared byte for byte; the pin order file line for line
+# but for its first comment line, which names the DEF that it was written
+# from.
 FIX_VIEWS_CHECK := $(FIX_BUILD)/views_check
 
 chain-fix-views-check:
@@ -222,13 +225,20 @@ chain-fix-views-check:
 	tclsh flow/pin_order.tcl $(FIX_BUILD)/base/input/6_final.def $(FIX_VIEWS_CHECK)/base/$(DESIGN)_pins.txt
 	tclsh flow/pin_order.tcl $(FIX_BUILD)/kit/input/6_final.def $(FIX_VIEWS_CHECK)/kit/$(DESIGN)_pins.txt
 	$(if $(FIX_VIEWS_BAD_LEF),cp $(FIX_VIEWS_BAD_LEF) $(FIX_VIEWS_CHECK)/base/$(DESIGN).lef)
+	$(if $(FIX_VIEWS_SWAP_PINS),sed -i '4{h;d};5{G}' $(FIX_VIEWS_CHECK)/base/$(DESIGN)_pins.txt)
 	@for level in base:$(VIEWS_BASE) kit:$(VIEWS_ECO); do \
 	    name=$${level%%:*}; folder=$${level#*:}; \
-	    for file in $(DESIGN).lef $(DESIGN)_pins.txt; do \
-	        if ! cmp -s $(FIX_VIEWS_CHECK)/$$name/$$file $$folder/views/$$file; then \
-	            echo "chain-fix-views-check: FAIL, $$folder/views/$$file differs from release 1.2"; exit 1; fi; \
-	        echo "chain-fix-views-check: $$folder/views/$$file equals release 1.2's"; \
-	    done; \
+	    if ! cmp -s $(FIX_VIEWS_CHECK)/$$name/$(DESIGN).lef $$folder/views/$(DESIGN).lef; then \
+	        echo "chain-fix-views-check: FAIL, $$folder/views/$(DESIGN).lef differs from release 1.2"; exit 1; fi; \
+	    echo "chain-fix-views-check: $$folder/views/$(DESIGN).lef equals release 1.2's"; \
+	    grep -v '^# Pin order of .*, written by ' $(FIX_VIEWS_CHECK)/$$name/$(DESIGN)_pins.txt > $(FIX_VIEWS_CHECK)/$$name/pins_12.txt; \
+	    grep -v '^# Pin order of .*, written by ' $$folder/views/$(DESIGN)_pins.txt > $(FIX_VIEWS_CHECK)/$$name/pins_13.txt; \
+	    lines=$$(wc -l < $(FIX_VIEWS_CHECK)/$$name/pins_13.txt); \
+	    if [ "$$lines" -lt 1108 ] || ! cmp -s $(FIX_VIEWS_CHECK)/$$name/pins_12.txt $(FIX_VIEWS_CHECK)/$$name/pins_13.txt; then \
+	        echo "chain-fix-views-check: FAIL, $$folder/views/$(DESIGN)_pins.txt differs from release 1.2 ($$lines lines)"; \
+	        exit 1; fi; \
+	    echo "chain-fix-views-check: $$folder/views/$(DESIGN)_pins.txt equals release 1.2's in all $$lines lines" \
+	         "but the comment line naming its DEF"; \
 	done
 
 # Picture of the patch's nets on the base, for the README
@@ -246,10 +256,10 @@ $(FIX_BUILD)/base/chain_fix.png: $(FIX_BUILD)/base/6_final.def flow/chain_fix_im
 # =============================================================================
 
 .PHONY: chain-fix-starts-bad-case chain-fix-changes-bad-case chain-fix-match-bad-case chain-fix-views-check-bad-case \
-        chain-fix-bad-cases
+        chain-fix-pins-check-bad-case chain-fix-bad-cases
 
 chain-fix-bad-cases: chain-fix-starts-bad-case chain-fix-changes-bad-case chain-fix-match-bad-case \
-                     chain-fix-equiv-bad-case chain-fix-views-check-bad-case
+                     chain-fix-equiv-bad-case chain-fix-views-check-bad-case chain-fix-pins-check-bad-case
 
 # The release 1.2 base DEF held to the kit-update ECO's hash
 chain-fix-starts-bad-case:
@@ -286,3 +296,12 @@ chain-fix-views-check-bad-case:
 	    echo "chain-fix-views-check-bad-case: FAIL, a stale LEF passed"; exit 1; fi
 	@grep 'FAIL' $(FIX_BUILD)/views_check_bad_case.log
 	@echo "chain-fix-views-check-bad-case: pass, the check failed on the stale LEF"
+
+# The base's pin order with its first two pins swapped in the release 1.2 copy
+chain-fix-pins-check-bad-case:
+	@if $(MAKE) -s chain-fix-views-check FIX_VIEWS_SWAP_PINS=1 > $(FIX_BUILD)/pins_check_bad_case.log 2>&1; then \
+	    echo "chain-fix-pins-check-bad-case: FAIL, a swapped pin order passed"; exit 1; fi
+	@grep 'FAIL' $(FIX_BUILD)/pins_check_bad_case.log
+	@grep -q '_pins.txt differs from release 1.2' $(FIX_BUILD)/pins_check_bad_case.log || \
+	    { echo "chain-fix-pins-check-bad-case: FAIL, another reason"; exit 1; }
+	@echo "chain-fix-pins-check-bad-case: pass, the check failed on the swapped pins"
