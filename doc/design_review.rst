@@ -682,7 +682,7 @@ passes is recorded with the runs, not here.
      - ``make chain-fix-changes``, ``make chain-fix-match-base`` and
        ``chain-fix-match-kit``, ``make chain-fix-equiv-base`` and
        ``chain-fix-equiv-kit``, the equiv and rtl checks and setup at
-       sign-off of both levels.
+       sign-off of both levels (runs 84 to 89).
    * - 49
      - A frozen ``layers`` entry naming the lower grid layers fails on the
        first net that the ECO routes again, since signals share M1, M2 and
@@ -690,7 +690,8 @@ passes is recorded with the runs, not here.
      - medium
      - The frozen tables keep M8, M9 and V8 only. The lower grid is left to
        LVS, the grid check and IR drop.
-     - The frozen check of ``rance_rwe`` and ``rance_rwe_eco``.
+     - The frozen check of ``rance_rwe`` and ``rance_rwe_eco`` (runs 88
+       and 89).
    * - 50
      - A bound on added cells equal to the bare patch fails a correct ECO
        whose hold, slew or antenna repair adds cells, and a bound on removed
@@ -701,7 +702,8 @@ passes is recorded with the runs, not here.
        and at most the five patch cells plus one hold buffer for each of
        the six data pins of ``request_chunk`` added. The stage fails on any
        added slew or capacitance miss.
-     - Trial runs 85 and 86, and the goals check of both levels.
+     - Trial runs 85 and 86, and the goals check of both levels (runs 88
+       and 89).
    * - 51
      - Lesser points: the frozen clock tree compares clock cells and sinks,
        not scan pins, so a patch that loses a scan path passes it; the
@@ -712,6 +714,7 @@ passes is recorded with the runs, not here.
        netlists. ``make chain-fix-starts`` compares both start DEFs with
        release 1.2's sha256 before any use. The levels keep their names and
        judge the delivered databases; release 1.2's configurations stay in
-       its tag.
+       its commit, 8415f40.
      - ``make check-scan-shift`` on both patched netlists,
-       ``make chain-fix-starts`` in ``make signoff``.
+       ``make chain-fix-starts`` in ``make signoff`` (runs 87 to 89), and
+       its bad case ``make chain-fix-starts-bad-case``.

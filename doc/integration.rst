@@ -392,17 +392,22 @@ that fails stops the build.
 10 Status
 =========
 
-Both databases of release 1.2 are signed off, with the layout of release 1.1:
-the base by run 55 and the ECO by run 56, each with SIGNOFF PASS. Their views
-were built by ``make views`` from those databases, with the SPEF of those
-sign-off runs, passed the read-back checks and were timed against the flat
-block by ``make views-timing`` (section 5). The ECO's figures that differ from the base's are given in
-the table below. Every other figure of these notes holds for both.
+Both databases of release 1.3 are signed off: the patched base by run 88
+and the patched ECO by run 89, each with SIGNOFF PASS, both made by ``make
+signoff`` from a clean checkout of commit 01cb4cd. Their views were built
+by ``make views`` from those databases, with the SPEF of those sign-off
+runs, passed the read-back checks and were timed against the flat block by
+``make views-timing`` (section 5; worst optimism 0.38 ps on the base and
+0.50 ps on the ECO). The figures for the top are those of release 1.2 to
+the tenth of a picosecond, since the patch touches no clock net, no port
+and no path to or from a port. The ECO's figures that differ from the
+base's are given in the table below. Every other figure of these notes
+holds for both.
 
 .. table:: ECO figures for the top
 
    =============================== ======================= =======================
-   Figure                          Base, run 55            ECO, run 56
+   Figure                          Base, run 88            ECO, run 89
    =============================== ======================= =======================
    core_clk insertion, SS          262.8 to 305.8 ps       268.1 to 312.5 ps
    core_clk insertion, FF          157.4 to 184.8 ps       160.3 to 188.1 ps
@@ -414,10 +419,12 @@ the table below. Every other figure of these notes holds for both.
    Power, workload (TT)            168.8 mW                169.6 mW
    =============================== ======================= =======================
 
-The clock-to-output figures are the latest over the block's outputs in each
-Liberty view, as the views' read-back check prints them. A small top holding
-the block was timed with the views and flat, and the chip's own top has not
-been timed with them.
+The insertion figures are the earliest and latest core_clk arrivals at the
+register and macro clock pins that ``make check-skew`` prints, and the
+clock-to-output figures the latest over the block's outputs in each
+Liberty view, as the views' read-back check prints them. A small top
+holding the block was timed with the views and flat, and the chip's own top
+has not been timed with them.
 
 11 Changes in release 1.3
 =========================
@@ -435,8 +442,9 @@ release 1.2.
 The fix is a functional ECO on each routed database of release 1.2: five
 cells added, none removed or moved, and 15 nets routed again. The clock
 tree, the scan chains and their order, the pins, the outline and the power
-grid are those of release 1.2. The LEF view and the pin order file are
-unchanged file for file (``make chain-fix-views-check``), so the top's
+grid are those of release 1.2. The LEF view is unchanged byte for byte
+and the pin order file line for line, but for its comment line naming the
+DEF that it was written from (``make chain-fix-views-check``), so the top's
 floorplan, pin planning and routing around the block stand. The timing
 models, the netlist, the SPEF, the GDS and the SDC headers must be taken
 again, because the netlist and its parasitics changed. The figures that

@@ -24,17 +24,17 @@ copy of ``rtl/``.
 
 .. table:: Databases of release 1.3
 
-   ======== ========================== ================ ================ ==================
-   Database Build folder               Start            Sign-off         Verdict
-   ======== ========================== ================ ================ ==================
-   base     ``build/chain_fix/base``   280e2502...      run 88           SIGNOFF_BASE
-   ECO      ``build/chain_fix/kit``    047bc67f...      run 89           SIGNOFF_ECO
-   ======== ========================== ================ ================ ==================
+   ======== ========================== ============ ============ ========== ==============
+   Database Build folder               Start        Patched DEF  Sign-off   Verdict
+   ======== ========================== ============ ============ ========== ==============
+   base     ``build/chain_fix/base``   280e2502...  a782760b...  run 88     SIGNOFF PASS
+   ECO      ``build/chain_fix/kit``    047bc67f...  c307efea...  run 89     SIGNOFF PASS
+   ======== ========================== ============ ============ ========== ==============
 
-The figures come from commit COMMIT, rebuilt from a clean checkout by
-``make signoff`` (runs 87 to 91). Release 1.2 is rebuilt from commit
-8415f40 (tag ``release-1.2``), release 1.1 from 31d7cea and release 1.0 from
-d8ffdfc, each under a tag of its name.
+The figures come from commit 01cb4cd, rebuilt from a clean checkout by
+``make signoff`` (runs 87 to 91), and from run 92 for the views check
+(section 1.4). Release 1.2 is rebuilt from commit 8415f40, release 1.1 from
+31d7cea and release 1.0 from d8ffdfc.
 
 1.2 The fix
 -----------
@@ -47,7 +47,7 @@ synthesis merged both into the next-state logic, so the patch drives that
 logic's enable and ``continue_op`` pins from nets that simulation found and
 the equivalence tool proved. It adds one NOR4, one NAND2, one AOI21 and two
 inverters, removes no cell and routes 15 nets again on each database (runs
-85 and 86, run record "Runs 83 to 86").
+85 and 86, run record "Runs 83 to 92").
 
 .. table:: The chain fix on each database
 
@@ -63,21 +63,55 @@ inverters, removes no cell and routes 15 nets again on each database (runs
    (sign-off, SS, ps)
    request_chunk hold, 1.2 / 1.3   +52.3 / +51.7    +44.2 / +43.0
    (sign-off, FF, ps)
-   Block setup / hold at sign-off  SETUP_BASE       SETUP_ECO
+   Block setup / hold at sign-off  +64.5 / +7.1     +30.2 / +8.1
+   (ps, unchanged from 1.2)
    =============================== ================ ================
 
 1.3 For the top
 ---------------
 
 The top takes the views again: the Liberty models, the netlist, the SPEF,
-the GDS and the SDC headers of both databases. The LEF and the pin order
-are those of release 1.2 file for file (``make chain-fix-views-check``).
+the GDS and the SDC headers of both databases. The LEF is release 1.2's
+byte for byte, and the pin order file line for line but for its comment
+line naming the DEF that it was written from (``make
+chain-fix-views-check``, run 92).
 The integration notes, section 11, say what changed.
 
 1.4 Rebuild from a clean checkout
 ---------------------------------
 
-REBUILD
+``make signoff`` from a clean checkout of commit 01cb4cd ran for 206
+minutes (02:37 to 06:03 UTC) in two lanes. It rebuilt both release 1.2
+DEFs with their sha256 (280e2502... and 047bc67f...), the chain fix gave
+the patched DEFs of the trials byte for byte (a782760b... and
+c307efea...), and the derivative's DEF was that of runs 78 and 81
+(ba4bbb1a...). All three sign-offs gave SIGNOFF PASS (runs 88, 89 and 91),
+with the record check passing, and every own check passed. The base's
+lane then stopped at its last step, the views check, with exit status 2:
+the pin order files of the patched views and of release 1.2 differed in
+their first line only, the comment that names the DEF each was written
+from. Commit b0cb489 leaves that line out of the comparison, and the check
+then passed on the same views, with a bad case of two swapped pins failing
+as it should (run 92, run record "Runs 83 to 92", section 7). No later
+``make signoff`` was run to its end.
+
+.. table:: Release 1.2 and 1.3 on the same databases
+
+   ================================ ================= ================= ================= =================
+   Figure                           Base 1.2          Base 1.3 (run 88) ECO 1.2           ECO 1.3 (run 89)
+   ================================ ================= ================= ================= =================
+   Setup / hold, func (ps)          +64.5 / +7.1      +64.5 / +7.1      +30.2 / +8.1      +30.2 / +8.1
+   Placed cells                     75,995            76,000            79,986            79,991
+   Cell area (um2)                  12,273.4          12,273.9          12,886.5          12,887.1
+   Power, workload (mW)             168.8             168.8             169.6             169.6
+   Wire length (um)                 656,033           656,161           665,992           666,116
+   request_chunk setup / hold (ps)  +175.0 / +52.3    +81.5 / +51.7     +120.3 / +44.2    +34.3 / +43.0
+   Bench ``egress_hold``            fails             passes            fails             passes
+   ================================ ================= ================= ================= =================
+
+The release 1.2 figures are those that runs 55 and 56 recorded, on the DEFs
+that run 80 and run 87 rebuilt byte for byte; the ``request_chunk`` figures
+of release 1.2 come from the sign-off of run 80.
 
 2 Release 1.2
 =============

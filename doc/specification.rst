@@ -2351,5 +2351,5 @@ both databases, in which the patch added five cells and needed no repair.
 On the kit side the own checks still hold the kit update's exit rules: no
 banned instance, and instances changed beyond the banned ones under 5% of
 the total, counted from the release 1.2 base to the patched kit-update ECO.
-Release 1.2's configurations and sign-off runs stay in its tag and run
-records.
+Release 1.2's configurations and sign-off runs stay in its commit, 8415f40,
+and in the run records.

@@ -241,7 +241,8 @@ chain-fix-views-check:
 	         "but the comment line naming its DEF"; \
 	done
 
-# Picture of the patch's nets on the base, for the README
+# Picture of the patch's nets on the base, and a copy of 700 pixels for the
+# README (doc/chain_fix_base.png)
 .PHONY: chain-fix-picture
 chain-fix-picture: $(FIX_BUILD)/base/chain_fix.png
 
@@ -250,6 +251,8 @@ $(FIX_BUILD)/base/chain_fix.png: $(FIX_BUILD)/base/6_final.def flow/chain_fix_im
 	FLOW_BUILD=$(FIX_BUILD)/base FLOW_THREADS=$(FIX_THREADS) FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -threads $(FIX_THREADS) -exit flow/chain_fix_image.tcl > $(FIX_BUILD)/base/logs/image.log 2>&1
 	@grep '^chain_fix_image:' $(FIX_BUILD)/base/logs/image.log
+	convert $@ -resize 700x -colors 256 $(FIX_BUILD)/base/chain_fix_700.png
+	@echo "chain-fix-picture: $(FIX_BUILD)/base/chain_fix_700.png is the copy for doc/chain_fix_base.png"
 
 # =============================================================================
 # Bad cases of the chain fix's own checks

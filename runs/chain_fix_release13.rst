@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =========================================================
-Runs 83 to 86: chain fix of the base and its kit ECO
+Runs 83 to 92: chain fix of the base and its kit ECO
 =========================================================
 
 1 Run 83: the patched RTL
@@ -195,8 +195,145 @@ capacitance over its limit.
    kit-update ECO         120.3          34.3          44.2           43.0
    ====================== ============== ============= ============== =============
 
-7 Not checked here
-==================
+7 Runs 87 to 91: make signoff from a clean checkout
+===================================================
+
+``make signoff`` ran from a clean checkout of commit 01cb4cd with an empty
+build folder, from 02:37 to 06:03 UTC (206 minutes), and ended with exit
+status 2. Run 87 is its layout of the base lane (the two release 1.2
+starts and the chain fix on both), runs 88 and 89 the sign-off of the
+patched base and ECO with their idle power runs and own checks, and runs 90
+and 91 the derivative's layout and sign-off in the second lane. Every
+sign-off and own check passed. The lane of the base then failed at its
+last step, the views check, on the pin order file:
+
+::
+
+   chain-fix-views-check: build/chain_fix/base/views/rance_rwe.lef equals release 1.2's
+   chain-fix-views-check: FAIL, build/chain_fix/base/views/rance_rwe_pins.txt differs
+                          from release 1.2
+
+The two files differed only in their first line, the comment that names
+the DEF that each was written from (``build/chain_fix/base/6_final.def``
+against ``build/chain_fix/base/input/6_final.def``). Commit b0cb489 leaves
+that line out of the comparison and adds a bad case with two pins swapped.
+Run 92 is that check on the same build, with both bad cases:
+
+::
+
+   chain-fix-views-check: build/chain_fix/base/views/rance_rwe.lef equals release 1.2's
+   chain-fix-views-check: build/chain_fix/base/views/rance_rwe_pins.txt equals release
+                          1.2's in all 1162 lines but the comment line naming its DEF
+   chain-fix-views-check: build/chain_fix/kit/views/rance_rwe.lef equals release 1.2's
+   chain-fix-views-check: build/chain_fix/kit/views/rance_rwe_pins.txt equals release
+                          1.2's in all 1162 lines but the comment line naming its DEF
+   chain-fix-pins-check-bad-case: pass, the check failed on the swapped pins
+   chain-fix-views-check-bad-case: pass, the check failed on the stale LEF
+
+No ``make signoff`` of a later commit was run to its end.
+
+.. table:: DEFs of the clean run (sha256)
+
+   ============================ ============ ====================================
+   DEF                          sha256       Same as
+   ============================ ============ ====================================
+   release 1.2 base             280e2502...  release 1.2 (runs 55 and 80)
+   release 1.2 kit-update ECO   047bc67f...  release 1.2 (runs 56 and 80)
+   patched base                 a782760b...  run 85 and its rerun by make
+   patched kit-update ECO       c307efea...  run 86 and its rerun by make
+   derivative                   ba4bbb1a...  runs 78 and 81
+   ============================ ============ ====================================
+
+The stage lines of both fixes, the changed-register reading and the
+equivalence verdicts are those of the trials:
+
+::
+
+   chain_fix_changes: 6 register points differ: _29954_[0]:data, _29954_[1]:data,
+                      _29954_[2]:data, _29954_[3]:data and 2 more
+   chain_fix_changes: pass, 6 points, all suspected flops are u_egress.request_chunk
+   base:  chain_fix: patched, data pins of request_chunk: setup 71.3 ps, hold 49.2 ps
+          chain_fix: 5 cells added, 0 removed
+   kit:   chain_fix: patched, data pins of request_chunk: setup 17.6 ps, hold 46.2 ps
+          chain_fix: 5 cells added, 0 removed
+   cut points, base and kit: Verdict: EQUIVALENT (exit 0)
+   patched base and kit against the patched RTL: Verdict: EQUIVALENT (exit 0)
+
+The sign-off verdicts:
+
+::
+
+   SIGNOFF PASS rance_rwe: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS rance_rwe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+                faults
+   SIGNOFF PASS rance_rwe_qp96: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+                levels, faults
+
+The lock check is not applicable in a clone outside the working folder,
+where the locked limits are not at hand. Run alone (``--only lock``) in the
+working folder on commit b0cb489 it passed for all three configurations.
+The record check of both base levels compares with the figures recorded
+for release 1.2 and passed within its 2%.
+
+The [frozen] lines of the two patched databases, each against its release
+1.2 DEF:
+
+::
+
+   rance_rwe      ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+                  clock_tree 0 changes, placement 0 changes, layer/M8 0 changes,
+                  layer/M9 0 changes, layer/V8 0 changes
+   rance_rwe_eco  ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+                  clock_tree 0 changes, placement 0 changes, layer/M8 0 changes,
+                  layer/M9 0 changes, layer/V8 0 changes
+
+The ECO goals of both:
+
+::
+
+   rance_rwe      cells_removed 0 (at most 0), cells_added 5 (at most 11),
+                  router_violations 0 (at most 0), die_area_um2 44939 (at most 45000)
+   rance_rwe_eco  cells_removed 0 (at most 0), cells_added 5 (at most 11),
+                  router_violations 0 (at most 0), die_area_um2 44939 (at most 45000)
+
+The own checks of the base lane (base first, then the kit-update ECO):
+
+::
+
+   CHECK clock_gating: PASS gated 99.5% (20530 of 20623 flops behind 367 gates, ...base...)
+   CHECK idle_power: PASS idle 3.10% of load (standard cells 0.866 mW idle, 27.964 mW load; ...)
+   CHECK clock_skew: PASS, core_clk spread slow 43.0 ps (71.4 ps with derates), fast 27.5 ps
+                     (44.6 ps with derates) against 80 ps
+   CHECK slvt_share: PASS 8.8% of 76000 cells (SLVT 6673, LVT 30925, RVT 38402; ...)
+   CHECK xprop: PASS 0 unknown in 704 core and 664 pcie cycles (16 operations, 16 completions)
+   CHECK scan_shift: PASS 16 of 16 chains, 20602 flops shifted 1844 cycles, chain lengths
+                     core_clk 1443-1444, pcie_clk 196-196, in build/chain_fix/base/6_final.v
+   check_floorplan: pass, build/chain_fix/base/6_final.def
+   check_banned: PASS 0 banned instances in build/chain_fix/kit/6_final.def
+   check_kit_changes: PASS 136 of 75995 cells (0.18%) changed beyond the banned ones, limit 5%
+   CHECK clock_gating: PASS gated 99.5% (20530 of 20623 flops behind 367 gates, ...kit...)
+   CHECK idle_power: PASS idle 3.09% of load (standard cells 0.884 mW idle, 28.656 mW load; ...)
+   CHECK clock_skew: PASS, core_clk spread slow 44.4 ps (73.5 ps with derates), fast 27.8 ps
+                     (45.2 ps with derates) against 80 ps
+   CHECK slvt_share: PASS 8.8% of 79991 cells (SLVT 7034, LVT 31650, RVT 41307; ...)
+   CHECK scan_shift: PASS 16 of 16 chains, 20602 flops shifted 1844 cycles, chain lengths
+                     core_clk 1443-1444, pcie_clk 196-196, in build/chain_fix/kit/6_final.v
+   check_floorplan: pass, build/chain_fix/kit/6_final.def
+   views_timing: pass, no port optimistic by more than 2 ps (worst 0.38 ps base,
+                 0.50 ps kit-update ECO, read_desc_data hold at the slow corner)
+
+The figures of the base's sign-off that the README quotes: setup +64.5 ps
+and hold +7.1 ps (func), shift mode +557.8 ps (recovery), power 168.8 mW,
+IR drop 1.57% / 1.38%, 76,000 placed cells, coverage 100% of lines and
+98.5% of branches, mutants 29 of 30 and 18 of 20. Of the ECO's: setup
++30.2 ps, hold +8.1 ps, shift mode +549.6 ps, power 169.6 mW, IR drop
+1.57% / 1.38%, 79,991 placed cells, worst slew 307 ps against 320 ps, and
+the same coverage and mutants. The views' clock-to-output and the clock
+insertion delays are those of release 1.2 to the tenth of a picosecond
+(integration notes, section 10).
+
+8 Failed or left unchecked
+==========================
 
 - Bit 5 of the kit ECO lost 128 ps of setup slack in the layout tool, down
   to +17.6 ps. Connecting its ``continue_op`` pins to the net that carries
@@ -205,3 +342,26 @@ capacitance over its limit.
 - Matching by simulation sees only the two cases. A net that agrees with a
   signal there and differs elsewhere is caught by the proof of the cut
   points and by the equivalence of the patched netlist, not here.
+- The first ``make signoff`` from a clean checkout of the chain fix
+  (commit 348ebad) failed the base's faults check: its four fault patches
+  change ``rtl/``, while the design reads the patched copy in
+  ``build/chain_fix/rtl``, so the bench ran unfaulted and no item went from
+  pass to fail. Each fault now builds the patched copy again (``build =
+  "make chain-fix-rtl"`` in the configuration). The faults check alone
+  then passed 4 of 4 in 570 s, and again in run 88. That first run was
+  stopped with its machine before the ECO's sign-off and left no other
+  figure.
+- The equivalence bad case (the enable gate of the patch turned from an
+  AOI21 into an OAI21) ends without a proof (exit 2), not with a
+  distinguishing trace (exit 1). Its target accepts any failure, so it
+  shows that a broken patch is not passed, not that the checker finds the
+  difference.
+- The changed-register check reads the diagnosis of a job that cannot
+  pass (exit 2, no trace). The bad case fails it on another register name.
+- Bit 5 of the kit ECO reads +34.3 ps of setup at sign-off, from +120.3 ps
+  in release 1.2; the block's worst setup (+30.2 ps) lies elsewhere.
+- The four-state reset check runs on the patched RTL. The ECO netlists are
+  simulated at reset only by the sign-off's gate-level runs of the bench.
+- The hold buffer counts by class (``make cell-classes``) were not run
+  again on the patched databases. The patch added no buffer, so release
+  1.2's counts stand.

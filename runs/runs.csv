@@ -82,3 +82,9 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 84,chain-fix-changed-registers-and-cone,equiv,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 85,chain-fix-trial-base,eco,55.8,0.0,4.7,0,0,n/a,76000
 86,chain-fix-trial-kit-eco,eco,15.2,0.0,5.8,0,0,n/a,79991
+87,clean-make-signoff-01cb4cd-chain-fix-layout,eco,55.8,0.0,4.7,0,0,n/a,76000
+88,clean-make-signoff-01cb4cd-signoff-base,signoff,64.5,0.0,7.1,0,0,12274,76000
+89,clean-make-signoff-01cb4cd-signoff-kit-eco,signoff,30.2,0.0,8.1,0,0,12887,79991
+90,clean-make-signoff-01cb4cd-qp96-layout,route,29.4,0.0,10.1,25,0,15754.8,103535
+91,clean-make-signoff-01cb4cd-qp96-signoff,signoff,39.6,0.0,9.5,25,0,15754.8,103535
+92,views-check-b0cb489-on-run-87,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
