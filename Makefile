@@ -138,25 +138,30 @@ clean-flow:
 
 SIGNOFF_JOBS ?= 8
 
-# The test command of the README, in two lanes side by side. The base's lane:
-# the function checks on the patched RTL of the delivered base, the release
-# 1.2 flow through placement with its checks, equivalence of the placed
-# netlist with the release 1.2 RTL, and the early sign-off of the placed
-# block. The derivative's lane: the updated kit, its lock, design and bench
-# checks, its flow through placement with the same rules, and the early
-# sign-off of its placed block. The lanes share no build folder; each
-# sign-off run takes CI_JOBS threads, and each layout step the flow's pinned
-# THREADS. With -k a miss in one lane lets the other finish and report.
+# The test command of the README, in three lanes side by side. The
+# function lane: the function checks on the patched RTL of the delivered
+# base, with coverage and mutants. The base's lane: the release 1.2 flow
+# through placement with its checks, equivalence of the placed netlist with
+# the release 1.2 RTL, and the early sign-off of the placed block. The
+# derivative's lane: the updated kit, its lock, design and bench checks, its
+# flow through placement with the same rules, and the early sign-off of its
+# placed block. The patched copy of the RTL is made once, before the lanes.
+# The lanes share no build folder; each sign-off run takes CI_JOBS threads,
+# and each layout step the flow's pinned THREADS. With -k a miss in one lane
+# lets the others finish and report.
 CI_JOBS ?= 7
 
 ci:
-	$(MAKE) -k -j 2 --output-sync=line ci-base ci-qp96
+	$(MAKE) chain-fix-rtl
+	$(MAKE) -k -j 3 --output-sync=line ci-function ci-base ci-qp96
 	@echo "ci: pass"
 
-ci-base:
-	$(MAKE) chain-fix-rtl
+ci-function:
 	signoff run signoff/rance_rwe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
 	    -j $(CI_JOBS)
+	@echo "ci-function: pass"
+
+ci-base:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(CI_JOBS)
@@ -171,7 +176,7 @@ ci-qp96:
 	    -j $(CI_JOBS)
 	@echo "ci-qp96: pass"
 
-.PHONY: ci ci-base ci-qp96
+.PHONY: ci ci-function ci-base ci-qp96
 
 # =============================================================================
 # Sign-off
