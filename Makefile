@@ -138,22 +138,23 @@ clean-flow:
 
 SIGNOFF_JOBS ?= 8
 
-# The test command of the README, in three lanes side by side. The
+# The test command of the README, in four lanes side by side. The
 # function lane: the function checks on the patched RTL of the delivered
 # base, with coverage and mutants. The base's lane: the release 1.2 flow
 # through placement with its checks, equivalence of the placed netlist with
 # the release 1.2 RTL, and the early sign-off of the placed block. The
-# derivative's lane: the updated kit, its lock, design and bench checks, its
-# flow through placement with the same rules, and the early sign-off of its
-# placed block. The patched copy of the RTL is made once, before the lanes.
-# The lanes share no build folder; each sign-off run takes CI_JOBS threads,
-# and each layout step the flow's pinned THREADS. With -k a miss in one lane
-# lets the others finish and report.
+# derivative's function lane: its lock, design and bench checks. The
+# derivative's lane: its flow through placement on the updated kit with the
+# same rules, and the early sign-off of its placed block. The patched copy
+# of the RTL and the kit copy are made once, before the lanes. The lanes
+# share no build folder; each sign-off run takes CI_JOBS threads, and each
+# layout step the flow's pinned THREADS. With -k a miss in one lane lets the
+# others finish and report.
 CI_JOBS ?= 7
 
 ci:
-	$(MAKE) chain-fix-rtl
-	$(MAKE) -k -j 3 --output-sync=line ci-function ci-base ci-qp96
+	$(MAKE) chain-fix-rtl kit-update
+	$(MAKE) -k -j 4 --output-sync=line ci-function ci-base ci-qp96-function ci-qp96
 	@echo "ci: pass"
 
 ci-function:
@@ -167,16 +168,18 @@ ci-base:
 	signoff run signoff/rance_rwe.toml --early $(BUILD)/3_place.def --out build/signoff/ci-early -j $(CI_JOBS)
 	@echo "ci-base: pass"
 
-ci-qp96:
-	$(MAKE) kit-update
+ci-qp96-function:
 	signoff run signoff/rance_rwe_qp96.toml --only lock,design,bench --out build/signoff/ci-qp96-function \
 	    -j $(CI_JOBS)
+	@echo "ci-qp96-function: pass"
+
+ci-qp96:
 	$(MAKE) qp96-ci-flow
 	signoff run signoff/rance_rwe_qp96.toml --early $(QP96_BUILD)/3_place.def --out build/signoff/ci-qp96-early \
 	    -j $(CI_JOBS)
 	@echo "ci-qp96: pass"
 
-.PHONY: ci ci-function ci-base ci-qp96
+.PHONY: ci ci-function ci-base ci-qp96-function ci-qp96
 
 # =============================================================================
 # Sign-off
