@@ -232,6 +232,18 @@ Run 92 is that check on the same build, with both bad cases:
 
 No ``make signoff`` of a later commit was run to its end.
 
+The other bad cases of the chain fix ran on the same build (``make
+chain-fix-bad-cases`` names them all):
+
+::
+
+   chain-fix-starts-bad-case: pass, the check failed on the wrong hash
+   chain-fix-changes-bad-case: pass, the check failed on the wrong register
+   chain-fix-match-bad-case:   Verdict: NOT-EQUIVALENT (exit 1), 418 s
+   chain-fix-match-bad-case: pass, the proof failed on the wrong polarity
+   chain-fix-equiv-bad-case:   Verdict: INCONCLUSIVE (exit 2): budget-exhausted, 1,809 s
+   chain-fix-equiv-bad-case: pass, the broken patch was not proved
+
 .. table:: DEFs of the clean run (sha256)
 
    ============================ ============ ====================================
