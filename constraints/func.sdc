@@ -129,10 +129,13 @@ set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 # =============================================================================
 
 # core_rst_n clears the core reset synchroniser at once and is released on
-# core_clk, and pcie_rst_n is only sampled by a two-flop synchroniser on
-# pcie_clk. Neither pin reaches the other clock except through the FIFO reset
-# handshake, so the port only has to reach its own synchroniser within one
-# core period, and has no hold relation to either clock.
+# core_clk. Through the clear pins of its flops the synchroniser's output
+# also gates six outputs at once: egress_valid, egress_first, egress_last,
+# completion_valid, ack_ready and read_desc_ready. pcie_rst_n is only sampled
+# by a two-flop synchroniser on pcie_clk and reaches no output. Neither pin
+# reaches the other clock except through the FIFO reset handshake. Each pin
+# is bounded to one core period, of which the timer takes the output delay
+# off at those six outputs, and has no hold relation to either clock.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$pcie_outside 0 [get_ports pcie_rst_n]
 set reset_ports [get_ports {core_rst_n pcie_rst_n}]

@@ -87,11 +87,17 @@ set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 # Resets
 # =============================================================================
 
-# core_rst_n clears the core reset synchroniser at once, and pcie_rst_n is
-# only sampled on pcie_clk. Each pin reaches only its own synchroniser, so it
-# is bounded to one core period and has no hold relation to either clock.
+# core_rst_n clears the core reset synchroniser at once, and through the
+# clear pins of its flops the synchroniser's output gates six outputs at
+# once: egress_valid, egress_first, egress_last, completion_valid, ack_ready
+# and read_desc_ready. pcie_rst_n is only sampled by a two-flop synchroniser
+# on pcie_clk and reaches no output. The tester drives both pins from the
+# shift clocks' edge like every other input, so each is bounded to one shift
+# period. At an output the timer takes the output delay off that bound,
+# which leaves the shift period less the 40% output budget. The pins have no
+# hold relation to either clock.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$pcie_outside 0 [get_ports pcie_rst_n]
 set reset_ports [get_ports {core_rst_n pcie_rst_n}]
-set_max_delay 943.396 -ignore_clock_latency -from $reset_ports
+set_max_delay $shift_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -1110,11 +1110,14 @@ module converter
     end
   end
 
-  // An idle close is dropped when a store on its QP fires first; a shortage
-  // close stands. A load wins over both, since it only meets a valid slot
-  // when it replaces an idle close. C1 does not take a close in the cycle of
-  // its drop, because the store at M has just made the write busy again.
-  assign close_drop = ~close_urgent & store_fire & m_op.qp == QP_W'(close_qp);
+  // An idle close is dropped while a store beat of its QP is in C2 or at M,
+  // since that beat merges ahead of the close and makes the write busy
+  // again; a shortage close stands. A load wins over the drop, since it only
+  // meets a valid slot when it replaces an idle close. C1 does not take a
+  // close in a cycle of its drop.
+  assign close_drop = ~close_urgent &
+                      ((c2_valid & c2_op.kind == OP_BEAT & c2_op.qp == QP_W'(close_qp)) |
+                       (m_valid & m_beat & m_op.qp == QP_W'(close_qp)));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -7,7 +7,7 @@ module rance_rwe
 #(
   parameter int NUM_QP        = 48,
   parameter int CHUNK_BEATS   = 8,
-  parameter bit CHAIN_AT_TAKE = 1'b0,
+  parameter bit CHAIN_AT_TAKE = 1'b1,
   parameter bit SHORTAGE_WAIT = 1'b0
 ) (
   input  logic         core_clk,
