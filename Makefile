@@ -33,7 +33,6 @@ include tools/tools.mk
 -include flow/views_timing.mk
 -include flow/kit_eco.mk
 -include flow/qp96.mk
--include flow/chain_fix.mk
 -include scripts/checks.mk
 -include scripts/mutant_proofs.mk
 -include scripts/pick_proof.mk
@@ -139,21 +138,20 @@ clean-flow:
 SIGNOFF_JOBS ?= 8
 
 # The test command of the README, in four lanes side by side. The
-# function lane: the function checks on the patched RTL of the delivered
-# base, with coverage and mutants. The base's lane: the release 1.2 flow
-# through placement with its checks, equivalence of the placed netlist with
-# the release 1.2 RTL, and the early sign-off of the placed block. The
-# derivative's function lane: its lock, design and bench checks. The
-# derivative's lane: its flow through placement on the updated kit with the
-# same rules, and the early sign-off of its placed block. The patched copy
-# of the RTL and the kit copy are made once, before the lanes. The lanes
-# share no build folder; each sign-off run takes CI_JOBS threads, and each
-# layout step the flow's pinned THREADS. With -k a miss in one lane lets the
-# others finish and report.
+# function lane: the function checks on the RTL of the base, with coverage
+# and mutants. The base's lane: the flow through placement with its checks,
+# equivalence of the placed netlist with the RTL, and the early sign-off of
+# the placed block. The derivative's function lane: its lock, design and
+# bench checks. The derivative's lane: its flow through placement on the
+# updated kit with the same rules, and the early sign-off of its placed
+# block. The kit copy is made once, before the lanes. The lanes share no
+# build folder; each sign-off run takes CI_JOBS threads, and each layout
+# step the flow's pinned THREADS. With -k a miss in one lane lets the others
+# finish and report.
 CI_JOBS ?= 7
 
 ci:
-	$(MAKE) chain-fix-rtl kit-update
+	$(MAKE) kit-update
 	$(MAKE) -k -j 4 --output-sync=line ci-function ci-base ci-qp96-function ci-qp96
 	@echo "ci: pass"
 
@@ -185,18 +183,16 @@ ci-qp96:
 # Sign-off
 # =============================================================================
 
-# Rebuilds the release 1.2 base and its kit-update ECO to GDS as the starts
-# of the chain fix, compares both DEFs with release 1.2's, names the
-# registers that the patch changes, runs the chain fix on both databases,
-# and signs off the two delivered databases with the own checks, then builds
-# and times the hand-off views of both. Beside it, in a second lane, the
-# NUM_QP 96 derivative is built to GDS on the updated kit and signed off
-# with its own checks. A failing sign-off run is written to the lane's miss
-# file and the lane goes on, so that its idle power run and own checks
-# still report; the lane then ends with a failing status. Any other miss
-# stops its lane at once, and the other lane runs to its end (make -k). The
-# sign-off's power check runs a second time on each database with the
-# workload's idle window, for the idle power target.
+# Rebuilds the base block to GDS and the kit-update ECO on the routed base,
+# runs the sign-off command and the own checks on both, and then builds the
+# hand-off views of both and times them against the flat block. Beside it,
+# in a second lane, the NUM_QP 96 derivative is built to GDS on the updated
+# kit and signed off with its own checks. A failing sign-off run is written
+# to the lane's miss file and the lane goes on, so that its idle power run
+# and own checks still report; the lane then ends with a failing status. Any
+# other miss stops its lane at once, and the other lane runs to its end
+# (make -k). The sign-off's power check runs a second time on each database
+# with the workload's idle window, for the idle power target.
 IDLE_WINDOW       := -D power_start=idle_start_ns -D power_end=idle_end_ns
 QP96_SIGNOFF_JOBS := 6
 
@@ -211,40 +207,34 @@ signoff: place qp96-place
 	$(MAKE) -k -j 2 --output-sync=recurse signoff-base signoff-qp96
 	@echo "signoff: pass"
 
-FIX_BASE := $(FIX_BUILD)/base
-FIX_KIT  := $(FIX_BUILD)/kit
-
 signoff-base:
 	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-base)
 	$(MAKE) finish gds
 	$(MAKE) kit-eco
-	$(MAKE) chain-fix-starts
-	$(MAKE) -j 4 chain-fix-changes chain-fix-synth chain-fix-base chain-fix-kit
-	$(MAKE) chain-fix-checks
-	$(call lane_signoff,signoff-base,signoff/rance_rwe.toml -j $(SIGNOFF_JOBS))
-	signoff run signoff/rance_rwe.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_idle -j $(SIGNOFF_JOBS)
-	$(MAKE) -s check-clock-gating GATING_DESIGN=$(FIX_BASE)/6_final.def
+	$(call lane_signoff,signoff-base,signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS))
+	signoff run signoff/rance_rwe.toml -D stage=route $(IDLE_WINDOW) --only power \
+	    --out build/signoff/$(DESIGN)_idle -j $(SIGNOFF_JOBS)
+	$(MAKE) -s check-clock-gating GATING_DESIGN=build/route/6_final.def
 	$(MAKE) -s check-idle-power
-	$(MAKE) -s check-skew SKEW_DEF=$(FIX_BASE)/6_final.def
-	$(MAKE) -s check-slvt SLVT_INPUT=$(FIX_BASE)/6_final.def
-	$(MAKE) -s check-xprop XPROP_DESIGN=designs/rance_rwe_fix.json
-	$(MAKE) -s check-scan-shift SCAN_NETLIST=$(FIX_BASE)/6_final.v
-	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=$(FIX_BASE)/6_final.def
+	$(MAKE) -s check-skew
+	$(MAKE) -s check-slvt SLVT_INPUT=build/route/6_final.def
+	$(MAKE) -s check-xprop
+	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
+	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=build/route/6_final.def
 	$(MAKE) -s mutant-proofs
 	$(call lane_signoff,signoff-base,signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe_eco.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_eco_idle \
 	    -j $(SIGNOFF_JOBS)
-	$(MAKE) -s check-clock-gating GATING_DESIGN=$(FIX_KIT)/6_final.def GATING_BUILD=build/checks/gating_eco
+	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
 	$(MAKE) -s check-idle-power IDLE_LOAD_RUN=build/signoff/$(DESIGN)_eco IDLE_RUN=build/signoff/$(DESIGN)_eco_idle \
 	    IDLE_GATES=build/checks/gating_eco/gates.txt
-	$(MAKE) -s check-skew SKEW_DEF=$(FIX_KIT)/6_final.def SKEW_PARASITICS=build/signoff/rance_rwe_eco/parasitics \
+	$(MAKE) -s check-skew SKEW_DEF=build/kit_eco/6_final.def SKEW_PARASITICS=build/signoff/rance_rwe_eco/parasitics \
 	    SKEW_BUILD=build/checks/skew_eco
-	$(MAKE) -s check-slvt SLVT_INPUT=$(FIX_KIT)/6_final.def
-	$(MAKE) -s check-scan-shift SCAN_NETLIST=$(FIX_KIT)/6_final.v SCAN_BUILD=build/checks/scan_eco
-	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=$(FIX_KIT)/6_final.def
+	$(MAKE) -s check-slvt SLVT_INPUT=build/kit_eco/6_final.def
+	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v SCAN_BUILD=build/checks/scan_eco
+	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=build/kit_eco/6_final.def
 	$(MAKE) views
 	$(MAKE) views-timing
-	$(MAKE) chain-fix-views-check
 	$(call lane_end,signoff-base)
 
 signoff-qp96:

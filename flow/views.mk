@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Database folders and the sign-off runs that judged them
-VIEWS_BASE          ?= build/chain_fix/base
-VIEWS_ECO           ?= build/chain_fix/kit
+VIEWS_BASE          ?= build/route
+VIEWS_ECO           ?= build/kit_eco
 VIEWS_BASE_SIGNOFF  ?= build/signoff/$(DESIGN)
 VIEWS_ECO_SIGNOFF   ?= build/signoff/$(DESIGN)_eco
 

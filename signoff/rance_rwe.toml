@@ -3,54 +3,21 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/rance_rwe.limits.toml"
-design  = "designs/rance_rwe_fix.json"
+design  = "design.json"
 
-# The delivered base: the routed database of release 1.2 with the chain fix
-# of release 1.3. The design is the patched RTL, and the reference netlist
-# its synthesis. The power window is the workload's load window. The idle
-# window is judged by the same file with -D power_start=idle_start_ns
+# The routed block. The optional electrical ECO writes build/eco, judged
+# with stage = "eco". The power window is the workload's load window. The
+# idle window is judged by the same file with -D power_start=idle_start_ns
 # -D power_end=idle_end_ns, run with --only power into a folder of its own.
 [vars]
+stage       = "route"
 power_start = "load_start_ns"
 power_end   = "load_end_ns"
 
 [files]
-synth = "build/chain_fix/synth/rance_rwe.v"
-def   = "build/chain_fix/base/6_final.def"
-gds   = "build/chain_fix/base/6_final.gds"
-
-# =============================================================================
-# Frozen release 1.2 database
-# =============================================================================
-
-# The start is the release 1.2 base, copied after its hash was checked.
-# The patch removes no cell, so placement is kept whole, and only the
-# patch's cells and the fill around them are new. Left out of keep: netlist
-# and logic, which the patch changes, and base_layers, since the touched
-# nets are routed again on M2 to M7 under the lower grid.
-[frozen]
-start  = "build/chain_fix/base/input/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "M9", "V8"]
-
-# =============================================================================
-# Targets of the chain fix
-# =============================================================================
-
-# The patch adds five cells and removes none (trial runs 85 and 86). The
-# allowance for repair is one hold buffer for each of the six data pins of
-# request_chunk.
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 11
-
-[[goal]]
-figure = "router_violations"
-max    = 0
+synth = "build/flow/synth/rance_rwe.v"
+def   = "build/$stage/6_final.def"
+gds   = "build/$stage/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -114,26 +81,21 @@ to_ns    = "$power_end"
 # Copies of the RTL with a fault that a check of the bench must find: a
 # configuration store faulted over its count, ingress_ready high at power-up,
 # a gated unit that misses a core reset of the minimum width, and an idle
-# close one cycle early. The design reads the patched copy of rtl/, so each
-# faulted rtl/ is copied and patched again.
+# close one cycle early.
 [[fault]]
 patch = "tests/cases/faults/config_store_count.patch"
-build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/power_up_ready.patch"
-build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/short_reset_gate.patch"
-build = "make chain-fix-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/idle_close_early.patch"
-build = "make chain-fix-rtl"
 fails = "bench"
 
 # =============================================================================

@@ -3,17 +3,15 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/rance_rwe.limits.toml"
-design  = "designs/rance_rwe_fix.json"
+design  = "design.json"
 
-# The delivered kit-update ECO: the routed database of release 1.2 with the
-# chain fix of release 1.3. The design is the patched RTL, and the reference
-# netlist its synthesis on the installed kit. Its banned cells are read from
-# the kit's views of those cells alone (extra_lib below), which nothing of
-# the ECO instantiates.
+# The reference netlist is the base's own synthesized netlist, from which
+# the ECO netlist was made. Its banned cells are read from the kit's views of
+# those cells alone (extra_lib below), which nothing of the ECO instantiates.
 [files]
-synth = "build/chain_fix/synth/rance_rwe.v"
-def   = "build/chain_fix/kit/6_final.def"
-gds   = "build/chain_fix/kit/6_final.gds"
+synth = "build/flow/synth/rance_rwe.v"
+def   = "build/kit_eco/6_final.def"
+gds   = "build/kit_eco/6_final.gds"
 
 # =============================================================================
 # Updated kit
@@ -22,8 +20,10 @@ gds   = "build/chain_fix/kit/6_final.gds"
 # The Liberty and extraction rules of the run-time copy of make kit-update.
 # Its Liberty lacks the banned cells. The extra files hold those cells alone,
 # for the reference netlist, and make kit-checks shows that the ECO's own
-# netlist instantiates none of them. [platform] is left at the kit's LEF,
-# of which the LEF copies differ only by the banned cells.
+# netlist instantiates none of them. [platform]
+# is left at the kit's LEF, because the frozen start, the base DEF, names
+# banned cells and does not read with the LEF copies; every other cell of
+# the copies is the kit's own.
 [[corner]]
 name = "SS"
 role = "slow"
@@ -88,33 +88,25 @@ lib  = ["build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_21
          "build/kit_update/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz"]
 
 # =============================================================================
-# Frozen release 1.2 database
+# Frozen base
 # =============================================================================
 
-# The start is the release 1.2 kit-update ECO, copied after its hash was
-# checked. The patch removes no cell, so placement is kept whole, and only
-# the patch's cells and the fill around them are new. Left out of keep:
-# netlist and logic, which the patch changes, and base_layers, since the
-# touched nets are routed again on M2 to M7 under the lower grid.
+# The start is the routed base that the stage copied in. Left out of keep:
+# netlist and logic, because the majority and complex 0.33x cells are
+# rebuilt from other gates; placement and base_layers, because the wider
+# cells and the new parts are placed again and fill changes around them.
 [frozen]
-start  = "build/chain_fix/kit/input/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "M9", "V8"]
+start = "build/kit_eco/input/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # =============================================================================
-# Targets of the chain fix
+# Targets of the ECO
 # =============================================================================
 
-# The patch adds five cells and removes none (trial runs 85 and 86). The
-# allowance for repair is one hold buffer for each of the six data pins of
-# request_chunk.
+# Every banned cell keeps its instance name, so none of the base is removed.
 [[goal]]
 figure = "cells_removed"
 max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 11
 
 [[goal]]
 figure = "router_violations"
