@@ -31,6 +31,8 @@ both.
    Beats of a beat buffer chunk, ``B``      8             4
    Beat buffer chunks, ``C``                64            128
    Shortage watermark, ``W`` free chunks    28            44
+   Shortage close also needs a store        no            yes
+   waiting for chunks
    ======================================== ============= ================
 
 Every interface uses valid/ready. A transfer happens on a rising edge of the
@@ -217,6 +219,11 @@ A tag is outstanding from the cycle after its operation's first egress beat
 transfers until its ack is taken. An ack whose tag is not outstanding is
 dropped and counted in the ``stale_acks`` register. An ack for a read returns its read credit.
 
+``ack_ready`` is low while the core domain is in reset. Otherwise it can be
+low only in the first cycle in which ``ack_valid`` is high, when no operation
+was queued or outstanding and no write was open in the cycle before, because
+the block then wakes its clock.
+
 3.6 Completion record
 ---------------------
 
@@ -235,7 +242,8 @@ Each completion record is 128 bits, with the fields below.
                           fault code (3, 5); 0 (4)
    40:28      length      length in bytes (1, 2, 3)
    63:41      --          0
-   127:64     value       kind 3: local start address of the store;
+   127:64     value       kind 3: the first beat's local address, at the lane of
+                          its first enabled byte (lane 0 when it enables none);
                           kind 4: register value; otherwise 0
    ========== =========== ========================================================
 
@@ -264,8 +272,9 @@ An open write closes:
   the read (below) has been merged;
 - when its QP has seen no store for ``idle_timeout`` core cycles (an idle
   close);
-- when fewer than ``W`` of the ``C`` beat buffer chunks are free (a
-  shortage close).
+- when fewer than ``W`` of the ``C`` beat buffer chunks are free (at
+  rance_rwe_qp96 only while a new store waits for chunks), which is a
+  shortage close.
 
 Idle and shortage closes are made one at a time, at a store boundary or
 during a store of another QP, and a waiting close goes ahead of the next
@@ -345,7 +354,8 @@ which they were queued. An operation with its fence bit set is released only
 after every earlier operation of its QP has retired. A read is released only
 while fewer than 16 reads are released and not yet acked. Across QPs the
 release order is free; the block picks round-robin among the QPs that have an
-operation ready, one per cycle.
+operation ready, one per cycle. Two releases of one QP are at least two cycles
+apart, and two retirements of one QP at least three.
 
 An operation is done when its ack arrives. It retires when it is done and
 every earlier operation of its QP has retired, and its retirement produces
@@ -359,8 +369,9 @@ QP leave in queue order; across QPs the order is free.
 A store is accepted or faulted as a whole. It is faulted when any beat fails
 one of the checks below, and the first failing check in the store gives the
 fault code. The completion (kind 3) leaves after the store's last beat, with
-the QP of its region where the region is valid and 0 otherwise, the store's
-start address and the length of bytes seen.
+the QP of its region where the region is valid and 0 otherwise, the first
+beat's local address, at the lane of its first enabled byte (lane 0 when it
+enables none), and the length of bytes seen.
 
 .. table:: Fault codes
 
@@ -445,7 +456,9 @@ registers are ignored, and undefined registers read as 0.
 
 Configuration commands take effect in ingress order. A table write changes the
 check for every beat behind it in the ingress stream, and for none ahead of
-it. A read-back shows every write ahead of it.
+it. A read-back shows every write ahead of it. A register read gives the
+value when the command is executed, so it counts every faulted store ahead of
+it and can also count later events while it waits for the completion port.
 
 6 Resets
 ========
@@ -454,6 +467,8 @@ it. A read-back shows every write ahead of it.
 ``pcie_rst_n`` closes the ingress port and ends the store in flight there,
 and the block delivers every beat that it has already taken. Both are
 asynchronous and active low. Both clocks must run while either is low.
+While both resets are high, pcie_clk may stop once one edge has followed the
+last ingress handshake, and every beat taken is delivered.
 ``core_rst_n`` must stay low for at least two core_clk cycles (1.887 ns), and
 ``pcie_rst_n`` for at least two pcie_clk cycles (2 ns). ``core_rst_n`` must
 be low at power-up, because only a core reset clears the FIFO pointers.
@@ -559,7 +574,9 @@ is given in the table below.
    ack for a tag whose operation is done  the operation is not outstanding any
    or retiring in that cycle              more, so the ack is dropped and counted
    ack for a tag not outstanding          dropped, ``stale_acks`` counts it
-   beat buffer short of chunks            below ``W`` free chunks, open writes
+   beat buffer short of chunks            below ``W`` free chunks (at
+                                          rance_rwe_qp96 only while a new store
+                                          waits for chunks), open writes
                                           close at most one every two cycles,
                                           and a new store waits until
                                           ``ceil(n / B) + 2`` chunks are free

@@ -628,8 +628,9 @@ decides them as the table gives, and the testbench checks them the same way.
                                           later contiguous store is appended to it.
    length and start of a faulted store    The length counts every enabled byte of every
                                           beat, beats after the failing one included. The
-                                          start is the local address of the first enabled
-                                          byte.
+                                          start is the first beat's local address, at the
+                                          lane of its first enabled byte (lane 0 when it
+                                          enables none).
    store cut off by a pcie_clk reset      Trimmed like a faulted store, with no record and
                                           no count in ``faults``.
    table write between two stores of one  Every beat is checked against the entry current
@@ -1014,8 +1015,9 @@ ports and the controller's rule are given in the Rance-RWE interface,
 section 6.
 
 Both clocks must run while a reset is asserted, because the logic resets
-synchronously. Without pcie_clk, a core reset leaves the ingress port closed
-and FIFO reads stopped until pcie_clk runs and the handshake completes.
+synchronously and a core reset ends only through the FIFO reset handshake on
+pcie_clk. The Rance-RWE interface, section 6, therefore allows no core reset
+without pcie_clk.
 
 Reset does not clear any SRAM. Every state read from one is guarded by flops
 that reset clears: the protection valid flops, the QP open flags, the pool
@@ -1470,10 +1472,11 @@ the table below.
                                                    acks return after 1 to 3 cycles so that credits stay
                                                    free. Handshakes with egress_first, from the first
                                                    over all but 8 of the queued operations.
-   retirements_per_cycle          >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes are
-                                                   released while acks are held, then acks return in
-                                                   order, one per cycle, while new writes go on being
-                                                   released. Kind 1 records from the first to the 240th.
+   retirements_per_cycle          >= 1.0 core_clk  ``test=retire_rate``. 240 one-beat writes on QPs 0
+                                                   to NUM_QP - 1 in turn are released while acks are
+                                                   held, then acks return in order, one per cycle,
+                                                   while new writes go on being released. Kind 1
+                                                   records from the first to the 240th.
    close_to_egress_cycles         <= 20  core_clk  ``test=latency``. One-beat stores with the close
                                                    flag, each sent to an idle block with every gate
                                                    closed, and egress_ready high. The largest count of
