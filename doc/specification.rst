@@ -412,8 +412,8 @@ such a beat when all of the following hold:
 
 - the close is for another QP than the store being admitted (``adm_qp``),
   whose write closes only by the rules of its own stores;
-- the close is not an idle close that a store of its QP drops in that cycle
-  by firing at M;
+- the close is not an idle close that is dropped in that cycle, because a
+  store beat of its QP is in C2 or at M;
 - the pool has at least three more free entries than the descriptors in the
   output FIFO and the closes in C2 and M beside beats.
 
@@ -462,8 +462,8 @@ the table below. X is the closing QP and S the store's QP.
                                                 shortage pick pass over masked QPs.
    Idle scan of X around the close              A close of X firing at M counts as an op of X at M
                                                 and cancels a pending hit on X.
-   Idle close of X while a store of X fires at  The close is dropped in that cycle and C1 takes it
-   M                                            neither beside a beat nor at a boundary.
+   Idle close of X while a store beat of X is   The close is dropped in that cycle and C1 takes it
+   in C2 or at M                                neither beside a beat nor at a boundary.
    Pool empty or nearly so                      The close waits for the boundary, where it is
                                                 taken without a pool test and waits in the output
                                                 FIFO for a retirement, as before.
@@ -483,6 +483,13 @@ because the slot is busy, so that the close is delayed and not lost for a
 whole turn. Because the held look-up is not read again, an op on that QP at
 M, in the look-up cycle or later, cancels the hit, and a QP already masked
 for a close is passed over.
+
+A store beat of the QP that enters C1 in the compare cycle, or waits in C2
+behind a stalled M, is still ahead of the close when C1 could take it. An
+idle close is therefore dropped from the slot while a store beat of its QP
+is in C2 or at M, since that beat merges into the write first and starts its
+idle time again. The scanner loads the close again on a later turn. A
+shortage close is never dropped.
 
 The bound of the Rance-RWE interface, section 4.1, follows from these rules.
 Counting cycles from the edge at which the QP's last store beat fires at M,
@@ -720,21 +727,19 @@ the free list two edges after the read of its last beat is taken. The next
 chunk must be read from the chain before that return, because a returned
 chunk can go to another write, which rewrites the chunk's chain entry once
 it has filled the chunk. Egress reads the entry in the cycle in which the
-chunk's last beat is taken (``CHAIN_AT_TAKE`` set). The derivative has done
-so from its first release, and the base from release 1.3, by the functional
-ECO of section 16. The base of release 1.2 read it when the next beat's
-request was loaded, and egress back-pressure can hold that load past the
-return. That base therefore sends wrong data in the following case: ``egress_ready`` is
-held low so that the request after the last beat of a chunk that is not the
-write's last cannot be loaded, and meanwhile a new write takes the returned
-chunk and continues past it into another chunk. The first write then goes on
-in the new write's chunks. The case was seen in the derivative's testbench
-run ``egress_rate`` before ``CHAIN_AT_TAKE`` was added. At NUM_QP 48 with
-8-beat chunks the testbench case ``egress_hold`` (section 14) shows it: a
-24-beat write held after 3 of its beats, with a 40-beat write sent during the
-hold, gives 16 wrong beats. The same case passes with ``CHAIN_AT_TAKE`` set,
-at each of the 24 hold points, which include a chunk's last beat, the
-write's last beat and the middle of a chunk.
+chunk's last beat is taken (``CHAIN_AT_TAKE``, set at both levels). With the
+parameter clear it is read when the next beat's request is loaded, and
+egress back-pressure can hold that load past the return. Egress then sends
+wrong data in the following case: ``egress_ready`` is held low so that the
+request after the last beat of a chunk that is not the write's last cannot
+be loaded, and meanwhile a new write takes the returned chunk and continues
+past it into another chunk. The first write then goes on in the new write's
+chunks. At NUM_QP 48 with 8-beat chunks the testbench case ``egress_hold``
+(section 14) shows it: a 24-beat write held after 3 of its beats, with a
+40-beat write sent during the hold, gives 16 wrong beats with the parameter
+clear. It passes with ``CHAIN_AT_TAKE`` set, at each of the 24 hold points,
+which include a chunk's last beat, the write's last beat and the middle of a
+chunk.
 
 The fakeram views are typical only, so every path into or out of a macro
 carries a 10% derate, and every figure that rests on them is an estimate.
@@ -902,7 +907,12 @@ are given in the table below.
 Every crossing between the clocks is bounded by set_max_delay of one
 core_clk period with ``-ignore_clock_latency``, so that the bits of a Gray
 pointer change within one destination cycle of each other, and its hold
-check is false. The reset pins are bounded in the same way from the port.
+check is false. The reset pins are bounded in the same way from the port,
+by one core_clk period in the functional mode and by one shift period in the
+shift mode. ``core_rst_n`` also reaches six outputs through the clear pins of
+``u_core_rst`` (``egress_valid``, ``egress_first``, ``egress_last``,
+``completion_valid``, ``ack_ready`` and ``read_desc_ready``), and at those
+the output delay is taken off the same bound.
 A pointer is cleared only while the other side is held in reset
 (section 6.2), so a jump of more than one bit is never sampled.
 
@@ -1742,9 +1752,8 @@ and 39"). In release 1.1, with the chains stitched by clock leaf, the ECO of
 the base of run 44 is run 46, and its sign-off, run 47, passed with +30.2 ps
 of setup slack, 0 banned instances and 0.17% of the other cells changed (run
 record "Scan chains by clock leaf"). The configuration described here is
-that of releases 1.0 to 1.2. From release 1.3 it judges the kit-update ECO
-with the chain fix, against the patched RTL and its synthesis, from the
-release 1.2 DEF of the kit-update ECO (section 16.4).
+that of every release but 1.3, which judged the kit-update ECO with the
+chain fix from the release 1.2 DEF of the kit-update ECO (section 16.4).
 
 13 Protocol models
 ==================
@@ -2199,19 +2208,22 @@ from the launch at the reference pin, on ``ingress_hdr[23]``). Only the new
 cells are legalized, and only their nets are routed again. The repair
 command is not used at this stage, because it also pads ends that already
 meet the margin, and it placed 554 buffers for 10 ends in a trial. The base
-keeps its release 1.2 flow and has no such stage.
+has no such stage.
 
-16 Chain fix (release 1.3)
-==========================
+16 Chain fix ECO (release 1.3)
+==============================
 
-Release 1.3 fixes the chain hazard of section 4 in both delivered databases
-of release 1.2, the base and its kit-update ECO. Chip integration holds
-their views, so the fix is a functional ECO on each routed database. Pins,
-pin order, outline, clock tree and every placed cell stay where they are.
-The RTL of release 1.2 and its scripts stay as they are, so make rebuilds
-both databases as the starts of the fix, and ``make chain-fix-starts``
-compares their DEFs with release 1.2's before any use (sha256 280e2502...
-for the base and 047bc67f... for the kit-update ECO).
+Release 1.3 fixed the chain hazard of section 4 in both delivered databases
+of release 1.2, the base and its kit-update ECO, by a functional ECO on each
+routed database. Pins, pin order, outline, clock tree and every placed cell
+stayed where they were. From release 1.4 the base's RTL sets
+``CHAIN_AT_TAKE`` itself, and both databases are built from the RTL again,
+so the ECO is no longer part of the build or of CI. Its patch and scripts
+stay in the tree, and they run at commit 10378a3, where ``make signoff``
+rebuilds the release 1.2 databases as the starts of the fix and ``make
+chain-fix-starts`` compares their DEFs with release 1.2's before any use
+(sha256 280e2502... for the base and 047bc67f... for the kit-update ECO).
+This section describes the ECO as it runs there.
 
 16.1 Patch
 ----------
@@ -2330,8 +2342,9 @@ patch removes none.
 16.4 Sign-off of the delivered databases
 ----------------------------------------
 
-``signoff/rance_rwe.toml`` and ``signoff/rance_rwe_eco.toml`` keep their
-names and limits and now judge the patched databases. The design is the
+At commit 10378a3, ``signoff/rance_rwe.toml`` and
+``signoff/rance_rwe_eco.toml`` keep their names and limits and judge the
+patched databases. The design is the
 patched RTL, and the reference netlist is the patched RTL's synthesis on the
 installed kit. The frozen table of each starts from that level's release
 1.2 DEF and keeps ports, pins, pin order, outline, clock tree and placement,
