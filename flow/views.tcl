@@ -59,12 +59,13 @@ set lib_file $views_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 puts "views: $corner model written"
 
-# core_rst_n takes read_desc_ready, ack_ready, egress_valid and
-# completion_valid low through the clear pins of the core reset synchroniser,
-# and the timer skips clear arcs by default. With them enabled, the port's
-# check also takes in every register behind the synchronised reset, which the
-# block's constraints never meant, so a second model is written with them and
-# only its reset-to-output arcs are carried over.
+# core_rst_n takes read_desc_ready, ack_ready, egress_valid, egress_first,
+# egress_last and completion_valid low through the clear pins of the core
+# reset synchroniser, and the timer skips clear arcs by default. With them
+# enabled, the port's check also takes in every register behind the
+# synchronised reset, which the block's constraints never meant, so a second
+# model is written with them and only its reset-to-output arcs are carried
+# over.
 set sta_preset_clear_arcs_enabled 1
 set arcs_file $views_dir/reset_arcs_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $arcs_file

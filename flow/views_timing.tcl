@@ -209,12 +209,13 @@ if {$mode eq "func"} {
 # Resets and crossings
 # =============================================================================
 
-# As in the block's constraints: each reset port is bounded to one core period
-# and has no hold check, and crossings inside the block keep their bound.
+# As in the block's constraints: each reset port is bounded to one core_clk
+# period of the mode and has no hold check, and crossings inside the block
+# keep their bound.
 set_input_delay -clock core_clk $mean(core_clk) [get_ports core_rst_n]
 set_input_delay -clock pcie_clk $mean(pcie_clk) [get_ports pcie_rst_n]
 set reset_ports [get_ports {core_rst_n pcie_rst_n}]
-set_max_delay 943.396 -ignore_clock_latency -from $reset_ports
+set_max_delay $period($mode,core_clk) -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 set_max_delay 943.396 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
