@@ -62,6 +62,16 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 set eligible [registers_named {u_release_pick.eligible*}]
 set grant    [registers_named {u_release_pick.grant*}]
 
+# The close slot's QP and kind feed the idle close drop, which gates C1's
+# choice of a close.
+set close_slot [concat [registers_named {u_converter.close_qp*}] [registers_named {u_converter.close_urgent*}]]
+foreach {group members} [list eligible $eligible grant $grant close_slot $close_slot] {
+    if {[llength $members] == 0} {
+        puts "path_classes: no $group registers"
+        exit 1
+    }
+}
+
 # =============================================================================
 # Classes
 # =============================================================================
@@ -74,6 +84,7 @@ set classes [list \
     coarse_gate_enable   [list -from $registers -to $coarse_enables] \
     fine_gate_enable     [list -from $registers -to $fine_enables] \
     release_pick         [list -from $eligible -to $grant] \
+    close_slot           [list -from $close_slot] \
     ingress_in           [list -from [get_ports {ingress_valid ingress_data* ingress_be* ingress_hdr* ingress_last}]] \
     ingress_out          [list -to   [get_ports ingress_ready]] \
     read_desc_in         [list -from [get_ports {read_desc_valid read_desc_data*}]] \
