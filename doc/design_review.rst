@@ -660,11 +660,13 @@ passes is recorded with the runs, not here.
      - high
      - The derivative reads the chain entry as the chunk's last beat is
        taken (``CHAIN_AT_TAKE``, specification, section 4). Release 1.3
-       sets it in both delivered databases of the base by a functional ECO
-       (findings 48 to 51, specification, section 16).
+       set it in both delivered databases of the base by a functional ECO
+       (findings 48 to 51, specification, section 16), and from release 1.4
+       the base's RTL sets it.
      - ``test=egress_hold`` in run ``test=ordering,egress_hold``, which
-       fails on release 1.2's base and passes on the derivative and on the
-       patched RTL and netlists of release 1.3.
+       fails on release 1.2's base and passes on the derivative, on the
+       patched RTL and netlists of release 1.3 and on the RTL of release
+       1.4.
    * - 48
      - The full fan-in cone of ``request_chunk``, cut only at registers,
        ports and macro pins, holds the 64-way chain select over the 384
