@@ -18,7 +18,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 
 .PHONY: checks check-xprop check-slvt check-clock-gating check-clock-gating-bad-case check-idle-power \
         check-idle-power-bad-case check-xprop-bad-case check-scan-shift check-skew \
-        check-skew-bad-case check-floorplan-bad-case check-chains-bad-case path-classes cell-classes \
+        check-skew-bad-case check-floorplan-final check-floorplan-bad-case check-chains-bad-case path-classes cell-classes \
         routed-report scan-hold
 
 checks: check-xprop check-slvt check-clock-gating check-scan-shift check-skew
@@ -256,6 +256,16 @@ scan-hold:
 # =============================================================================
 # Floorplan rules
 # =============================================================================
+
+# Floorplan and chain rules on a final DEF
+CHECK_FINAL_DEF ?= build/route/6_final.def
+
+check-floorplan-final:
+	@mkdir -p $(CHECKS)/floorplan_final
+	@CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=route FLOW_BUILD=build/route \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_final/check.log 2>&1 || \
+	    { grep -E '^(FAIL|check_floorplan)' $(CHECKS)/floorplan_final/check.log; exit 1; }
+	@grep -E '^check_floorplan' $(CHECKS)/floorplan_final/check.log
 
 # Bad case: an outline derived from an earlier netlist, off the fixed figures
 check-floorplan-bad-case:
