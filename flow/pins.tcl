@@ -30,8 +30,17 @@ set_io_pin_constraint -pin_names $pin_order(read_desc) \
     -region "top:[join $read_desc_span -]" -group -order
 set_io_pin_constraint -pin_names $pin_order(completion) \
     -region "top:[join $completion_span -]" -group -order
-set_io_pin_constraint -pin_names $pin_order(south) \
-    -region "bottom:[join $south_span -]" -group -order
+# A south group at fixed places is placed first, and the pin placer leaves it.
+if {$south_pin_start eq ""} {
+    set_io_pin_constraint -pin_names $pin_order(south) \
+        -region "bottom:[join $south_span -]" -group -order
+} else {
+    set x $south_pin_start
+    foreach pin $pin_order(south) {
+        place_pin -pin_name $pin -layer $pin_layer(south) -location [list $x 0.042] -pin_size {0.024 0.084}
+        set x [expr {$x + $south_pin_pitch}]
+    }
+}
 
 place_pins -hor_layers $pin_layer(west) -ver_layers $pin_layer(north) -corner_avoidance 1.0 \
     -min_distance 4 -min_distance_in_tracks \

@@ -66,6 +66,12 @@ set pin_layer(east)  M6
 set pin_layer(north) M5
 set pin_layer(south) M5
 
+# The south group (clocks, resets and scan) keeps the places that it has had
+# since release 1.0, so that the top's wiring to it stands when a new netlist
+# would make the pin placer shift it. Start of the first pin and pitch, in um.
+set south_pin_start 104.508
+set south_pin_pitch 0.192
+
 # =============================================================================
 # Power grid
 # =============================================================================

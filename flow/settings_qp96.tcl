@@ -15,6 +15,9 @@ set core_height         164.160
 set die_width           332.208
 set die_height          168.480
 
+# The south pin group is left to the pin placer.
+set south_pin_start     ""
+
 # =============================================================================
 # Macro groups
 # =============================================================================
