@@ -9,19 +9,19 @@ rance_rwe,bench_load_start_ns,94
 rance_rwe,bench_releases_per_cycle,1
 rance_rwe,bench_retirements_per_cycle,1
 rance_rwe,bench_spread_ingress_beats_per_cycle,0.919
-rance_rwe,cell_area_um2,12273.4
+rance_rwe,cell_area_um2,12281.6
 rance_rwe,core_area_um2,43020.6
 rance_rwe,die_area_um2,44939.1
 rance_rwe,excepted_endpoints,84
 rance_rwe,exceptions,14
-rance_rwe,hold_slack_ns,0.007055
-rance_rwe,max_delays_ns,0.943396
+rance_rwe,hold_slack_ns,0.002424
+rance_rwe,max_delays_ns,10.9434
 rance_rwe,period_ns,0.943396
-rance_rwe,power_mw,168.791
-rance_rwe,setup_slack_ns,0.064545
-rance_rwe,synth_cells,63399
+rance_rwe,power_mw,168.697
+rance_rwe,setup_slack_ns,0.089971
+rance_rwe,synth_cells,63656
 rance_rwe,timed_endpoints,87606
-rance_rwe,wire_length_um,656033
+rance_rwe,wire_length_um,674134
 rance_rwe_eco,bench_close_to_egress_cycles,19
 rance_rwe_eco,bench_egress_beats_per_cycle,1
 rance_rwe_eco,bench_idle_end_ns,9319
@@ -32,19 +32,19 @@ rance_rwe_eco,bench_load_start_ns,94
 rance_rwe_eco,bench_releases_per_cycle,1
 rance_rwe_eco,bench_retirements_per_cycle,1
 rance_rwe_eco,bench_spread_ingress_beats_per_cycle,0.919
-rance_rwe_eco,cell_area_um2,12886.5
+rance_rwe_eco,cell_area_um2,12914.6
 rance_rwe_eco,core_area_um2,43020.6
 rance_rwe_eco,die_area_um2,44939.1
 rance_rwe_eco,excepted_endpoints,84
 rance_rwe_eco,exceptions,14
-rance_rwe_eco,hold_slack_ns,0.008084
-rance_rwe_eco,max_delays_ns,0.943396
+rance_rwe_eco,hold_slack_ns,0.00987
+rance_rwe_eco,max_delays_ns,10.9434
 rance_rwe_eco,period_ns,0.943396
-rance_rwe_eco,power_mw,169.553
-rance_rwe_eco,setup_slack_ns,0.030169
-rance_rwe_eco,synth_cells,63399
+rance_rwe_eco,power_mw,169.404
+rance_rwe_eco,setup_slack_ns,0.033504
+rance_rwe_eco,synth_cells,63656
 rance_rwe_eco,timed_endpoints,87606
-rance_rwe_eco,wire_length_um,665992
+rance_rwe_eco,wire_length_um,685900
 rance_rwe_qp96,bench_close_to_egress_cycles,19
 rance_rwe_qp96,bench_egress_beats_per_cycle,1
 rance_rwe_qp96,bench_idle_end_ns,9325
