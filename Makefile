@@ -135,7 +135,7 @@ clean-flow:
 # Continuous integration
 # =============================================================================
 
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
 
 # The test command of the README, in four lanes side by side. The
 # function lane: the function checks on the RTL of the base, with coverage
@@ -183,19 +183,18 @@ ci-qp96:
 # Sign-off
 # =============================================================================
 
-# Rebuilds the base block to GDS, the kit-update ECO on the routed base and
-# the NUM_QP 96 derivative on the updated kit, runs the sign-off command and
-# the own checks on each in a lane of its own, and then builds the hand-off
-# views of the base and the ECO and times them against the flat block. The
-# ECO's lane waits for the base's layout under a lock. A failing sign-off
-# run is written to the lane's miss file and the lane goes on, so that its
-# idle power run and own checks still report; the lane then ends with a
-# failing status. Any other miss stops its lane at once, and the other lanes
-# run to their end (make -k). The sign-off's power check runs a second time
-# on each database with the workload's idle window, for the idle power
-# target.
+# Rebuilds the base block to GDS and the kit-update ECO on the routed base,
+# runs the sign-off command and the own checks on both, and then builds the
+# hand-off views of both and times them against the flat block. Beside it,
+# in a second lane, the NUM_QP 96 derivative is built to GDS on the updated
+# kit and signed off with its own checks. A failing sign-off run is written
+# to the lane's miss file and the lane goes on, so that its idle power run
+# and own checks still report; the lane then ends with a failing status. Any
+# other miss stops its lane at once, and the other lane runs to its end
+# (make -k). The sign-off's power check runs a second time on each database
+# with the workload's idle window, for the idle power target.
 IDLE_WINDOW       := -D power_start=idle_start_ns -D power_end=idle_end_ns
-QP96_SIGNOFF_JOBS := 5
+QP96_SIGNOFF_JOBS := 6
 
 LANE_MISSES = build/signoff/$(1)_misses.txt
 # $(call lane_signoff,LANE,ARGUMENTS)
@@ -205,17 +204,13 @@ lane_end = @if [ -s $(call LANE_MISSES,$(1)) ]; then cat $(call LANE_MISSES,$(1)
            echo "$(1): pass"
 
 signoff: place qp96-place
-	@status=0; \
-	$(MAKE) -k -j 3 --output-sync=recurse signoff-base signoff-eco signoff-qp96 || status=1; \
-	$(MAKE) views && $(MAKE) views-timing || status=1; \
-	exit $$status
+	$(MAKE) -k -j 2 --output-sync=recurse signoff-base signoff-qp96
 	@echo "signoff: pass"
-
-BASE_LAYOUT = flock build/base_layout.lock $(MAKE) finish gds
 
 signoff-base:
 	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-base)
-	$(BASE_LAYOUT)
+	$(MAKE) finish gds
+	$(MAKE) kit-eco
 	$(call lane_signoff,signoff-base,signoff/rance_rwe.toml -D stage=route -j $(SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe.toml -D stage=route $(IDLE_WINDOW) --only power \
 	    --out build/signoff/$(DESIGN)_idle -j $(SIGNOFF_JOBS)
@@ -227,13 +222,7 @@ signoff-base:
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/route/6_final.v
 	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=build/route/6_final.def
 	$(MAKE) -s mutant-proofs
-	$(call lane_end,signoff-base)
-
-signoff-eco:
-	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-eco)
-	$(BASE_LAYOUT)
-	$(MAKE) kit-eco
-	$(call lane_signoff,signoff-eco,signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS))
+	$(call lane_signoff,signoff-base,signoff/rance_rwe_eco.toml -j $(SIGNOFF_JOBS))
 	signoff run signoff/rance_rwe_eco.toml $(IDLE_WINDOW) --only power --out build/signoff/$(DESIGN)_eco_idle \
 	    -j $(SIGNOFF_JOBS)
 	$(MAKE) -s check-clock-gating GATING_DESIGN=build/kit_eco/6_final.def GATING_BUILD=build/checks/gating_eco
@@ -243,8 +232,10 @@ signoff-eco:
 	    SKEW_BUILD=build/checks/skew_eco
 	$(MAKE) -s check-slvt SLVT_INPUT=build/kit_eco/6_final.def
 	$(MAKE) -s check-scan-shift SCAN_NETLIST=build/kit_eco/6_final.v SCAN_BUILD=build/checks/scan_eco
-	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=build/kit_eco/6_final.def CHECKS_FINAL_BUILD=build/checks/floorplan_final_eco
-	$(call lane_end,signoff-eco)
+	$(MAKE) -s check-floorplan-final CHECK_FINAL_DEF=build/kit_eco/6_final.def
+	$(MAKE) views
+	$(MAKE) views-timing
+	$(call lane_end,signoff-base)
 
 signoff-qp96:
 	@mkdir -p build/signoff && rm -f $(call LANE_MISSES,signoff-qp96)
@@ -256,4 +247,4 @@ signoff-qp96:
 	$(MAKE) -s pick-proof
 	$(call lane_end,signoff-qp96)
 
-.PHONY: signoff signoff-base signoff-eco signoff-qp96
+.PHONY: signoff signoff-base signoff-qp96

@@ -258,15 +258,14 @@ scan-hold:
 # =============================================================================
 
 # Floorplan and chain rules on a final DEF
-CHECK_FINAL_DEF    ?= build/route/6_final.def
-CHECKS_FINAL_BUILD ?= $(CHECKS)/floorplan_final
+CHECK_FINAL_DEF ?= build/route/6_final.def
 
 check-floorplan-final:
-	@mkdir -p $(CHECKS_FINAL_BUILD)
+	@mkdir -p $(CHECKS)/floorplan_final
 	@CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_STAGE=route FLOW_BUILD=build/route \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_FINAL_BUILD)/check.log 2>&1 || \
-	    { grep -E '^(FAIL|check_floorplan)' $(CHECKS_FINAL_BUILD)/check.log; exit 1; }
-	@grep -E '^check_floorplan' $(CHECKS_FINAL_BUILD)/check.log
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_final/check.log 2>&1 || \
+	    { grep -E '^(FAIL|check_floorplan)' $(CHECKS)/floorplan_final/check.log; exit 1; }
+	@grep -E '^check_floorplan' $(CHECKS)/floorplan_final/check.log
 
 # Bad case: an outline derived from an earlier netlist, off the fixed figures
 check-floorplan-bad-case:
