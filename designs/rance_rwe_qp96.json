@@ -71,7 +71,7 @@
       "+test=pool",
       "+test=long_store_reads,spread",
       "+test=random +seed=7",
-      "+test=idle_close,config_bit32,random_macros +macro_seed=11",
+      "+test=idle_close,stale_idle_close,config_bit32,random_macros +macro_seed=11",
       "+test=reset_phases"
     ],
     "defines": [

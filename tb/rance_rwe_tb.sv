@@ -2584,6 +2584,152 @@ module rance_rwe_tb;
     check_quiet_registers("idle_close");
   endtask
 
+  // -------------------------------------------------------------------------
+  // Idle close against a newer store
+  // -------------------------------------------------------------------------
+
+  // A write that has taken a store stays open for idle_timeout cycles after
+  // the store's merge, which the interface puts about 10 cycles after its
+  // ingress handshake. The bound keeps 8 of those, leaving 2 for the phase of
+  // the FIFO crossing, and counts nothing from the queue to the port.
+  localparam int NEWER_MERGE_CYCLES = 8;
+
+  int           newer_qp = -1;
+  logic [127:0] newer_writes [$];
+  realtime      newer_times [$];
+  int           newer_appended;
+  int           newer_split;
+  real          newer_earliest [2];
+
+  always @(posedge core_clk) begin : newer_store_monitor
+    if (newer_qp >= 0 && core_rst_n === 1'b1 && egress_valid === 1'b1 && egress_ready === 1'b1 &&
+        egress_first === 1'b1 && egress_desc[1:0] == TYPE_WRITE && int'(egress_desc[10:3]) == newer_qp) begin
+      newer_writes.push_back(egress_desc);
+      newer_times.push_back($realtime);
+    end
+  end
+
+  // Store A goes idle on QP 0, and the contiguous one-beat store B follows
+  // while A's idle close may be waiting, with a 24-beat store of QP 1 right
+  // behind B, beside whose middle beats the close can be made. B may be
+  // appended or start a write of its own, but the write that holds B's bytes
+  // must stay open for the timeout after B's merge. Returns the core cycles
+  // from A's merge to B's.
+  function automatic longint newer_store_check(int timeout, store_item a, store_item b, int offset);
+    logic [55:0] b_raddr;
+    int          holders;
+    b_raddr = regions[0][55:0] + 56'(32 * (offset + 2));
+    holders = 0;
+    foreach (newer_writes[i]) begin
+      logic [55:0] raddr;
+      int          length;
+      bit          holds_b;
+      real         cycles;
+      raddr   = newer_writes[i][87:32];
+      length  = int'(newer_writes[i][31:19]);
+      holds_b = b_raddr >= raddr && b_raddr - raddr < 56'(length);
+      cycles  = (newer_times[i] - (holds_b ? b.last_time : a.last_time)) / core_period_ns;
+      if (cycles < real'(timeout + NEWER_MERGE_CYCLES))
+        model.fail($sformatf("stale idle close: B taken %0.1f cycles after A, write of %0d bytes on QP 0 left %0.1f cycles after store %s, below idle_timeout %0d + %0d",
+                             (b.first_time - a.last_time) / core_period_ns, length, cycles,
+                             holds_b ? "B" : "A", timeout, NEWER_MERGE_CYCLES));
+      if (holds_b) begin
+        holders++;
+        if (raddr == b_raddr)
+          newer_split++;
+        else
+          newer_appended++;
+        if (cycles < newer_earliest[raddr == b_raddr])
+          newer_earliest[raddr == b_raddr] = cycles;
+      end
+    end
+    if (holders != 1)
+      model.fail($sformatf("stale idle close: B taken %0.1f cycles after A, %0d writes of QP 0 hold its bytes, 1 expected",
+                           (b.first_time - a.last_time) / core_period_ns, holders));
+    return merge_edge(b.first_time) - merge_edge(a.last_time);
+  endfunction
+
+  // B is taken gap pcie_clk cycles after A's last beat, and A is queued at a
+  // pcie_clk edge that falls in the given eighth of the core_clk cycle.
+  task automatic stale_close_trial(int timeout, int gap, real phase, int offset, output int distance);
+    store_item a;
+    store_item b;
+    real       position;
+
+    newer_writes.delete();
+    newer_times.delete();
+    a = full_store(0, offset, 2, 1'b0, 1'b0);
+    a.after = BOUNDARY_MAY;
+    b = full_store(0, offset + 2, 1, 1'b0, 1'b0);
+    b.after = BOUNDARY_MAY;
+
+    do begin
+      @(negedge pcie_clk);
+      position = $realtime / core_period_ns;
+      position = position - $floor(position);
+    end while (position < phase || position >= phase + 0.125);
+    send(a);
+    while (a.last_time == 0.0)
+      @(negedge pcie_clk);
+
+    // B is queued one and a half cycles ahead of its handshake
+    repeat (gap - 2)
+      @(negedge pcie_clk);
+    send(b);
+    send(full_store(1, offset, 24, 1'b0, 1'b1));
+    wait_drained("stale idle close");
+    distance = int'(newer_store_check(timeout, a, b, offset));
+  endtask
+
+  // A's idle write is queued from idle_timeout to idle_timeout + NUM_QP + 8
+  // cycles after A's merge, wherever the scan stands, and the sweep must
+  // bring B's merge to every cycle of that window, with 2 to spare at each
+  // end. Whole pcie_clk cycles between A and B skip about one core_clk cycle
+  // in 17, so every gap is run with A at two phases of core_clk half a cycle
+  // apart. The run fails if a cycle is still missed.
+  task automatic run_stale_idle_close();
+    int timeout;
+    int low;
+    int high;
+    int trials;
+    int distance;
+    int first;
+    int last;
+    bit covered [int];
+
+    timeout = 40;
+    begin_run(1'b1, timeout);
+    ack_delay_min     = 2;
+    ack_delay_max     = 6;
+    newer_qp          = 0;
+    newer_appended    = 0;
+    newer_split       = 0;
+    newer_earliest[0] = 1.0e9;
+    newer_earliest[1] = 1.0e9;
+    low    = timeout - 2;
+    high   = timeout + NUM_QP + 10;
+    trials = 0;
+    for (int gap = int'($floor((low - 2) * core_period_ns / pcie_period_ns));
+         gap <= int'($ceil(high * core_period_ns / pcie_period_ns)); gap++)
+      for (int side = 0; side < 2; side++) begin
+        stale_close_trial(timeout, gap, 0.5 * side, 6000 + 4 * trials, distance);
+        covered[distance] = 1'b1;
+        trials++;
+        wait_core(60);
+      end
+    newer_qp = -1;
+
+    for (int cycles = low; cycles <= high; cycles++)
+      if (!covered.exists(cycles))
+        model.fail($sformatf("stale idle close: no trial merged B %0d cycles after A", cycles));
+    void'(covered.first(first));
+    void'(covered.last(last));
+    $display("stale_idle_close: %0d trials, B merged %0d to %0d cycles after A, appended in %0d (first beat from %0.1f cycles after B) and in its own write in %0d (from %0.1f), bound %0d (idle_timeout %0d)",
+             trials, first, last, newer_appended, newer_earliest[0], newer_split, newer_earliest[1],
+             timeout + NEWER_MERGE_CYCLES, timeout);
+    check_quiet_registers("stale_idle_close");
+  endtask
+
   // A later beat whose header bit 32 differs from the first beat's. Each
   // such beat is shaped to decode as a table write if it were taken as a
   // command, and the entries are read back and used afterwards.
@@ -3444,6 +3590,7 @@ module rance_rwe_tb;
     completion_hold          = 1'b0;
     completion_ready_percent = 100;
     watch_qp                 = -1;
+    newer_qp                 = -1;
     phase_watch              = 1'b0;
     model.strict             = 1'b0;
     model.counters_exact     = 1'b0;
@@ -3469,6 +3616,7 @@ module rance_rwe_tb;
       "long_store_reads": run_long_store_reads();
       "random":           run_random();
       "idle_close":       run_idle_close();
+      "stale_idle_close": run_stale_idle_close();
       "config_bit32":     run_config_bit32();
       "random_macros":    run_random_macros();
       "reset_phases":     run_reset_phases();
