@@ -1945,6 +1945,10 @@ includes QPs 64 to 95 in the context's second depth.
    ``random``           random stores, reads, faults and acks (``+seed``)
    ``idle_close``       idle close of one QP under back-to-back one-beat stores and
                         reads, against the bound of the interface, section 4.1
+   ``stale_idle_close`` a contiguous store that meets its QP's due idle close, with a
+                        24-beat store of another QP behind it, at every cycle of the
+                        idle window. The write that holds its bytes must stay open for
+                        ``idle_timeout`` after its merge (interface, section 4.1)
    ``config_bit32``     header bit 32 changing on a middle or last beat of a data or
                         configuration store
    ``random_macros``    random macro contents at power-up and after a core reset
