@@ -55,16 +55,16 @@ rance_rwe_qp96,bench_load_start_ns,126
 rance_rwe_qp96,bench_releases_per_cycle,1
 rance_rwe_qp96,bench_retirements_per_cycle,1
 rance_rwe_qp96,bench_spread_ingress_beats_per_cycle,1
-rance_rwe_qp96,cell_area_um2,15754.8
+rance_rwe_qp96,cell_area_um2,15897.2
 rance_rwe_qp96,core_area_um2,53826.1
 rance_rwe_qp96,die_area_um2,55970.4
 rance_rwe_qp96,excepted_endpoints,84
 rance_rwe_qp96,exceptions,14
-rance_rwe_qp96,hold_slack_ns,0.009523
-rance_rwe_qp96,max_delays_ns,0.943396
+rance_rwe_qp96,hold_slack_ns,0.007354
+rance_rwe_qp96,max_delays_ns,10.9434
 rance_rwe_qp96,period_ns,0.943396
-rance_rwe_qp96,power_mw,191.425
-rance_rwe_qp96,setup_slack_ns,0.039644
-rance_rwe_qp96,synth_cells,87418
+rance_rwe_qp96,power_mw,191.759
+rance_rwe_qp96,setup_slack_ns,0.049608
+rance_rwe_qp96,synth_cells,87469
 rance_rwe_qp96,timed_endpoints,106364
-rance_rwe_qp96,wire_length_um,892797
+rance_rwe_qp96,wire_length_um,894991
