@@ -52,19 +52,19 @@ set coarse_enables {}
 set fine_enables {}
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set enable [get_pins -of_objects $cell -filter "name == ENA"]
-    if {[string match {u_clock_reset.g_gate*} [get_full_name $cell]]} {
+    if {[string match {*u_clock_reset.g_gate*} [get_full_name $cell]]} {
         lappend coarse_enables $enable
     } else {
         lappend fine_enables $enable
     }
 }
 
-set eligible [registers_named {u_release_pick.eligible*}]
-set grant    [registers_named {u_release_pick.grant*}]
+set eligible [registers_named {*u_release_pick.eligible*}]
+set grant    [registers_named {*u_release_pick.grant*}]
 
 # The close slot's QP and kind feed the idle close drop, which gates C1's
 # choice of a close.
-set close_slot [concat [registers_named {u_converter.close_qp*}] [registers_named {u_converter.close_urgent*}]]
+set close_slot [concat [registers_named {*u_converter.close_qp*}] [registers_named {*u_converter.close_urgent*}]]
 foreach {group members} [list eligible $eligible grant $grant close_slot $close_slot] {
     if {[llength $members] == 0} {
         puts "path_classes: no $group registers"
