@@ -17,18 +17,12 @@ Rance-RWE interface, and the design in the Rance-RWE specification.
 
 Two databases are handed over. The base is the routed block, and the ECO is
 the same block after the kit update (Rance-RWE specification, section 12).
-In release 1.3 both carry the chain fix, a functional ECO of five cells on
-the routed databases of release 1.2 (specification, section 16). What it
-changes for the top is given in section 11.
-Figures below name the run that made them. Run 44 is the routed base of
-release 1.1 and run 45 its full sign-off, which passed. Run 46 is the
-kit-update ECO on that base and run 47 its full sign-off. Release 1.2 rebuilt
-both from a clean checkout with the same DEFs (runs 55 and 56), so the
-figures of runs 44 to 47 hold for it. Release 1.1 changed only the order of
-the scan chains, so the outline, the pins and the LEF view are those of
-release 1.0 (runs 36 to 39), file for file. The views of release 1.2 differ
-from those of release 1.1 in the reset and input hold checks of their
-timing models (section 8).
+In release 1.4 both are new layouts of the RTL, which now holds the chain fix
+of release 1.3 and the idle close fix (section 11). Figures below name the
+run that made them. Run 99 is the full sign-off of the base of release 1.4
+and of its kit-update ECO, both laid out in run 98, and run 100 their own
+checks and views. The outline, the pins and their places are those of releases
+1.0 to 1.3 (section 6).
 
 2 Clocks
 ========
@@ -40,16 +34,16 @@ frequency and the insertion delay from the clock pin to the registers.
 
    ========== ========== ====================== ====================== ======================
    Port       Frequency  Insertion, slow (SS)   Insertion, fast (FF)   Mean at port registers
-                         run 45                 run 45                 run 45, SS / TT / FF
+                         run 100                run 100                run 99, SS / TT / FF
    ========== ========== ====================== ====================== ======================
-   core_clk   1.06 GHz   262.8 to 305.8 ps      157.4 to 184.8 ps      284.7 / 210.9 / 169.8 ps
-   pcie_clk   1.0 GHz    --                     --                     145.3 / 108.5 / 88.1 ps
+   core_clk   1.06 GHz   262.1 to 310.3 ps      154.8 to 185.0 ps      287.9 / 212.3 / 170.6 ps
+   pcie_clk   1.0 GHz    --                     --                     154.5 / 115.9 / 94.8 ps
    ========== ========== ====================== ====================== ======================
 
 The insertion ranges of core_clk are the earliest and latest arrival over
 every register and macro clock pin, without derates, from ``make
-check-skew`` on the sign-off parasitics of run 45. Their spread is 43.0 ps at
-the slow corner and 27.5 ps at the fast one (71.4 and 44.6 ps with the 5%
+check-skew`` on the sign-off parasitics of run 99. Their spread is 48.2 ps
+at the slow corner and 30.2 ps at the fast one (76.8 and 47.2 ps with the 5%
 derates). The means at the port registers are those of the sign-off
 command's port skew check. The Liberty views carry the insertion delay as
 clock tree path arcs on each clock pin.
@@ -98,68 +92,71 @@ the Rance-RWE specification, section 7.
 .. table:: Port budgets
 
    ================ ========= ============= ============= =================================
-   Interface        Clock     Input delay   Output delay  Worst setup slack inside, run 45
+   Interface        Clock     Input delay   Output delay  Worst setup slack inside, run 99 
    ================ ========= ============= ============= =================================
-   ingress\_        pcie_clk  450 ps        450 ps        254.6 ps in, 362.8 ps out
-   read_desc\_      core_clk  470 ps        470 ps        97.3 ps in, 138.2 ps out
-   egress\_         core_clk  380 ps        380 ps        88.7 ps in, 113.2 ps out
-   ack\_            core_clk  380 ps        380 ps        180.1 ps in, 171.1 ps out
-   completion\_     core_clk  420 ps        420 ps        130.3 ps in, 159.0 ps out
-   scan\_           both      40% of period 40% of period 259.0 ps in, 189.8 ps out
+   ingress\_        pcie_clk  450 ps        450 ps        261.4 ps in, 371.1 ps out
+   read_desc\_      core_clk  470 ps        470 ps        90.0 ps in, 133.3 ps out
+   egress\_         core_clk  380 ps        380 ps        92.1 ps in, 127.1 ps out
+   ack\_            core_clk  380 ps        380 ps        176.3 ps in, 181.3 ps out
+   completion\_     core_clk  420 ps        420 ps        109.8 ps in, 165.4 ps out
+   scan\_           both      40% of period 40% of period 227.2 ps in, 194.9 ps out
    ================ ========= ============= ============= =================================
 
-The figures are those of ``make path-classes`` on run 44 with the slow SPEF
-of run 45 (the method is that of run record "Worst setup path of each
-class"). The worst output hold slack was 58.6 ps at the fast corner
-(``completion_data[35]``). The SDC views of section 8 hold these budgets.
+The figures are those of ``make path-classes`` on the base and the slow SPEF
+of run 99 (the method is that of run record "Worst setup path of each
+class"). The worst output hold slack was 48.7 ps at the fast corner
+(``completion_data[3]``). The SDC views of section 8 hold these budgets.
 
-The reset ports must reach the synchronisers within one core_clk period and
-have no hold relation to either clock. The falling edge of ``core_rst_n``
-also reaches six outputs through the clear pins of the core reset
-synchroniser, within the same bound and the output budget of each port. The
-slack of these paths, timed with clear arcs enabled and the 5% derates in a
-top holding the block flat, is given in the table below (run record "Hand-off
-views against the flat block").
+The reset ports must reach their synchronisers within one core_clk period
+in the functional mode and within one shift period in the scan shift mode,
+and have no hold relation to either clock. The falling edge of
+``core_rst_n`` also reaches six outputs through the clear pins of the core
+reset synchroniser, within the same bound less the output budget of each
+port. The slack of these paths, timed with clear arcs enabled and the 5%
+derates in a top holding the block flat, is given in the table below (``make
+views-timing``, run 100).
 
 .. table:: Reset assertion to outputs, worst setup slack
 
-   ======================================= ======== ======== ========
-   Outputs                                 Slow     Typical  Fast
-   ======================================= ======== ======== ========
-   base, worst of the six                  86.9 ps  202.1 ps 268.4 ps
-   ECO, worst of the six                   74.0 ps  193.4 ps 261.4 ps
-   ======================================= ======== ======== ========
+   ======================================= ========== ========== ==========
+   Outputs                                 Slow       Typical    Fast
+   ======================================= ========== ========== ==========
+   base, functional mode                   142.2 ps   237.3 ps   293.2 ps
+   ECO, functional mode                    134.3 ps   231.3 ps   288.2 ps
+   base, scan shift mode                   5,601.8 ps 5,717.0 ps 5,783.2 ps
+   ECO, scan shift mode                    5,591.2 ps 5,708.8 ps 5,776.8 ps
+   ======================================= ========== ========== ==========
 
 The six outputs are ``read_desc_ready``, ``ack_ready``, ``egress_valid``,
 ``egress_first``, ``egress_last`` and ``completion_valid``. A timer skips
 clear arcs by default, so the top must enable them (in OpenSTA,
 ``sta_preset_clear_arcs_enabled``) when it times the block flat. The Liberty
-views carry these paths as arcs of their own (section 8). In the scan shift
-mode the same paths read about -3.5 ns, because the shift constraints keep
-the reset bound of one core period while every output has 40% of the 10 ns
-shift period as its output delay. That figure comes from the two
-constraints and not from the interface, so it is listed here and not judged.
+views carry these paths as arcs of their own (section 8). Each figure is
+the worst of the six outputs. The reset pins are driven by the
+top like every other input, from the shift clocks' edge in the scan shift
+mode.
 
 5 Hold margin at the top
 ========================
 
-The sign-off of the base (run 45) read a worst hold slack of +7.1 ps, at the
-fast corner, from ``scan_in[15]`` to the scan input of the first flop of
-chain 15, with the input delay of 0 ps that both modes give the scan ports
-and the block's 5% derates. The top's margin at the scan ports is given
-below from timing at the top, and any delay of the top's scan wiring adds
-to it. Inside the block the worst hold slack is that of the links and macro
-inputs, which the layout repairs to the same margin. On other ASAP7 blocks,
-flat timing of the top read hold inside a block 4 to 6 ps worse than the
-block alone (sign-off tool notes, "closing", asap7 section). The Liberty view
+The sign-off (run 99) read a worst hold slack of +2.4 ps on the base, at
+the fast corner inside the block, from the FIFO read pointer to the address
+pins of FIFO register file 0, and +9.9 ps on the ECO, between two converter
+registers. On other ASAP7 blocks, flat timing of the top read hold inside a
+block 4 to 6 ps worse than the block alone (sign-off tool notes, "closing",
+asap7 section), so the base's +2.4 ps leaves no margin for that, and the top
+must time the block flat for hold. The top's margin at the scan ports, with
+the input delay of 0 ps that both modes give them, is given below from
+timing at the top, and any delay of the top's scan wiring adds to it. The Liberty view
 has no paths inside the block, so the top must check hold inside it by flat
 timing with the block's netlist and SPEF (read_spef -path).
 
 A top holding the block flat, with its netlist and SPEF and ideal top wires,
 was timed with the block's derates (the four ``set_timing_derate`` lines of
-its constraints) in run record "Hand-off views against the flat block". The
-worst hold slack at the scan ports that it read, at ``scan_in[15]`` in every
-case, is given in the table below, in ps, with the Liberty view's figure
+its constraints) by ``make views-timing`` (run 100), the method of
+run record "Hand-off views against the flat block". The
+worst hold slack at the scan ports that it read, at ``scan_in[15]`` on the
+base and ``scan_in[14]`` on the ECO, is given in the table below, in ps, with the Liberty view's figure
 beside it. The figures hold for both modes.
 
 .. table:: Hold slack at the scan ports, with derates
@@ -167,28 +164,27 @@ beside it. The figures hold for both modes.
    ======== ============ ============ ============ ============
    Corner   Base, flat   Base, view   ECO, flat    ECO, view
    ======== ============ ============ ============ ============
-   slow     33.4         33.5         35.8         35.9
-   typical  22.9         23.0         24.8         24.9
-   fast     14.1         14.2         15.5         15.6
+   slow     38.8         39.1         63.7         63.5
+   typical  24.6         24.9         42.4         42.2
+   fast     14.7         14.8         31.9         31.8
    ======== ============ ============ ============ ============
 
-The view is at most 0.31 ps optimistic at a scan port and 0.50 ps at any
+The view is at most 0.27 ps optimistic at a scan port and 0.61 ps at any
 port, so the top can take its hold margin at the scan ports from either. At
-the fast corner this is 14.1 ps for the base and 15.5 ps for the ECO, when
+the fast corner this is 14.7 ps for the base and 31.9 ps for the ECO, when
 the top launches the port at the nominal mean arrival of the block's
-registers (88.1 ps on pcie_clk at the fast corner) and derates the view's
+registers (94.8 ps on pcie_clk at the fast corner) and derates the view's
 delays as the block does (section 8). The block's sign-off launches the port
 from the clock pin of a register near that mean, with the early derate on
-its clock path, which arrives 7.0 ps sooner (81.0 ps). That gives its +7.1 ps.
-A top whose scan source is clocked as early as that derated arrival has
-7.1 ps, and the top must take the smaller figure unless its own launch clock
-is known to be later.
+its clock path, which in release 1.3 arrived 7.0 ps sooner (run 45) and was
+not measured again. A top whose scan source is clocked as early as that
+must take that much off the table's figures.
 
 The reset ports have no hold check. Their setup check in the view carries the
 bound of section 4 with the clock latency at the synchronisers added back,
-which the timing model would otherwise take off. The view is then 0.03 to
-5.70 ps pessimistic at the reset ports against flat timing, in both databases
-and at every corner.
+which the timing model would otherwise take off. The view is then 0.03 to 1.03 ps
+pessimistic at the reset ports against flat timing, in both databases and at
+every corner.
 
 ``scan_en`` has no timing in the block. Both modes hold it by case analysis,
 so neither the block's sign-off nor the views time it. The top must hold
@@ -207,7 +203,7 @@ runs from bit 0 upward.
 .. table:: Pin groups
 
    ====== ====== ======================================================= ======================
-   Edge   Layer  Order                                                   Span in run 44 (um)
+   Edge   Layer  Order                                                   Span in run 98 (um) 
    ====== ====== ======================================================= ======================
    west   M6     ``ingress_valid``, ``ingress_ready``, ``ingress_last``, y = 1.040 to 91.664
                  ``ingress_hdr``, ``ingress_be``, ``ingress_data``
@@ -223,9 +219,14 @@ runs from bit 0 upward.
                  ``core_rst_n``
    ====== ====== ======================================================= ======================
 
-The outline is fixed, but the south group stood 5 um further west in run 25
-than in run 36 and in run 44, which has the same pins, so the top must take
-every place from the pin order file of the database that it integrates. The
+The outline is fixed. The pin placer moves a group inside its stretch of the
+edge when the netlist changes: the south group stood 5 um further west in
+run 25 than in run 36 and in run 44, and 5.184 um further west again for the
+netlist of release 1.4 (run 93). The flow therefore places the south group
+at the places that it has had since release 1.0, from x = 104.508 um at a
+pitch of 0.192 um, before the pin placer runs. The other groups came out at
+the same places in run 98. The top must still take every place from the pin
+order file of the database that it integrates. The
 exact place of every pin is given by the pin order file of each database's
 views (``rance_rwe_pins.txt``), which is written from the DEF by
 ``flow/pin_order.tcl``. After two comment lines (the
@@ -254,31 +255,31 @@ height, and each strap has a line of its own, numbered from west to east.
 
 The block's supply pins are VDD and VSS on M9, 10.8 um apart in each rail.
 The static drop limit of 3% per rail covers the block and the top together,
-since their drops add. Run 45 judged the block alone, with its M9 pins held
+since their drops add. Run 99 judged the block alone, with its M9 pins held
 ideal, and read the drops given in the table below.
 
 .. table:: Static IR drop
 
    ===== ===================== ===================== ====================
-   Rail  Block drop, run 45    Worst point           Left to the top
+   Rail  Block drop, run 99    Worst point           Left to the top
    ===== ===================== ===================== ====================
    VDD   1.57% (11.0 mV)       FIFO register file 5  1.43%
-   VSS   1.38% (9.6 mV)        FIFO register file 2  1.62%
+   VSS   1.37% (9.6 mV)        FIFO register file 0  1.63%
    ===== ===================== ===================== ====================
 
 The top's grid, from the bumps to the block's M9 pins, must therefore drop no
-more than 1.43% on VDD and 1.62% on VSS at any strap of the block. The
+more than 1.43% on VDD and 1.63% on VSS at any strap of the block. The
 worst points lie under the FIFO column at the west edge, so the straps there
 are the ones to feed. The macros draw 61 mW at full rate, with the figures by
 macro given in the Rance-RWE specification, section 8. The sign-off IR
-analysis of run 45 took those figures for the macros.
+analysis of run 99 took those figures for the macros.
 
 8 Views
 =======
 
 Each database's views are written into its own build folder, ``views/`` below
-the database (``build/chain_fix/base/views`` for the base and
-``build/chain_fix/kit/views`` for the ECO of release 1.3). The files are
+the database (``build/route/views`` for the base and
+``build/kit_eco/views`` for the ECO). The files are
 given in the table below.
 
 .. table:: View files
@@ -329,7 +330,7 @@ on a long routed wire, whose resistance shields the far end. Into the lumped
 pin the driver is slower, and the view's hold was optimistic by up to 6.55 ps
 (``read_desc_data[14]``, base, slow). Each input's hold tables are therefore
 raised by the difference in driver delay for BUFx4_ASAP7_75t_R, the port
-driver of the specification, by up to 7.75 ps. With a weaker driver at a long
+driver of the specification, by up to 5.87 ps (run 100). With a weaker driver at a long
 input the view is optimistic by the excess, and such a top must time the
 block flat. The setup tables keep the difference as pessimism.
 
@@ -366,9 +367,8 @@ never rebuilds from here. The targets are given in the table below.
    Target                            Action
    ================================= ==========================================================
    ``make views``                    views of the base, and of the ECO once its database exists
-   ``make views-base``               views of ``VIEWS_BASE`` (default ``build/chain_fix/base``)
-   ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/chain_fix/kit``)
-   ``make chain-fix-views-check``    LEF and pin order of both against release 1.2's
+   ``make views-base``               views of ``VIEWS_BASE`` (default ``build/route``)
+   ``make views-eco``                views of ``VIEWS_ECO`` (default ``build/kit_eco``)
    ``make views-check-bad-case``     Liberty check on a fast view with slow figures, must fail
    ``make views-lef-check-bad-case`` LEF check on an abstract with a stale pin, must fail
    ``make views-timing``             views of both databases timed against the flat block
@@ -392,31 +392,27 @@ that fails stops the build.
 10 Status
 =========
 
-Both databases of release 1.3 are signed off: the patched base by run 88
-and the patched ECO by run 89, each with SIGNOFF PASS, both made by ``make
-signoff`` from a clean checkout of commit 01cb4cd. Their views were built
-by ``make views`` from those databases, with the SPEF of those sign-off
-runs, passed the read-back checks and were timed against the flat block by
-``make views-timing`` (section 5; worst optimism 0.38 ps on the base and
-0.50 ps on the ECO). The figures for the top are those of release 1.2 to
-the tenth of a picosecond, since the patch touches no clock net, no port
-and no path to or from a port. The ECO's figures that differ from the
-base's are given in the table below. Every other figure of these notes
-holds for both.
+Both databases of release 1.4 are signed off, each with SIGNOFF PASS in run
+99, on the layouts of run 98. Their views were built by ``make views`` from those databases,
+with the SPEF of those sign-off runs, passed the read-back checks and were
+timed against the flat block by ``make views-timing`` (section 5; worst
+optimism 0.61 ps on the base and 0.59 ps on the ECO). The ECO's figures that
+differ from the base's are given in the table below. Every other figure of
+these notes holds for both.
 
 .. table:: ECO figures for the top
 
    =============================== ======================= =======================
-   Figure                          Base, run 88            ECO, run 89
+   Figure                          Base, runs 99 and 100   ECO, runs 99 and 100
    =============================== ======================= =======================
-   core_clk insertion, SS          262.8 to 305.8 ps       268.1 to 312.5 ps
-   core_clk insertion, FF          157.4 to 184.8 ps       160.3 to 188.1 ps
-   Worst hold slack (FF)           +7.1 ps                 +8.1 ps
-   Worst setup slack (SS)          +64.5 ps                +30.2 ps
-   Clock-to-output, core_clk, SS   665.6 ps                679.9 ps
-   Clock-to-output, core_clk, FF   389.3 ps (early 217.8)  393.4 ps (early 218.9)
-   Static IR drop, VDD / VSS       1.57% / 1.38%           1.57% / 1.38%
-   Power, workload (TT)            168.8 mW                169.6 mW
+   core_clk insertion, SS          262.1 to 310.3 ps       267.5 to 317.4 ps
+   core_clk insertion, FF          154.8 to 185.0 ps       157.7 to 188.6 ps
+   Worst hold slack (FF)           +2.4 ps                 +9.9 ps
+   Worst setup slack (SS)          +90.0 ps                +33.5 ps
+   Clock-to-output, core_clk, SS   664.9 ps                680.8 ps
+   Clock-to-output, core_clk, FF   384.1 ps (early 207.1)  391.6 ps (early 209.1)
+   Static IR drop, VDD / VSS       1.57% / 1.37%           1.57% / 1.37%
+   Power, workload (TT)            168.7 mW                169.4 mW
    =============================== ======================= =======================
 
 The insertion figures are the earliest and latest core_clk arrivals at the
@@ -426,26 +422,26 @@ Liberty view, as the views' read-back check prints them. A small top
 holding the block was timed with the views and flat, and the chip's own top
 has not been timed with them.
 
-11 Changes in release 1.3
+11 Changes in release 1.4
 =========================
 
-Release 1.3 fixes a data hazard of release 1.2 at egress. With
-``egress_ready`` held low after the last beat of a chunk that is not the
-write's last, the chunk could return to the free list and be taken and
-relinked by another write before egress read the chain, and the held write
-then went on with the other write's data. Egress now reads the chain as the
-chunk's last beat is taken (Rance-RWE specification, sections 4 and 16).
-The ports, their timing budgets, the formats and the ordering rules of the
-interface are unchanged, and every other testbench run passes as it did on
-release 1.2.
+Release 1.4 mends two defects of release 1.3, and both databases are new
+layouts of the mended RTL.
 
-The fix is a functional ECO on each routed database of release 1.2: five
-cells added, none removed or moved, and 15 nets routed again. The clock
-tree, the scan chains and their order, the pins, the outline and the power
-grid are those of release 1.2. The LEF view is unchanged byte for byte
-and the pin order file line for line, but for its comment line naming the
-DEF that it was written from (``make chain-fix-views-check``), so the top's
-floorplan, pin planning and routing around the block stand. The timing
-models, the netlist, the SPEF, the GDS and the SDC headers must be taken
-again, because the netlist and its parasitics changed. The figures that
-moved are in section 10.
+- An idle close could shut a write in the cycles just after a newer store
+  of its QP had merged into it, so the write left without waiting
+  ``idle_timeout`` cycles from that store (Rance-RWE interface, section
+  4.1). The block now drops such a close, and the QP's idle time starts
+  again from the newer store.
+- The hand-off shift SDC bounded the reset pins by one functional core
+  period, so a top timing the block flat with clear arcs read about -3.5 ns
+  from ``core_rst_n`` to six outputs in the scan shift mode. The bound is now
+  the shift period, and those paths have +5,591 ps or more (section 4).
+
+The ports, their timing budgets, the formats and the ordering rules of the
+interface are unchanged. The outline, the pins, their order and their places
+are those of release 1.3, and the LEF blocks the same layers (section 6).
+Every other view must be taken again: the timing models, the netlist, the
+SPEF, the GDS and the SDC of both modes. The clock insertion, the port
+slacks, the hold margin at the scan ports and the IR drop moved with the new
+layout, as the sections above give.

@@ -6,10 +6,90 @@
 Rance-RWE release notes
 ========================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Contents
+------------
+
+Release 1.4 hands over three databases, each built anew from the RTL: the
+base, its kit-update ECO and the NUM_QP 96 derivative. The RTL changes in two
+places, and the constraints in one.
+
+- An idle close is dropped while a store beat of its QP is in C2 or at M.
+  Before, it was dropped only while such a beat fired at M with the close
+  still in the slot, so a close that the idle scanner loaded as a new store
+  of its QP entered C1 could be taken next to that store's beat and shut the
+  write that the store had just merged into, about 18 core cycles after the
+  store's ingress handshake instead of ``idle_timeout`` cycles after its
+  merge (Rance-RWE interface, section 4.1). This held at every level. The
+  testbench case ``stale_idle_close`` fails on the RTL of release 1.3 and
+  passes on release 1.4's (Rance-RWE specification, section 3.4).
+- ``CHAIN_AT_TAKE`` is set by default in ``rance_rwe``, so the base's RTL
+  holds the chain fix of review finding 47, which release 1.3 applied as a
+  functional ECO on the routed databases.
+- In the scan shift mode the reset pins are bounded by the shift period
+  (10 ns) instead of one functional core period. ``core_rst_n`` reaches six
+  outputs through the clear pins of the core reset synchroniser, which carry
+  40% of the shift period as output delay, and a top timing the block flat
+  with clear arcs read about -3.5 ns on those paths from the hand-off SDC of
+  release 1.3. They now have about +5.5 ns.
+
+The ports, the formats and every other rule of the interface are unchanged.
+The outline, the pins and their order are those of release 1.3, since the
+south pin group is now placed at its places of earlier releases, where the
+pin placer would have moved it 5.184 um west for the new netlist (run 93).
+
+.. table:: Databases of release 1.4
+
+   ========== ======================== ============ ========== ==============
+   Database   Build folder             DEF sha256   Sign-off   Verdict
+   ========== ======================== ============ ========== ==============
+   base       ``build/route``          241dfb20...  run 99     SIGNOFF PASS
+   ECO        ``build/kit_eco``        ef2d66d9...  run 99     SIGNOFF PASS
+   derivative ``build/qp96/route``     bbce5c85...  run 97     SIGNOFF PASS
+   ========== ======================== ============ ========== ==============
+
+The figures come from the layouts of runs 96 and 98, the sign-off runs 97
+and 99 and the own checks of runs 96 and 100 (run record "Runs 93 to 101").
+The RTL, constraints and layout scripts are those of commit 8368eef. Release 1.3 is rebuilt from commit 10378a3, release 1.2 from
+8415f40, release 1.1 from 31d7cea and release 1.0 from d8ffdfc.
+
+1.2 Release 1.3 and 1.4
+-----------------------
+
+The table below sets the figures of release 1.4 beside those of release 1.3.
+Every level is a new layout, so each figure moved.
+
+.. table:: Release 1.3 and 1.4
+
+   ============================== ============ ============ ============ ============ ============ ============
+   Figure                         Base 1.3     Base 1.4     ECO 1.3      ECO 1.4      Deriv. 1.3   Deriv. 1.4
+   ============================== ============ ============ ============ ============ ============ ============
+   Setup, func, SS (ps)           +64.5        +90.0        +30.2        +33.5        +39.6        +49.6
+   Hold, every corner (ps)        +7.1         +2.4         +8.1         +9.9         +9.5         +7.4
+   Placed cells                   76,000       76,332       79,991       80,121       103,535      104,559
+   Cell area (um2)                12,273.9     12,281.6     12,887.1     12,914.6     15,754.8     15,897.2
+   Wire length (um)               656,161      674,134      666,116      685,900      892,797      894,991
+   Power, workload (mW)           168.8        168.7        169.6        169.4        191.4        191.8
+   Idle share of load             3.10%        3.12%        3.09%        3.09%        2.94%        2.83%
+   ============================== ============ ============ ============ ============ ============ ============
+
+The release 1.3 figures are those of runs 88, 89 and 91.
+
+1.3 For the top
+---------------
+
+The top takes every view again, since every database is a new layout. The
+LEF and the pin order keep the pins at their places of release 1.3, which
+the pin order files of run 100 show (the spans of the integration notes,
+section 6). The hand-off shift SDC has the new reset bound. The integration
+notes, section 11, say what changed.
+
+2 Release 1.3
+=============
+
+2.1 Contents
 ------------
 
 Release 1.3 hands over the two databases of release 1.2, the base and its
@@ -33,10 +113,10 @@ copy of ``rtl/``.
 
 The figures come from commit 01cb4cd, rebuilt from a clean checkout by
 ``make signoff`` (runs 87 to 91), and from run 92 for the views check
-(section 1.4). Release 1.2 is rebuilt from commit 8415f40, release 1.1 from
+(section 2.4). Release 1.2 is rebuilt from commit 8415f40, release 1.1 from
 31d7cea and release 1.0 from d8ffdfc.
 
-1.2 The fix
+2.2 The fix
 -----------
 
 The patch sets ``CHAIN_AT_TAKE`` for the base. On the release 1.2
@@ -67,7 +147,7 @@ inverters, removes no cell and routes 15 nets again on each database (runs
    (ps, unchanged from 1.2)
    =============================== ================ ================
 
-1.3 For the top
+2.3 For the top
 ---------------
 
 The top takes the views again: the Liberty models, the netlist, the SPEF,
@@ -75,9 +155,9 @@ the GDS and the SDC headers of both databases. The LEF is release 1.2's
 byte for byte, and the pin order file line for line but for its comment
 line naming the DEF that it was written from (``make
 chain-fix-views-check``, run 92).
-The integration notes, section 11, say what changed.
+The integration notes of release 1.3, section 11, said what changed.
 
-1.4 Rebuild from a clean checkout
+2.4 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` from a clean checkout of commit 01cb4cd ran for 206
@@ -113,10 +193,10 @@ The release 1.2 figures are those that runs 55 and 56 recorded, on the DEFs
 that run 80 and run 87 rebuilt byte for byte; the ``request_chunk`` figures
 of release 1.2 come from the sign-off of run 80.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.2 hands over the same two databases as release 1.1, the routed base
@@ -139,7 +219,7 @@ The figures come from commit 8415f40, rebuilt from a clean checkout by
 ``make signoff`` (runs 55 and 56). Release 1.1 is rebuilt from commit
 31d7cea and release 1.0 from commit d8ffdfc.
 
-2.2 Idle power
+3.2 Idle power
 --------------
 
 The sign-off's power check runs a second time on each database, with the
@@ -173,7 +253,7 @@ within 3.1% in every group and window on the same database. Its printed
 figure was low by 7.6% in the idle window, because it subtracted two totals
 that its report rounds to three digits.
 
-2.3 Views against the flat block
+3.3 Views against the flat block
 --------------------------------
 
 ``make views-timing`` times a small top that holds the block as its Liberty
@@ -216,7 +296,7 @@ Both causes were fixed in the views session (review findings 37 and 38).
 The check fails on a fast view written with the slow libraries loaded (682
 optimistic checks) and on a view written without SPEF (1,082).
 
-2.4 Testbench changes
+3.4 Testbench changes
 ---------------------
 
 The testbench keeps its twelve runs and every check of release 1.1. The
@@ -257,7 +337,7 @@ script").
    survivors    8, 10, 95, 100, 105      10, 95, 100
    ============ ======================== ========================
 
-2.5 Rebuild from a clean checkout
+3.5 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit 8415f40 in an empty
@@ -309,10 +389,10 @@ its bound of those that runs 45 and 47 wrote, so no figure of the README
 differs from the clean rebuild. The locked limits now hold one file, and the
 lock check passed on it at both levels.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 hands over the same two databases as release 1.0, the routed
@@ -336,7 +416,7 @@ The figures come from commit 76c3efd. Release 1.0 is rebuilt by ``make
 signoff`` from commit d8ffdfc, which gave the same base DEF as run 36 again
 in run 42.
 
-3.2 Before and after
+4.2 Before and after
 --------------------
 
 The table below sets the figures of release 1.0 beside those of release
@@ -372,7 +452,7 @@ scan-input net length was not measured, and the worst slew of release 1.0's
 base was not recorded. Each setup and hold slack lies within 5 ps of release
 1.0's, and the ECO's worst slew stays under the Liberty limit of 320 ps.
 
-3.3 Unchanged interface
+4.3 Unchanged interface
 -----------------------
 
 Only the scan connections and the cells that serve them changed, so the top
@@ -395,7 +475,7 @@ the table below.
 The ECO's sign-off (run 47) found 0 changes in ports, pins, pin order,
 outline and clock tree against the base of run 44.
 
-3.4 Rebuild from a clean checkout
+4.4 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit 31d7cea, which holds the
@@ -440,10 +520,10 @@ runs 45 and 47 wrote. No figure of the README differs from the clean
 rebuild.
 
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 hands over two databases of the block ``rance_rwe``: the base,
@@ -461,7 +541,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
    ECO      ``build/kit_eco``   run 38            run 39           SIGNOFF PASS
    ======== =================== ================= ================ ==================
 
-4.2 Changes since the first routed block
+5.2 Changes since the first routed block
 ----------------------------------------
 
 - Store admission by the declared beat count and closes beside middle
@@ -474,7 +554,7 @@ per corner, netlist, SPEF, SDC by mode and the pin order) are built by
 - Own checks of core_clk skew, the path classes and the cell classes, and
   read-back checks of the views.
 
-4.3 Rebuild from a clean checkout
+5.3 Rebuild from a clean checkout
 ---------------------------------
 
 ``make signoff`` ran from a clean checkout of commit d3a36fa, in an empty

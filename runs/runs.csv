@@ -88,3 +88,12 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 90,clean-make-signoff-01cb4cd-qp96-layout,route,29.4,0.0,10.1,25,0,15754.8,103535
 91,clean-make-signoff-01cb4cd-qp96-signoff,signoff,39.6,0.0,9.5,25,0,15754.8,103535
 92,views-check-b0cb489-on-run-87,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+93,clean-make-signoff-83afbc7-base-layout,route,40.2,0.0,3.3,4,0,12350.8,77882
+94,clean-make-signoff-83afbc7-signoff-base,signoff,48.5,0.0,3.4,4,0,12350.8,77882
+95,clean-make-signoff-83afbc7-signoff-kit-eco,signoff,28.7,0.0,7.8,n/a,0,12967.5,81620
+96,clean-make-signoff-83afbc7-qp96-layout-signoff,signoff,49.6,0.0,7.4,25,0,15897.2,104559
+97,record-qp96,signoff,49.6,0.0,7.4,25,0,15897.2,104559
+98,base-south-pins-fixed-layout-and-kit-eco,route,86.9,0.0,3.0,2,0,12281.6,76332
+99,record-base-and-kit-eco,signoff,90.0,0.0,2.4,2,0,12281.6,76332
+100,own-checks-views-base-and-kit-eco,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+101,bench-stale-idle-close-all-levels,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
