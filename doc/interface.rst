@@ -37,9 +37,12 @@ both.
 
 Every interface uses valid/ready. A transfer happens on a rising edge of the
 interface clock where valid and ready are both high. A source holds valid and
-its payload stable until the transfer. A source may raise valid without
+its payload stable until the transfer. A source must raise valid without
 waiting for ready, and the block never makes an output's valid depend on
-that output's ready in the same cycle.
+that output's ready in the same cycle. The rules for ``read_desc_ready`` and
+``ack_ready`` in sections 3.5 and 4.1 hold in the cycles in which the matching
+valid is high. In other cycles either can be low, as both are while the block
+is idle.
 
 2 Ports
 =======
