@@ -45,14 +45,16 @@ pin placer would have moved it 5.184 um west for the new netlist (run 93).
    ========== ======================== ============ ========== ==============
    Database   Build folder             DEF sha256   Sign-off   Verdict
    ========== ======================== ============ ========== ==============
-   base       ``build/route``          241dfb20...  run 99     SIGNOFF PASS
-   ECO        ``build/kit_eco``        ef2d66d9...  run 99     SIGNOFF PASS
-   derivative ``build/qp96/route``     bbce5c85...  run 97     SIGNOFF PASS
+   base       ``build/route``          241dfb20...  run 103    SIGNOFF PASS
+   ECO        ``build/kit_eco``        ef2d66d9...  run 104    SIGNOFF PASS
+   derivative ``build/qp96/route``     bbce5c85...  run 105    SIGNOFF PASS
    ========== ======================== ============ ========== ==============
 
-The figures come from the layouts of runs 96 and 98, the sign-off runs 97
-and 99 and the own checks of runs 96 and 100 (run record "Runs 93 to 101").
-The RTL, constraints and layout scripts are those of commit 8368eef. Release 1.3 is rebuilt from commit 10378a3, release 1.2 from
+The figures come from ``make signoff`` of commit b0f8774, from a clean
+checkout (runs 102 to 105, run record "Runs 93 to 105"). It built every
+level, gave SIGNOFF PASS at each with the record check passing, and every
+own check and the views' timing passed. The RTL, constraints and layout
+scripts are those of commit 8368eef. Release 1.3 is rebuilt from commit 10378a3, release 1.2 from
 8415f40, release 1.1 from 31d7cea and release 1.0 from d8ffdfc.
 
 1.2 Release 1.3 and 1.4
@@ -82,7 +84,7 @@ The release 1.3 figures are those of runs 88, 89 and 91.
 
 The top takes every view again, since every database is a new layout. The
 LEF and the pin order keep the pins at their places of release 1.3, which
-the pin order files of run 100 show (the spans of the integration notes,
+the pin order files of run 104 show (the spans of the integration notes,
 section 6). The hand-off shift SDC has the new reset bound. The integration
 notes, section 11, say what changed.
 

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==================================================
-Runs 93 to 101: release 1.4 layouts of every level
+Runs 93 to 105: release 1.4 layouts of every level
 ==================================================
 
 1 Cause and change
@@ -175,14 +175,67 @@ path lies elsewhere at every level.
 ``make ci`` passed on a fresh clone of commit bec924e with an empty HOME in
 532 s.
 
-6 Not run or not checked
+6 Runs 102 to 105: make signoff of commit b0f8774
+=================================================
+
+``make signoff`` ran from a clean checkout of commit b0f8774 (the layout
+scripts, constraints and RTL of 8368eef) with an empty build folder, from
+22:14 to 23:57 UTC on 23 December, and ended with exit status 0. The
+checkout sat beside the locked limits, so the lock check ran in every
+sign-off.
+
+- Run 102: the base from the RTL through placement, the clock tree, routing,
+  finish and GDS, and the kit-update ECO on it.
+- Run 103: the base's sign-off, its idle power run and every own check of
+  the base, and the proofs of the mutant checks.
+- Run 104: the ECO's sign-off, its idle power run and every own check of
+  the ECO, and the views of both databases, timed against the flat block.
+- Run 105: the derivative's lane, beside runs 102 to 104: layout to GDS on
+  the updated kit, sign-off, idle power run, ``make qp96-checks`` and the
+  release pick proof.
+
+Every level gave SIGNOFF PASS with the record check passing, against the
+figures recorded in runs 97 and 99:
+
+::
+
+   SIGNOFF PASS rance_rwe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rance_rwe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rance_rwe_qp96: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-qp96: pass
+   views_timing: pass, no port optimistic by more than 2 ps
+   signoff-base: pass
+   signoff: pass
+
+The three DEFs came out with the sha256 of runs 96 and 98 (241dfb20...,
+ef2d66d9... and bbce5c85...). Every recorded figure equals its record
+(setup +90.0, +33.5 and +49.6 ps; hold +2.4, +9.9 and +7.4 ps; power 168.7,
+169.4 and 191.8 mW; wire length 674,134, 685,900 and 894,991 um). Each
+sign-off check item reads as in runs 97 and 99, except the names of the
+bench and gate-level runs, which now hold ``stale_idle_close``, and the
+derivative's mutation check, which catches 27 of 30 as in run 101 (26 of 30
+in run 96). The own checks printed the figures of runs 96 and 100:
+
+::
+
+   CHECK idle_power: PASS idle 3.12% of load (standard cells 0.873 mW idle, 27.992 mW load; ...)
+   CHECK clock_skew: PASS, core_clk spread slow 48.2 ps (76.8 ps with derates), fast 30.2 ps ...
+   CHECK scan_shift: PASS 16 of 16 chains, 20602 flops shifted 1844 cycles, ...
+   CHECK idle_power: PASS idle 3.09% of load (standard cells 0.886 mW idle, 28.636 mW load; ...)
+   CHECK clock_skew: PASS, core_clk spread slow 49.9 ps (79.1 ps with derates), fast 30.9 ps ...
+   check_kit_changes: PASS 93 of 76332 cells (0.12%) changed beyond the banned ones, limit 5%
+   CHECK idle_power: PASS idle 2.83% of load (standard cells 0.980 mW idle, 34.571 mW load; ...)
+   CHECK clock_skew: PASS, core_clk spread slow 57.2 ps (86.8 ps with derates), fast 36.8 ps ...
+   pick-proof: grouped pick equals the flat pick at NUM_QP 96
+
+The views' comparison with the flat block is the same line for line as in
+run 100 (worst optimism 0.61 ps on the base and 0.59 ps on the ECO), and
+the views' files have the sha256 of run 100 but for the GDS and SPEF,
+whose headers hold the date of writing.
+
+7 Not run or not checked
 ========================
 
-- No ``make signoff`` of the final commit ran to its end from an empty build
-  folder. Run 93 built every level from an empty folder at commit 83afbc7,
-  the derivative's DEF of run 96 was built again in the working folder with
-  the same sha256, and the base's and ECO's DEFs come from the working
-  folder of run 98.
 - Release 1.3's LEF and pin order files were not rebuilt here, so the new
   files were compared with the pin spans that the integration notes give,
   not byte for byte.
@@ -194,5 +247,3 @@ path lies elsewhere at every level.
   closes. On the RTL of release 1.3 one trial of 122 (212 at NUM_QP 96)
   showed the defect, and its bound of ``idle_timeout`` + 8 cycles from the
   newer store's handshake would pass a close up to about 18 cycles early.
-- Run 100's own checks and views ran by their make targets after the
-  sign-off, not inside ``make signoff``.

@@ -97,3 +97,7 @@ run,name,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
 99,record-base-and-kit-eco,signoff,90.0,0.0,2.4,2,0,12281.6,76332
 100,own-checks-views-base-and-kit-eco,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 101,bench-stale-idle-close-all-levels,check,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+102,clean-make-signoff-b0f8774-base-layout-and-kit-eco,route,86.9,0.0,3.0,2,0,12281.6,76332
+103,clean-make-signoff-b0f8774-signoff-base,signoff,90.0,0.0,2.4,2,0,12281.6,76332
+104,clean-make-signoff-b0f8774-signoff-kit-eco-and-views,signoff,33.5,0.0,9.9,n/a,0,12914.6,80121
+105,clean-make-signoff-b0f8774-qp96-layout-signoff,signoff,49.6,0.0,7.4,25,0,15897.2,104559
