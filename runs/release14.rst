@@ -233,6 +233,9 @@ run 100 (worst optimism 0.61 ps on the base and 0.59 ps on the ECO), and
 the views' files have the sha256 of run 100 but for the GDS and SPEF,
 whose headers hold the date of writing.
 
+``make ci`` passed on a fresh clone of commit 761892e, which adds these
+records to b0f8774, with an empty HOME in 383 s.
+
 7 Not run or not checked
 ========================
 
